@@ -1,0 +1,350 @@
+Yildun-CE interface
+===================
+
+Yildun-CE takes 8-VSB symbols from the demodulator on its west pads, finds the six training sequences of each M/H group, estimates a 256-tap channel from each, and sends one interpolated 256-tap estimate per data segment to the equalizer on its east pads. A host configures it and loads the training table over SPI on the north pads. This document gives what is seen at the pads and in the registers. The internal arithmetic that decides each output word is in the plan, section Arithmetic.
+
+Pads
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - side
+     - direction
+     - clock
+     - function
+   * - core_clk
+     - south-west corner pad
+     - in
+     - own
+     - 118.38 MHz core clock, scan_clk (25 MHz) in test mode
+   * - rst_n
+     - south
+     - in
+     - async
+     - chip reset, active low
+   * - scan_en
+     - south
+     - in
+     - core_clk
+     - scan shift enable, 0 in functional use
+   * - test_mode
+     - south
+     - in
+     - static
+     - 1 selects test clocking, scan pads and reset bypass, 0 in functional use
+   * - rx_clk
+     - west
+     - in
+     - own
+     - 21.524 MHz clock forwarded with the data
+   * - rx_data[9:0]
+     - west
+     - in
+     - rx_clk
+     - I or Q word, two's complement; rx_data[3:0] are scan_in[3:0] in test mode
+   * - rx_seg_sync
+     - west
+     - in
+     - rx_clk
+     - 1 on the I word of a segment's first symbol
+   * - rx_field_sync
+     - west
+     - in
+     - rx_clk
+     - 1 on the I word of the first symbol of a field's first segment
+   * - rx_group_start
+     - west
+     - in
+     - rx_clk
+     - 1 on the I word of the first symbol of an M/H group's first segment
+   * - tx_clk
+     - east
+     - in
+     - own
+     - 21.524 MHz clock from the equalizer
+   * - tx_data[11:0]
+     - east
+     - out
+     - tx_clk
+     - tap word, two's complement; tx_data[3:0] are scan_out[3:0] in test mode
+   * - tx_valid
+     - east
+     - out
+     - tx_clk
+     - 1 while tx_data holds a tap word
+   * - tx_seg_start
+     - east
+     - out
+     - tx_clk
+     - 1 with the first word of a segment
+   * - spi_sck
+     - north
+     - in
+     - own
+     - SPI clock, 20 MHz at most, idle low
+   * - spi_cs_n
+     - north
+     - in
+     - spi_sck
+     - SPI select, active low
+   * - spi_mosi
+     - north
+     - in
+     - spi_sck
+     - SPI data in
+   * - spi_miso
+     - north
+     - out
+     - spi_sck
+     - SPI data out, 0 when spi_cs_n is high and in test mode
+   * - irq
+     - north
+     - out
+     - core_clk
+     - interrupt, active high level
+
+Outputs are launched on the rising edge of their clock (spi_miso on the falling edge of spi_sck) and change nowhere else. The port budgets are the specification's and stand in the plan, section Port budgets.
+
+Symbol input
+------------
+
+Each rising edge of rx_clk samples one 10-bit word and the three flags. A symbol is two words, I first, then Q. A word with rx_seg_sync at 1 is always taken as an I word, so pairing recovers after any error. Between segment syncs, words alternate I and Q. The flags are read on I words only, and are ignored on Q words.
+
+A segment has 832 symbols. rx_group_start may be 1 only together with rx_seg_sync. rx_field_sync is counted and shown in STATUS, and has no other effect.
+
+Every symbol passes the rx FIFO (8 entries) into the core. A symbol that finds the FIFO full is lost and sets FIFO overflow. The core reads the FIFO whenever it holds a symbol, so rx_clk may lie 100 ppm above or below a half of 11 core_clk periods without loss.
+
+Framing and the slot schedule
+-----------------------------
+
+The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping), and segments since the last group start (0 to 1023, held at 1023). A group start sets the group segment count to 0 on that segment.
+
+The active configuration gives six sequence positions SEQ_POS[k], k = 0 to 5, each a segment offset from the group start and a symbol index in that segment. Sequence k begins on the symbol where the group segment count and the symbol index equal SEQ_POS[k]. It is 1,024 symbols long. Its window runs from 32 symbols before its first symbol to 223 symbols after its last, 1,279 symbols in all, and its estimate has 256 taps, tap t for delay t - 32 symbols.
+
+Estimates are numbered e = 0, 1, 2 and on after a core reset, one for each scheduled sequence, including dropped ones. The estimate's segment number t(e) is the segment number of its sequence's first symbol.
+
+While the correlator works on a window, the sample buffer does not write. Symbols that arrive then are counted but not stored. A sequence whose window begins before the buffer writes again, or before the previous window is complete, is dropped: it raises schedule error, and its estimate is the previous one's prediction (see the plan, section Doppler tracker). At 16 lanes the least distance between the first symbols of two sequences is 2,770 symbols (the plan derives it). Sequences 16 segments apart (13,312 symbols) meet it with a wide margin.
+
+Configuration is double-buffered. The host writes the pending set (SEQ_POS, BRACKET_W0, BRACKET_STEP, BRACKET_RATIO), then writes COMMIT. At the next group start the pending set becomes active, and COMMIT clears. A write to a pending register while COMMIT is 1 is ignored, and sets STATUS.cfg_dropped, so a group never runs on a half-written set. A group start with COMMIT at 0 keeps the active set.
+
+Bracket settings
+----------------
+
+Bracket k of a group runs from its sequence k to sequence k + 1, and bracket 5 from its sequence 5 to the next group's sequence 0. When the core detects sequence k of a group, it copies bracket k's start weight, weight step, ratio and reciprocal from the active set into a table entry kept with estimate e. The tracker and the interpolator use that entry until the bracket ends, so a new active set taken at the next group start does not change a bracket that is already under way.
+
+Output
+------
+
+Output segment m is the interpolated estimate for segment number m. It leaves during the segment whose number is m + OUT_DELAY. The host sets OUT_DELAY to at least the longest bracket plus 3 segments (the estimate latency), and to at most the span of any seven consecutive brackets. Inside these bounds every output segment uses the two estimates that bracket it, and the output does not depend on when an estimate was computed.
+
+Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with tx_valid at 1 for all 512: tap 0 I, tap 0 Q, tap 1 I, and on to tap 255 Q. tx_seg_start is 1 with the first word only. Each word is the 16-bit tap value rounded to 12 bits: (v + 8) >> 4 (arithmetic), saturated to -2048 to 2047. Between segments tx_valid is 0 and tx_data is 0. A segment is sent once it is complete in the output buffer and the tx port has finished the previous one, so the output runs at the segment rate with idle words between segments.
+
+No output segment is produced for m before the first estimate's segment number after a core reset. Until a second estimate exists, both ends of the bracket are the first estimate.
+
+If estimate e + 1 is not complete when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
+
+SPI protocol
+------------
+
+SPI mode 0: the host changes spi_mosi on the falling edge of spi_sck, and the chip samples it on the rising edge. spi_miso changes on the falling edge. Bits go most significant first. A transaction starts when spi_cs_n falls and ends when it rises. The chip's bit counter and shift register are cleared while spi_cs_n is high or the chip is in reset, so every transaction starts at bit 0, the first after a reset included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - write
+     - read
+   * - 0 to 7
+     - command: bit 7 = 0, bits 6:0 = address
+     - command: bit 7 = 1, bits 6:0 = address
+   * - 8 to 39
+     - data 31:0; the write takes effect after bit 39
+     - bits 8 to 15 dummy (spi_miso 0), bits 16 to 47 read data 31:0 on spi_miso
+   * - total
+     - 40 clocks
+     - 48 clocks
+
+A write takes effect after its 40th rising edge, within 8 core_clk cycles. A transaction cut short by spi_cs_n rising has no effect. A read samples the register during the dummy clocks, after the 8th rising edge and before the 15th. Extra clocks after the last bit are ignored. Consecutive transactions need spi_cs_n high for at least 50 ns between them.
+
+Registers
+---------
+
+Addresses are word addresses in the command. Unlisted addresses read 0 and ignore writes. RW registers read back what was written. Reset values apply after rst_n.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - RO
+     - 0x59434501
+     - chip identifier
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0000000E
+     - 0 enable, 1 rx_reset, 2 core_reset, 3 tx_reset
+   * - 0x02
+     - STATUS
+     - RO
+     - 0
+     - 0 primed, 1 commit_pending, 2 cfg_dropped, 3 buffer_hold, 15:8 estimates done (count, wraps), 31:16 field syncs seen (count, wraps)
+   * - 0x03
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - 0 estimate_done, 1 group_done, 2 fifo_overflow, 3 schedule_error, 4 late_estimate, 5 output_underrun
+   * - 0x04
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - one enable per IRQ_STATUS bit
+   * - 0x05
+     - COMMIT
+     - RW
+     - 0
+     - 0 commit: write 1 to commit the pending set; reads 1 until a group start takes it. Writing 0 has no effect
+   * - 0x06
+     - OUT_DELAY
+     - RW
+     - 240
+     - 9:0 output delay in segments, 4 to 1023
+   * - 0x07
+     - FILTER
+     - RW
+     - 0x00000340
+     - 7:0 alpha (blend of the new raw tap, in 1/256), 10:8 gain_shift (phase-step filter gain 2^-gain_shift)
+   * - 0x08
+     - TABLE_ADDR
+     - RW
+     - 0
+     - 8:0 training table word address, 0 to 383
+   * - 0x09
+     - TABLE_DATA_LO
+     - RW
+     - 0
+     - bits 31:0 of the next table word
+   * - 0x0A
+     - TABLE_DATA_HI
+     - WO
+     - n/a
+     - bits 63:32; the write stores the 64-bit word at TABLE_ADDR and increments TABLE_ADDR
+   * - 0x10 + k
+     - SEQ_POS[k], k = 0..5
+     - RW, pending
+     - 0
+     - 7:0 segment offset from the group start, 25:16 symbol index 0 to 831
+   * - 0x18 + k
+     - BRACKET_W0[k]
+     - RW, pending
+     - 0
+     - 16:0 start weight, unsigned, 65536 = 1.0
+   * - 0x20 + k
+     - BRACKET_STEP[k]
+     - RW, pending
+     - 0
+     - 15:0 weight step per segment, 65536 = 1.0
+   * - 0x28 + k
+     - BRACKET_RATIO[k]
+     - RW, pending
+     - 0x80000400
+     - 15:0 ratio of the bracket's length to the sequence spacing, 1024 = 1.0; 31:16 its reciprocal, 32768 = 1.0
+
+Reads of pending registers return the pending value. The active set is not readable. CTRL resets with all three domain resets held, so after rst_n the host releases them by writing CTRL (for example 0x00000001).
+
+The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. A table write waits for a cycle in which the correlator does not read the table, at most 1,024 cycles, and the SPI write takes longer than that, so no write is lost. A host that writes the table while a correlation runs changes the result of that correlation in an order that is not specified.
+
+Interrupts
+----------
+
+An event sets its IRQ_STATUS bit. irq is 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. Writing 1 to a bit clears it. An event in the same cycle as the clearing write sets the bit again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - event
+   * - estimate_done
+     - the last tap of an estimate is written to the estimate store, including a predicted one
+   * - group_done
+     - estimate_done for sequence 5 of a group
+   * - fifo_overflow
+     - a symbol found the rx FIFO full
+   * - schedule_error
+     - a sequence was dropped, or estimate e + 8 started while output still needed estimate e
+   * - late_estimate
+     - an output segment started before its later estimate was complete
+   * - output_underrun
+     - an output segment was not produced because both buffer halves were still with the tx port
+
+Resets
+------
+
+rst_n asserts every domain at once, asynchronously. Each domain (rx_clk, core_clk, tx_clk) releases on its own clock through a two-stage synchronizer. The SPI slave is cleared while rst_n is low or spi_cs_n is high, and needs no release on spi_sck. rst_n must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers 4 periods of the slowest clock. With rx_clk or tx_clk stopped, that domain leaves reset at its second edge after rst_n rises.
+
+CTRL.rx_reset, core_reset and tx_reset hold their domains in reset while they are 1. They reset the datapath only: the registers, the training table and the SPI slave keep their contents. The least length of a soft reset is 200 ns, which any CTRL write sequence exceeds (a write takes 2 us at 20 MHz).
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it clears
+     - what continues
+   * - rx_reset
+     - rx port, and the FIFO on both sides: write side in rx_clk, read side in core_clk. Symbols at the pads are ignored
+     - framer counts hold; correlations and output continue on stored data
+   * - core_reset
+     - framer, sample buffer control, correlator, tracker (primed flag cleared), estimate table, interpolator, and the FIFO and output-buffer hand-over on both sides
+     - registers, training table, IRQ_STATUS
+   * - tx_reset
+     - tx port and the output-buffer hand-over on both sides. tx_valid is 0
+     - the interpolator; a segment finished during the reset is not produced and raises output_underrun
+   * - rst_n
+     - all of the above, the registers and the SPI slave
+     - nothing
+
+A crossing is reset as a unit: a reset of either side resets the FIFO, or the hand-over, on both sides, and each side releases through its own synchronizer. A port in reset accepts no transfer. An SPI access is served during any soft reset. The first symbol after rx_reset ends is taken only at the next rx_seg_sync, so the framer never sees a half symbol. After core_reset ends the tracker is unprimed, and the first estimate is taken raw, as after rst_n.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - estimate store bank
+     - interpolator read and tracker write in one cycle
+     - the read goes first; the write waits and keeps its data
+   * - training table
+     - correlator read and host write
+     - the read goes first; the write waits for a free cycle
+   * - output buffer halves
+     - interpolator write and tx read
+     - never on one half: a half belongs to one side until handed over
+   * - rx FIFO
+     - write when full
+     - the symbol is lost and fifo_overflow is raised
+   * - rx FIFO
+     - read and write in one cycle
+     - both take place; order free
+   * - IRQ_STATUS
+     - event and clearing write in one cycle
+     - the bit stays set
+   * - pending registers
+     - write while COMMIT is 1
+     - ignored, STATUS.cfg_dropped set; cleared by the next COMMIT write
+   * - COMMIT
+     - host write and group start in one cycle
+     - the group start takes the set committed before that cycle; the new commit waits for the next group start
+   * - SPI
+     - access while a domain is in soft reset
+     - served

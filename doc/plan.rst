@@ -1,0 +1,222 @@
+Yildun-CE plan
+==============
+
+Yildun-CE estimates the channel of an ATSC-M/H 8-VSB signal from the six training sequences of each M/H group. Symbols from the demodulator are written into a circular sample buffer and correlated with the known 8-level training symbols by an array of lanes. A Doppler tracker smooths each tap between successive training estimates, and an interpolator produces one 256-tap estimate for every data segment, which leaves on the east pads towards the equalizer. The pads, registers and protocols are specified in the interface document. This plan gives the arithmetic, the units, the memories, the floorplan and the clocking.
+
+The chip is one flat level, ``yildun``, in IHP SG13G2, with a pad ring, seal ring and fill. It holds about 30,000 logic cells and nine SRAMs.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - mode
+   * - core_clk
+     - core_clk pad, south-west corner
+     - 8.447 ns (118.38 MHz, 11 times 10.762 Msym/s)
+     - func
+   * - rx_clk
+     - rx_clk pad, west
+     - 46.46 ns (21.524 MHz)
+     - func
+   * - tx_clk
+     - tx_clk pad, east
+     - 46.46 ns
+     - func
+   * - spi_sck
+     - spi_sck pad, north
+     - 50.0 ns at most 20 MHz
+     - func
+   * - scan_clk
+     - core_clk pad
+     - 40.0 ns (25 MHz)
+     - shift
+
+The four functional clocks are asynchronous to each other. In ``func``, test_mode and scan_en are 0. In ``shift``, both are 1, and a clock mux in each of the rx, tx and spi domains selects the core_clk pad, which then carries scan_clk. The core domain has no mux.
+
+Sizing
+------
+
+``LANES``, the number of correlator lanes, is 16, and may be 12, 16, 20 or 24. Lanes come in groups of four, each group with its own clock gate and its own copy of the training-symbol register. One estimate takes ceil(256 / LANES) passes of 1,024 cycles, 16,384 cycles at 16 lanes. At 12, 20 and 24 lanes the last pass runs past tap 255, and results from lane slot 256 up are dropped before the tracker.
+
+Arithmetic
+----------
+
+This section decides every output word. The reference model and the RTL follow it bit for bit. Signed values are two's complement. ``>>>`` is an arithmetic shift right (floor). ``sat(v, n)`` limits v to the signed n-bit range. ``wrap16(v)`` keeps the low 16 bits of v as a signed value. Angles are 16-bit, with 65,536 units to a full turn.
+
+Correlation
+~~~~~~~~~~~
+
+A sequence's first symbol is sample x[0]. The symbols of its window are x[-32] to x[1246], each with a 10-bit I and Q part. For sequence k, s[n] is table symbol n (n = 0 to 1,023). For tap t (0 to 255)::
+
+    acc_i[t] = sum over n of s[n] * x_i[n + t - 32]
+    acc_q[t] = sum over n of s[n] * x_q[n + t - 32]
+
+Each sum is exact in 24 bits, because |s| is at most 7 and |x| at most 512. The raw tap is::
+
+    r_i[t] = sat((acc_i[t] + 128) >>> 8, 16)
+    r_q[t] = sat((acc_q[t] + 128) >>> 8, 16)
+
+CORDIC
+~~~~~~
+
+Both CORDIC modes run 16 iterations, i = 0 to 15, with the angle table::
+
+    ATAN[0..15] = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0
+
+Vectoring of (x0, y0), inputs of 18 bits, works in 22-bit signed registers::
+
+    if x0 < 0:  x = -x0, y = -y0, a = 32768
+    else:       x = x0,  y = y0,  a = 0
+    for i in 0..15:
+        if y >= 0:  x, y, a = x + (y >>> i), y - (x >>> i), a + ATAN[i]
+        else:       x, y, a = x - (y >>> i), y + (x >>> i), a - ATAN[i]
+    angle = wrap16(a)
+
+The updates of one iteration all use the values from before it.
+
+Rotation of (x0, y0), inputs of 16 bits, by angle z0 (16 bits) works in 20-bit signed registers and an 18-bit signed angle::
+
+    if 16384 <= (z0 mod 65536) < 49152:  x = -x0, y = -y0, z = wrap16(z0 - 32768)
+    else:                                x = x0,  y = y0,  z = wrap16(z0)
+    for i in 0..15:
+        if z >= 0:  x, y, z = x - (y >>> i), y + (x >>> i), z - ATAN[i]
+        else:       x, y, z = x + (y >>> i), y - (x >>> i), z + ATAN[i]
+    out_x = sat((x * 19898) >>> 15, 16)
+    out_y = sat((y * 19898) >>> 15, 16)
+
+19898 is 32768 divided by the CORDIC gain of 1.64676.
+
+Doppler tracker
+~~~~~~~~~~~~~~~
+
+Each tap t has a state of a smoothed tap h (16-bit I and Q) and a phase step phi (16 bits, angle units per sequence spacing). Estimate e uses the ratio R (unsigned, 1,024 = 1.0) and reciprocal Q (unsigned, 32,768 = 1.0) of the bracket that ends at e, that is the bracket entry of estimate e - 1, and the FILTER register's alpha A (0 to 255) and gain_shift G (0 to 7). For each tap, in one of three cases:
+
+Unprimed (the first estimate after a core reset)::
+
+    h = r,  phi = 0
+
+Dropped sequence (prediction only)::
+
+    rot = wrap16((phi * R) >>> 10)
+    h   = rotate(h, rot)
+
+Measured::
+
+    z_i   = sat((r_i * h_i + r_q * h_q) >>> 14, 18)
+    z_q   = sat((r_q * h_i - r_i * h_q) >>> 14, 18)
+    theta = vector(z_i, z_q)
+    pred  = wrap16((phi * R) >>> 10)
+    err   = wrap16(theta - pred)
+    corr  = (err * Q) >>> 15
+    phi   = wrap16(phi + (corr >>> G))
+    rot   = wrap16((phi * R) >>> 10)
+    hr    = rotate(h, rot)
+    h_i   = sat(hr_i + (((r_i - hr_i) * A) >>> 8), 16)
+    h_q   = sat(hr_q + (((r_q - hr_q) * A) >>> 8), 16)
+
+phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. The new h and phi are written to the tap state, and h to the estimate store as tap t of estimate e. The tracker is primed once every tap of its first estimate is written. Scaling the residual by Q keeps the filter in units of one sequence spacing, so an error that grew over a long gap between groups does not enter the filter magnified.
+
+Interpolation
+~~~~~~~~~~~~~
+
+Output segment m lies in bracket e when t(e) <= m < t(e + 1), with t(e) the estimate's segment number. The weight starts at W0 of bracket e for m = t(e) and grows by STEP of bracket e for every later segment, and is limited to 65,536::
+
+    w = min(W0 + (m - t(e)) * STEP, 65536)
+
+With h0 from estimate e and h1 from estimate e + 1 (or h1 = h0, as the interface document states)::
+
+    d   = h1 - h0                              (17 bits)
+    out = sat(h0 + ((d * w + 32768) >>> 16), 16)
+
+for I and Q alike. The tx port sends sat((out + 8) >>> 4, 12).
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - u_rx_port
+     - rx_port
+     - rx_clk, core_clk
+     - registers words and flags at the pads, pairs I and Q, writes the 8-entry FIFO with Gray pointers, read side in core_clk
+   * - u_framer
+     - framer
+     - core_clk
+     - reads the FIFO whenever it holds a symbol, counts symbols, segments and group segments, detects sequences, writes the sample buffer, holds it while a window is in use, drops sequences that break the spacing
+   * - u_sample_buffer
+     - sample_buffer
+     - core_clk
+     - four 512x32 banks, address bits 10:9 select the bank, registered read path
+   * - u_correlator
+     - correlator
+     - core_clk
+     - lane sequencer, window and snapshot registers, training table u_tt and its broadcast register per lane group, lane groups of corr_lane, result unload chain
+   * - u_doppler
+     - doppler
+     - core_clk
+     - estimate descriptor queue, tap state u_ts, CORDIC, recursive filter and blend, estimate store writes, primed flag
+   * - u_estimate_store
+     - estimate_store
+     - core_clk
+     - banks u_es0 and u_es1, arbitration with the interpolator first
+   * - u_interpolator
+     - interpolator
+     - core_clk
+     - estimate table of 8 entries (segment number and bracket settings), output segment count OUT_DELAY behind the framer, 8-station tap pipeline, output buffer port A, hand-over to the tx port
+   * - u_ob
+     - sram_2p_512x32
+     - core_clk, tx_clk
+     - output buffer, two halves of 256 taps
+   * - u_tx_port
+     - tx_port
+     - tx_clk
+     - reads a half from port B and sends it, returns the half
+   * - u_spi_slave
+     - spi_slave
+     - spi_sck
+     - SPI mode 0 shifter, request and reply hand-over to the core
+   * - u_regfile
+     - regfile
+     - core_clk
+     - registers, pending and active configuration, commit, interrupts, table load
+
+Estimates are kept in a ring of 8 slots: estimate e lies in bank e mod 2, slot (e >> 1) mod 4, words 128 slot + t / 2, with tap t in bits 31:0 (t even) or 63:32 (t odd) as {Q, I}. The two estimates of a bracket are then in different banks and are read in one cycle. The interpolator's entry table holds, for each of the 8 slots, the estimate's segment number, whether it is complete, and its bracket's W0, STEP, R and Q.
+
+Two fixed latencies are counted in core_clk cycles and are measured in the top-level simulation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stations
+     - latency
+   * - sample-buffer read address to lane window
+     - read address register, SRAM, capture bank, mux register, window
+     - 4 cycles
+   * - estimate-store read to output-buffer write
+     - read address register, SRAM, capture bank, tap select, difference, product, sum, write register
+     - 8 cycles for every tap
+
+Each estimate-store word is read on two cycles running, once for the even tap and once for the odd one, so every tap passes the same eight stations.
+
+Between passes the window reloads in parallel from a snapshot taken LANES samples into the previous pass. At the end of a pass the sequencer waits until the unload chain has passed every result to the tracker, so results are never overwritten, whatever the lane count and however long the tracker waits for the interpolator.
+
+Least spacing of sequences
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window is complete 1,246 symbols after its sequence's first symbol. The passes then take 16,384 cycles, or 1,489.5 symbol times, during which the buffer does not write. The next window needs 32 symbols written before its first symbol. With two symbol times of margin for the pipeline and the FIFO, the least distance between the first symbols of two sequences is 1,247 + 1,491 + 32 = 2,770 symbols at 16 lanes.
+
+Estimate latency
+~~~~~~~~~~~~~~~~
+
+From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles), the first window load 15 cycles, the passes 16,384 cycles, and the tracker's tail at most 40 cycles a tap for the last pass's 16 taps plus the pipeline, about 700 cycles. That is about 19,600 cycles at 16 lanes, against the limit of 27,456 cycles (three segments).
