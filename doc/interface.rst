@@ -143,7 +143,7 @@ Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with
 
 No output segment is produced for m before the first estimate's segment number after a core reset. Until a second estimate exists, both ends of the bracket are the first estimate.
 
-If estimate e + 1 is not complete when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
+If estimate e + 1 is not complete when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If estimate e itself is not complete, the segment is not produced and late estimate is raised. The interpolator writes a segment into half m mod 2 of the output buffer, or into the other half when only that one is free, and the tx port sends the halves in the order they were written. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
 
 SPI protocol
 ------------
@@ -259,7 +259,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
 
 Reads of pending registers return the pending value. The active set is not readable. CTRL resets with all three domain resets held, so after rst_n the host releases them by writing CTRL (for example 0x00000001).
 
-The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. A table write waits for a cycle in which the correlator does not read the table, at most 1,024 cycles, and the SPI write takes longer than that, so no write is lost. A host that writes the table while a correlation runs changes the result of that correlation in an order that is not specified.
+The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. A table write waits for a cycle in which the correlator does not read the table. The correlator reads one table word in 16 cycles, so the wait is at most 16 cycles, far shorter than the next SPI write (about 2 us), and no write is lost. Table writes are served while the core domain is in reset. A host that writes the table while a correlation runs changes the result of that correlation in an order that is not specified.
 
 Interrupts
 ----------
@@ -278,7 +278,7 @@ An event sets its IRQ_STATUS bit. irq is 1 while any bit of IRQ_STATUS AND IRQ_E
    * - fifo_overflow
      - a symbol found the rx FIFO full
    * - schedule_error
-     - a sequence was dropped, or estimate e + 8 started while output still needed estimate e
+     - a sequence was dropped, or the sequence of estimate e + 8 was detected while output still needed estimate e
    * - late_estimate
      - an output segment started before its later estimate was complete
    * - output_underrun

@@ -119,7 +119,9 @@ Measured::
     h_i   = sat(hr_i + (((r_i - hr_i) * A) >>> 8), 16)
     h_q   = sat(hr_q + (((r_q - hr_q) * A) >>> 8), 16)
 
-phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. The new h and phi are written to the tap state, and h to the estimate store as tap t of estimate e. The tracker is primed once every tap of its first estimate is written. Scaling the residual by Q keeps the filter in units of one sequence spacing, so an error that grew over a long gap between groups does not enter the filter magnified.
+phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. A dropped sequence that arrives before the tracker is primed gives an estimate of zero taps with phi = 0, and leaves the tracker unprimed, so the next measured estimate is taken raw. FILTER is read once per estimate, when its first tap starts.
+
+The new h and phi are written to the tap state, and h to the estimate store as tap t of estimate e. The tracker is primed once every tap of its first estimate is written. Scaling the residual by Q keeps the filter in units of one sequence spacing, so an error that grew over a long gap between groups does not enter the filter magnified.
 
 Interpolation
 ~~~~~~~~~~~~~

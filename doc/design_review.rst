@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, against the requirements and the plan alone. Each finding has a failing case worked through the plan, and the fix now in the specification. The last column names the test or run that covers it; where that test does not exist yet or does not pass, the row says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - One 128-bit read gives two taps of each estimate, but the output buffer takes one tap a cycle, so the odd tap is written 9 cycles after its read
+     - serious
+     - each estimate-store word is read on two cycles running and the tap is selected at the station, so every tap passes the same 8 stations
+     - latency script on the top-level simulation, every tap even and odd
+   * - R2
+     - a single weight step cannot serve brackets of 16 and 76 segments: with a step of 1/16 the weight reaches 2.5 at segment 40 of the gap
+     - serious
+     - a start weight and a step for each bracket, in the double-buffered configuration
+     - bench run with unequal brackets and a gap of several slots
+   * - R3
+     - at 70 Hz Doppler the phase step over a 76-segment gap is 2.58 rad, and near 85 Hz it reaches pi and aliases
+     - moderate
+     - the prediction is the filtered step times the bracket's ratio, and only the residual is filtered
+     - bench run with a Doppler rotation near the top of the range across a group gap
+   * - R4
+     - at 24 lanes 44 cycles a tap is 1,056 cycles against a 1,024-cycle pass, and lane slots 256 to 263 alias onto taps 0 to 7
+     - moderate
+     - at most 40 cycles a tap, results from lane slot 256 up dropped, window depth and snapshot from LANES
+     - bench at 16 lanes, and the project's simulation of the RTL at 12 and 24 lanes
+   * - R5
+     - a fixed 11-cycle read strobe loses the FIFO after about 80,000 symbols at 50 ppm
+     - moderate
+     - the framer reads whenever the FIFO holds a symbol, and every wait counts symbols
+     - bench runs with rx_clk at +100 and -100 ppm
+   * - R6
+     - spi_miso launched on the falling edge misses the 40 ns shift period by about 6 ns through a 10 pF pad
+     - serious
+     - spi_miso is held at 0 by a mux at its pad in test mode
+     - sign-off timing in shift mode
+   * - R7
+     - shifting a 0 through a reset synchronizer's output stage resets its domain for a cycle
+     - serious
+     - reset synchronizers pass rst_n through in test mode, and soft-reset bits are gated by test_mode
+     - scan shift simulation through every chain with alternating ones and zeros
+   * - R8
+     - an rx reset with both Gray pointers at 5 moves three bits at once, and the core reads stale entries
+     - serious
+     - a crossing is reset as a unit, on both sides, each released through its own synchronizer
+     - bench runs of each soft reset alone, in mid-traffic and at each cycle of a transfer
+   * - R9
+     - with a release synchronizer on the idle spi_sck, the first two clocks of the first transaction are lost
+     - serious
+     - the SPI bit counter and shift register are cleared asynchronously while spi_cs_n is high or the chip is in reset
+     - bench run of an SPI access as the first transaction after each reset
+   * - R10
+     - the first estimate after reset reads unwritten tap state, and X stays in the recursive filter
+     - serious
+     - a primed flag; the first estimate is taken raw with zero step, and both brackets use it until a second exists
+     - bench run from a random start state; four-state reset simulation
+   * - R11
+     - two sequences 2,500 symbols apart drop the second, and the segments between need two slots in one bank
+     - moderate
+     - the tracker writes its prediction into the dropped sequence's slot
+     - bench run with a schedule that breaks the least spacing
+   * - R12
+     - output pads are rated for 2.1 to 9.7 pF against the 10 pF board load
+     - moderate
+     - each output pad's pad pin listed as a macro pin with its reason, 16 mA pads kept
+     - sign-off electrical check
+   * - R13
+     - an SRAM clock advance of 0.4 ns spends most of the 0.7 ns skew budget
+     - moderate
+     - no advance; SRAM clock pins are balanced with the flops and hold into them is repaired with delay cells
+     - the project's insertion and skew script, at every corner
+   * - R14
+     - Metal5 straps over the pin zone alone leave VDDARRAY! open
+     - moderate
+     - a Metal5 band over the interface zone for VDD! and VSS!, straps over the array for VDDARRAY! and VSS!
+     - sign-off grid and LVS
+   * - R15
+     - the planned size of 60,000 cells lets synthesis reach 90,000
+     - minor
+     - none: the planned size is twice the estimate because synthesis settings alone move the count by half; LANES sets the real size
+     - the first synthesis's cell count in the run table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - with sequences at segments 0 to 80 and the next group's first at 156, segment 100 can be interpolated only after segment 159; no rule said which segment an output belongs to
+     - serious
+     - output segment m leaves during segment m + OUT_DELAY, with OUT_DELAY at least the longest bracket plus 3; brackets and slots follow from m
+     - bench workload and bracket runs compare every output segment by its number
+   * - C2
+     - group start replaces the step and ratio of the previous group's last bracket while that bracket is still in use (gaps of 76 and 232 segments)
+     - serious
+     - bracket settings are copied into the estimate's entry when its sequence is detected, and used until the bracket ends
+     - bench run with a configuration change between groups
+   * - C3
+     - the residual over a gap is filtered unscaled: with a ratio of 34, gain 1/8 and a 2 degree error the step error grows from group to group
+     - serious
+     - the residual is multiplied by the bracket's reciprocal ratio before the filter
+     - bench Doppler run across a gap with a large ratio
+   * - C4
+     - the scan capture cycle is timed in neither mode, so a crossing can fail hold on the tester
+     - moderate
+     - the flow's constraints leave scan_en free, so capture paths on scan_clk are timed and their hold repaired
+     - flow timing with scan_en free
+   * - C5
+     - a group start during a half-written configuration activates new positions with old steps
+     - serious
+     - a COMMIT bit written last; a group start takes the pending set only when it is set; writes during a pending commit are ignored and flagged
+     - bench run of a group start during a half-written set
+   * - C6
+     - at 20 and 24 lanes an interpolator burst of 256 cycles delays tracker writes, and the next pass overwrites results still in the unload chain
+     - moderate
+     - the sequencer waits at the end of a pass until the unload chain is empty
+     - the project's simulation at 24 lanes

@@ -1,0 +1,381 @@
+module interpolator (
+  input  logic        core_clk,
+  input  logic        rst_n,
+  input  logic        handover_rst_n,
+  input  logic        scan_en,
+  input  logic        seg_tick,
+  input  logic [15:0] seg_number,
+  input  logic [9:0]  out_delay,
+  input  logic        ent_new,
+  input  logic [2:0]  ent_slot,
+  input  logic [15:0] ent_seg_number,
+  input  logic [16:0] ent_w0,
+  input  logic [15:0] ent_step,
+  input  logic        ent_done,
+  input  logic [2:0]  ent_done_slot,
+  output logic        es_rd_en0,
+  output logic [8:0]  es_rd_addr0,
+  output logic        es_rd_en1,
+  output logic [8:0]  es_rd_addr1,
+  input  logic [63:0] es_rd_data0,
+  input  logic [63:0] es_rd_data1,
+  output logic        ob_a_en,
+  output logic        ob_a_we,
+  output logic [8:0]  ob_a_addr,
+  output logic [31:0] ob_a_wdata,
+  output logic [1:0]  half_give,
+  input  logic [1:0]  half_return,
+  output logic        ev_late_estimate,
+  output logic        ev_output_underrun,
+  output logic        ev_schedule_error
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SEARCH,
+    WEIGHT,
+    RUN,
+    DRAIN
+  } state_t;
+
+  localparam logic [16:0] WEIGHT_ONE = 17'd65536;
+
+  logic         unit_clk;
+  logic         unit_enable;
+  state_t       state;
+
+  logic [15:0]  entry_segment [8];
+  logic [16:0]  entry_w0 [8];
+  logic [15:0]  entry_step [8];
+  logic [7:0]   entry_known;
+  logic [7:0]   entry_complete;
+
+  logic [15:0]  out_segment;
+  logic [2:0]   base;
+  logic [2:0]   next;
+  logic         started;
+  logic         advance_base;
+  logic         before_first;
+  logic         release_entry;
+
+  logic [1:0]   held;
+  logic         handover_up;
+  logic         write_half;
+  logic         half_free;
+  logic         half_other_free;
+
+  logic         two_ended;
+  logic [2:0]   slot0;
+  logic [1:0]   row1;
+  logic [7:0]   count;
+  logic [15:0]  distance;
+  logic [31:0]  weight_sum;
+  logic [32:0]  weight_total;
+  logic [16:0]  weight;
+
+  logic [7:1]   valid;
+  logic [7:0]   tap [1:7];
+  logic [63:0]  data_h0;
+  logic [63:0]  data_h1;
+  logic [31:0]  word0;
+  logic [31:0]  word1;
+  logic [15:0]  h0_i;
+  logic [15:0]  h0_q;
+  logic [15:0]  h1_i;
+  logic [15:0]  h1_q;
+  logic [16:0]  diff_i;
+  logic [16:0]  diff_q;
+  logic [15:0]  diff_h0_i;
+  logic [15:0]  diff_h0_q;
+  logic [15:0]  product_h0_i;
+  logic [15:0]  product_h0_q;
+  logic [25:0]  low_i;
+  logic [25:0]  low_q;
+  logic [24:0]  high_i;
+  logic [24:0]  high_q;
+  logic [34:0]  total_i;
+  logic [34:0]  total_q;
+  logic [15:0]  out_i;
+  logic [15:0]  out_q;
+  logic         pipeline_busy;
+
+  // segment numbers wrap, so order is the sign of the difference
+  function automatic logic behind(input logic [15:0] segment, input logic [15:0] reference);
+    logic [15:0] difference;
+    difference = segment - reference;
+    return difference >= 16'h8000;
+  endfunction
+
+  function automatic logic [15:0] clamp16(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7fff;
+    end else if (value < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // unit clock gate
+  // open during reset, so a simulation that starts with the reset already low still clears the registers behind it
+  assign unit_enable = !rst_n || !handover_rst_n || seg_tick || ent_new || ent_done || (state != IDLE) || (half_return != 2'b00) || (half_give != 2'b00) || ev_late_estimate || ev_output_underrun || ev_schedule_error;
+
+  clock_gate u_cg (
+    .clk(core_clk),
+    .enable(unit_enable),
+    .scan_enable(scan_en),
+    .gclk(unit_clk)
+  );
+
+  // bracket search
+  assign next = base + 3'd1;
+  assign advance_base = (state == SEARCH) && entry_known[next] && !behind(out_segment, entry_segment[next]);
+  assign before_first = !started && (!entry_known[base] || behind(out_segment, entry_segment[base]));
+  assign release_entry = advance_base;
+
+  // entry table
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        entry_segment[k] <= '0;
+        entry_w0[k] <= '0;
+        entry_step[k] <= '0;
+      end
+      entry_known <= '0;
+      entry_complete <= '0;
+      ev_schedule_error <= 1'b0;
+    end else begin
+      ev_schedule_error <= ent_new && entry_known[ent_slot] && !(release_entry && (base == ent_slot));
+      if (release_entry) begin
+        entry_known[base] <= 1'b0;
+        entry_complete[base] <= 1'b0;
+      end
+      if (ent_done) begin
+        entry_complete[ent_done_slot] <= 1'b1;
+      end
+      if (ent_new) begin
+        entry_segment[ent_slot] <= ent_seg_number;
+        entry_w0[ent_slot] <= ent_w0;
+        entry_step[ent_slot] <= ent_step;
+        entry_known[ent_slot] <= 1'b1;
+        entry_complete[ent_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // output buffer halves
+  assign half_free = !held[out_segment[0]];
+  assign half_other_free = !held[!out_segment[0]];
+
+  always_ff @(posedge unit_clk or negedge handover_rst_n) begin
+    if (!handover_rst_n) begin
+      handover_up <= 1'b0;
+      held <= 2'b00;
+      half_give <= 2'b00;
+    end else begin
+      handover_up <= 1'b1;
+      half_give <= 2'b00;
+      if ((state == DRAIN) && !pipeline_busy && handover_up) begin
+        half_give[write_half] <= 1'b1;
+        held[write_half] <= 1'b1;
+      end
+      if (half_return[0]) begin
+        held[0] <= 1'b0;
+      end
+      if (half_return[1]) begin
+        held[1] <= 1'b0;
+      end
+    end
+  end
+
+  // segment sequencer
+  assign distance = out_segment - entry_segment[slot0];
+  assign weight_total = {16'd0, entry_w0[slot0]} + {1'b0, weight_sum};
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      out_segment <= '0;
+      base <= '0;
+      started <= 1'b0;
+      write_half <= 1'b0;
+      two_ended <= 1'b0;
+      slot0 <= '0;
+      row1 <= '0;
+      count <= '0;
+      weight_sum <= '0;
+      weight <= '0;
+      ev_late_estimate <= 1'b0;
+      ev_output_underrun <= 1'b0;
+    end else begin
+      ev_late_estimate <= 1'b0;
+      ev_output_underrun <= 1'b0;
+      case (state)
+        // a segment tick that arrives while a segment is still produced is ignored
+        IDLE: begin
+          if (seg_tick) begin
+            out_segment <= seg_number - {6'd0, out_delay};
+            state <= SEARCH;
+          end
+        end
+        SEARCH: begin
+          if (advance_base) begin
+            base <= next;
+          end else if (before_first) begin
+            state <= IDLE;
+          end else if (!entry_complete[base]) begin
+            // the bracket's first estimate is missing too, so the segment is not produced
+            ev_late_estimate <= 1'b1;
+            state <= IDLE;
+          end else if (!handover_up || !(half_free || half_other_free)) begin
+            ev_output_underrun <= 1'b1;
+            state <= IDLE;
+          end else begin
+            started <= 1'b1;
+            // half m mod 2, or the other one while only that one is back from the tx port
+            write_half <= half_free ? out_segment[0] : !out_segment[0];
+            two_ended <= entry_known[next] && entry_complete[next];
+            ev_late_estimate <= entry_known[next] && !entry_complete[next];
+            slot0 <= base;
+            row1 <= next[2:1];
+            count <= '0;
+            weight_sum <= '0;
+            state <= WEIGHT;
+          end
+        end
+        WEIGHT: begin
+          // shift and add, most significant distance bit first
+          count <= count + 8'd1;
+          if (count == 8'd16) begin
+            weight <= (weight_total > {16'd0, WEIGHT_ONE}) ? WEIGHT_ONE : weight_total[16:0];
+            count <= '0;
+            state <= RUN;
+          end else begin
+            weight_sum <= {weight_sum[30:0], 1'b0} + (distance[4'd15 - count[3:0]] ? {16'd0, entry_step[slot0]} : 32'd0);
+          end
+        end
+        RUN: begin
+          count <= count + 8'd1;
+          if (count == 8'd255) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!pipeline_busy) begin
+            if (!handover_up) begin
+              ev_output_underrun <= 1'b1;
+            end
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // station 1: read address registers
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      es_rd_en0 <= 1'b0;
+      es_rd_en1 <= 1'b0;
+      es_rd_addr0 <= '0;
+      es_rd_addr1 <= '0;
+    end else begin
+      es_rd_en0 <= (state == RUN) && (!slot0[0] || two_ended);
+      es_rd_en1 <= (state == RUN) && (slot0[0] || two_ended);
+      if (state == RUN) begin
+        es_rd_addr0 <= slot0[0] ? {row1, count[7:1]} : {slot0[2:1], count[7:1]};
+        es_rd_addr1 <= slot0[0] ? {slot0[2:1], count[7:1]} : {row1, count[7:1]};
+      end
+    end
+  end
+
+  // tap tags beside the data, stations 1 to 7
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      for (int k = 1; k <= 7; k++) begin
+        tap[k] <= '0;
+      end
+    end else begin
+      valid <= {valid[6:1], state == RUN};
+      tap[1] <= count;
+      for (int k = 2; k <= 7; k++) begin
+        tap[k] <= tap[k-1];
+      end
+    end
+  end
+
+  // stations 4 to 7
+  assign word0 = tap[3][0] ? data_h0[63:32] : data_h0[31:0];
+  assign word1 = tap[3][0] ? data_h1[63:32] : data_h1[31:0];
+  assign data_h0 = slot0[0] ? es_rd_data1 : es_rd_data0;
+  assign data_h1 = slot0[0] ? es_rd_data0 : es_rd_data1;
+
+  assign total_i = {{3{product_h0_i[15]}}, product_h0_i, 16'd0} + {{9{low_i[25]}}, low_i} + {high_i[24], high_i, 9'd0} + 35'd32768;
+  assign total_q = {{3{product_h0_q[15]}}, product_h0_q, 16'd0} + {{9{low_q[25]}}, low_q} + {high_q[24], high_q, 9'd0} + 35'd32768;
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h0_i <= '0;
+      h0_q <= '0;
+      h1_i <= '0;
+      h1_q <= '0;
+      diff_i <= '0;
+      diff_q <= '0;
+      diff_h0_i <= '0;
+      diff_h0_q <= '0;
+      low_i <= '0;
+      low_q <= '0;
+      high_i <= '0;
+      high_q <= '0;
+      product_h0_i <= '0;
+      product_h0_q <= '0;
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      // tap select
+      h0_i <= word0[15:0];
+      h0_q <= word0[31:16];
+      h1_i <= word1[15:0];
+      h1_q <= word1[31:16];
+
+      // difference
+      diff_i <= two_ended ? {h1_i[15], h1_i} - {h0_i[15], h0_i} : 17'd0;
+      diff_q <= two_ended ? {h1_q[15], h1_q} - {h0_q[15], h0_q} : 17'd0;
+      diff_h0_i <= h0_i;
+      diff_h0_q <= h0_q;
+
+      // product, split at weight bit 9
+      low_i <= $signed(diff_i) * $signed({1'b0, weight[8:0]});
+      low_q <= $signed(diff_q) * $signed({1'b0, weight[8:0]});
+      high_i <= $signed(diff_i) * $signed({1'b0, weight[16:9]});
+      high_q <= $signed(diff_q) * $signed({1'b0, weight[16:9]});
+      product_h0_i <= diff_h0_i;
+      product_h0_q <= diff_h0_q;
+
+      // sum
+      out_i <= clamp16(19'($signed(total_i) >>> 16));
+      out_q <= clamp16(19'($signed(total_q) >>> 16));
+    end
+  end
+
+  // station 8: output buffer write register
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ob_a_en <= 1'b0;
+      ob_a_we <= 1'b0;
+      ob_a_addr <= '0;
+      ob_a_wdata <= '0;
+    end else begin
+      ob_a_en <= valid[7];
+      ob_a_we <= valid[7];
+      ob_a_addr <= {write_half, tap[7]};
+      ob_a_wdata <= {out_q, out_i};
+    end
+  end
+
+  assign pipeline_busy = (valid != '0) || ob_a_en;
+
+endmodule

@@ -1,0 +1,11 @@
+module pad_in (
+  input  logic pad,
+  output logic p2c
+);
+
+  sg13g2_IOPadIn u_pad (
+    .pad(pad),
+    .p2c(p2c)
+  );
+
+endmodule

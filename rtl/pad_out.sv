@@ -1,0 +1,11 @@
+module pad_out (
+  input  logic c2p,
+  output wire  pad
+);
+
+  sg13g2_IOPadOut16mA u_pad (
+    .pad(pad),
+    .c2p(c2p)
+  );
+
+endmodule

@@ -1,0 +1,331 @@
+module regfile (
+  input  logic          core_clk,
+  input  logic          rst_n,
+  input  logic          test_mode,
+  input  logic          wr_valid,
+  input  logic [6:0]    wr_addr,
+  input  logic [31:0]   wr_data,
+  input  logic [6:0]    rd_addr,
+  output logic [31:0]   rd_data,
+  output logic          ctrl_enable,
+  output logic          rx_reset,
+  output logic          core_reset,
+  output logic          tx_reset,
+  output logic [9:0]    out_delay,
+  output logic [7:0]    filter_alpha,
+  output logic [2:0]    filter_gain_shift,
+  output logic [6*8-1:0]  act_seq_segment,
+  output logic [6*10-1:0] act_seq_symbol,
+  output logic [6*17-1:0] act_w0,
+  output logic [6*16-1:0] act_step,
+  output logic [6*16-1:0] act_ratio,
+  output logic [6*16-1:0] act_recip,
+  input  logic          group_start_pulse,
+  output logic          tt_wr_req,
+  output logic [8:0]    tt_wr_addr,
+  output logic [63:0]   tt_wr_data,
+  input  logic          tt_wr_ack,
+  input  logic          ev_estimate_done,
+  input  logic          ev_group_done,
+  input  logic          ev_fifo_overflow,
+  input  logic          ev_schedule_error,
+  input  logic          ev_late_estimate,
+  input  logic          ev_output_underrun,
+  input  logic          ev_field_sync,
+  input  logic          st_primed,
+  input  logic          st_buffer_hold,
+  output logic          irq
+);
+
+  localparam logic [31:0] CHIP_ID = 32'h5943_4501;
+
+  localparam logic [6:0] ADDR_ID = 7'h00;
+  localparam logic [6:0] ADDR_CTRL = 7'h01;
+  localparam logic [6:0] ADDR_STATUS = 7'h02;
+  localparam logic [6:0] ADDR_IRQ_STATUS = 7'h03;
+  localparam logic [6:0] ADDR_IRQ_ENABLE = 7'h04;
+  localparam logic [6:0] ADDR_COMMIT = 7'h05;
+  localparam logic [6:0] ADDR_OUT_DELAY = 7'h06;
+  localparam logic [6:0] ADDR_FILTER = 7'h07;
+  localparam logic [6:0] ADDR_TABLE_ADDR = 7'h08;
+  localparam logic [6:0] ADDR_TABLE_DATA_LO = 7'h09;
+  localparam logic [6:0] ADDR_TABLE_DATA_HI = 7'h0A;
+
+  // pending groups of six: 0x10 SEQ_POS, 0x18 BRACKET_W0, 0x20 BRACKET_STEP, 0x28 BRACKET_RATIO
+  localparam logic [3:0] GROUP_SEQ_POS = 4'h2;
+  localparam logic [3:0] GROUP_W0 = 4'h3;
+  localparam logic [3:0] GROUP_STEP = 4'h4;
+  localparam logic [3:0] GROUP_RATIO = 4'h5;
+
+  logic [3:0]  ctrl;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic        commit;
+  logic        cfg_dropped;
+  logic [9:0]  out_delay_reg;
+  logic [10:0] filter;
+  logic [8:0]  table_addr;
+  logic [31:0] table_data_lo;
+  logic [7:0]  estimate_count;
+  logic [15:0] field_count;
+
+  logic [7:0]  pend_segment [6];
+  logic [9:0]  pend_symbol [6];
+  logic [16:0] pend_w0 [6];
+  logic [15:0] pend_step [6];
+  logic [15:0] pend_ratio [6];
+  logic [15:0] pend_recip [6];
+
+  logic [7:0]  act_segment_reg [6];
+  logic [9:0]  act_symbol_reg [6];
+  logic [16:0] act_w0_reg [6];
+  logic [15:0] act_step_reg [6];
+  logic [15:0] act_ratio_reg [6];
+  logic [15:0] act_recip_reg [6];
+
+  logic        write_ctrl;
+  logic        write_irq_status;
+  logic        write_irq_enable;
+  logic        write_commit;
+  logic        write_out_delay;
+  logic        write_filter;
+  logic        write_table_addr;
+  logic        write_table_lo;
+  logic        write_table_hi;
+  logic        write_pending;
+  logic        pending_index_ok;
+  logic        take_commit;
+  logic [5:0]  events;
+  logic [5:0]  irq_clear;
+  logic [2:0]  wr_index;
+  logic [2:0]  rd_index;
+  logic [31:0] status;
+
+  // write decode
+  assign write_ctrl = wr_valid & (wr_addr == ADDR_CTRL);
+  assign write_irq_status = wr_valid & (wr_addr == ADDR_IRQ_STATUS);
+  assign write_irq_enable = wr_valid & (wr_addr == ADDR_IRQ_ENABLE);
+  assign write_commit = wr_valid & (wr_addr == ADDR_COMMIT) & wr_data[0];
+  assign write_out_delay = wr_valid & (wr_addr == ADDR_OUT_DELAY);
+  assign write_filter = wr_valid & (wr_addr == ADDR_FILTER);
+  assign write_table_addr = wr_valid & (wr_addr == ADDR_TABLE_ADDR);
+  assign write_table_lo = wr_valid & (wr_addr == ADDR_TABLE_DATA_LO);
+  assign write_table_hi = wr_valid & (wr_addr == ADDR_TABLE_DATA_HI);
+
+  assign wr_index = wr_addr[2:0];
+  assign pending_index_ok = wr_index < 3'd6;
+  assign write_pending = wr_valid & pending_index_ok & (wr_addr[6:3] >= GROUP_SEQ_POS) & (wr_addr[6:3] <= GROUP_RATIO);
+  assign take_commit = group_start_pulse & commit;
+
+  // control
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= 4'hE;
+      irq_enable <= '0;
+      out_delay_reg <= 10'd240;
+      filter <= 11'h340;
+      table_data_lo <= '0;
+    end else begin
+      if (write_ctrl) begin
+        ctrl <= wr_data[3:0];
+      end
+      if (write_irq_enable) begin
+        irq_enable <= wr_data[5:0];
+      end
+      if (write_out_delay) begin
+        out_delay_reg <= wr_data[9:0];
+      end
+      if (write_filter) begin
+        filter <= wr_data[10:0];
+      end
+      if (write_table_lo) begin
+        table_data_lo <= wr_data;
+      end
+    end
+  end
+
+  assign ctrl_enable = ctrl[0];
+  assign rx_reset = ctrl[1] & ~test_mode;
+  assign core_reset = ctrl[2] & ~test_mode;
+  assign tx_reset = ctrl[3] & ~test_mode;
+  assign out_delay = out_delay_reg;
+  assign filter_alpha = filter[7:0];
+  assign filter_gain_shift = filter[10:8];
+
+  // commit and dropped writes
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit <= 1'b0;
+      cfg_dropped <= 1'b0;
+    end else begin
+      if (write_commit) begin
+        commit <= 1'b1;
+      end else if (group_start_pulse) begin
+        commit <= 1'b0;
+      end
+      if (write_commit) begin
+        cfg_dropped <= 1'b0;
+      end else if (write_pending && commit) begin
+        cfg_dropped <= 1'b1;
+      end
+    end
+  end
+
+  // pending set
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        pend_segment[k] <= '0;
+        pend_symbol[k] <= '0;
+        pend_w0[k] <= '0;
+        pend_step[k] <= '0;
+        pend_ratio[k] <= 16'h0400;
+        pend_recip[k] <= 16'h8000;
+      end
+    end else if (write_pending && !commit) begin
+      for (int k = 0; k < 6; k++) begin
+        if (wr_index == 3'(k)) begin
+          if (wr_addr[6:3] == GROUP_SEQ_POS) begin
+            pend_segment[k] <= wr_data[7:0];
+            pend_symbol[k] <= wr_data[25:16];
+          end
+          if (wr_addr[6:3] == GROUP_W0) begin
+            pend_w0[k] <= wr_data[16:0];
+          end
+          if (wr_addr[6:3] == GROUP_STEP) begin
+            pend_step[k] <= wr_data[15:0];
+          end
+          if (wr_addr[6:3] == GROUP_RATIO) begin
+            pend_ratio[k] <= wr_data[15:0];
+            pend_recip[k] <= wr_data[31:16];
+          end
+        end
+      end
+    end
+  end
+
+  // active set, taken at a group start
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        act_segment_reg[k] <= '0;
+        act_symbol_reg[k] <= '0;
+        act_w0_reg[k] <= '0;
+        act_step_reg[k] <= '0;
+        act_ratio_reg[k] <= 16'h0400;
+        act_recip_reg[k] <= 16'h8000;
+      end
+    end else if (take_commit) begin
+      for (int k = 0; k < 6; k++) begin
+        act_segment_reg[k] <= pend_segment[k];
+        act_symbol_reg[k] <= pend_symbol[k];
+        act_w0_reg[k] <= pend_w0[k];
+        act_step_reg[k] <= pend_step[k];
+        act_ratio_reg[k] <= pend_ratio[k];
+        act_recip_reg[k] <= pend_recip[k];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 6; k++) begin
+      act_seq_segment[k*8 +: 8] = act_segment_reg[k];
+      act_seq_symbol[k*10 +: 10] = act_symbol_reg[k];
+      act_w0[k*17 +: 17] = act_w0_reg[k];
+      act_step[k*16 +: 16] = act_step_reg[k];
+      act_ratio[k*16 +: 16] = act_ratio_reg[k];
+      act_recip[k*16 +: 16] = act_recip_reg[k];
+    end
+  end
+
+  // interrupts
+  assign events = {ev_output_underrun, ev_late_estimate, ev_schedule_error, ev_fifo_overflow, ev_group_done, ev_estimate_done};
+  assign irq_clear = write_irq_status ? wr_data[5:0] : 6'd0;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= '0;
+      irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | events;
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // status counters
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_count <= '0;
+      field_count <= '0;
+    end else begin
+      if (ev_estimate_done) begin
+        estimate_count <= estimate_count + 8'd1;
+      end
+      if (ev_field_sync) begin
+        field_count <= field_count + 16'd1;
+      end
+    end
+  end
+
+  assign status = {field_count, estimate_count, 4'd0, st_buffer_hold, cfg_dropped, commit, st_primed};
+
+  // table load, the request keeps its own word until the correlator takes it
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_addr <= '0;
+      tt_wr_req <= 1'b0;
+      tt_wr_addr <= '0;
+      tt_wr_data <= '0;
+    end else begin
+      if (write_table_addr) begin
+        table_addr <= wr_data[8:0];
+      end else if (write_table_hi) begin
+        table_addr <= table_addr + 9'd1;
+      end
+      if (write_table_hi) begin
+        tt_wr_req <= 1'b1;
+        tt_wr_addr <= table_addr;
+        tt_wr_data <= {wr_data, table_data_lo};
+      end else if (tt_wr_ack) begin
+        tt_wr_req <= 1'b0;
+      end
+    end
+  end
+
+  // read mux
+  assign rd_index = rd_addr[2:0];
+
+  always_comb begin
+    rd_data = '0;
+    case (rd_addr)
+      ADDR_ID: rd_data = CHIP_ID;
+      ADDR_CTRL: rd_data = {28'd0, ctrl};
+      ADDR_STATUS: rd_data = status;
+      ADDR_IRQ_STATUS: rd_data = {26'd0, irq_status};
+      ADDR_IRQ_ENABLE: rd_data = {26'd0, irq_enable};
+      ADDR_COMMIT: rd_data = {31'd0, commit};
+      ADDR_OUT_DELAY: rd_data = {22'd0, out_delay_reg};
+      ADDR_FILTER: rd_data = {21'd0, filter};
+      ADDR_TABLE_ADDR: rd_data = {23'd0, table_addr};
+      ADDR_TABLE_DATA_LO: rd_data = table_data_lo;
+      default: rd_data = '0;
+    endcase
+    for (int k = 0; k < 6; k++) begin
+      if (rd_index == 3'(k)) begin
+        if (rd_addr[6:3] == GROUP_SEQ_POS) begin
+          rd_data = {6'd0, pend_symbol[k], 8'd0, pend_segment[k]};
+        end
+        if (rd_addr[6:3] == GROUP_W0) begin
+          rd_data = {15'd0, pend_w0[k]};
+        end
+        if (rd_addr[6:3] == GROUP_STEP) begin
+          rd_data = {16'd0, pend_step[k]};
+        end
+        if (rd_addr[6:3] == GROUP_RATIO) begin
+          rd_data = {pend_recip[k], pend_ratio[k]};
+        end
+      end
+    end
+  end
+
+endmodule
