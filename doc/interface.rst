@@ -112,14 +112,14 @@ Symbol input
 
 Each rising edge of rx_clk samples one 10-bit word and the three flags. A symbol is two words, I first, then Q. A word with rx_seg_sync at 1 is always taken as an I word, so pairing recovers after any error. Between segment syncs, words alternate I and Q. The flags are read on I words only, and are ignored on Q words.
 
-A segment has 832 symbols. rx_group_start may be 1 only together with rx_seg_sync. rx_field_sync is counted and shown in STATUS, and has no other effect.
+A segment has 832 symbols. A segment starts on rx_seg_sync, or after symbol 831 when no sync comes. rx_group_start is taken only together with rx_seg_sync. rx_field_sync is counted and shown in STATUS, and has no other effect.
 
 Every symbol passes the rx FIFO (8 entries) into the core. A symbol that finds the FIFO full is lost and sets FIFO overflow. The core reads the FIFO whenever it holds a symbol, so rx_clk may lie 100 ppm above or below a half of 11 core_clk periods without loss.
 
 Framing and the slot schedule
 -----------------------------
 
-The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping), and segments since the last group start (0 to 1023, held at 1023). A group start sets the group segment count to 0 on that segment.
+The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping, 0 for the first segment after a core reset), and segments since the last group start (0 to 1023, held at 1023, and 1023 until the first group start). A group start sets the group segment count to 0 on that segment, and the schedule of a newly committed set already applies to that segment's first symbol. Where two entries of SEQ_POS name the same symbol, the lower k is taken.
 
 The active configuration gives six sequence positions SEQ_POS[k], k = 0 to 5, each a segment offset from the group start and a symbol index in that segment. Sequence k begins on the symbol where the group segment count and the symbol index equal SEQ_POS[k]. It is 1,024 symbols long. Its window runs from 32 symbols before its first symbol to 223 symbols after its last, 1,279 symbols in all, and its estimate has 256 taps, tap t for delay t - 32 symbols.
 
@@ -190,7 +190,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
      - CTRL
      - RW
      - 0x0000000E
-     - 0 enable, 1 rx_reset, 2 core_reset, 3 tx_reset
+     - 0 enable (sequence detection; framing, buffering and work under way continue without it), 1 rx_reset, 2 core_reset, 3 tx_reset
    * - 0x02
      - STATUS
      - RO
