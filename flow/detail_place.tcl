@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] common.tcl]
+open_stage 7_scan_stitch
+set_thread_count $threads
+set_routing_layers -signal $signal_layers
+
+# every endpoint of the stitched netlist has a constraint
+set unconstrained $flow_dir/detail_place.unconstrained.txt
+check_setup -verbose -unconstrained_endpoints > $unconstrained
+if {[file size $unconstrained] > 0} {
+    error "unconstrained endpoints, see $unconstrained"
+}
+
+# slew, capacitance and fanout, which also gives scan_en and the resets their buffer trees
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# placed timing, under the flow's constraints and then in functional mode, with scan_en held
+estimate_parasitics -placement
+set reports $flow_dir/8_detail_place
+report_design_area > $reports.area.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports.limits.txt
+foreach mode {flow func} {
+    if {$mode eq "func"} {
+        set_case_analysis 0 [get_ports scan_en]
+    }
+    report_worst_slack -max -digits 3 > $reports.$mode.txt
+    report_tns -digits 3 >> $reports.$mode.txt
+    report_checks -path_delay max -group_path_count 10 -format end -digits 3 >> $reports.$mode.txt
+    report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 > $reports.$mode.paths.txt
+}
+
+save_stage 8_detail_place
+write_verilog $flow_dir/8_detail_place.v

@@ -1,0 +1,144 @@
+set design yildun
+
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set flow_dir $::env(FLOW_DIR)
+}
+set netlist build/synth/$design.v
+if {[info exists ::env(FLOW_NETLIST)]} {
+    set netlist $::env(FLOW_NETLIST)
+}
+set constraints constraints/yildun_flow.sdc
+set threads 8
+
+# libraries
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set lef_files [list \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/sg13g2_io.lef \
+    $platform/lef/bondpad_70x70.lef]
+foreach master $sram_masters {
+    lappend lef_files $sram_dir/lef/$master.lef
+}
+set liberty_files [list \
+    $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+foreach master $sram_masters {
+    lappend liberty_files $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+set wire_rc $platform/setRC.tcl
+set dont_use {
+    sg13g2_IOPad* sg13g2_sighold sg13g2_antennanp sg13g2_lgcp_1 sg13g2_slgcp_1
+    sg13g2_dfrbp_2 sg13g2_sdfbbp_1
+}
+
+# floorplan
+# 180 um pads, 70 um bond pads and a 70 um seal ring offset, 40 um from pads to core
+# the core holds 463 rows of 3.78 um and sits on their grid, 0.9 um below the centre
+set die_area {0 0 2470 2470}
+set core_area {360 359.1 2110 2109.24}
+set site CoreSite
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch {0.48 0.42}
+set signal_layers Metal1-Metal5
+
+# pad ring
+set pad_ring_offset 140
+set pad_length 180
+set pad_corner sg13g2_Corner
+set pad_fillers {
+    sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
+    sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
+}
+set bond_pad bondpad_70x70
+set bond_pad_offset {5.0 -70.0}
+# west and east bottom to top, north and south left to right
+set pad_order(IO_WEST) {
+    u_pad_iovdd_w u_pad_rx_group_start u_pad_rx_field_sync u_pad_rx_seg_sync
+    u_pad_rx_data_0 u_pad_rx_data_1 u_pad_rx_data_2 u_pad_rx_data_3 u_pad_rx_data_4
+    u_pad_vdd_w u_pad_vss_w u_pad_rx_clk
+    u_pad_rx_data_5 u_pad_rx_data_6 u_pad_rx_data_7 u_pad_rx_data_8 u_pad_rx_data_9
+    u_pad_iovss_w
+}
+set pad_order(IO_EAST) {
+    u_pad_iovdd_e u_pad_tx_data_0 u_pad_tx_data_1 u_pad_tx_data_2 u_pad_tx_data_3
+    u_pad_tx_data_4 u_pad_tx_data_5 u_pad_tx_clk
+    u_pad_vdd_e u_pad_vss_e
+    u_pad_tx_data_6 u_pad_tx_data_7 u_pad_tx_data_8 u_pad_tx_data_9 u_pad_tx_data_10
+    u_pad_tx_data_11 u_pad_tx_valid u_pad_tx_seg_start u_pad_iovss_e
+}
+set pad_order(IO_NORTH) {
+    u_pad_iovdd_n u_pad_spi_sck u_pad_spi_cs_n
+    u_pad_vdd_n u_pad_vss_n
+    u_pad_spi_mosi u_pad_spi_miso u_pad_irq u_pad_iovss_n
+}
+set pad_order(IO_SOUTH) {
+    u_pad_core_clk u_pad_rst_n u_pad_iovdd_s
+    u_pad_vdd_s u_pad_vss_s
+    u_pad_iovss_s u_pad_scan_en u_pad_test_mode
+}
+
+# macros, core coordinates of the lower left corner
+set macro_places {
+    u_sample_buffer/u_sb0/u_mem {0 0} MX
+    u_sample_buffer/u_sb1/u_mem {457 0} MX
+    u_sample_buffer/u_sb2/u_mem {0 281} R0
+    u_sample_buffer/u_sb3/u_mem {457 281} R0
+    u_correlator/u_tt/u_mem {914 0} MX
+    u_estimate_store/u_es0/u_mem {0 1558} R0
+    u_estimate_store/u_es1/u_mem {965 1558} R0
+    u_doppler/u_ts/u_mem {0 1330} MX
+    u_ob/u_mem {1064 1229} MX
+}
+set macro_orientations {R0 MX}
+# rows stop this far from each macro, x then y
+set macro_halo {10 5}
+
+# power grid
+set supply_pins {
+    VDD {^VDD$ ^vdd$ ^VDD!$ ^VDDARRAY!$}
+    VSS {^VSS$ ^vss$ ^VSS!$}
+    IOVDD {^iovdd$}
+    IOVSS {^iovss$}
+}
+set core_ring {width 10 spacing 2 offset 4}
+set rail_width 0.44
+set top_straps {width 5 pitch 60 offset 30}
+set sram_band {width 8 spacing 4 offset 6}
+set sram_straps {width 4 spacing 4 pitch 20 start 50}
+
+# placement
+set place_density 0.55
+set target_utilization 52
+set place_setup_margin 0.0
+
+# scan
+set scan_chains 4
+set scan_in_pads {u_pad_rx_data_0 u_pad_rx_data_1 u_pad_rx_data_2 u_pad_rx_data_3}
+set scan_out_muxes {u_scan_out_mux_0 u_scan_out_mux_1 u_scan_out_mux_2 u_scan_out_mux_3}
+set scan_enable_pad u_pad_scan_en
+set scan_swaps {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_gate sg13g2_slgcp_1
+set scan_lockup sg13g2_dllrq_1
+set scan_out_mux sg13g2_mux2_*
+set tie_high {sg13g2_tiehi L_HI}
+# the rx port registers the scan input pads in functional mode
+set scan_head_domain {*u_rx_clk_mux* 0}
+set sync_first_stage {*sync[./]stage1*}
+
+# a case of the flow's own tests replaces settings here
+if {[info exists ::env(FLOW_CASE)]} {
+    source $::env(FLOW_CASE)
+}

@@ -1,0 +1,3 @@
+# the output buffer moved 171 um up, onto the second estimate-store SRAM
+set index [lsearch -exact $macro_places u_ob/u_mem]
+lset macro_places [expr {$index + 1}] {1064 1400}
