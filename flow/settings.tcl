@@ -42,9 +42,11 @@ set dont_use {
 
 # floorplan
 # 180 um pads, 70 um bond pads and a 70 um seal ring offset, 40 um from pads to core
-# the core holds 463 rows of 3.78 um and sits on their grid, 0.9 um below the centre
-set die_area {0 0 2470 2470}
-set core_area {360 359.1 2110 2109.24}
+# the core is sized for 52% at placement: 1.776 mm2 of cells and macros at 12 lanes needs 3.42 mm2
+# it holds 489 rows of 3.78 um and 3851 sites of 0.48 um, on the row grid
+set core_side 1848.48
+set die_area {0 0 2570 2570}
+set core_area {360 359.1 2208.48 2207.52}
 set site CoreSite
 set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch {0.48 0.42}
@@ -87,17 +89,18 @@ set pad_order(IO_SOUTH) {
 }
 
 # macros, core coordinates of the lower left corner
-set macro_places {
-    u_sample_buffer/u_sb0/u_mem {0 0} MX
-    u_sample_buffer/u_sb1/u_mem {457 0} MX
-    u_sample_buffer/u_sb2/u_mem {0 281} R0
-    u_sample_buffer/u_sb3/u_mem {457 281} R0
-    u_correlator/u_tt/u_mem {914 0} MX
-    u_estimate_store/u_es0/u_mem {0 1558} R0
-    u_estimate_store/u_es1/u_mem {965 1558} R0
-    u_doppler/u_ts/u_mem {0 1330} MX
-    u_ob/u_mem {1064 1229} MX
-}
+# south and west macros keep the trial places; north and east ones keep their distance from the far edges
+set north [expr {1848 - 1750}]
+set macro_places [list \
+    u_sample_buffer/u_sb0/u_mem {0 0} MX \
+    u_sample_buffer/u_sb1/u_mem {457 0} MX \
+    u_sample_buffer/u_sb2/u_mem {0 281} R0 \
+    u_sample_buffer/u_sb3/u_mem {457 281} R0 \
+    u_correlator/u_tt/u_mem {914 0} MX \
+    u_estimate_store/u_es0/u_mem [list 0 [expr {1558 + $north}]] R0 \
+    u_estimate_store/u_es1/u_mem [list [expr {965 + $north}] [expr {1558 + $north}]] R0 \
+    u_doppler/u_ts/u_mem [list 0 [expr {1330 + $north}]] MX \
+    u_ob/u_mem [list [expr {1064 + $north}] [expr {1229 + $north}]] MX]
 set macro_orientations {R0 MX}
 # rows stop this far from each macro, x then y
 set macro_halo {10 5}

@@ -1,0 +1,154 @@
+SHELL := /bin/bash
+CONFIG := signoff/yildun.toml
+
+include tools/tools.mk
+include tools/checks.mk
+
+.PHONY: all test ci bench mutants early signoff record
+
+all: place
+
+# function: lock, design and bench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+
+# constraints and taps on the placed design, every mode and corner
+early: $(FLOW_DIR)/8_detail_place.def
+	signoff run $(CONFIG) --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
+
+# the landing checks
+test: mutants place check-floorplan flow-cases eqcheck early
+
+ci: test
+
+# the whole sign-off on the finished layout
+signoff:
+	signoff run $(CONFIG) --out build/signoff/yildun
+
+record:
+	signoff run $(CONFIG) --record --out build/signoff/yildun
+
+# project checks beside the sign-off command
+CHECKS_DIR ?= build/checks
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+TECH_LEF = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
+SRAM_MASTERS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+SRAM_MODELS = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/verilog/$(master).v)
+MACRO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
+MODELS = $(CELL_MODELS) $(SRAM_MODELS)
+BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+scan_lengths = $$(awk '{printf "+length%s=%s +inverted%s=%s ", $$2, $$NF, $$2, $$(NF - 2)}' $(CHECKS_DIR)/scan/chains.txt)
+
+# the latest layout unless told: the netlist and database that the scan, clock and utilization checks read
+SCAN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
+LAYOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/9_cts.def) $(FLOW_DIR)/8_detail_place.def)
+SIGNOFF_DIR ?= build/signoff/yildun
+# set to $(SIGNOFF_DIR)/parasitics, with LAYOUT_DB at $(SIGNOFF_DEF), to time the trees on the sign-off run's extraction
+CLOCK_SPEF_DIR ?=
+SIGNOFF_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/yildun.toml", "rb"))["files"]["def"])')
+
+# the detailed placement stage writes its netlist and DEF beside the database
+$(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
+
+.PHONY: checks check-scan check-xstate check-latency check-clock-tree check-utilization check-em
+checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em
+
+# cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
+$(CELL_MODELS): scripts/cell_models.py
+	mkdir -p $(@D)
+	python3 scripts/cell_models.py $@ $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$(KIT_REF)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+		--lef $(PLATFORM_LEF)/sg13g2_io.lef --lef $(PLATFORM_LEF)/bondpad_70x70.lef
+
+# scan shift through every chain of the stitched netlist, and once with the rx domain reset from its
+# synchronizer during shift, which must fail
+check-scan: $(CELL_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv scripts/scan_chains.py tests/cases/scan_reset_from_synchronizer.py
+	mkdir -p $(CHECKS_DIR)/scan
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(foreach chain,0 1 2 3,--chain u_pad_rx_data_$(chain):u_scan_out_mux_$(chain)) \
+		--output $(CHECKS_DIR)/scan/chains.txt
+	python3 tests/cases/scan_reset_from_synchronizer.py $(SCAN_NETLIST) $(CHECKS_DIR)/scan/reset_in_shift.v
+	! $(call simulate,scan_shift_tb,$(MODELS) $(CHECKS_DIR)/scan/reset_in_shift.v tests/scan_shift_tb.sv,$(scan_lengths),\
+		$(CHECKS_DIR)/scan/reset_in_shift.log)
+	grep -q "flop resets during shift, the first at .*u_rx_port" $(CHECKS_DIR)/scan/reset_in_shift.log
+	$(call simulate,scan_shift_tb,$(MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv,$(scan_lengths),\
+		$(CHECKS_DIR)/scan/shift.log) \
+		|| { grep -v warning $(CHECKS_DIR)/scan/shift.log | tail -n 20; exit 1; }
+	grep "^chain" $(CHECKS_DIR)/scan/shift.log
+	grep -q "^SCAN PASS" $(CHECKS_DIR)/scan/shift.log
+
+# no control output unknown after reset, from unknown registers and memories, and once with the tracker
+# primed at reset, so that it reads tap state never written, which must fail
+check-xstate: $(CELL_MODELS) $(RTL_FILES) tests/xstate_tb.sv tests/cases/xstate_primed_at_reset.patch
+	rm -rf $(CHECKS_DIR)/xstate/primed
+	mkdir -p $(CHECKS_DIR)/xstate/primed
+	cp -r rtl $(CHECKS_DIR)/xstate/primed/
+	patch -s -d $(CHECKS_DIR)/xstate/primed -p1 < tests/cases/xstate_primed_at_reset.patch
+	! $(call simulate,xstate_tb,$(MODELS) $(addprefix $(CHECKS_DIR)/xstate/primed/,$(RTL_FILES)) tests/xstate_tb.sv,,$(CHECKS_DIR)/xstate/primed.log)
+	grep -q "tx_data xxxxxxxxxxxx" $(CHECKS_DIR)/xstate/primed.log
+	$(call simulate,xstate_tb,$(MODELS) $(RTL_FILES) tests/xstate_tb.sv,,$(CHECKS_DIR)/xstate/reset.log) \
+		|| { grep -v warning $(CHECKS_DIR)/xstate/reset.log | tail -n 20; exit 1; }
+	grep "^xstate" $(CHECKS_DIR)/xstate/reset.log
+	grep -q "^XSTATE PASS" $(CHECKS_DIR)/xstate/reset.log
+
+# the two fixed latencies on every access of the sign-off bench's workload and bracket runs, and once with a
+# station added to each path, which must fail
+LATENCY_TESTS = workload brackets
+check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv tests/cases/latency_extra_station.patch
+	rm -rf $(CHECKS_DIR)/latency/extra_station
+	mkdir -p $(CHECKS_DIR)/latency/extra_station
+	cp -r rtl $(CHECKS_DIR)/latency/extra_station/
+	patch -s -d $(CHECKS_DIR)/latency/extra_station -p1 < tests/cases/latency_extra_station.patch
+	$(call simulate,latency_tb,$(MODELS) $(addprefix $(CHECKS_DIR)/latency/extra_station/,$(RTL_FILES)) $(BENCH_FILES) tests/latency_tb.sv,\
+		+test=workload,$(CHECKS_DIR)/latency/extra_station.log) || true
+	grep -q "^LATENCY FAIL" $(CHECKS_DIR)/latency/extra_station.log
+	grep -q "lane window: 5 to [0-9]* cycles" $(CHECKS_DIR)/latency/extra_station.log
+	grep -q "even taps 9 to 9 cycles over [1-9][0-9]*, odd taps 9 to 9" $(CHECKS_DIR)/latency/extra_station.log
+	for test in $(LATENCY_TESTS); do \
+		$(call simulate,latency_tb,$(MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv,+test=$$test,$(CHECKS_DIR)/latency/$$test.log) \
+			|| { grep -v warning $(CHECKS_DIR)/latency/$$test.log | tail -n 20; exit 1; }; \
+		grep "^FIGURE\|^sample-buffer\|^estimate-store\|^LATENCY" $(CHECKS_DIR)/latency/$$test.log; \
+		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency/$$test.log || exit 1; \
+	done
+
+# insertion and skew of core_clk and scan_clk at every corner, and the clock slew where the constraints limit it;
+# once with an SRAM clock pin hung late and a slew limit of 0.05 ns, which must fail
+check-clock-tree: $(LAYOUT_DB) scripts/clock_tree.tcl tests/cases/clock_tree_late_sram.tcl tests/cases/clock_slew_limit.sdc
+	mkdir -p $(CHECKS_DIR)
+	! CHECK_DB=$(LAYOUT_DB) CHECK_EDIT=tests/cases/clock_tree_late_sram.tcl CHECK_REPORT=$(CHECKS_DIR)/clock_tree_case.txt \
+		CHECK_CONSTRAINTS="func tests/cases/clock_slew_limit.sdc shift constraints/yildun_shift.sdc" \
+		$(call layout_check,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree_case.log)
+	grep -q "^FAIL core_clk typical_func: .* latest u_estimate_store.u_es1.u_mem/A_CLK" $(CHECKS_DIR)/clock_tree_case.txt
+	grep -q "^FAIL clock slew slow_func: .*(limit 0.05)" $(CHECKS_DIR)/clock_tree_case.txt
+	CHECK_DB=$(LAYOUT_DB) CHECK_REPORT=$(CHECKS_DIR)/clock_tree.txt $(if $(CLOCK_SPEF_DIR),CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
+		$(call layout_check,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log) \
+		|| { grep -v "^    " $(CHECKS_DIR)/clock_tree.txt; tail -n 5 $(CHECKS_DIR)/clock_tree.log; exit 1; }
+	grep -v "^    " $(CHECKS_DIR)/clock_tree.txt
+
+# cells and macros over the square core, and once on a core cut to four fifths of its width, which must fail
+check-utilization: $(LAYOUT_DB) scripts/utilization.tcl tests/cases/utilization_narrow_core.tcl
+	mkdir -p $(CHECKS_DIR)
+	! CHECK_DB=$(LAYOUT_DB) CHECK_EDIT=tests/cases/utilization_narrow_core.tcl $(OPENROAD) -exit scripts/utilization.tcl \
+		> $(CHECKS_DIR)/utilization_case.log 2>&1
+	grep -q "FAIL the core is not square" $(CHECKS_DIR)/utilization_case.log
+	CHECK_DB=$(LAYOUT_DB) $(OPENROAD) -exit scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
+		|| { grep "FAIL\|^core\|^util" $(CHECKS_DIR)/utilization.log; exit 1; }
+	grep "^core\|^utilization" $(CHECKS_DIR)/utilization.log
+
+# DC current of every supply segment and via from the sign-off run's power grid analysis against the LEF's
+# limits, and once on a strap and via carrying more than their limits, which must fail
+check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_strap.current.csv
+	mkdir -p $(CHECKS_DIR)
+	! python3 scripts/electromigration.py --lef $(TECH_LEF) --def tests/cases/em_strap.def \
+		--current VDD=tests/cases/em_strap.current.csv --report $(CHECKS_DIR)/electromigration_case.txt > /dev/null
+	grep -q "VDD Via4 array of 2 cuts at (50, 50): 1.000 mA over its limit of 0.800 mA" $(CHECKS_DIR)/electromigration_case.txt
+	python3 scripts/electromigration.py --lef $(TECH_LEF) --def $(SIGNOFF_DEF) --macros $(MACRO_LEFS) \
+		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv --current VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
+		--report $(CHECKS_DIR)/electromigration.txt
