@@ -41,7 +41,7 @@ The four functional clocks are asynchronous to each other. In ``func``, test_mod
 Sizing
 ------
 
-``LANES``, the number of correlator lanes, is 16, and may be 12, 16, 20 or 24. Lanes come in groups of four, each group with its own clock gate and its own copy of the training-symbol register. One estimate takes ceil(256 / LANES) passes of 1,024 cycles, 16,384 cycles at 16 lanes. At 12, 20 and 24 lanes the last pass runs past tap 255, and results from lane slot 256 up are dropped before the tracker.
+``LANES``, the number of correlator lanes, may be 12, 16, 20 or 24, and is 12. The value was set at the first synthesis as the one whose logic cells come nearest the estimate of 30,000 (35,700 at 12 lanes, 39,700 at 16; the run record on lane count has every value). Lanes come in groups of four, each group with its own clock gate and its own copy of the training-symbol register. One estimate takes ceil(256 / LANES) passes of 1,024 cycles, 22,528 cycles at 12 lanes and 16,384 at 16. At 12, 20 and 24 lanes the last pass runs past tap 255, and results from lane slot 256 up are dropped before the tracker.
 
 Arithmetic
 ----------
@@ -216,9 +216,9 @@ Between passes the window reloads in parallel from a snapshot taken LANES sample
 Least spacing of sequences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A window is complete 1,246 symbols after its sequence's first symbol. The passes then take 16,384 cycles, or 1,489.5 symbol times, during which the buffer does not write. The next window needs 32 symbols written before its first symbol. With two symbol times of margin for the pipeline and the FIFO, the least distance between the first symbols of two sequences is 1,247 + 1,491 + 32 = 2,770 symbols at 16 lanes.
+A window is complete 1,246 symbols after its sequence's first symbol. The passes then take ceil(256 / LANES) times 1,024 cycles, during which the buffer does not write, 2,048 symbol times at 12 lanes (1,489.5 at 16). The next window needs 32 symbols written before its first symbol. With two symbol times of margin for the pipeline and the FIFO, the least distance between the first symbols of two sequences is 1,247 + 2,048 + 2 + 32 = 3,329 symbols at 12 lanes, and 2,770 at 16.
 
 Estimate latency
 ~~~~~~~~~~~~~~~~
 
-From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles), the first window load 15 cycles, the passes 16,384 cycles, and the tracker's tail at most 40 cycles a tap for the last pass's 16 taps plus the pipeline, about 700 cycles. That is about 19,600 cycles at 16 lanes, against the limit of 27,456 cycles (three segments).
+From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles), the first window load 15 cycles, the passes 22,528 cycles at 12 lanes, and the tracker's tail at most 40 cycles a tap for the last pass's taps plus the pipeline, about 500 cycles. That is about 25,500 cycles at 12 lanes (19,600 at 16), against the limit of 27,456 cycles (three segments). A tracker write that waits for an interpolator burst adds up to 256 cycles.

@@ -1,5 +1,5 @@
 module correlator #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

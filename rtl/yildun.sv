@@ -1,5 +1,5 @@
 module yildun #(
-  parameter int LANES = 16
+  parameter int LANES = 12
 ) (
   input  logic        rx_clk,
   input  logic [9:0]  rx_data,
