@@ -43,7 +43,8 @@ if {[info exists ::env(SYNTH_LANES)]} {
 read_rtl -top yildun {*}$sources
 read_sdc $constraints
 
-synthesize -effort high
+# the inner stages guide the equivalence check of the layout's netlist
+synthesize -effort high -stages [file dirname $netlist]/stages
 report_results > $reports.results.txt
 report_cell_usage > $reports.cells.txt
 report_checks -path_count 20 > $reports.paths.txt
