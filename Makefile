@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 CONFIG := signoff/yildun.toml
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include tools/checks.mk
@@ -18,9 +19,6 @@ mutants:
 # constraints and taps on the placed design, every mode and corner
 early: $(FLOW_DIR)/8_detail_place.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/8_detail_place.def --out build/signoff_early
-
-# the landing checks
-test: mutants place check-floorplan flow-cases eqcheck early
 
 ci: test
 
@@ -152,3 +150,14 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 	python3 scripts/electromigration.py --lef $(TECH_LEF) --def $(SIGNOFF_DEF) --macros $(MACRO_LEFS) \
 		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv --current VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
 		--report $(CHECKS_DIR)/electromigration.txt
+
+# the test command: each landing check in turn, counted
+TESTS = mutants place check-floorplan flow-cases eqcheck early
+test:
+	@passed=0; failed=0; \
+	for target in $(TESTS); do \
+		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "failed: $$target"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

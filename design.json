@@ -62,13 +62,14 @@
   "files": [
    "model/yildun_model.sv",
    "tb/yildun_channel.sv",
+   "tb/yildun_scoreboard.sv",
    "tb/yildun_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload +lanes=12"
   ]
  },
  "spec": "doc/plan.rst",
