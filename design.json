@@ -69,7 +69,14 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload +lanes=12"
+   "+test=workload",
+   "+test=brackets",
+   "+test=doppler",
+   "+test=schedule",
+   "+test=rx_reset",
+   "+test=core_reset",
+   "+test=tx_reset",
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,5 +1,5 @@
 module pad_in (
-  input  logic pad,
+  input  wire  pad,
   output logic p2c
 );
 
