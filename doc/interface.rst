@@ -119,7 +119,7 @@ Every symbol passes the rx FIFO (8 entries) into the core. A symbol that finds t
 Framing and the slot schedule
 -----------------------------
 
-The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping, 0 for the first segment after a core reset), and segments since the last group start (0 to 1023, held at 1023, and 1023 until the first group start). A group start sets the group segment count to 0 on that segment, and the schedule of a newly committed set already applies to that segment's first symbol. Where two entries of SEQ_POS name the same symbol, the lower k is taken.
+The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping, 0 for the first segment after a core reset, one step for each segment start that the core receives, so segments lost while the rx port is in reset are not counted), and segments since the last group start (0 to 1023, held at 1023, and 1023 until the first group start). A group start sets the group segment count to 0 on that segment, and the schedule of a newly committed set already applies to that segment's first symbol. Where two entries of SEQ_POS name the same symbol, the lower k is taken.
 
 The active configuration gives six sequence positions SEQ_POS[k], k = 0 to 5, each a segment offset from the group start and a symbol index in that segment. Sequence k begins on the symbol where the group segment count and the symbol index equal SEQ_POS[k]. It is 1,024 symbols long. Its window runs from 32 symbols before its first symbol to 223 symbols after its last, 1,279 symbols in all, and its estimate has 256 taps, tap t for delay t - 32 symbols.
 
@@ -137,13 +137,13 @@ Bracket k of a group runs from its sequence k to sequence k + 1, and bracket 5 f
 Output
 ------
 
-Output segment m is the interpolated estimate for segment number m. It leaves during the segment whose number is m + OUT_DELAY. The host sets OUT_DELAY to at least the longest bracket plus 3 segments (the estimate latency), and to at most the span of any seven consecutive brackets. Inside these bounds every output segment uses the two estimates that bracket it, and the output does not depend on when an estimate was computed.
+Output segment m is the interpolated estimate for segment number m. It leaves during the segment whose number is m + OUT_DELAY. The host sets OUT_DELAY to at least the longest bracket plus 6 segments, and to at most the span of any seven consecutive brackets. The 6 segments are the estimate latency of 3 segments, counted from the sequence's last symbol, which can lie in the third segment after its first, and one segment for the interpolator to start. A write to OUT_DELAY takes effect at the next segment start. Inside these bounds every output segment uses the two estimates that bracket it, and the output does not depend on when an estimate was computed.
 
 Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with tx_valid at 1 for all 512: tap 0 I, tap 0 Q, tap 1 I, and on to tap 255 Q. tx_seg_start is 1 with the first word only. Each word is the 16-bit tap value rounded to 12 bits: (v + 8) >> 4 (arithmetic), saturated to -2048 to 2047. Between segments tx_valid is 0 and tx_data is 0. A segment is sent once it is complete in the output buffer and the tx port has finished the previous one, so the output runs at the segment rate with idle words between segments.
 
 No output segment is produced for m before the first estimate's segment number after a core reset. Until a second estimate exists, both ends of the bracket are the first estimate.
 
-If estimate e + 1 is not complete when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If estimate e itself is not complete, the segment is not produced and late estimate is raised. The interpolator writes a segment into half m mod 2 of the output buffer, or into the other half when only that one is free, and the tx port sends the halves in the order they were written. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
+If estimate e + 1 is not complete, or its sequence has not yet been detected, when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If estimate e itself is not complete, the segment is not produced and late estimate is raised. The interpolator writes a segment into half m mod 2 of the output buffer, or into the other half when only that one is free, and the tx port sends the halves in the order they were written. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
 
 SPI protocol
 ------------
@@ -195,7 +195,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
      - STATUS
      - RO
      - 0
-     - 0 primed, 1 commit_pending, 2 cfg_dropped, 3 buffer_hold, 15:8 estimates done (count, wraps), 31:16 field syncs seen (count, wraps)
+     - 0 primed, 1 commit_pending, 2 cfg_dropped, 3 buffer_hold (the sample buffer holds its writes for a correlation), 15:8 estimates done (count, wraps), 31:16 field syncs seen (count, wraps). The counts are cleared by rst_n alone
    * - 0x03
      - IRQ_STATUS
      - RW1C
@@ -289,7 +289,7 @@ Resets
 
 rst_n asserts every domain at once, asynchronously. Each domain (rx_clk, core_clk, tx_clk) releases on its own clock through a two-stage synchronizer. The SPI slave is cleared while rst_n is low or spi_cs_n is high, and needs no release on spi_sck. rst_n must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers 4 periods of the slowest clock. With rx_clk or tx_clk stopped, that domain leaves reset at its second edge after rst_n rises.
 
-CTRL.rx_reset, core_reset and tx_reset hold their domains in reset while they are 1. They reset the datapath only: the registers, the training table and the SPI slave keep their contents. The least length of a soft reset is 200 ns, which any CTRL write sequence exceeds (a write takes 2 us at 20 MHz).
+rst_n does not clear the SRAMs: the training table keeps its words, and the tap state and estimate store are treated as empty through the primed flag and the estimate table. CTRL.rx_reset, core_reset and tx_reset hold their domains in reset while they are 1. They reset the datapath only: the registers, the training table and the SPI slave keep their contents. The least length of a soft reset is 200 ns, which any CTRL write sequence exceeds (a write takes 2 us at 20 MHz).
 
 .. list-table::
    :header-rows: 1
