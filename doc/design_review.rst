@@ -106,7 +106,7 @@ Second review
    * - C1
      - with sequences at segments 0 to 80 and the next group's first at 156, segment 100 can be interpolated only after segment 159; no rule said which segment an output belongs to
      - serious
-     - output segment m leaves during segment m + OUT_DELAY, with OUT_DELAY at least the longest bracket plus 3; brackets and slots follow from m
+     - output segment m leaves during segment m + OUT_DELAY, with OUT_DELAY at least the longest bracket plus 6; brackets and slots follow from m
      - bench workload and bracket runs compare every output segment by its number
    * - C2
      - group start replaces the step and ratio of the previous group's last bracket while that bracket is still in use (gaps of 76 and 232 segments)
