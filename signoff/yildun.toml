@@ -33,3 +33,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan chains and their enable on the scan flops are added by the layout flow; scan_en is 0 in functional use"
