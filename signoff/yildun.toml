@@ -38,3 +38,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 hold = { scan_en = 0 }
 stage = "layout"
 reason = "the scan chains and their enable on the scan flops are added by the layout flow; scan_en is 0 in functional use"
+
+[[timing.macro_pin]]
+name = ["u_pad_tx_data_*.u_pad/pad", "u_pad_tx_valid.u_pad/pad", "u_pad_tx_seg_start.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad"]
+reason = "the 10 pF board load on each output lies above the 16 mA pad's Liberty capacitance and slew limits but inside its own delay tables, which reach 30 pF"
