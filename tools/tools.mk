@@ -62,6 +62,33 @@ $(call stamp,detail_place): $(FLOW_DIR)/7_scan_stitch.odb $(FLOW_COMMON) flow/de
 $(FLOW_DIR)/8_detail_place.odb: $(call stamp,detail_place)
 	$(call run_stage,detail_place)
 
+# clock trees, routing and the ECO: two modes' timing scenes stay loaded, so these stages run without --no-guess
+LAYPNR_BACK = $(LAYPNR) -threads $(TOOL_THREADS) -exit tools/stage.tcl
+run_back_stage = FLOW_STAGE=$(1) FLOW_DIR=$(FLOW_DIR) $(LAYPNR_BACK) > $(FLOW_DIR)/$(1).log 2>&1 \
+	|| { tail -n 20 $(FLOW_DIR)/$(1).log; exit 1; }
+BACK_COMMON = $(FLOW_COMMON) flow/scenes.tcl
+
+$(call stamp,cts): $(FLOW_DIR)/8_detail_place.odb $(BACK_COMMON) flow/cts.tcl
+$(FLOW_DIR)/9_cts.odb: $(call stamp,cts)
+	$(call run_back_stage,cts)
+$(call stamp,global_route): $(FLOW_DIR)/9_cts.odb $(BACK_COMMON) flow/global_route.tcl
+$(FLOW_DIR)/10_global_route.odb: $(call stamp,global_route)
+	$(call run_back_stage,global_route)
+$(call stamp,route): $(FLOW_DIR)/10_global_route.odb $(BACK_COMMON) flow/route.tcl
+$(FLOW_DIR)/11_route.odb: $(call stamp,route)
+	$(call run_back_stage,route)
+$(FLOW_DIR)/11_route.def: $(FLOW_DIR)/11_route.odb ;
+
+# the ECO reads the sign-off run's parasitics of the routed database
+$(call stamp,eco): $(FLOW_DIR)/11_route.odb $(BACK_COMMON) flow/eco.tcl
+$(FLOW_DIR)/12_eco.odb: $(call stamp,eco)
+	$(call run_back_stage,eco)
+
+.PHONY: cts route eco
+cts: $(FLOW_DIR)/9_cts.odb
+route: $(FLOW_DIR)/11_route.odb
+eco: $(FLOW_DIR)/12_eco.odb
+
 .PHONY: synth floorplan global-place place check-floorplan flow-cases eq-inputs eqcheck-case eqcheck FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/5_power_grid.odb
