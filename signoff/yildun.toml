@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/yildun.v"
-def = "build/flow/6_final.def"
+def = "build/flow/11_route.def"
 gds = "build/flow/yildun.gds"
 
 [[mode]]
@@ -42,3 +42,11 @@ reason = "the scan chains and their enable on the scan flops are added by the la
 [[timing.macro_pin]]
 name = ["u_pad_tx_data_*.u_pad/pad", "u_pad_tx_valid.u_pad/pad", "u_pad_tx_seg_start.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad"]
 reason = "the 10 pF board load on each output lies above the 16 mA pad's Liberty capacitance and slew limits but inside its own delay tables, which reach 30 pF"
+
+# the flow's own views, with the pads and bond pads that the kit's default list leaves out
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/spice/sg13g2_io.spi"]
