@@ -61,7 +61,7 @@ proc add_clock_buffer {name location input} {
     lassign $location x y
     $inst setLocation [dbu $x] [dbu $y]
     $inst setPlacementStatus PLACED
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm A] connect $input
     [$inst findITerm X] connect $output
@@ -238,7 +238,7 @@ proc delay_pin {pin cell} {
     set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
     $inst setDoNotTouch 0
     $net setDoNotTouch 0
-    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clock_delay -net_name clock_delay]
+    set_dont_touch [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -buffer_name clock_delay -net_name clock_delay_net]
     $inst setDoNotTouch [lindex $kept 0]
     $net setDoNotTouch [lindex $kept 1]
 }
