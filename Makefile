@@ -47,7 +47,8 @@ scan_lengths = $$(awk '{printf "+length%s=%s +inverted%s=%s ", $$2, $$NF, $$2, $
 
 # the latest layout unless told: the netlist and database that the scan, clock and utilization checks read
 SCAN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
-LAYOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/6_final.def $(FLOW_DIR)/9_cts.def) $(FLOW_DIR)/8_detail_place.def)
+PLACED_DB ?= $(FLOW_DIR)/8_detail_place.def
+LAYOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/12_eco.def $(FLOW_DIR)/11_route.def $(FLOW_DIR)/9_cts.def) $(FLOW_DIR)/8_detail_place.def)
 SIGNOFF_DIR ?= build/signoff/yildun
 # set to $(SIGNOFF_DIR)/parasitics, with LAYOUT_DB at $(SIGNOFF_DEF), to time the trees on the sign-off run's extraction
 CLOCK_SPEF_DIR ?=
@@ -57,7 +58,7 @@ SIGNOFF_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("sign
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
 .PHONY: checks check-scan check-xstate check-latency check-clock-tree check-utilization check-em
-checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em
+checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-signal-layers
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -130,13 +131,13 @@ check-clock-tree: $(LAYOUT_DB) scripts/clock_tree.tcl tests/cases/clock_tree_lat
 		|| { grep -v "^    " $(CHECKS_DIR)/clock_tree.txt; tail -n 5 $(CHECKS_DIR)/clock_tree.log; exit 1; }
 	grep -v "^    " $(CHECKS_DIR)/clock_tree.txt
 
-# cells and macros over the square core, and once on a core cut to four fifths of its width, which must fail
-check-utilization: $(LAYOUT_DB) scripts/utilization.tcl tests/cases/utilization_narrow_core.tcl
+# cells and macros over the square core at placement, where the core is sized, and once on a core cut to four fifths of its width, which must fail
+check-utilization: $(PLACED_DB) scripts/utilization.tcl tests/cases/utilization_narrow_core.tcl
 	mkdir -p $(CHECKS_DIR)
-	! CHECK_DB=$(LAYOUT_DB) CHECK_EDIT=tests/cases/utilization_narrow_core.tcl $(OPENROAD) -exit scripts/utilization.tcl \
+	! CHECK_DB=$(PLACED_DB) CHECK_EDIT=tests/cases/utilization_narrow_core.tcl $(OPENROAD) -exit scripts/utilization.tcl \
 		> $(CHECKS_DIR)/utilization_case.log 2>&1
 	grep -q "FAIL the core is not square" $(CHECKS_DIR)/utilization_case.log
-	CHECK_DB=$(LAYOUT_DB) $(OPENROAD) -exit scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
+	CHECK_DB=$(PLACED_DB) $(OPENROAD) -exit scripts/utilization.tcl > $(CHECKS_DIR)/utilization.log 2>&1 \
 		|| { grep "FAIL\|^core\|^util" $(CHECKS_DIR)/utilization.log; exit 1; }
 	grep "^core\|^utilization" $(CHECKS_DIR)/utilization.log
 
@@ -171,3 +172,25 @@ $(FLOW_DIR)/yildun.gds: $(call stamp,gds)
 		|| { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 gds: $(FLOW_DIR)/yildun.gds
 .PHONY: gds
+
+# the README's picture, the bus plan's figures and the bonding diagram, from the finished layout
+layout-image: $(FLOW_DIR)/yildun.gds scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png
+bus-plan: scripts/bus_plan.py
+	mkdir -p build/docs
+	python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS) > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
+	cat build/docs/bus_plan.txt
+bonding-diagram: scripts/bonding_diagram.py
+	mkdir -p build/docs
+	python3 scripts/bonding_diagram.py --def $(SIGNOFF_DEF) --output doc/bonding.png > build/docs/bonding.txt
+	cat build/docs/bonding.txt
+.PHONY: layout-image bus-plan bonding-diagram
+
+# no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
+check-signal-layers:
+	mkdir -p $(CHECKS_DIR)
+	python3 tests/cases/signal_layers_topmetal.py $(SIGNOFF_DEF) $(CHECKS_DIR)/signal_layers_case.def
+	! python3 scripts/signal_layers.py --def $(CHECKS_DIR)/signal_layers_case.def > $(CHECKS_DIR)/signal_layers_case.log
+	grep -q "on TopMetal1" $(CHECKS_DIR)/signal_layers_case.log
+	python3 scripts/signal_layers.py --def $(SIGNOFF_DEF)
+.PHONY: check-signal-layers
