@@ -19,6 +19,12 @@ module reset_sync (
   end
 
   // scan shifts through both stages, so the domain takes the pad reset directly
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // a kit mux keeps the raw reset off the released one, which synthesis would otherwise merge with it
+  sg13g2_mux2_1 u_bypass (
+    .A0(stage2),
+    .A1(rst_n_in),
+    .S(test_mode),
+    .X(rst_n_out)
+  );
 
 endmodule

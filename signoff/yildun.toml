@@ -50,3 +50,55 @@ lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platfo
 gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
        "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
 netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/spice/sg13g2_io.spi"]
+
+# crossings, by interface
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_reg_reset_sync.stage2"]
+to = ["u_spi_slave.*"]
+modes = ["func"]
+reason = "the SPI slave is cleared asynchronously while the chip is in reset or spi_cs_n is high, and needs no release on the idle spi_sck: its first rising edge comes at least 10 ns after spi_cs_n falls"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "u_regfile.ctrl"]
+to = ["*.u_cg.u_icg.GATE"]
+modes = ["func"]
+reason = "a unit's clock gate opens while the unit is held in reset, so that its registers see the reset; the enable changes only while the unit's reset is asserted"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously everywhere and each domain releases it through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regfile.ctrl"]
+modes = ["func"]
+reason = "the soft-reset bits of CTRL assert the rx, core and tx resets asynchronously, and each domain releases them through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_port.u_fifo.rd_gray", "u_rx_port.u_fifo.wr_gray", "u_rx_port.u_overflow_sync.src_toggle", "u_spi_slave.read_toggle", "u_spi_slave.reply_toggle", "u_spi_slave.write_toggle", "u_tx_port.g_half[*].u_give.src_toggle", "u_tx_port.g_half[*].u_return.src_toggle"]
+reason = "Gray pointers of the rx FIFO, and toggles of the overflow event, the SPI hand-overs and the output-buffer halves, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_port.u_fifo.entry"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.write_address", "u_spi_slave.write_data", "u_spi_slave.read_address"]
+reason = "the SPI request is held from its toggle until the core has taken it through the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spi_slave.reply"]
+reason = "the reply is held from its toggle until the SPI side loads it after the synchronized toggle, within the 8 dummy clocks"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain or edge, transparent only while shifting"
