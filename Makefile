@@ -168,7 +168,7 @@ FINAL_DEF ?= $(FLOW_DIR)/11_route.def
 $(call stamp,gds): $(FINAL_DEF) flow/gds.py
 $(FLOW_DIR)/yildun.gds: $(call stamp,gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/gds.py \
-		-rd def_file=$(FINAL_DEF) -rd design=yildun -rd output_file=$@ > $(FLOW_DIR)/gds.log 2>&1 \
+		-rd def_file=$(FINAL_DEF) -rd design=yildun -rd output_file=$@ -rd threads=$(TOOL_THREADS) > $(FLOW_DIR)/gds.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/gds.log; exit 1; }
 gds: $(FLOW_DIR)/yildun.gds
 .PHONY: gds

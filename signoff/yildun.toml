@@ -35,9 +35,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "the scan chains and their enable on the scan flops are added by the layout flow; scan_en is 0 in functional use"
+reason = "the scan chains, their enable on the scan flops and the chain ends on tx_data[3:0] are added by the layout flow; scan_en and test_mode are 0 in functional use"
 
 [[timing.macro_pin]]
 name = ["u_pad_tx_data_*.u_pad/pad", "u_pad_tx_valid.u_pad/pad", "u_pad_tx_seg_start.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad"]
