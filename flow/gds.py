@@ -4,6 +4,8 @@ import sys
 
 import klayout.db as db
 
+threads = int(threads)
+
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
 sram_views = os.path.join(kit, "libs.ref", "sg13g2_sram")
@@ -69,7 +71,9 @@ layout.read(output_file + ".sealed.gds")
 top = layout.top_cell()
 for instance in list(top.each_inst()):
     if instance.cell.name.lower().startswith("sealring"):
+        ring = instance.cell_index
         instance.flatten()
+        layout.prune_cell(ring, -1)
 dbu = layout.dbu
 box = top.bbox()
 
@@ -85,13 +89,39 @@ def shapes(layer, datatype):
     return db.Region(top.begin_shapes_rec(index))
 
 
-def squares(size, pitch):
+# squares at a pitch along x, in rows at the given offsets within each period along y
+def squares(size, pitch, rows=(0.0,), period=None):
+    period = um(period or pitch)
     grid = db.Region()
     grid.merged_semantics = False
     for x in range(box.left + um(pitch), box.right - um(pitch), um(pitch)):
-        for y in range(box.bottom + um(pitch), box.top - um(pitch), um(pitch)):
-            grid.insert(db.Box(x, y, x + um(size), y + um(size)))
+        for base in range(box.bottom + period, box.top - period, period):
+            for row in rows:
+                y = base + um(row)
+                grid.insert(db.Box(x, y, x + um(size), y + um(size)))
     return grid
+
+
+# squares whose grown keep-out touches nothing, tile by tile on all threads; each square lies inside one tile
+def fill_squares(size, pitch, inputs, keep_out):
+    grid = layout.layer()
+    top.shapes(grid).insert(squares(size, pitch))
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.input("grid", top.begin_shapes_rec(grid))
+    for name, source in inputs.items():
+        processor.input(name, source)
+    processor.tile_size(150 * pitch, 150 * pitch)
+    gap = (pitch - size) / 2
+    processor.tile_origin(box.left * dbu + pitch - gap, box.bottom * dbu + pitch - gap)
+    processor.tile_border(6.0, 6.0)
+    found = db.Region()
+    processor.output("found", found)
+    processor.queue(f"_output(found, (grid & _tile).not_interacting({keep_out}))")
+    processor.execute("fill")
+    layout.delete_layer(grid)
+    return found
 
 
 seal = shapes(39, 0)
@@ -105,28 +135,33 @@ for instance in top.each_inst():
         outlines.insert(instance.bbox())
 device_space = inside - outlines.sized(um(1.1))
 
-# Activ and GatPoly fill share the free space in bands of 20 um, so that the two never meet
-bands = [db.Region(), db.Region()]
-for number, bottom in enumerate(range(box.bottom, box.top, um(20.0))):
-    bands[number % 2].insert(db.Box(box.left, bottom, box.right, min(bottom + um(18.8), box.top)))
+# Activ and GatPoly fill take turns, four rows of one and five of the other in each 37.4 um, so that they never meet
+activ_rows = [4.6 * row for row in range(4)]
+gatpoly_rows = [18.4 + 3.8 * row for row in range(5)]
 
-# layer, square, pitch, and the space to the layer's own shapes or the room that is given
-plans = [(1, 3.4, 5.0, device_space & bands[0]), (5, 3.0, 3.8, device_space & bands[1])]
-plans += [(layer, 3.0, 4.2, 0.5) for layer in (8, 10, 30, 50, 67)]
-plans += [(126, 5.0, 8.0, 3.1), (134, 5.0, 8.0, 3.1)]
-trans = shapes(26, 0).sized(um(1.0)) + shapes(160, 0)
-for layer, size, pitch, room in plans:
-    candidates = squares(size, pitch)
-    if isinstance(room, db.Region):
-        fill = candidates.inside(room)
-    else:
-        taken = shapes(layer, 0) + shapes(layer, 2)
-        if layer in (126, 134):
-            taken += shapes(9, 0)
-        taken = taken.sized(um(room)) + shapes(layer, 23) + shapes(layer, 24) + trans
-        fill = candidates.inside(inside).not_interacting(taken)
-    top.shapes(layout.layer(layer, 22)).insert(fill)
-    print(f"fill on layer {layer}: {fill.count()} squares")
+
+def layer(number, datatype):
+    return top.begin_shapes_rec(layout.layer(number, datatype))
+
+
+fills = {}
+fills[1] = squares(3.4, 4.6, activ_rows, 37.4).inside(device_space)
+fills[5] = squares(3.0, 3.8, gatpoly_rows, 37.4).inside(device_space)
+
+# metals keep 0.5 um from their own shapes, the top metals 3.1 um and away from the pad openings
+outside = db.Region(box) - inside
+for number in (8, 10, 30, 50, 67, 126, 134):
+    room = 3.1 if number in (126, 134) else 0.5
+    inputs = {"own": layer(number, 0), "pin": layer(number, 2), "nofill": layer(number, 23), "slit": layer(number, 24),
+              "trans": layer(26, 0), "barred": layer(160, 0), "openings": layer(9, 0), "outside": outside}
+    keep_out = f"(own + pin).sized({um(room)}) + nofill + slit + trans.sized({um(1.0)}) + barred + outside"
+    if number in (126, 134):
+        keep_out += f" + openings.sized({um(room)})"
+    fills[number] = fill_squares(3.0 if room < 1 else 5.0, 4.2 if room < 1 else 8.0, inputs, keep_out)
+
+for number, found in fills.items():
+    top.shapes(layout.layer(number, 22)).insert(found)
+    print(f"fill on layer {number}: {found.count()} squares")
 
 layout.write(output_file)
 for step_file in (output_file + ".merged.gds", output_file + ".sealed.gds"):
