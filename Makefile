@@ -22,9 +22,14 @@ early: $(FLOW_DIR)/8_detail_place.def
 
 ci: test
 
-# the whole sign-off on the finished layout
+# the whole sign-off: the routed layout's parasitics for the ECO, then every check on the ECO's layout and GDS,
+# then the project's own checks
 signoff:
+	$(MAKE) route
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
+	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
 	signoff run $(CONFIG) --out build/signoff/yildun
+	$(MAKE) checks
 
 record:
 	signoff run $(CONFIG) --record --out build/signoff/yildun
@@ -52,7 +57,7 @@ LAYOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/12_eco.def $(FLOW_DIR)/11_route.
 SIGNOFF_DIR ?= build/signoff/yildun
 # set to $(SIGNOFF_DIR)/parasitics, with LAYOUT_DB at $(SIGNOFF_DEF), to time the trees on the sign-off run's extraction
 CLOCK_SPEF_DIR ?=
-SIGNOFF_DEF ?= $(shell python3 -c 'import tomllib; print(tomllib.load(open("signoff/yildun.toml", "rb"))["files"]["def"])')
+SIGNOFF_DEF ?= $(FLOW_DIR)/12_eco.def
 
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
@@ -164,7 +169,7 @@ test:
 	test $$failed -eq 0
 
 # the GDS of the final layout, with seal ring and fill, by KLayout
-FINAL_DEF ?= $(FLOW_DIR)/11_route.def
+FINAL_DEF ?= $(FLOW_DIR)/12_eco.def
 $(call stamp,gds): $(FINAL_DEF) flow/gds.py
 $(FLOW_DIR)/yildun.gds: $(call stamp,gds)
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz -r flow/gds.py \

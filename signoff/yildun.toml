@@ -2,9 +2,13 @@ include = "signoff/yildun.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout judged: the ECO database, or the routed one for the parasitics that the ECO reads
+[vars]
+layout = "build/flow/12_eco"
+
 [files]
 synth = "build/synth/yildun.v"
-def = "build/flow/11_route.def"
+def = "$layout.def"
 gds = "build/flow/yildun.gds"
 
 [[mode]]
@@ -58,13 +62,6 @@ from = ["rst_n", "u_reg_reset_sync.stage2"]
 to = ["u_spi_slave.*"]
 modes = ["func"]
 reason = "the SPI slave is cleared asynchronously while the chip is in reset or spi_cs_n is high, and needs no release on the idle spi_sck: its first rising edge comes at least 10 ns after spi_cs_n falls"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "u_regfile.ctrl"]
-to = ["*.u_cg.u_icg.GATE"]
-modes = ["func"]
-reason = "a unit's clock gate opens while the unit is held in reset, so that its registers see the reset; the enable changes only while the unit's reset is asserted"
 
 [[crossing]]
 scheme = "reset"

@@ -88,6 +88,7 @@ $(FLOW_DIR)/12_eco.odb: $(call stamp,eco)
 cts: $(FLOW_DIR)/9_cts.odb
 route: $(FLOW_DIR)/11_route.odb
 eco: $(FLOW_DIR)/12_eco.odb
+$(FLOW_DIR)/12_eco.def: $(FLOW_DIR)/12_eco.odb ;
 
 .PHONY: synth floorplan global-place place check-floorplan flow-cases eq-inputs eqcheck-case eqcheck FORCE
 synth: $(SYNTH_NETLIST)
