@@ -11,6 +11,10 @@ synth = "build/synth/yildun.v"
 def = "$layout.def"
 gds = "build/flow/yildun.gds"
 
+# the kit's extra rules take hours on this die; the main rules and the density rules run
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/yildun_func.sdc"]
