@@ -1,3 +1,3 @@
-# the output buffer moved 171 um up, onto the second estimate-store SRAM
+# the output buffer moved up, onto the second estimate-store SRAM
 set index [lsearch -exact $macro_places u_ob/u_mem]
-lset macro_places [expr {$index + 1}] {1064 1400}
+lset macro_places [expr {$index + 1}] {1162 1500}
