@@ -102,25 +102,49 @@ def squares(size, pitch, rows=(0.0,), period=None):
     return grid
 
 
+def processor_for(inputs, tile, origin):
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    for name, source in inputs.items():
+        processor.input(name, source)
+    processor.tile_size(tile, tile)
+    processor.tile_origin(*origin)
+    processor.tile_border(6.0, 6.0)
+    return processor
+
+
 # squares whose grown keep-out touches nothing, tile by tile on all threads; each square lies inside one tile
 def fill_squares(size, pitch, inputs, keep_out):
     grid = layout.layer()
     top.shapes(grid).insert(squares(size, pitch))
-    processor = db.TilingProcessor()
-    processor.dbu = dbu
-    processor.threads = threads
-    processor.input("grid", top.begin_shapes_rec(grid))
-    for name, source in inputs.items():
-        processor.input(name, source)
-    processor.tile_size(150 * pitch, 150 * pitch)
     gap = (pitch - size) / 2
-    processor.tile_origin(box.left * dbu + pitch - gap, box.bottom * dbu + pitch - gap)
-    processor.tile_border(6.0, 6.0)
+    processor = processor_for(inputs | {"grid": top.begin_shapes_rec(grid)}, 150 * pitch,
+                              (box.left * dbu + pitch - gap, box.bottom * dbu + pitch - gap))
     found = db.Region()
     processor.output("found", found)
     processor.queue(f"_output(found, (grid & _tile).not_interacting({keep_out}))")
     processor.execute("fill")
     layout.delete_layer(grid)
+    return found
+
+
+# in tiles of 100 um still under the target, the rest of the free space cut into pieces of at most 4.4 um,
+# 0.6 um apart and 1 um wide at least; the squares alone leave the logic's Metal2 and Metal3 under 25 % in 800 um windows
+def top_up(inputs, keep_out, target):
+    mesh = layout.layer()
+    top.shapes(mesh).insert(squares(4.4, 5.0))
+    processor = processor_for(inputs | {"mesh": top.begin_shapes_rec(mesh)}, 100.0,
+                              (box.left * dbu + 4.7, box.bottom * dbu + 4.7))
+    found = db.Region()
+    processor.output("found", found)
+    processor.var("target", target)
+    opened = "sized(-500).sized(500)"
+    processor.queue(f"var covered = ((own + pin + placed) & _tile).area; "
+                    f"var room = ((_tile - ({keep_out})).{opened} & mesh & _tile).{opened}; "
+                    f"_output(found, covered < target * _tile.area ? room : room - room)")
+    processor.execute("fill")
+    layout.delete_layer(mesh)
     return found
 
 
@@ -148,16 +172,19 @@ fills = {}
 fills[1] = squares(3.4, 4.6, activ_rows, 37.4).inside(device_space)
 fills[5] = squares(3.0, 3.8, gatpoly_rows, 37.4).inside(device_space)
 
-# metals keep 0.5 um from their own shapes, the top metals 3.1 um and away from the pad openings
+# metals keep 0.45 um from their own shapes, the top metals 3.1 um and away from the pad openings
 outside = db.Region(box) - inside
 for number in (8, 10, 30, 50, 67, 126, 134):
-    room = 3.1 if number in (126, 134) else 0.5
+    room = 3.1 if number in (126, 134) else 0.45
     inputs = {"own": layer(number, 0), "pin": layer(number, 2), "nofill": layer(number, 23), "slit": layer(number, 24),
               "trans": layer(26, 0), "barred": layer(160, 0), "openings": layer(9, 0), "outside": outside}
     keep_out = f"(own + pin).sized({um(room)}) + nofill + slit + trans.sized({um(1.0)}) + barred + outside"
     if number in (126, 134):
-        keep_out += f" + openings.sized({um(room)})"
-    fills[number] = fill_squares(3.0 if room < 1 else 5.0, 4.2 if room < 1 else 8.0, inputs, keep_out)
+        fills[number] = fill_squares(5.0, 8.0, inputs, keep_out + f" + openings.sized({um(room)})")
+        continue
+    squared = fill_squares(3.0, 4.2, inputs, keep_out)
+    inputs["placed"] = squared
+    fills[number] = squared + top_up(inputs, keep_out + f" + placed.sized({um(0.6)})", 0.33)
 
 for number, found in fills.items():
     top.shapes(layout.layer(number, 22)).insert(found)
