@@ -222,3 +222,53 @@ Estimate latency
 ~~~~~~~~~~~~~~~~
 
 From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles), the first window load 15 cycles, the passes 22,528 cycles at 12 lanes, and the tracker's tail at most 40 cycles a tap for the last pass's taps plus the pipeline, about 500 cycles. That is about 25,500 cycles at 12 lanes (19,600 at 16), against the limit of 27,456 cycles (three segments). A tracker write that waits for an interpolator burst adds up to 256 cycles.
+
+Floorplan
+---------
+
+The core is square and sized at RTL freeze for 52% utilization at placement. At 12 lanes the placed cells take 0.758 mm2 and the SRAMs 1.013 mm2, so the core is 1,848.48 by 1,848.42 um (489 rows of 3.78 um, 3,851 sites of 0.48 um) and holds 51.8%. The pad ring adds 360 um a side (180 um pads, 70 um bond pads, 70 um to the seal ring and 40 um from the pads to the core), so the die is 2,570 um square. Clock tree, repair and ECO cells bring the core to 53.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - lower left (core, um)
+     - orientation
+     - pin edge faces
+   * - u_sb0, u_sb1
+     - (0, 0), (457, 0)
+     - MX
+     - north, the sample-buffer channel
+   * - u_sb2, u_sb3
+     - (0, 281), (457, 281)
+     - R0
+     - south, the same channel
+   * - u_tt
+     - (914, 0)
+     - MX
+     - north, towards the window and the lanes
+   * - u_ts
+     - (0, 1428)
+     - MX
+     - north
+   * - u_ob
+     - (1162, 1327)
+     - MX
+     - north, beside the east pads
+   * - u_es0, u_es1
+     - (0, 1656), (1063, 1656)
+     - R0
+     - south, the estimate channel
+
+The south and west macros keep the places of the trial floorplan, and the north and east ones keep their distance from the far edges of the larger core. Rows stop 10 um beside and 5 um above and below each SRAM. The flow places the macros by query from this table (flow/settings.tcl), and the floorplan check holds the placed design to it.
+
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power grid. Only Metal5 is open over an SRAM.
+
+Clock, power and test
+---------------------
+
+core_clk enters at the first south pad beside the south-west corner. Three trunk buffers on Metal4 and Metal5, at double width and spacing, take it to the core centre, where two bar buffers feed four quadrant taps. The tree builder then serves each quadrant's registers and clock gates, and the SRAM clock pins are balanced with the flops with no advance. rx_clk, tx_clk and spi_sck get short trees of their own. In shift mode the three test clock muxes hang the other domains on the core_clk tree. scan_en has its own buffer tree with a fanout of 8 at most.
+
+The core ring on TopMetal1 and TopMetal2 is fed by the VDD and VSS pads of each side. Straps run on TopMetal1 (vertical) and TopMetal2 (horizontal), with Metal1 rails. Each SRAM has a Metal5 band over its interface zone for VDD! and VSS!, and Metal5 straps over its array for VDDARRAY! and VSS!, joined to TopMetal1.
+
+Every flop is a scan flop with a reset. The flow swaps the flops after the floorplan and stitches four chains by location after global placement, with lockup latches where a chain changes clock domain or edge. Each chain starts at an rx_data pad and ends at a tx_data pad through the test mux, and no chain ends on a synchronizer's first stage.

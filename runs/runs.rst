@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (hold at the fast corner where given), in ns. Placement rows are timed with ideal clocks and estimated wires. Area is cells (without macros) in mm2, with the utilization of the core.
+Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (hold at the fast corner where given), in ns. Placement rows are timed with ideal clocks and estimated wires; routed rows with the flow's own extraction, and the ECO row by the sign-off run. Area is cells (without macros) in mm2, with the utilization of the core.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +51,32 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - not routed
      - not routed
      - 0.763 (52.0%)
+   * - route-12
+     - 12, 1,848 um
+     - detailed route
+     - +0.415
+     - 0
+     - +0.028
+     - none left
+     - 0
+     - 0.804 (53.2%)
+   * - route-12-resetmux
+     - 12, 1,848 um
+     - detailed route
+     - +0.760
+     - 0
+     - +0.031
+     - 469 tracks at global route, none after
+     - 0
+     - 0.794 (53%)
+   * - eco-12
+     - 12, 1,848 um
+     - ECO on the routed database
+     - +0.760
+     - 0
+     - +0.104 (sign-off before the ECO: -0.005)
+     - none left
+     - 0
+     - 0.795 (53.3%)
+
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_.
