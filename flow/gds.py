@@ -129,22 +129,28 @@ def fill_squares(size, pitch, inputs, keep_out):
     return found
 
 
-# in tiles of 100 um still under the target, the rest of the free space cut into pieces of at most 4.4 um,
-# 0.6 um apart and 1 um wide at least; the squares alone leave the logic's Metal2 and Metal3 under 25 % in 800 um windows
-def top_up(inputs, keep_out, target):
-    mesh = layout.layer()
-    top.shapes(mesh).insert(squares(4.4, 5.0))
-    processor = processor_for(inputs | {"mesh": top.begin_shapes_rec(mesh)}, 100.0,
-                              (box.left * dbu + 4.7, box.bottom * dbu + 4.7))
+# tile by tile (100 um) below the target, the free space cut by a mesh into pieces 1 um wide at least:
+# pieces of 3 um where that reaches the target, else of 4.4 um, all 5 um apart. Squares on one grid
+# overfilled the upper metals' global density and left the logic's Metal2 and Metal3 under 25 %.
+def fill_to_target(inputs, keep_out, target):
+    meshes = {}
+    for name, size in (("sparse", 3.0), ("dense", 4.4)):
+        meshes[name] = layout.layer()
+        top.shapes(meshes[name]).insert(squares(size, 5.0))
+        inputs = inputs | {name: top.begin_shapes_rec(meshes[name])}
+    processor = processor_for(inputs, 100.0, (box.left * dbu + 4.7, box.bottom * dbu + 4.7))
     found = db.Region()
     processor.output("found", found)
     processor.var("target", target)
     opened = "sized(-500).sized(500)"
-    processor.queue(f"var covered = ((own + pin + placed) & _tile).area; "
-                    f"var room = ((_tile - ({keep_out})).{opened} & mesh & _tile).{opened}; "
-                    f"_output(found, covered < target * _tile.area ? room : room - room)")
+    processor.queue(f"var goal = target * _tile.area - ((own + pin) & _tile).area; "
+                    f"var free = (_tile - ({keep_out})).{opened}; "
+                    f"var sparse = (free & sparse & _tile).{opened}; "
+                    f"var dense = (free & dense & _tile).{opened}; "
+                    f"_output(found, goal <= 0 ? free - free : (sparse.area >= goal ? sparse : dense))")
     processor.execute("fill")
-    layout.delete_layer(mesh)
+    for mesh in meshes.values():
+        layout.delete_layer(mesh)
     return found
 
 
@@ -182,9 +188,7 @@ for number in (8, 10, 30, 50, 67, 126, 134):
     if number in (126, 134):
         fills[number] = fill_squares(5.0, 8.0, inputs, keep_out + f" + openings.sized({um(room)})")
         continue
-    squared = fill_squares(3.0, 4.2, inputs, keep_out)
-    inputs["placed"] = squared
-    fills[number] = squared + top_up(inputs, keep_out + f" + placed.sized({um(0.6)})", 0.33)
+    fills[number] = fill_to_target(inputs, keep_out, 0.38)
 
 for number, found in fills.items():
     top.shapes(layout.layer(number, 22)).insert(found)

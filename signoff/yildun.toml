@@ -103,3 +103,7 @@ reason = "the reply is held from its toggle until the SPI side loads it after th
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock domain or edge, transparent only while shifting"
+
+[[retimed]]
+registers = ["u_doppler.queue_dropped*", "u_doppler.queue_group_last*", "u_doppler.job_dropped", "u_doppler.job_group_last"]
+reason = "synthesis re-encoded the flag bits of the tracker's descriptor queue; the equivalence check of the placed netlist against the RTL (make eqcheck) proves them, and the random runs cover what they feed"
