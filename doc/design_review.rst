@@ -117,12 +117,12 @@ Second review
      - the residual over a gap is filtered unscaled: with a ratio of 34, gain 1/8 and a 2 degree error the step error grows from group to group
      - serious
      - the residual is multiplied by the bracket's reciprocal ratio before the filter
-     - bench Doppler run across a gap with a large ratio
+     - bench Doppler run across a gap with a ratio of 6.5 (a ratio of 34 is not yet run)
    * - C4
      - the scan capture cycle is timed in neither mode, so a crossing can fail hold on the tester
      - moderate
      - the flow's constraints leave scan_en free, so capture paths on scan_clk are timed and their hold repaired
-     - flow timing with scan_en free
+     - open: the layout's constraints leave scan_en free in functional clocking only, so the capture cycle with test clocking is not yet timed
    * - C5
      - a group start during a half-written configuration activates new positions with old steps
      - serious
@@ -132,4 +132,4 @@ Second review
      - at 20 and 24 lanes an interpolator burst of 256 cycles delays tracker writes, and the next pass overwrites results still in the unload chain
      - moderate
      - the sequencer waits at the end of a pass until the unload chain is empty
-     - the project's simulation at 24 lanes
+     - the bench at 16, 20 and 24 lanes (tb/bench_lanes.sh) and the correlator's own runs with a stalled tracker
