@@ -82,3 +82,5 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
 Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_.
 
 The whole sign-off run on eco-12 (commit fa6505a, build/signoff/yildun) gave setup slack +1.013 ns and hold slack +0.098 ns over both modes and all corners, no router violation, LVS clean, static IR drop of 0.19%, 27.2 mW on the workload, and DRC short of Metal2 and Metal3 density in 7 windows of 800 um.
+
+RTL freeze is declared at commit fa6505a, the RTL of eco-12. The outline above was fixed from its placed area.
