@@ -26,7 +26,7 @@ Figures are from the whole sign-off run at commit `fa6505a` unless the run colum
 | estimate latency | 27,456 cycles | 25,399 cycles | bench `+test=workload` |
 | sample-buffer read address to lane window | 4 cycles | 4 on every sample | `make check-latency` |
 | estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap | `make check-latency` |
-| core_clk insertion from the pad | 3.5 ns | 2.134 ns slow, func | `make check-clock-tree` on the ECO database |
+| core_clk insertion from the pad | 3.5 ns | 2.134 ns slow, func, from the pad cell's core-side output (the input pad itself adds 2.3 ns at the slow corner) | `make check-clock-tree` on the ECO database |
 | core_clk skew, SRAM clock pins included | 0.7 ns | 0.249 ns func, 0.414 ns shift, slow corner | `make check-clock-tree` |
 | port budgets, skew at port registers | the specification's | met | sign-off sdc, clocks |
 | power of the workload | none set | 27.2 mW | sign-off power |
@@ -37,7 +37,7 @@ Figures are from the whole sign-off run at commit `fa6505a` unless the run colum
 | DRC, main and density rules | none | Metal2 and Metal3 density short in 7 windows; no other marker (680 bond-pad markers of the kit's own pads not counted) | sign-off drc |
 | LVS | clean | clean, 27 of 27 | sign-off lvs |
 | coverage | 90% lines and branches | 98.8% lines, 96.8% branches | sign-off coverage |
-| scan shift through four chains | every bit out after the chain's length | passes, chains of 1,752 to 1,724 flops and lockups | `make check-scan` |
+| scan shift through four chains | every bit out after the chain's length | passes, chains of 1,573 to 1,752 shift cycles | `make check-scan` |
 | no control output unknown after reset | none | none in four states | `make check-xstate` |
 
 The kit's extra DRC rules are not run on this die (`[decks] extra_rules = false`), for run time; the main rules and the density rules are.
