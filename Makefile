@@ -14,7 +14,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out build/signoff_bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_mutants
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
 # constraints and taps on the placed design, every mode and corner
 early: $(FLOW_DIR)/8_detail_place.def

@@ -48,7 +48,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them: the bench with mutants, synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the bench runs on the RTL |
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
