@@ -6,27 +6,25 @@ Yildun-CE is delivered as one flat chip, ``yildun``, with its pad ring, seal rin
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff/``:
+``make signoff`` builds the layout views from a clean checkout. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
-     - yildun.gds, sealed and filled
-   * - abstract
-     - yildun.lef
-   * - timing
-     - yildun_slow.lib, yildun_typ.lib, yildun_fast.lib
-   * - netlist
-     - yildun.v, the routed netlist with scan
+   * - layout, sealed and filled
+     - build/flow/yildun.gds
+   * - routed database
+     - build/flow/12_eco.def
+   * - netlist with scan
+     - build/signoff/yildun/layout/final.v, written by the sign-off run
    * - parasitics
-     - yildun_slow.spef, yildun_fast.spef
+     - build/signoff/yildun/parasitics/, one SPEF a corner
    * - constraints
-     - yildun_func.sdc, yildun_shift.sdc
+     - constraints/yildun_func.sdc, constraints/yildun_shift.sdc
 
-None of these is kept in the repository. Each is rebuilt from a clean checkout by ``make handoff``.
+An abstract (LEF) and timing views (Liberty) of the chip are not written yet, and no make target gathers the views into one folder.
 
 Board connections
 -----------------
