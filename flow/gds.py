@@ -129,12 +129,12 @@ def fill_squares(size, pitch, inputs, keep_out):
     return found
 
 
-# tile by tile (100 um) below the target, the free space cut by a mesh into pieces 1 um wide at least:
-# pieces of 3 um where that reaches the target, else of 4.4 um, all 5 um apart. Squares on one grid
-# overfilled the upper metals' global density and left the logic's Metal2 and Metal3 under 25 %.
+# tile by tile (100 um) below the target, the free space cut by a mesh into pieces 1 um wide at least, the
+# smallest of 3, 3.8 or 4.4 um (5 um apart) that reaches the target. Squares on one grid overfilled the upper
+# metals' global density and left the logic's Metal2 and Metal3 under 25 % in 800 um windows.
 def fill_to_target(inputs, keep_out, target):
     meshes = {}
-    for name, size in (("sparse", 3.0), ("dense", 4.4)):
+    for name, size in (("sparse", 3.0), ("medium", 3.8), ("dense", 4.4)):
         meshes[name] = layout.layer()
         top.shapes(meshes[name]).insert(squares(size, 5.0))
         inputs = inputs | {name: top.begin_shapes_rec(meshes[name])}
@@ -144,14 +144,17 @@ def fill_to_target(inputs, keep_out, target):
     processor.var("target", target)
     opened = "sized(-500).sized(500)"
     processor.queue(f"var goal = target * _tile.area - ((own + pin) & _tile).area; "
-                    f"var free = (_tile - ({keep_out})).{opened}; "
-                    f"var sparse = (free & sparse & _tile).{opened}; "
-                    f"var dense = (free & dense & _tile).{opened}; "
-                    f"_output(found, goal <= 0 ? free - free : (sparse.area >= goal ? sparse : dense))")
+                    f"var free = _tile - ({keep_out}); "
+                    f"var sparse = (free & sparse).{opened} & free; "
+                    f"var medium = (free & medium).{opened} & free; "
+                    f"var dense = (free & dense).{opened} & free; "
+                    f"_output(found, goal <= 0 ? free - free : "
+                    f"(sparse.area >= goal ? sparse : (medium.area >= goal ? medium : dense)))")
     processor.execute("fill")
     for mesh in meshes.values():
         layout.delete_layer(mesh)
-    return found
+    # slanted pieces beside the corner pads would leave the 5 nm grid
+    return found.rectilinear().snapped(5, 5)
 
 
 seal = shapes(39, 0)
@@ -188,7 +191,7 @@ for number in (8, 10, 30, 50, 67, 126, 134):
     if number in (126, 134):
         fills[number] = fill_squares(5.0, 8.0, inputs, keep_out + f" + openings.sized({um(room)})")
         continue
-    fills[number] = fill_to_target(inputs, keep_out, 0.38)
+    fills[number] = fill_to_target(inputs, keep_out, 0.30)
 
 for number, found in fills.items():
     top.shapes(layout.layer(number, 22)).insert(found)
