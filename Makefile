@@ -55,9 +55,9 @@ SCAN_NETLIST ?= $(FLOW_DIR)/8_detail_place.v
 PLACED_DB ?= $(FLOW_DIR)/8_detail_place.def
 LAYOUT_DB ?= $(firstword $(wildcard $(FLOW_DIR)/12_eco.def $(FLOW_DIR)/11_route.def $(FLOW_DIR)/9_cts.def) $(FLOW_DIR)/8_detail_place.def)
 SIGNOFF_DIR ?= build/signoff/yildun
-# set to $(SIGNOFF_DIR)/parasitics, with LAYOUT_DB at $(SIGNOFF_DEF), to time the trees on the sign-off run's extraction
-CLOCK_SPEF_DIR ?=
 SIGNOFF_DEF ?= $(FLOW_DIR)/12_eco.def
+# a routed layout's trees are timed on the sign-off run's extraction of that layout, which is given here for any other
+CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/parasitics)
 
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
@@ -122,14 +122,15 @@ check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv te
 		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency/$$test.log || exit 1; \
 	done
 
-# insertion and skew of core_clk and scan_clk at every corner, and the clock slew where the constraints limit it;
-# once with an SRAM clock pin hung late and a slew limit of 0.05 ns, which must fail
+# insertion from the core_clk port and skew of core_clk and scan_clk at every corner, and the clock slew where the
+# constraints limit it; once with an SRAM clock pin hung late and a slew limit of 0.05 ns, which must fail
 check-clock-tree: $(LAYOUT_DB) scripts/clock_tree.tcl tests/cases/clock_tree_late_sram.tcl tests/cases/clock_slew_limit.sdc
 	mkdir -p $(CHECKS_DIR)
 	! CHECK_DB=$(LAYOUT_DB) CHECK_EDIT=tests/cases/clock_tree_late_sram.tcl CHECK_REPORT=$(CHECKS_DIR)/clock_tree_case.txt \
 		CHECK_CONSTRAINTS="func tests/cases/clock_slew_limit.sdc shift constraints/yildun_shift.sdc" \
+		$(if $(CLOCK_SPEF_DIR),CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
 		$(call layout_check,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree_case.log)
-	grep -q "^FAIL core_clk typical_func: .* latest u_estimate_store.u_es1.u_mem/A_CLK" $(CHECKS_DIR)/clock_tree_case.txt
+	grep -q "^FAIL core_clk typical_func: insertion .* from the port .* latest u_estimate_store.u_es1.u_mem/A_CLK" $(CHECKS_DIR)/clock_tree_case.txt
 	grep -q "^FAIL clock slew slow_func: .*(limit 0.05)" $(CHECKS_DIR)/clock_tree_case.txt
 	CHECK_DB=$(LAYOUT_DB) CHECK_REPORT=$(CHECKS_DIR)/clock_tree.txt $(if $(CLOCK_SPEF_DIR),CHECK_SPEF_DIR=$(CLOCK_SPEF_DIR)) \
 		$(call layout_check,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log) \

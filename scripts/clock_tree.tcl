@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# limits of the specification, from the core_clk pad
+# limits of the specification, counted from the core_clk port
 set insertion_limit 3.5
 set skew_limit 0.7
 # the clock of each mode, and the macro clock pins that it must reach
@@ -65,6 +65,10 @@ if {[info exists ::env(CHECK_SPEF_DIR)]} {
             puts "FAIL missing parasitics $file"
             exit 1
         }
+        if {[file mtime $file] < [file mtime $database]} {
+            puts "FAIL parasitics $file are older than $database"
+            exit 1
+        }
         read_spef -name $corner $file
         dict set spef_options $corner [list -spef $corner]
     }
@@ -93,18 +97,20 @@ foreach net [[ord::get_db_block] getNets] {
 if {[info exists ::env(CHECK_SPEF_DIR)]} {
     set parasitics "extracted by the sign-off run, read from $::env(CHECK_SPEF_DIR)"
 } elseif {$routed > 0} {
-    set parasitics "extracted from $routed routed nets with the platform's rules, one set for every corner"
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # extraction here drops the wires of a routed DEF and loads each pad's port net with 1.5 pF in a database,
+    # so a routed layout is timed on the sign-off run's extraction alone
+    puts "FAIL $database is routed ($routed nets): set CHECK_SPEF_DIR to the sign-off run's parasitics of this layout"
+    exit 1
 } else {
     set parasitics "estimated from placement with the platform's wire values"
     source $wire_rc
     estimate_parasitics -placement
 }
 
-# latest arrival of the rising edge at each register and macro clock pin, with the constraints' derates
-proc clock_arrivals {clock scene} {
+# latest arrival of the rising edge at each given pin, with the constraints' derates
+proc arrivals_at {clock scene pins} {
     set found {}
-    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    foreach pin $pins {
         set paths [[lindex [$pin vertices] 0] path_iterator rise max]
         while {[$paths has_next]} {
             set path [$paths next]
@@ -119,6 +125,22 @@ proc clock_arrivals {clock scene} {
         $paths finish
     }
     return $found
+}
+
+proc clock_arrivals {clock scene} {
+    arrivals_at $clock $scene [all_registers -clock [get_clocks $clock] -clock_pins]
+}
+
+# core-side output of the input pad on a clock's port
+proc pad_output {clock} {
+    set port [lindex [get_property [get_clocks $clock] sources] 0]
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadIn"} {
+            return [get_pins "[[$iterm getInst] getName]/p2c"]
+        }
+    }
+    return {}
 }
 
 proc macro_pins {names} {
@@ -248,7 +270,7 @@ proc say {text} {
 }
 say "database $database"
 say "parasitics $parasitics"
-say "arrivals are the latest rising edges at the register and macro clock pins, from the pad, with the late derate of the constraints"
+say "arrivals are the latest rising edges at the register and macro clock pins, counted from the clock's port with the board driver of the constraints and their late derate"
 foreach {mode clock pin_names} $checked_clocks {
     set_mode $mode
     foreach corner [dict keys $corner_files] {
@@ -264,12 +286,20 @@ foreach {mode clock pin_names} $checked_clocks {
         lassign [lrange $ranked 0 1] earliest_pin earliest
         lassign [lrange $ranked end-1 end] latest_pin latest
         set skew [expr {$latest - $earliest}]
+        set pad_pin [pad_output $clock]
+        set pad [dict values [arrivals_at $clock $scene $pad_pin]]
+        if {[llength $pad] != 1} {
+            say "FAIL $clock $scene: no arrival at the output of the clock's input pad"
+            incr failures
+            continue
+        }
         set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
         if {$verdict ne "pass"} {
             incr failures
         }
-        say [format "%s %s %s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f) over %d clock pins, earliest %s, latest %s" \
-            $verdict $clock $scene $latest $insertion_limit $skew $skew_limit [dict size $arrivals] $earliest_pin $latest_pin]
+        say [format "%s %s %s: insertion %.3f ns from the port (limit %.1f), %.3f from %s, skew %.3f ns (limit %.1f) over %d clock pins, earliest %s, latest %s" \
+            $verdict $clock $scene $latest $insertion_limit [expr {$latest - $pad}] [get_full_name $pad_pin] \
+            $skew $skew_limit [dict size $arrivals] $earliest_pin $latest_pin]
         set missing {}
         foreach pin [macro_pins $pin_names] {
             if {[dict exists $arrivals $pin]} {
