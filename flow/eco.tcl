@@ -105,7 +105,7 @@ save_stage 12_eco
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/12_eco.spef
-read_spef $flow_dir/12_eco.spef
+read_extraction $flow_dir/12_eco.spef
 report_scenes eco
 report_clocks eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/12_eco.drv.txt

@@ -25,7 +25,7 @@ save_stage 11_route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $flow_dir/11_route.spef
-read_spef $flow_dir/11_route.spef
+read_extraction $flow_dir/11_route.spef
 report_scenes extracted
 report_clocks extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/11_route.drv.txt

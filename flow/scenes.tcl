@@ -117,3 +117,37 @@ proc routing_layers {} {
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
 }
+
+# The extraction here loads each signal port's net, which joins its pad by abutment and its bond pad by pin
+# shapes alone, with 1.5 pF on the pad pin. Sign-off extracts no such net and times it on the pad's Liberty
+# capacitance, so those nets are left out of the file that the timer reads.
+proc read_extraction {file} {
+    set ports {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] eq "SIGNAL"} {
+            dict set ports [$bterm getName] 1
+        }
+    }
+    set input [open $file]
+    set output [open [file rootname $file].timed.spef w]
+    set port_nets {}
+    set dropped 0
+    set skip 0
+    while {[gets $input line] >= 0} {
+        if {[regexp {^(\*\d+) (\S+)$} $line -> index name] && [dict exists $ports [string map {\\ {}} $name]]} {
+            dict set port_nets $index 1
+        } elseif {[regexp {^\*D_NET (\S+)} $line -> net]} {
+            set skip [expr {[dict exists $port_nets $net] || [dict exists $ports [string map {\\ {}} $net]]}]
+            incr dropped $skip
+        }
+        if {!$skip} {
+            puts $output $line
+        } elseif {$line eq "*END"} {
+            set skip 0
+        }
+    }
+    close $input
+    close $output
+    puts "read_extraction: [dict size $ports] signal ports, $dropped of their nets left out"
+    read_spef [file rootname $file].timed.spef
+}
