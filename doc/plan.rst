@@ -36,7 +36,7 @@ Clocks and modes
      - 40.0 ns (25 MHz)
      - shift
 
-The four functional clocks are asynchronous to each other. In ``func``, test_mode and scan_en are 0. In ``shift``, both are 1, and a clock mux in each of the rx, tx and spi domains selects the core_clk pad, which then carries scan_clk. The core domain has no mux.
+The four functional clocks are asynchronous to each other. In ``func``, test_mode and scan_en are 0. In ``shift``, test_mode is 1, and a clock mux in each of the rx, tx and spi domains selects the core_clk pad, which then carries scan_clk. The core domain has no mux. scan_en is driven by the tester within the same 0 to 20 ns budget as the other test inputs, so the mode times both the shift cycles and the capture cycle between them. In capture every functional crossing is a path on scan_clk.
 
 Sizing
 ------
