@@ -121,8 +121,8 @@ Second review
    * - C4
      - the scan capture cycle is timed in neither mode, so a crossing can fail hold on the tester
      - moderate
-     - the flow's constraints leave scan_en free, so capture paths on scan_clk are timed and their hold repaired
-     - open: the layout's constraints leave scan_en free in functional clocking only, so the capture cycle with test clocking is not yet timed
+     - the shift mode leaves scan_en to the tester as an input on scan_clk, so the capture cycle with test clocking is timed with the shift cycles, and the flow repairs its paths in that mode
+     - sign-off slack in shift at every corner with capture paths included, worst capture crossing +0.135 ns hold at the fast corner (run eco-12-capture, runs/scan-capture.rst); no simulation drives a capture cycle
    * - C5
      - a group start during a half-written configuration activates new positions with old steps
      - serious

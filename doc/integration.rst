@@ -52,4 +52,4 @@ Write the whole pending set, then COMMIT. Poll STATUS.commit_pending until it re
 Test
 ----
 
-With test_mode at 1, core_clk carries scan_clk (25 MHz) to every domain, reset synchronizers pass rst_n through, and the soft-reset bits are ignored. The four scan chains enter on rx_data[3:0] and leave on tx_data[3:0]. spi_miso is 0. scan_en selects shift (1) or capture (0).
+With test_mode at 1, core_clk carries scan_clk (25 MHz) to every domain, reset synchronizers pass rst_n through, and the soft-reset bits are ignored. The four scan chains enter on rx_data[3:0] and leave on tx_data[3:0]. spi_miso is 0. scan_en selects shift (1) or capture (0). The tester holds rst_n high, and drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, which is how the shift mode times both shift and capture.

@@ -79,7 +79,28 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - 0
      - 0.795 (53.3%)
 
-Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_.
+   * - route-12-capture
+     - 12, 1,848 um
+     - detailed route
+     - +0.887
+     - 0
+     - +0.039
+     - 450 tracks at global route, none after
+     - 0
+     - 0.797 (53.0%)
+   * - eco-12-capture
+     - 12, 1,848 um
+     - ECO on the routed database
+     - +0.804 (sign-off; shift +0.303 at the fast corner)
+     - 0
+     - +0.092 (sign-off; before the ECO: -0.003)
+     - none left
+     - 0
+     - not read
+
+route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
+
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_.
 
 The whole sign-off run on eco-12 (commit fa6505a, build/signoff/yildun) gave setup slack +1.013 ns and hold slack +0.098 ns over both modes and all corners, no router violation, LVS clean, static IR drop of 0.19%, 27.2 mW on the workload, and DRC short of Metal2 and Metal3 density in 7 windows of 800 um.
 

@@ -12,7 +12,9 @@ The design is **not signed off**. The whole sign-off run in both modes (`func`, 
 - `mutants`: 25 of 30 caught, against 26 (control logic passes, 17 of 20).
 - `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make eqcheck`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
 - `routing:top_layer`: a fault of the check, which counts the 38 signal ports on the kit's bond pads in TopMetal2; `make check-signal-layers` shows no routed signal wire above Metal5.
-- The project's own rows: the scan capture cycle is timed in no mode; the bench at 16 and 24 lanes fails its tx_reset run on a correlation mismatch; and three departures of the RTL from the interface found by probes (late_estimate for a sequence not yet detected, segment order after tx_clk stops, a tx reset over a segment start).
+- The project's own rows: the bench at 16 and 24 lanes fails its tx_reset run on a correlation mismatch; and three departures of the RTL from the interface found by probes (late_estimate for a sequence not yet detected, segment order after tx_clk stops, a tx reset over a segment start).
+
+Since that run the shift mode also times the capture cycle, with scan_en driven by the tester. On eco-12-capture the timing checks and the crossing check pass, with shift setup slack of +0.303 ns at the fast corner ([runs/scan-capture.rst](runs/scan-capture.rst)); the whole run has not been repeated.
 
 RTL is frozen at commit `fa6505a`: from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed from the frozen design's placed area, 0.758 mm2 of cells and 1.013 mm2 of SRAM: a square core of 1,848.48 by 1,848.42 um gives 51.8% at placement (run `place-12-core` in [runs/](runs/runs.rst), repeated by CI), and the die with the pad ring is 2,570 um square.
 
@@ -26,8 +28,8 @@ Figures are from the whole sign-off run at commit `fa6505a` unless the run colum
 | estimate latency | 27,456 cycles | 25,399 cycles | bench `+test=workload` |
 | sample-buffer read address to lane window | 4 cycles | 4 on every sample | `make check-latency` |
 | estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap | `make check-latency` |
-| core_clk insertion from the pad | 3.5 ns | 2.134 ns slow, func, from the pad cell's core-side output (the input pad itself adds 2.3 ns at the slow corner) | `make check-clock-tree` on the ECO database |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.249 ns func, 0.414 ns shift, slow corner | `make check-clock-tree` |
+| core_clk insertion from the pad | 3.5 ns | 3.002 ns slow, func and shift, counted from the core_clk port (2.518 ns from the pad's output) | `make check-clock-tree` on eco-12-capture with its sign-off parasitics, [runs/clock-insertion.rst](runs/clock-insertion.rst) |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.316 ns func, 0.534 ns shift, slow corner | `make check-clock-tree` on eco-12-capture |
 | port budgets, skew at port registers | the specification's | met | sign-off sdc, clocks |
 | power of the workload | none set | 27.2 mW | sign-off power |
 | static IR drop per rail | 3% | 0.19% (VDD 2.32 mV, VSS 1.82 mV at the typical corner) | sign-off ir |
