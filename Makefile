@@ -182,6 +182,11 @@ gds: $(FLOW_DIR)/yildun.gds
 # the README's picture, the bus plan's figures and the bonding diagram, from the finished layout
 layout-image: $(FLOW_DIR)/yildun.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png
+# metal coverage in every 800 um density window of the finished GDS
+density-windows: $(FLOW_DIR)/yildun.gds scripts/density_windows.py
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON_EXE) scripts/density_windows.py $(FLOW_DIR)/yildun.gds --layers Metal1,Metal2,Metal3,Metal4,Metal5 \
+		--output $(CHECKS_DIR)/density_windows.txt
 bus-plan: scripts/bus_plan.py
 	mkdir -p build/docs
 	python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS) > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
@@ -190,7 +195,7 @@ bonding-diagram: scripts/bonding_diagram.py
 	mkdir -p build/docs
 	python3 scripts/bonding_diagram.py --def $(SIGNOFF_DEF) --output doc/bonding.png > build/docs/bonding.txt
 	cat build/docs/bonding.txt
-.PHONY: layout-image bus-plan bonding-diagram
+.PHONY: layout-image density-windows bus-plan bonding-diagram
 
 # no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
 check-signal-layers:
