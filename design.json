@@ -76,6 +76,7 @@
    "+test=rx_reset",
    "+test=core_reset",
    "+test=tx_reset",
+   "+test=late",
    "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
   ]
  },
