@@ -234,7 +234,7 @@ module interpolator (
             // half m mod 2, or the other one while only that one is back from the tx port
             write_half <= half_free ? out_segment[0] : !out_segment[0];
             two_ended <= entry_known[next] && entry_complete[next];
-            ev_late_estimate <= entry_known[next] && !entry_complete[next];
+            ev_late_estimate <= !(entry_known[next] && entry_complete[next]);
             slot0 <= base;
             row1 <= next[2:1];
             count <= '0;
