@@ -226,7 +226,9 @@ module interpolator (
             // the bracket's first estimate is missing too, so the segment is not produced
             ev_late_estimate <= 1'b1;
             state <= IDLE;
-          end else if (!handover_up || !(half_free || half_other_free)) begin
+          end else if (!(half_free || half_other_free)) begin
+            // the segment is written even while the hand-over is in reset, and DRAIN drops it only if
+            // the reset is still on when the segment is finished
             ev_output_underrun <= 1'b1;
             state <= IDLE;
           end else begin
