@@ -182,7 +182,7 @@ Units and pipeline
    * - u_tx_port
      - tx_port
      - tx_clk
-     - reads a half from port B and sends it, returns the half
+     - reads the halves from port B in the order written, sends them and returns them. The order is kept in core_clk, because both hand-overs can arrive in one tx_clk cycle
    * - u_spi_slave
      - spi_slave
      - spi_sck

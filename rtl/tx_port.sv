@@ -19,7 +19,9 @@ module tx_port (
   logic [1:0]  given;
   logic [1:0]  finished;
   logic [1:0]  ready;
-  logic        ready_first;
+  logic [1:0]  handed;
+  logic        first_half;
+  logic        first_half_sync;
   logic        sending;
   logic        send_half;
   logic        start;
@@ -66,21 +68,45 @@ module tx_port (
     .gclk(port_clk)
   );
 
+  // order of the halves
+  // with tx_clk stopped both give toggles can reach the tx side in one cycle, so the order is kept on the
+  // core side. first_half is read only while both halves wait, when it holds still because a half is given
+  // again only after it has been sent, and its synchronizer is at most a cycle behind the later toggle
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      handed <= 2'b00;
+      first_half <= 1'b0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (half_give[h]) begin
+          handed[h] <= 1'b1;
+          first_half <= handed[1 - h] ? 1'(1 - h) : 1'(h);
+        end
+        if (half_return[h]) begin
+          handed[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  sync_2ff u_first_half_sync (
+    .clk(tx_clk),
+    .rst_n(tx_rst_n),
+    .d(first_half),
+    .q(first_half_sync)
+  );
+
   // halves waiting to be sent, oldest first
   assign start = !sending && (ready != 2'b00);
-  assign start_half = (ready == 2'b11) ? ready_first : ready[1];
+  assign start_half = (ready == 2'b11) ? first_half_sync : ready[1];
 
   always_ff @(posedge port_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       ready <= 2'b00;
-      ready_first <= 1'b0;
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (given[h]) begin
           ready[h] <= 1'b1;
-          if (!ready[1 - h]) begin
-            ready_first <= 1'(h);
-          end
         end
       end
       if (start) begin

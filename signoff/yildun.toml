@@ -81,8 +81,8 @@ reason = "the soft-reset bits of CTRL assert the rx, core and tx resets asynchro
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_port.u_fifo.rd_gray", "u_rx_port.u_fifo.wr_gray", "u_rx_port.u_overflow_sync.src_toggle", "u_spi_slave.read_toggle", "u_spi_slave.reply_toggle", "u_spi_slave.write_toggle", "u_tx_port.g_half[*].u_give.src_toggle", "u_tx_port.g_half[*].u_return.src_toggle"]
-reason = "Gray pointers of the rx FIFO, and toggles of the overflow event, the SPI hand-overs and the output-buffer halves, each through a two-stage synchronizer"
+from = ["u_rx_port.u_fifo.rd_gray", "u_rx_port.u_fifo.wr_gray", "u_rx_port.u_overflow_sync.src_toggle", "u_spi_slave.read_toggle", "u_spi_slave.reply_toggle", "u_spi_slave.write_toggle", "u_tx_port.g_half[*].u_give.src_toggle", "u_tx_port.g_half[*].u_return.src_toggle", "u_tx_port.first_half"]
+reason = "Gray pointers of the rx FIFO, toggles of the overflow event, the SPI hand-overs and the output-buffer halves, and the order of the two halves, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
