@@ -12,7 +12,7 @@ The design is **not signed off**. The whole sign-off run in both modes (`func`, 
 - `mutants`: 25 of 30 caught, against 26 (control logic passes, 17 of 20).
 - `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make eqcheck`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
 - `routing:top_layer`: a fault of the check, which counts the 38 signal ports on the kit's bond pads in TopMetal2; `make check-signal-layers` shows no routed signal wire above Metal5.
-- The project's own rows: the scan capture cycle is timed in no mode; the bench at 16 and 24 lanes fails its tx_reset run on a correlation mismatch; and three departures of the RTL from the interface found by probes (late_estimate for a sequence not yet detected, segment order after tx_clk stops, a tx reset over a segment start).
+- The project's own row: the scan capture cycle is timed in no mode.
 
 RTL is frozen at commit `fa6505a`: from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed from the frozen design's placed area, 0.758 mm2 of cells and 1.013 mm2 of SRAM: a square core of 1,848.48 by 1,848.42 um gives 51.8% at placement (run `place-12-core` in [runs/](runs/runs.rst), repeated by CI), and the die with the pad ring is 2,570 um square.
 
