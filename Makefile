@@ -62,8 +62,8 @@ SIGNOFF_DEF ?= $(FLOW_DIR)/12_eco.def
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-xstate check-latency check-clock-tree check-utilization check-em
-checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-signal-layers
+.PHONY: checks check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-lanes
+checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-signal-layers check-lanes
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -121,6 +121,10 @@ check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv te
 		grep "^FIGURE\|^sample-buffer\|^estimate-store\|^LATENCY" $(CHECKS_DIR)/latency/$$test.log; \
 		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency/$$test.log || exit 1; \
 	done
+
+# the sign-off bench on the RTL built at 16, 20 and 24 lanes
+check-lanes: $(RTL_FILES) $(BENCH_FILES) tb/bench.sh tb/bench_files.sh tb/bench_lanes.sh
+	tb/bench_lanes.sh
 
 # insertion and skew of core_clk and scan_clk at every corner, and the clock slew where the constraints limit it;
 # once with an SRAM clock pin hung late and a slew limit of 0.05 ns, which must fail

@@ -79,7 +79,7 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - 0
      - 0.795 (53.3%)
 
-Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_.
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_.
 
 The whole sign-off run on eco-12 (commit fa6505a, build/signoff/yildun) gave setup slack +1.013 ns and hold slack +0.098 ns over both modes and all corners, no router violation, LVS clean, static IR drop of 0.19%, 27.2 mW on the workload, and DRC short of Metal2 and Metal3 density in 7 windows of 800 um.
 
