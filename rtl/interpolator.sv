@@ -226,7 +226,9 @@ module interpolator (
             // the bracket's first estimate is missing too, so the segment is not produced
             ev_late_estimate <= 1'b1;
             state <= IDLE;
-          end else if (!handover_up || !(half_free || half_other_free)) begin
+          end else if (!(half_free || half_other_free)) begin
+            // the segment is written even while the hand-over is in reset, and DRAIN drops it only if
+            // the reset is still on when the segment is finished
             ev_output_underrun <= 1'b1;
             state <= IDLE;
           end else begin
@@ -234,7 +236,7 @@ module interpolator (
             // half m mod 2, or the other one while only that one is back from the tx port
             write_half <= half_free ? out_segment[0] : !out_segment[0];
             two_ended <= entry_known[next] && entry_complete[next];
-            ev_late_estimate <= entry_known[next] && !entry_complete[next];
+            ev_late_estimate <= !(entry_known[next] && entry_complete[next]);
             slot0 <= base;
             row1 <= next[2:1];
             count <= '0;

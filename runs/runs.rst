@@ -100,7 +100,7 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
 
 route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
 
-Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_.
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_.
 
 The whole sign-off run on eco-12 (commit fa6505a, build/signoff/yildun) gave setup slack +1.013 ns and hold slack +0.098 ns over both modes and all corners, no router violation, LVS clean, static IR drop of 0.19%, 27.2 mW on the workload, and DRC short of Metal2 and Metal3 density in 7 windows of 800 um.
 
