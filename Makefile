@@ -62,8 +62,8 @@ SIGNOFF_DEF ?= $(FLOW_DIR)/12_eco.def
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-xstate check-latency check-clock-tree check-utilization check-em
-checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-signal-layers
+.PHONY: checks check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-em
+checks: check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-em check-signal-layers
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -120,6 +120,23 @@ check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv te
 			|| { grep -v warning $(CHECKS_DIR)/latency/$$test.log | tail -n 20; exit 1; }; \
 		grep "^FIGURE\|^sample-buffer\|^estimate-store\|^LATENCY" $(CHECKS_DIR)/latency/$$test.log; \
 		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency/$$test.log || exit 1; \
+	done
+
+# the same latencies on the netlist that the sign-off run wrote of the final layout, and once with port A of the
+# output buffer taking its enables and address a cycle late, which must fail
+LATENCY_NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
+check-latency-netlist: $(CELL_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) tests/latency_netlist_tb.sv tests/cases/latency_netlist_late_write.py
+	mkdir -p $(CHECKS_DIR)/latency_netlist
+	python3 tests/cases/latency_netlist_late_write.py $(LATENCY_NETLIST) $(CHECKS_DIR)/latency_netlist/late_write.v
+	$(call simulate,latency_netlist_tb,$(MODELS) $(CHECKS_DIR)/latency_netlist/late_write.v $(BENCH_FILES) tests/latency_netlist_tb.sv,\
+		+test=workload,$(CHECKS_DIR)/latency_netlist/late_write.log) || true
+	grep -q "^LATENCY FAIL" $(CHECKS_DIR)/latency_netlist/late_write.log
+	grep -q "even taps 9 to 9 cycles over [1-9][0-9]*, odd taps 9 to 9" $(CHECKS_DIR)/latency_netlist/late_write.log
+	for test in $(LATENCY_TESTS); do \
+		$(call simulate,latency_netlist_tb,$(MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) tests/latency_netlist_tb.sv,+test=$$test,$(CHECKS_DIR)/latency_netlist/$$test.log) \
+			|| { grep -v warning $(CHECKS_DIR)/latency_netlist/$$test.log | tail -n 20; exit 1; }; \
+		grep "^FIGURE\|^sample-buffer\|^estimate-store\|^LATENCY" $(CHECKS_DIR)/latency_netlist/$$test.log; \
+		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency_netlist/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency_netlist/$$test.log || exit 1; \
 	done
 
 # insertion and skew of core_clk and scan_clk at every corner, and the clock slew where the constraints limit it;
