@@ -198,9 +198,15 @@ gds: $(FLOW_DIR)/yildun.gds
 # the README's picture, the bus plan's figures and the bonding diagram, from the finished layout
 layout-image: $(FLOW_DIR)/yildun.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png
-bus-plan: scripts/bus_plan.py
+# each span's worst slack and slew at the slow corner, on the sign-off run's parasitics of that layout
+BUS_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+bus_plan = python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS)
+bus-plan: scripts/bus_plan.py scripts/bus_timing.tcl
 	mkdir -p build/docs
-	python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS) > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
+	$(bus_plan) --spans build/docs/bus_spans.txt > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
+	CHECK_DB=$(SIGNOFF_DEF) CHECK_SPANS=build/docs/bus_spans.txt CHECK_SPEF=$(BUS_SPEF) CHECK_REPORT=build/docs/bus_timing.txt \
+		$(call layout_check,scripts/bus_timing.tcl,build/docs/bus_timing.log) || { grep FAIL build/docs/bus_timing.log; exit 1; }
+	$(bus_plan) --timing build/docs/bus_timing.txt > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
 	cat build/docs/bus_plan.txt
 bonding-diagram: scripts/bonding_diagram.py
 	mkdir -p build/docs

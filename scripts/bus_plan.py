@@ -6,7 +6,7 @@ from collections import defaultdict
 
 SEQUENTIAL = re.compile(r"sg13g2_(s?dfrbpq?|dllrq|s?lgcp)_\d+$|RM_IHPSG13_|sg13g2_IOPad")
 MACRO = re.compile(r"RM_IHPSG13_")
-REPEATER_NAME = re.compile(r"(rebuffer|fanout|load_slew|max_cap)\d+$")
+REPEATER_NAME = re.compile(r"(rebuffer|fanout|load_slew|max_cap|max_length)\d+$")
 HOLD_NAME = re.compile(r"hold\d+$")
 DATA_INPUT = re.compile(r"D$|[AB]_(ADDR|DIN|BM|MEN|WEN|REN)(\[\d+\])?$")
 DATA_OUTPUT = re.compile(r"Q$|[AB]_DOUT\[\d+\]$")
@@ -79,6 +79,10 @@ def read_lef(paths):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def escape(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
 
 
 def statements(stream):
@@ -270,8 +274,9 @@ def station_report(design, name, instances, kind="station"):
     return (x, y)
 
 
-def span_report(design, source_name, sources, target_name, targets, centres):
+def span_report(design, bus, source_name, sources, target_name, targets, centres, timing, spans):
     cells, span_nets = design.span(sources, targets)
+    name = f"{bus}: {source_name} -> {target_name}"
     repeaters = defaultdict(int)
     holds = defaultdict(int)
     logic = 0
@@ -322,6 +327,19 @@ def span_report(design, source_name, sources, target_name, targets, centres):
         layers = sorted({layer for _, layer in crossings})
         print(f"    over a macro for {CROSSING:.0f} um or more: {len(crossings)} runs on {', '.join(layers)}, "
               f"the longest {max(crossings)[0]:.0f} um")
+    if spans is not None:
+        pins = sorted({(instance, pin) for net in span_nets for instance, pin in design.nets[net][0] if instance in design.components})
+        ends = sorted({(instance, pin) for instance, pin in pins if instance in targets and DATA_INPUT.search(pin)})
+        spans.write(" ".join("{" + " ".join(items) + "}" for items in (
+            [name], [escape(source) for source in sources], [escape(f"{instance}/{pin}") for instance, pin in ends],
+            [escape(f"{instance}/{pin}") for instance, pin in pins])) + "\n")
+    if timing is not None:
+        if name not in timing:
+            print(f"    FAIL no timing for {name}")
+            return False
+        slack, endpoint, slew, pin = timing[name]
+        print(f"    worst slack: {slack:.3f} ns at {endpoint}")
+        print(f"    worst slew: {slew:.3f} ns at {pin}")
     print("    repeaters: " + (", ".join(f"{count} {master}" for master, count in sorted(repeaters.items())) or "none"))
     print("    hold cells: " + (", ".join(f"{count} {master}" for master, count in sorted(holds.items())) or "none"))
     print(f"    logic cells: {logic}")
@@ -333,7 +351,22 @@ def main():
         description="Place, wiring layers and repeaters of each pipeline station of the long buses, from a routed DEF.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell, pad and SRAM LEFs")
+    parser.add_argument("--spans", help="write each span's sources, target pins and net pins here for the timer")
+    parser.add_argument("--timing", help="the timer's worst slack and slew of each span")
     arguments = parser.parse_args()
+
+    timing = None
+    if arguments.timing:
+        timing = {}
+        with open(arguments.timing) as stream:
+            for line in stream:
+                fields = line.rstrip("\n").split("\t")
+                try:
+                    name, slack, endpoint, slew, pin = fields
+                    timing[name] = (float(slack), unescape(endpoint), float(slew), unescape(pin))
+                except ValueError:
+                    sys.exit(f"{arguments.timing}: unparsed line {line.strip()}")
+    spans_file = open(arguments.spans, "w") if arguments.spans else None
 
     sizes, directions = read_lef(arguments.lef)
     components, nets = read_def(arguments.def_file)
@@ -372,8 +405,10 @@ def main():
             centres.append(station_report(design, name, instances))
         for source, target in spans:
             if members[source] and members[target]:
-                passed &= span_report(design, stations[source][0], members[source], stations[target][0], members[target],
-                                      (centres[source], centres[target]))
+                passed &= span_report(design, bus, stations[source][0], members[source], stations[target][0],
+                                      members[target], (centres[source], centres[target]), timing, spans_file)
+    if spans_file:
+        spans_file.close()
     if not passed:
         sys.exit(1)
 
