@@ -10,6 +10,9 @@ if {[info exists ::env(FLOW_NETLIST)]} {
 }
 set constraints constraints/yildun_flow.sdc
 set threads 8
+if {[info exists ::env(TOOL_THREADS)]} {
+    set threads $::env(TOOL_THREADS)
+}
 
 # libraries
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
