@@ -14,6 +14,25 @@ if {[file size $unconstrained] > 0} {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
+
+# repeaters, so that no driver reaches further than 500 um on its wire
+# Timing repair removes buffers that it does not need for slack, these among them, so they are kept from it.
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+}
+estimate_parasitics -placement
+repair_design -max_wire_length 500
+set repeaters {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lappend repeaters $inst
+    }
+}
+puts "repeaters: [llength $repeaters] cells"
+foreach inst $repeaters {
+    $inst setDoNotTouch 1
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -13,7 +13,7 @@ if {[file size $unconstrained] > 0} {
 # tap select of the estimate path
 # Each of its bits picks from A_DOUT[k] and A_DOUT[k+32] of both estimate-store banks. The point halfway between
 # the west bank's A_DOUT[k] and the east bank's A_DOUT[k+32] reaches all four pins in the least distance, so the
-# region spans those points for k = 0 to 31, below the band of the capture flops at the banks' pin edge.
+# region spans those points for k = 0 to 31.
 set block [ord::get_db_block]
 set banks [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} \
     [list [find_instance u_estimate_store/u_es0 RM_IHPSG13_*] [find_instance u_estimate_store/u_es1 RM_IHPSG13_*]]]
@@ -81,7 +81,9 @@ while {$changed} {
 }
 set members [dict merge $members $cone]
 
-# half full, and snapped to rows and sites
+# region at half density, in the gap below the strips under the banks
+# The strip under the west bank carries that bank's read bits, the tracker's write bus and the read address east,
+# so the region starts past the bank's halo and below the top of the macros under the banks, on rows and sites.
 set area 0
 dict for {inst state} $members {
     set master [$inst getMaster]
@@ -89,16 +91,12 @@ dict for {inst state} $members {
 }
 set left [microns [tcl::mathfunc::min {*}$points]]
 set right [microns [tcl::mathfunc::max {*}$points]]
-
-# the strip below the west bank carries all of its read bits east, so the region starts past that bank's halo
 set bank_edge [expr {[microns [[[lindex $banks 0] getBBox] xMax]] + [lindex $macro_halo 0]}]
 if {$left < $bank_edge} {
     set right [expr {$right + $bank_edge - $left}]
     set left $bank_edge
 }
 set height [expr {2.0 * $area / ($right - $left)}]
-# the strips between the banks and the macros below them are full of the banks' own wires, so the region lies
-# below the strips, where they open into the gap between those macros
 set strip_floor 0
 foreach inst [$block getInsts] {
     set box [$inst getBBox]
@@ -121,12 +119,18 @@ dict for {inst state} $members {
 puts [format "tap select: %d flops and %d cells, %.0f um2, in (%.1f, %.1f) to (%.1f, %.1f)" \
     [llength $flops] [dict size $cone] $area $left $bottom $right $top]
 
-global_placement -timing_driven -density $place_density
+# east end of the strip under the west bank
+# Its buses leave the strip there, and the logic that the placer put in it overflowed the global routes. A soft
+# blockage keeps that logic out and leaves the band at the pin edge to the capture flops and the strip to repair buffers.
+set capture_band 30
+set strip_length 300
+set strip_box [list [expr {$bank_edge - $strip_length}] [expr {$strip_floor + [lindex $macro_halo 1]}] \
+    $bank_edge [expr {[microns $pin_edge] - $capture_band}]]
+set strip_blockage [odb::dbBlockage_create $block {*}[lmap value $strip_box { dbu $value }]]
+$strip_blockage setSoft
+puts [format "strip blockage: (%.1f, %.1f) to (%.1f, %.1f)" {*}$strip_box]
 
-# repeaters, so that no driver reaches further than this on its wire
-set repeater_reach 500
-estimate_parasitics -placement
-repair_design -max_wire_length $repeater_reach
+global_placement -timing_driven -density $place_density
 
 save_stage 6_global_place
 write_verilog $flow_dir/6_global_place.v
