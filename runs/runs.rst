@@ -78,8 +78,82 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - none left
      - 0
      - 0.795 (53.3%)
+   * - route-12-base
+     - 12, 1,848 um
+     - detailed route
+     - +0.760
+     - 0
+     - +0.031
+     - 469 tracks at global route, none after
+     - 0
+     - 0.794 (52.9%)
+   * - gp-repeaters
+     - 12, 1,848 um
+     - global route
+     - +0.916
+     - 0
+     - +0.071
+     - 511 tracks
+     - not routed
+     - 0.794 (52.9%)
+   * - gp-tapselect-a
+     - 12, 1,848 um
+     - global route
+     - +0.959
+     - 0
+     - +0.100
+     - 846 tracks
+     - not routed
+     - 0.798 (53.0%)
+   * - gp-tapselect-b
+     - 12, 1,848 um
+     - global route
+     - +0.898
+     - 0
+     - +0.100
+     - 719 tracks
+     - not routed
+     - 0.797 (53.0%)
+   * - gr-tapselect-c
+     - 12, 1,848 um
+     - detailed route
+     - +1.008
+     - 0
+     - +0.083
+     - 423 tracks at global route, none after
+     - 0
+     - 0.798 (53.0%)
+   * - gr-repeaters-d
+     - 12, 1,848 um
+     - detailed route
+     - +0.979
+     - 0
+     - +0.067
+     - 850 tracks at global route, none after
+     - 0
+     - 0.804 (53.2%)
+   * - route-12-bus
+     - 12, 1,848 um
+     - detailed route
+     - +0.991
+     - 0
+     - +0.068
+     - 9 tracks at global route, none after
+     - 0
+     - 0.801 (53.1%)
+   * - eco-12-bus
+     - 12, 1,848 um
+     - ECO on the routed database
+     - +0.991
+     - 0
+     - +0.103 (on sign-off's parasitics before the ECO: +0.052)
+     - none left
+     - 0
+     - 0.801 (53.1%)
 
-Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_.
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `long spans of the bus plan <long-spans.rst>`_.
+
+route-12-base is the layout of commit 78a5db5. The runs from gp-repeaters to eco-12-bus place the tap select and the repeaters of the bus plan. gr-tapselect-c is commit ec20dae, and route-12-bus and eco-12-bus are commit 3d84e86. The others ran trial versions of the placement scripts, which were not committed. Rows at global route give the flow's timing on global routes after repair.
 
 The whole sign-off run on eco-12 (commit fa6505a, build/signoff/yildun) gave setup slack +1.013 ns and hold slack +0.098 ns over both modes and all corners, no router violation, LVS clean, static IR drop of 0.19%, 27.2 mW on the workload, and DRC short of Metal2 and Metal3 density in 7 windows of 800 um.
 
