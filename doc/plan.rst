@@ -262,6 +262,8 @@ The core is square and sized at RTL freeze for 52% utilization at placement. At 
 
 The south and west macros keep the places of the trial floorplan, and the north and east ones keep their distance from the far edges of the larger core. Rows stop 10 um beside and 5 um above and below each SRAM. The flow places the macros by query from this table (flow/settings.tcl), and the floorplan check holds the placed design to it.
 
+The estimate path's tap select is placed in a region halfway between the read pins of the two estimate-store banks, in the gap between u_ts and u_ob, and a soft blockage keeps other logic out of the east end of the strip under u_es0. Repeaters split every wire over 500 um. The section Placement of the Yildun-CE bus plan derives both.
+
 Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power grid. Only Metal5 is open over an SRAM.
 
 Clock, power and test
