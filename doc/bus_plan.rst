@@ -371,4 +371,4 @@ Run route-12-base is the routed layout of commit 78a5db5, read by the same scrip
 Not covered
 -----------
 
-Crosstalk on the long spans was not analysed: the slews and slacks above come from a timing run without coupling noise or delay change from aggressors, and the repeaters are set by wire length alone. Only the slow corner in the functional mode is given per span, while hold and the other corners and modes are left to the sign-off timing of the whole layout. The netlist latencies were measured without delays, so they show the cycle count of the layout's logic and not its timing. No whole sign-off run has been made on eco-12-bus. The runs and their records are in runs/runs.rst and runs/long-spans.rst.
+Crosstalk on the long spans was not analysed: the slews and slacks above come from a timing run without coupling noise or delay change from aggressors, and the repeaters are set by wire length alone. Only the slow corner in the functional mode is given per span, while hold and the other corners and modes are left to the sign-off timing of the whole layout. The netlist latencies were measured without delays, so they show the cycle count of the layout's logic and not its timing. No whole sign-off run has been made on eco-12-bus, whose sign-off slack and electrical checks alone passed (setup +0.995 ns, hold +0.093 ns). The runs and their records are in runs/runs.rst and runs/long-spans.rst.

@@ -101,4 +101,6 @@ The ECO of route-12-bus on its sign-off parasitics (eco-12-bus) is the layout of
 
 Both fixed latencies stay at 4 and 8 cycles on the RTL and on the netlist of eco-12-bus. The ECO's own timing gave +0.991 ns of setup and +0.103 ns of hold, with no router violation and no antenna violation.
 
-Not checked: no whole sign-off run was made on eco-12-bus, only the parasitics step. Coupling noise on the long spans was not analysed. The blockage's 300 um and the region's half density were each tried once and not varied.
+Sign-off's slack and electrical checks (``signoff run --only slack,electrical``) passed on eco-12-bus, with +0.995 ns of setup and +0.093 ns of hold over both modes and all corners, and every slew, capacitance and fanout limit met.
+
+Not checked: no whole sign-off run was made on eco-12-bus, only the parasitics, slack and electrical checks. Coupling noise on the long spans was not analysed. The blockage's 300 um and the region's half density were each tried once and not varied.
