@@ -62,8 +62,8 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-lanes
-checks: check-scan check-xstate check-latency check-clock-tree check-utilization check-em check-signal-layers check-lanes
+.PHONY: checks check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-em check-lanes
+checks: check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-em check-signal-layers check-lanes
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -125,6 +125,23 @@ check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv te
 # the sign-off bench on the RTL built at 16, 20 and 24 lanes
 check-lanes: $(RTL_FILES) $(BENCH_FILES) tb/bench.sh tb/bench_files.sh tb/bench_lanes.sh
 	tb/bench_lanes.sh
+
+# the same latencies on the netlist that the sign-off run wrote of the final layout, and once with port A of the
+# output buffer taking its enables and address a cycle late, which must fail
+LATENCY_NETLIST ?= $(SIGNOFF_DIR)/layout/final.v
+check-latency-netlist: $(CELL_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) tests/latency_netlist_tb.sv tests/cases/latency_netlist_late_write.py
+	mkdir -p $(CHECKS_DIR)/latency_netlist
+	python3 tests/cases/latency_netlist_late_write.py $(LATENCY_NETLIST) $(CHECKS_DIR)/latency_netlist/late_write.v
+	$(call simulate,latency_netlist_tb,$(MODELS) $(CHECKS_DIR)/latency_netlist/late_write.v $(BENCH_FILES) tests/latency_netlist_tb.sv,\
+		+test=workload,$(CHECKS_DIR)/latency_netlist/late_write.log) || true
+	grep -q "^LATENCY FAIL" $(CHECKS_DIR)/latency_netlist/late_write.log
+	grep -q "even taps 9 to 9 cycles over [1-9][0-9]*, odd taps 9 to 9" $(CHECKS_DIR)/latency_netlist/late_write.log
+	for test in $(LATENCY_TESTS); do \
+		$(call simulate,latency_netlist_tb,$(MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) tests/latency_netlist_tb.sv,+test=$$test,$(CHECKS_DIR)/latency_netlist/$$test.log) \
+			|| { grep -v warning $(CHECKS_DIR)/latency_netlist/$$test.log | tail -n 20; exit 1; }; \
+		grep "^FIGURE\|^sample-buffer\|^estimate-store\|^LATENCY" $(CHECKS_DIR)/latency_netlist/$$test.log; \
+		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency_netlist/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency_netlist/$$test.log || exit 1; \
+	done
 
 # insertion from the core_clk port and skew of core_clk and scan_clk at every corner, and the clock slew where the
 # constraints limit it; once with an SRAM clock pin hung late and a slew limit of 0.05 ns, which must fail
@@ -191,9 +208,15 @@ density-windows: $(FLOW_DIR)/yildun.gds scripts/density_windows.py
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON_EXE) scripts/density_windows.py $(FLOW_DIR)/yildun.gds --layers Metal1,Metal2,Metal3,Metal4,Metal5 \
 		--output $(CHECKS_DIR)/density_windows.txt
-bus-plan: scripts/bus_plan.py
+# each span's worst slack and slew at the slow corner, on the sign-off run's parasitics of that layout
+BUS_SPEF ?= $(SIGNOFF_DIR)/parasitics/slow_1p08V_125C.spef
+bus_plan = python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS)
+bus-plan: scripts/bus_plan.py scripts/bus_timing.tcl
 	mkdir -p build/docs
-	python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS) > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
+	$(bus_plan) --spans build/docs/bus_spans.txt > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
+	CHECK_DB=$(SIGNOFF_DEF) CHECK_SPANS=build/docs/bus_spans.txt CHECK_SPEF=$(BUS_SPEF) CHECK_REPORT=build/docs/bus_timing.txt \
+		$(call layout_check,scripts/bus_timing.tcl,build/docs/bus_timing.log) || { grep FAIL build/docs/bus_timing.log; exit 1; }
+	$(bus_plan) --timing build/docs/bus_timing.txt > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
 	cat build/docs/bus_plan.txt
 bonding-diagram: scripts/bonding_diagram.py
 	mkdir -p build/docs
