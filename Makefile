@@ -23,13 +23,12 @@ early: $(FLOW_DIR)/8_detail_place.def
 ci: test
 
 # the whole sign-off: the routed layout's parasitics for the ECO, then every check on the ECO's layout and GDS,
-# then the project's own checks
+# then the project's own checks, which also run when the sign-off verdict is not a pass
 signoff:
 	$(MAKE) route
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
-	signoff run $(CONFIG) --out build/signoff/yildun
-	$(MAKE) checks
+	signoff run $(CONFIG) --out build/signoff/yildun; verdict=$$?; $(MAKE) checks && exit $$verdict
 
 record:
 	signoff run $(CONFIG) --record --out build/signoff/yildun
