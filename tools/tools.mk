@@ -90,7 +90,7 @@ route: $(FLOW_DIR)/11_route.odb
 eco: $(FLOW_DIR)/12_eco.odb
 $(FLOW_DIR)/12_eco.def: $(FLOW_DIR)/12_eco.odb ;
 
-.PHONY: synth floorplan global-place place check-floorplan flow-cases eq-inputs eqcheck-case eqcheck FORCE
+.PHONY: synth floorplan global-place place check-floorplan flow-cases eq-inputs equivalence-case equivalence FORCE
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/5_power_grid.odb
 global-place: $(FLOW_DIR)/6_global_place.odb
@@ -156,12 +156,12 @@ eq_run = (cd "$$(realpath $(EQ_DIR))" && sed -e 's|@NETLIST@|$(1).v|; s|@NAME@|$
 	&& $(EQCHECK) --config $(1).yaml > $(1).out 2>&1)
 
 # one gate changed must end as a difference (exit 1), not as no answer or a refused job
-eqcheck-case: eq-inputs
-	$(PYTHON) tests/cases/eqcheck_changed_gate.py $(EQ_DIR)/in/placed.v $(EQ_DIR)/in/changed.v
+equivalence-case: eq-inputs
+	$(PYTHON) tests/cases/equivalence_changed_gate.py $(EQ_DIR)/in/placed.v $(EQ_DIR)/in/changed.v
 	rm -f $(EQ_DIR)/changed.out
 	$(call eq_run,changed); test $$? -eq 1 || { tail -n 5 $(EQ_DIR)/changed.out; exit 1; }
 	grep "Verdict: NOT-EQUIVALENT" $(EQ_DIR)/changed.out
 
-eqcheck: eqcheck-case
+equivalence: equivalence-case
 	$(call eq_run,placed) || { tail -n 5 $(EQ_DIR)/placed.out; exit 1; }
 	grep "Verdict: EQUIVALENT" $(EQ_DIR)/placed.out
