@@ -158,7 +158,7 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 		--report $(CHECKS_DIR)/electromigration.txt
 
 # the test command: each landing check in turn, counted
-TESTS = mutants place check-floorplan flow-cases eqcheck early
+TESTS = mutants place check-floorplan flow-cases equivalence early
 test:
 	@passed=0; failed=0; \
 	for target in $(TESTS); do \

@@ -106,4 +106,4 @@ reason = "lockup latches where a scan chain changes clock domain or edge, transp
 
 [[retimed]]
 registers = ["u_doppler.queue_dropped*", "u_doppler.queue_group_last*", "u_doppler.job_dropped", "u_doppler.job_group_last"]
-reason = "synthesis re-encoded the flag bits of the tracker's descriptor queue; the equivalence check of the placed netlist against the RTL (make eqcheck) proves them, and the random runs cover what they feed"
+reason = "synthesis re-encoded the flag bits of the tracker's descriptor queue; the equivalence check of the placed netlist against the RTL (make equivalence) proves them, and the random runs cover what they feed"

@@ -10,7 +10,7 @@ The design is **not signed off**. The whole sign-off run in both modes (`func`, 
 
 - `drc`: Metal2 and Metal3 density, 4 and 3 windows of 800 um in the routed core centre under 25%. The fill's squares find too little room between the wires there.
 - `mutants`: 25 of 30 caught, against 26 (control logic passes, 17 of 20).
-- `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make eqcheck`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
+- `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make equivalence`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
 - `routing:top_layer`: a fault of the check, which counts the 38 signal ports on the kit's bond pads in TopMetal2; `make check-signal-layers` shows no routed signal wire above Metal5.
 - The project's own rows: the scan capture cycle is timed in no mode; the bench at 16 and 24 lanes fails its tx_reset run on a correlation mismatch; and three departures of the RTL from the interface found by probes (late_estimate for a sequence not yet detected, segment order after tx_clk stops, a tx reset over a segment start).
 
