@@ -6,3 +6,6 @@ simulate = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(
 
 # a layout check in the router's timing session, which defines a scene for each corner and mode: $(call layout_check,SCRIPT,LOG)
 layout_check = $(LAYPNR) -threads $(CHECK_THREADS) -exit $(1) > $(2) 2>&1
+
+# a session of the router's Tcl that writes views: $(call layout_session,SCRIPT,LOG)
+layout_session = $(LAYPNR) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
