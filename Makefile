@@ -157,16 +157,25 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv --current VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
 		--report $(CHECKS_DIR)/electromigration.txt
 
-# the test command: each landing check in turn, counted
-TESTS = mutants place check-floorplan flow-cases equivalence early
+# the test command: the bench, coverage and mutants need only the sources, so they run beside the flow's chain;
+# each target's output is printed when it ends, and every target must report a verdict
+TEST_LANES = mutants "place check-floorplan flow-cases equivalence early"
+TEST_COUNT = $(words $(subst ",,$(TEST_LANES)))
+TEST_LOGS = build/test
 test:
-	@passed=0; failed=0; \
-	for target in $(TESTS); do \
-		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "failed: $$target"; fi; \
-	done; \
+	@rm -rf $(TEST_LOGS); mkdir -p $(TEST_LOGS); \
+	for lane in $(TEST_LANES); do \
+		( for target in $$lane; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$target > $(TEST_LOGS)/$$target.log 2>&1; then verdict=passed; else verdict=failed; fi; \
+			{ echo "== $$target: $$verdict after $$(( $$(date +%s) - start )) s"; cat $(TEST_LOGS)/$$target.log; } > $(TEST_LOGS)/$$target.out; \
+			cat $(TEST_LOGS)/$$target.out; echo "$$target $$verdict" >> $(TEST_LOGS)/verdicts; \
+		done ) & \
+	done; wait; \
+	passed=$$(grep -c " passed$$" $(TEST_LOGS)/verdicts); failed=$$(grep -c " failed$$" $(TEST_LOGS)/verdicts); \
+	grep " failed$$" $(TEST_LOGS)/verdicts | sed 's/^/failed: /; s/ failed$$//'; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $(TEST_COUNT)
 
 # the GDS of the final layout, with seal ring and fill, by KLayout
 FINAL_DEF ?= $(FLOW_DIR)/12_eco.def
