@@ -187,18 +187,14 @@ $(FLOW_DIR)/yildun.gds: $(call stamp,gds)
 gds: $(FLOW_DIR)/yildun.gds
 .PHONY: gds
 
-# the README's picture, the bus plan's figures and the bonding diagram, from the finished layout
+# the README's picture and the bus plan's figures, from the finished layout
 layout-image: $(FLOW_DIR)/yildun.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png
 bus-plan: scripts/bus_plan.py
 	mkdir -p build/docs
 	python3 scripts/bus_plan.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS) > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
 	cat build/docs/bus_plan.txt
-bonding-diagram: scripts/bonding_diagram.py
-	mkdir -p build/docs
-	python3 scripts/bonding_diagram.py --def $(SIGNOFF_DEF) --output doc/bonding.png > build/docs/bonding.txt
-	cat build/docs/bonding.txt
-.PHONY: layout-image bus-plan bonding-diagram
+.PHONY: layout-image bus-plan
 
 # no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
 check-signal-layers:
@@ -208,3 +204,6 @@ check-signal-layers:
 	grep -q "on TopMetal1" $(CHECKS_DIR)/signal_layers_case.log
 	python3 scripts/signal_layers.py --def $(SIGNOFF_DEF)
 .PHONY: check-signal-layers
+
+# hand-off views
+include handoff.mk
