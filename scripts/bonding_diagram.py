@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import csv
+import math
 import re
 import subprocess
 import sys
@@ -16,6 +18,9 @@ LEAD_WIDTH = 200.0
 EXPOSED_PAD = 6000.0
 # the wire lands this far inside the lead's inner end
 LANDING = 60.0
+# planning limits for gold wire in this outline, until the assembly rules for the real package are known
+MAX_WIRE = 4500.0
+MAX_ANGLE = 45.0
 OUTWARD = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
 
 PAD_SIZE = {"sg13g2_Corner": (180.0, 180.0), "bondpad_70x70": (70.0, 70.0)}
@@ -104,8 +109,8 @@ def landing(side, lead):
     return lead - db.DVector(*OUTWARD[side]) * (LEAD_LENGTH / 2 - LANDING)
 
 
-def bonding(die, components, bond_net, directions):
-    """Each side's pads take consecutive pins in their own order, centred on the side."""
+def side_pads(die, components, bond_net, directions):
+    """Pads of each side in their order along it, counted as the pin numbers run."""
     centre = db.DPoint((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
     shift = db.DVector(centre.x, centre.y)
     pads = {"west": [], "south": [], "east": [], "north": []}
@@ -123,19 +128,96 @@ def bonding(die, components, bond_net, directions):
         pads[side_of(pad_box.center(), die)].append(
             {"instance": name, "master": master, "net": net, "direction": directions.get(net, "?"),
              "pad": pad_box.center() - shift, "bond": bond_box.center() - shift})
-    plan = []
     for side, members in pads.items():
-        if len(members) > PIN_COUNT:
-            sys.exit(f"{side}: {len(members)} pads for {PIN_COUNT} pins")
         along = {"west": lambda pad: -pad["bond"].y, "south": lambda pad: pad["bond"].x,
                  "east": lambda pad: pad["bond"].y, "north": lambda pad: -pad["bond"].x}[side]
         members.sort(key=along)
+    return pads, centre
+
+
+def read_pinout(path):
+    """Package pin of each pad instance, from a file with the columns pin and instance."""
+    with open(path) as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    pinout = {}
+    for row in rows:
+        number = int(row["pin"])
+        if number in pinout.values():
+            sys.exit(f"{path}: pin {number} is given twice")
+        pinout[row["instance"]] = number
+    return pinout
+
+
+def bonding(pads, pinout=None):
+    """By default each side's pads take consecutive pins in their own order, centred on the side."""
+    leads = {number: (side, lead) for side in pads for number, lead in pins(side)}
+    by_pin = {}
+    for side, members in pads.items():
+        if len(members) > PIN_COUNT:
+            sys.exit(f"{side}: {len(members)} pads for {PIN_COUNT} pins")
         start = (PIN_COUNT - len(members)) // 2
-        side_pins = pins(side)
-        for index, (number, lead) in enumerate(side_pins):
-            pad = members[index - start] if start <= index < start + len(members) else None
-            plan.append((side, number, lead, pad))
-    return plan, centre
+        first = pins(side)[0][0]
+        for index, pad in enumerate(members):
+            number = first + start + index
+            if pinout is not None:
+                if pad["instance"] not in pinout:
+                    sys.exit(f"pad {pad['instance']} has no pin in the pinout")
+                number = pinout[pad["instance"]]
+            by_pin[number] = pad
+    if pinout is not None:
+        unknown = set(pinout) - {pad["instance"] for members in pads.values() for pad in members}
+        if unknown:
+            sys.exit(f"the pinout names pads that the layout lacks: {' '.join(sorted(unknown))}")
+    return [(leads[number][0], number, leads[number][1], by_pin.get(number)) for number in sorted(leads)]
+
+
+def measure(plan):
+    """Length of each wire and its angle from the normal of the die edge at its bond pad."""
+    wires = []
+    for side, number, lead, pad in plan:
+        if pad is None:
+            continue
+        bond_side = pad_side(pad)
+        end = landing(side, lead)
+        vector = end - pad["bond"]
+        normal = db.DVector(*OUTWARD[bond_side])
+        along = vector.x * normal.x + vector.y * normal.y
+        across = abs(vector.x * normal.y - vector.y * normal.x)
+        angle = math.degrees(math.atan2(across, along))
+        wires.append({"pin": number, "side": side, "pad": pad, "start": pad["bond"], "end": end,
+                      "length": vector.length(), "angle": angle})
+    return wires
+
+
+def pad_side(pad):
+    bond = pad["bond"]
+    if abs(bond.x) >= abs(bond.y):
+        return "east" if bond.x > 0 else "west"
+    return "north" if bond.y > 0 else "south"
+
+
+def crossings(wires):
+    found = []
+    for index, first in enumerate(wires):
+        for second in wires[index + 1:]:
+            if db.DEdge(first["start"], first["end"]).intersects(db.DEdge(second["start"], second["end"])):
+                found.append((first, second))
+    return found
+
+
+def check(wires):
+    faults = []
+    for wire in wires:
+        name = f"pin {wire['pin']} ({wire['pad']['net']}, {wire['pad']['instance']})"
+        if pad_side(wire["pad"]) != wire["side"]:
+            faults.append(f"{name}: the pad is on the {pad_side(wire['pad'])} side and the pin on the {wire['side']} side")
+        if wire["length"] > MAX_WIRE:
+            faults.append(f"{name}: wire {wire['length'] / 1000:.2f} mm, over {MAX_WIRE / 1000:.2f} mm")
+        if wire["angle"] > MAX_ANGLE:
+            faults.append(f"{name}: wire at {wire['angle']:.1f} degrees, over {MAX_ANGLE:.0f}")
+    for first, second in crossings(wires):
+        faults.append(f"pins {first['pin']} and {second['pin']}: wires cross")
+    return faults
 
 
 def draw(plan, die, centre, components, title, output):
@@ -212,18 +294,22 @@ def draw(plan, die, centre, components, title, output):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Draws doc/bonding.png, the QFN-80 bonding plan, from the pads of a routed DEF, "
-                    "and prints the pad to pin assignment that it drew.")
+        description="Draws the QFN-80 bonding plan from the pads of a routed DEF, prints the pad to pin assignment "
+                    "that it drew, and checks each wire's length and angle and that no two wires cross.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--pinout", help="CSV of pin and instance, in place of the pins given by the pads' order")
+    parser.add_argument("--longest", type=int, default=5, help="how many of the longest wires to list")
     parser.add_argument("--run", help="name of the run in the picture, by default the repository's commit")
     arguments = parser.parse_args()
 
     die, components, bond_net, directions = read_def(arguments.def_file)
-    pad_count = sum(1 for master, _, _, _ in components.values() if PAD_CELL.match(master))
+    pads, centre = side_pads(die, components, bond_net, directions)
+    pad_count = sum(len(members) for members in pads.values())
     if pad_count == 0:
         sys.exit(f"{arguments.def_file}: no pads")
-    plan, centre = bonding(die, components, bond_net, directions)
+    pinout = read_pinout(arguments.pinout) if arguments.pinout else None
+    plan = bonding(pads, pinout)
 
     run = arguments.run
     if run is None:
@@ -233,15 +319,29 @@ def main():
 
     # die coordinates of each bonded pad, for the pad list
     shift = db.DVector(centre.x, centre.y)
+    wires = {wire["pin"]: wire for wire in measure(plan)}
     for side, number, lead, pad in plan:
         if pad is None:
             print(f"pin {number:2d} {side:5s} nc")
             continue
         middle = pad["pad"] + shift
         bond = pad["bond"] + shift
-        length = (landing(side, lead) - pad["bond"]).length()
+        wire = wires[number]
         print(f"pin {number:2d} {side:5s} {pad['net']:15s} {pad['direction']:6s} {pad['instance']:26s} {pad['master']:19s} "
-              f"pad ({middle.x:.1f}, {middle.y:.1f}) bond ({bond.x:.1f}, {bond.y:.1f}) wire {length / 1000:.2f} mm")
+              f"pad ({middle.x:.1f}, {middle.y:.1f}) bond ({bond.x:.1f}, {bond.y:.1f}) "
+              f"wire {wire['length'] / 1000:.2f} mm at {wire['angle']:.1f} degrees")
+
+    print(f"longest wires (limits {MAX_WIRE / 1000:.2f} mm and {MAX_ANGLE:.0f} degrees):")
+    for wire in sorted(wires.values(), key=lambda wire: -wire["length"])[:arguments.longest]:
+        print(f"  pin {wire['pin']:2d} {wire['pad']['net']:15s} {wire['length'] / 1000:.2f} mm at {wire['angle']:.1f} degrees")
+    widest = max(wires.values(), key=lambda wire: wire["angle"])
+    print(f"widest angle: pin {widest['pin']} {widest['pad']['net']} at {widest['angle']:.1f} degrees")
+    faults = check(list(wires.values()))
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        sys.exit(f"BONDING FAIL {len(faults)}")
+    print(f"BONDING PASS {len(wires)} wires")
 
 
 if __name__ == "__main__":
