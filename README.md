@@ -54,12 +54,14 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make route` | clock trees, repair and routing |
 | `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks |
 | `make checks` | the project's own checks: scan shift, four-state reset, fixed latencies, clock insertion and skew, utilization, electromigration, signal layers |
+| `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
+| `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with arithmetic, units, sizing, latencies and spacing
 - [doc/interface.rst](doc/interface.rst): pads, SPI, registers, resets and contention
-- [doc/integration.rst](doc/integration.rst): board connections and start-up
+- [doc/integration.rst](doc/integration.rst): supplies, clocks, reset, start-up, test, power, the hand-off views and what an integrator must know
 - [doc/pads.rst](doc/pads.rst) and [doc/bonding.png](doc/bonding.png): pad list and QFN-80 bonding plan
 - [doc/bus_plan.rst](doc/bus_plan.rst): stations, layers and repeaters of the long buses
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
