@@ -14,6 +14,7 @@ HANDOFF_MODES = func shift
 HANDOFF_WORK = $(HANDOFF_DIR)/readback
 HANDOFF_MAP = $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 HANDOFF_SUPPLIES = VDD VSS IOVDD IOVSS
+STA ?= sta
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,yildun.gds yildun.lef yildun.v \
 	$(foreach corner,$(HANDOFF_CORNERS),yildun_$(corner).lib yildun_$(corner).spef) \
@@ -90,14 +91,15 @@ handoff-read-model: $(HANDOFF_DIR)/yildun.lef $(foreach corner,$(HANDOFF_CORNERS
 # the netlist, each corner's parasitics and each mode's constraints give the sign-off run's worst setup and hold
 # slack; once with the fast corner's parasitics at the slow corner, which must fail
 read_parasitics = HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(3) HANDOFF_NETLIST=$(HANDOFF_DIR)/yildun.v \
-	HANDOFF_SDC=$(HANDOFF_DIR)/yildun_$(1).sdc HANDOFF_REPORT=$(4) $(OPENROAD) -exit scripts/handoff_read_parasitics.tcl > $(4).log 2>&1
+	HANDOFF_SDC=$(HANDOFF_DIR)/yildun_$(1).sdc HANDOFF_REPORT=$(4) $(STA) -exit scripts/handoff_read_parasitics.tcl > $(4).log 2>&1
 compare_slack = python3 scripts/handoff_compare_slack.py --report $(HANDOFF_SIGNOFF)/report.json --tolerance $(HANDOFF_SLACK_TOLERANCE)
 handoff-read-parasitics: $(HANDOFF_DIR)/yildun.v $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/yildun_$(corner).spef) \
 		$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/yildun_$(mode).sdc) scripts/handoff_read_parasitics.tcl scripts/handoff_compare_slack.py
+	rm -f $(HANDOFF_WORK)/slack_*
 	$(call read_parasitics,func,slow_1p08V_125C,$(HANDOFF_DIR)/yildun_fast_1p32V_m40C.spef,$(HANDOFF_WORK)/slack_case.txt) \
 		|| { tail -n 20 $(HANDOFF_WORK)/slack_case.txt.log; exit 1; }
 	! $(compare_slack) $(HANDOFF_WORK)/slack_case.txt > $(HANDOFF_WORK)/slack_case.compare
-	grep -q "^FAIL func slow_1p08V_125C setup" $(HANDOFF_WORK)/slack_case.compare
+	grep -q "^FAIL func slow_1p08V_125C \(setup\|hold\) slack" $(HANDOFF_WORK)/slack_case.compare
 	for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
 		$(call read_parasitics,$$mode,$$corner,$(HANDOFF_DIR)/yildun_$$corner.spef,$(HANDOFF_WORK)/slack_$${mode}_$$corner.txt) \
 			|| { tail -n 20 $(HANDOFF_WORK)/slack_$${mode}_$$corner.txt.log; exit 1; } & \

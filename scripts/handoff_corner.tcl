@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
-# the cells, pads and memories of one sign-off corner, and the final netlist linked on them
+# the cells (the flow platform's copy, as the layout used), pads and memories of one sign-off corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set corner $::env(HANDOFF_CORNER)
 set corner_files {
@@ -13,11 +13,12 @@ if {![dict exists $corner_files $corner]} {
     exit 1
 }
 lassign [dict get $corner_files $corner] cells pads memories
-set corner_libraries [list $kit/sg13g2_stdcell/lib/$cells.lib $kit/sg13g2_io/lib/$pads.lib]
+set corner_libraries [list $platform/lib/$cells.lib $kit/sg13g2_io/lib/$pads.lib]
 foreach master $sram_masters {
     lappend corner_libraries $kit/sg13g2_sram/lib/${master}_$memories.lib
 }
 
+# the final netlist linked on them
 proc link_final_netlist {netlist} {
     foreach file $::corner_libraries {
         read_liberty $file
