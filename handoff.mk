@@ -23,7 +23,8 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF_DIR)/,yildun.gds yildun.lef yildun.v \
 .PHONY: handoff handoff-inputs handoff-read-model handoff-read-parasitics handoff-read-gds
 handoff: handoff-read-model handoff-read-parasitics handoff-read-gds pad-list-check bonding-check scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --source $(HANDOFF_SOURCE) --output $(HANDOFF_DIR)/MANIFEST \
-		--constraints $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/yildun_$(mode).sdc=constraints/yildun_$(mode).sdc) \
+		$(foreach mode,$(HANDOFF_MODES),--copied $(HANDOFF_DIR)/yildun_$(mode).sdc=constraints/yildun_$(mode).sdc) \
+		$(foreach view,yildun.lef $(foreach corner,$(HANDOFF_CORNERS),yildun_$(corner).lib),--written $(HANDOFF_DIR)/$(view)) \
 		$(HANDOFF_VIEWS)
 	cat $(HANDOFF_DIR)/MANIFEST
 
