@@ -220,7 +220,7 @@ def check(wires):
     return faults
 
 
-def draw(plan, die, centre, components, title, output):
+def draw(plan, die, centre, components, title, output, note=None):
     layout = db.Layout()
     layout.dbu = 0.01
     top = layout.create_cell("bonding")
@@ -274,6 +274,8 @@ def draw(plan, die, centre, components, title, output):
 
     label("text", title, 150, db.DPoint(0, -half - 1750), 0)
     label("text", "package outline drawn to a nominal 10 mm body and 0.4 mm pitch", 110, db.DPoint(0, -half - 2050), 0)
+    if note:
+        label("text", note, 110, db.DPoint(0, -half - 2300), 0)
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -288,7 +290,7 @@ def draw(plan, die, centre, components, title, output):
         properties.frame_color = color
         properties.dither_pattern = pattern
         view.insert_layer(view.end_layers(), properties)
-    view.zoom_box(db.DBox(-half - 2000, -half - 2250, half + 2000, half + 1750))
+    view.zoom_box(db.DBox(-half - 2000, -half - 2500, half + 2000, half + 1500))
     view.save_image(output, 1400, 1400)
 
 
@@ -315,7 +317,8 @@ def main():
     if run is None:
         run = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
     title = f"yildun bonding plan, {pad_count} pads from {arguments.def_file.split('/')[-1]} at {run}"
-    draw(plan, die, centre, components, title, arguments.output)
+    note = None if pinout else "pin numbers by the project's rule, to be held to the previous part's pinout"
+    draw(plan, die, centre, components, title, arguments.output, note)
 
     # die coordinates of each bonded pad, for the pad list
     shift = db.DVector(centre.x, centre.y)
