@@ -1,55 +1,316 @@
-Integration notes
-=================
+Yildun-CE integration notes
+===========================
 
-Yildun-CE is delivered as one flat chip, ``yildun``, with its pad ring, seal ring and fill. It is placed on the receiver board between the front-end demodulator and the equalizer, in the QFN-80 footprint of the part it replaces.
+Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
-Hand-off views
---------------
-
-``make signoff`` builds the layout views from a clean checkout. None of them is kept in the repository.
+Supplies
+--------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-   * - layout, sealed and filled
-     - build/flow/yildun.gds
-   * - routed database
-     - build/flow/12_eco.def
-   * - netlist with scan
-     - build/signoff/yildun/layout/final.v, written by the sign-off run
-   * - parasitics
-     - build/signoff/yildun/parasitics/, one SPEF a corner
-   * - constraints
-     - constraints/yildun_func.sdc, constraints/yildun_shift.sdc
+   * - net
+     - nominal
+     - timed over
+     - pads
+     - feeds
+   * - VDD
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - one a side, 4
+     - core logic, SRAMs and the core side of every pad
+   * - VSS
+     - 0 V
+     -
+     - one a side, 4
+     - core ground, substrate and the exposed pad
+   * - IOVDD
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - one a side, 4
+     - pad drivers and input receivers
+   * - IOVSS
+     - 0 V
+     -
+     - one a side, 4
+     - pad ground
 
-An abstract (LEF) and timing views (Liberty) of the chip are not written yet, and no make target gathers the views into one folder.
+All 16 supply pads must be connected. The signal pads switch at IOVDD levels, so the demodulator, the equalizer and the host must use 3.3 V CMOS levels. The kit's I/O library states no order in which the two supplies must come up, and the design adds none of its own. rst_n must be held low while the supplies ramp and until both are within the ranges above with all three clocks running, and then for the least length given under Reset.
 
-Board connections
------------------
+Clocks
+------
 
-Every output pad is a 16 mA pad sized for the 10 pF board load. Each side has one core supply pair (VDD, VSS at 1.2 V) and one I/O supply pair (IOVDD, IOVSS at 3.3 V). All eight pairs must be connected. core_clk comes from the board VCXO at 118.38 MHz into the first pad beside the south-west corner.
+.. list-table::
+   :header-rows: 1
 
-In functional use test_mode and scan_en are tied to 0 on the board.
+   * - clock
+     - pad
+     - frequency
+     - tolerance and timing
+   * - core_clk
+     - first south pad beside the south-west corner
+     - 118.38 MHz from the board VCXO (11 times 10.762 Msym/s)
+     - timed at 8.447 ns with 0.25 ns of setup uncertainty. The rx FIFO absorbs rx_clk up to 100 ppm above or below 2/11 of core_clk
+   * - rx_clk
+     - west
+     - 21.524 MHz, forwarded with the data
+     - data and flags change 2 to 20 ns after the rising edge that launches them, and are sampled on the next rising edge
+   * - tx_clk
+     - east
+     - 21.524 MHz from the equalizer
+     - outputs valid at most 12 ns after its rising edge into 10 pF
+   * - spi_sck
+     - north
+     - 20 MHz at most, idle low
+     - SPI mode 0, spi_cs_n high for 50 ns at least between transactions
+
+The four clocks are asynchronous to each other, and each must run free of glitches. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
+
+Reset
+-----
+
+rst_n is active low. It asserts every domain at once, asynchronously, and each of the rx, core and tx domains releases it on its own clock through a two-stage synchronizer. It must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers four periods of the slowest of them. rst_n clears the registers and the SPI slave but not the SRAMs. The three soft resets in CTRL hold one domain each and leave the registers, the training table and the SPI slave as they are. The interface document, section Resets, gives what each reset clears.
 
 Start-up
 --------
 
-1. Hold rst_n low for at least 200 ns with core_clk, rx_clk and tx_clk running.
-2. Release rst_n. CTRL resets with the rx, core and tx domains held in reset.
-3. Load the training table: write TABLE_ADDR to 0, then 384 pairs of TABLE_DATA_LO and TABLE_DATA_HI.
-4. Write FILTER, OUT_DELAY and the pending set (SEQ_POS, BRACKET_W0, BRACKET_STEP, BRACKET_RATIO), then COMMIT.
-5. Write IRQ_ENABLE, then CTRL = 0x00000001 to release the domains and enable the datapath.
+1. Hold rst_n low as given under Reset, then release it. CTRL resets to 0x0000000E, so the rx, core and tx domains stay in reset.
+2. Load the training table over SPI: write TABLE_ADDR to 0, then 384 pairs of TABLE_DATA_LO and TABLE_DATA_HI. Each write is 40 clocks, so at 20 MHz the 769 writes take about 1.6 ms.
+3. Write FILTER and OUT_DELAY, then the pending set (SEQ_POS, BRACKET_W0, BRACKET_STEP, BRACKET_RATIO), then 1 to COMMIT.
+4. Write IRQ_ENABLE, then CTRL = 0x00000001 to release the domains and enable sequence detection.
 
-The configuration becomes active at the first group start after the commit. The first estimate after the release is taken raw. Output segments start once the first estimate exists, OUT_DELAY segments after their own segment.
+The committed set becomes active at the first group start after the release. The first estimate is taken raw. Output segments start once the first estimate exists, OUT_DELAY segments after their own segment. To change the schedule later, write the whole pending set, then COMMIT, and poll STATUS.commit_pending until it reads 0 before writing the next set. A write while the commit is pending is ignored and sets STATUS.cfg_dropped.
 
-Changing the schedule
----------------------
+Output protocol
+---------------
 
-Write the whole pending set, then COMMIT. Poll STATUS.commit_pending until it reads 0 before writing the next set. A write while the commit is pending is ignored and sets STATUS.cfg_dropped.
+Each output segment is 512 words on tx_data[11:0], one on each rising edge of tx_clk, with tx_valid at 1 for all 512: tap 0 I, tap 0 Q, tap 1 I, and on to tap 255 Q. tx_seg_start is 1 with the first word only. Between segments tx_valid and tx_data are 0. A segment leaves during the segment numbered OUT_DELAY after its own, once it is complete and the previous one has gone, so the equalizer sees one estimate per data segment with idle words between them.
 
-Test
-----
+Interrupts
+----------
 
-With test_mode at 1, core_clk carries scan_clk (25 MHz) to every domain, reset synchronizers pass rst_n through, and the soft-reset bits are ignored. The four scan chains enter on rx_data[3:0] and leave on tx_data[3:0]. spi_miso is 0. scan_en selects shift (1) or capture (0).
+irq is an active-high level, 1 while any bit of IRQ_STATUS AND IRQ_ENABLE is 1. The host clears a bit by writing 1 to it in IRQ_STATUS. An event in the same cycle as the clearing write sets the bit again, so no event is lost, and irq stays high until every enabled bit is clear. irq is launched from a core_clk register and its wire is bounded, but it is timed against no clock, so the host must sample it as a level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - event
+     - action expected of the host
+   * - estimate_done
+     - an estimate is in the estimate store
+     - none in normal operation
+   * - group_done
+     - the estimate of a group's sequence 5 is done
+     - a new pending set may be committed
+   * - fifo_overflow
+     - a symbol found the rx FIFO full
+     - check rx_clk against core_clk
+   * - schedule_error
+     - a sequence was dropped, or output fell 8 estimates behind
+     - check SEQ_POS and OUT_DELAY
+   * - late_estimate
+     - an output segment started before its later estimate was complete
+     - raise OUT_DELAY
+   * - output_underrun
+     - an output segment was not produced because the tx port still held both buffer halves
+     - check tx_clk
+
+Test mode and scan
+------------------
+
+test_mode and scan_en are on south pads and must be tied to 0 on the board in functional use. With test_mode at 1, core_clk carries scan_clk to every domain through the test clock muxes, the reset synchronizers pass rst_n straight through, the soft-reset bits are ignored and spi_miso is 0. scan_en at 1 selects shift and at 0 capture. The tester holds rst_n high while it shifts, because any reset clears the chains.
+
+Every flop is a scan flop. Four chains are stitched by location, with lockup latches where a chain changes clock domain or edge. Shift is timed at 25 MHz (40 ns) in the ``shift`` mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in
+     - scan out
+     - length (flops and shift cycles)
+   * - 0
+     - rx_data[0]
+     - tx_data[0]
+     - 1,752
+   * - 1
+     - rx_data[1]
+     - tx_data[1]
+     - 1,724
+   * - 2
+     - rx_data[2]
+     - tx_data[2]
+     - 1,683
+   * - 3
+     - rx_data[3]
+     - tx_data[3]
+     - 1,573
+
+The lengths are those of the scan stitch of commit 78a5db5. ``make check-scan`` shifts a pattern through every chain of the stitched netlist in simulation and checks each length. It did not run on 78a5db5, because ``make signoff`` stops before the project's own checks when the sign-off verdict fails, and last passed with the same lengths at commit fa6505a. No ATPG patterns are delivered, and the capture cycle (test_mode 1, scan_en 0) is timed in no mode, so fault coverage and capture timing are not known.
+
+Workload power
+--------------
+
+The sign-off run of commit 78a5db5 puts the chip at 27.2 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power
+   * - clock network
+     - 6.7 mW
+   * - registers
+     - 16.4 mW
+   * - logic
+     - 2.0 mW
+   * - SRAMs
+     - 0.42 mW
+   * - pads
+     - 1.7 mW
+   * - total (20.3 mW internal, 6.9 mW switching, 0.01 mW leakage)
+     - 27.2 mW
+
+The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Static IR drop at this power is 0.19% (2.3 mV), against a limit of 3%, with each supply fed at its four pads.
+
+Hand-off views
+--------------
+
+``make handoff`` gathers the views of the final layout into build/handoff/ and reads each back once as a user would. None of them is kept in the repository. It reads the ECO database's DEF and the GDS that ``make signoff`` builds, and the netlist and parasitics of that sign-off run. HANDOFF_DEF, HANDOFF_GDS and HANDOFF_SIGNOFF point it at another finished run, and HANDOFF_SOURCE at the checkout that built it, whose commit the manifest records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - file
+     - view
+     - how it is made
+     - what it models and leaves out
+   * - yildun.gds
+     - layout with seal ring and fill
+     - the GDS of ``make signoff``, copied
+     - the whole chip as taped out
+   * - yildun.lef
+     - abstract
+     - the router's abstract writer on the final DEF, with every layer in use blocked over the die, then each bond-pad pin cut out of the TopMetal2 obstruction
+     - the 2,570 um outline, the 38 signal pins and the four supply nets, each pin on its 70 um bond pad in TopMetal2 (a supply net has four), and obstructions on Metal1 to TopMetal2. It holds no antenna figures of the core, and nothing inside the die can be reached
+   * - yildun_CORNER.lib
+     - timing model at each corner (slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C)
+     - the router's timing-model writer, one corner a session, on the final netlist with that corner's sign-off parasitics and the ``func`` constraints without the board's driving cell
+     - setup and hold of the rx and SPI inputs, clock-to-output of tx and spi_miso, pin loads and limits, and the clocks' period and pulse-width checks, all in ``func``. It leaves out the exceptions with -to or -through (the interrupt's bound, the SPI select's multicycle), so those arcs are tighter than the chip. rst_n has setup arcs to each clock and no hold arc. irq has a clock-to-output arc from core_clk although it is used as a level. test_mode and scan_en have no arcs, and ``shift`` has no model
+   * - yildun.v
+     - netlist
+     - the sign-off run's netlist of the final layout
+     - every cell, with scan, clock tree and repair buffers. Pad filler and corner cells are empty boxes to a timing tool
+   * - yildun_CORNER.spef
+     - parasitics at each corner
+     - the sign-off run's extraction, slow with maximum RC, fast with minimum RC, typical with nominal
+     - every routed net of the core and the ring. The SRAMs and pads are read by their Liberty views
+   * - yildun_func.sdc, yildun_shift.sdc
+     - constraints of each mode
+     - constraints/, copied
+     - the board's driving cell and 10 pF load, port budgets, crossings and exceptions, each with its reason
+   * - MANIFEST
+     - list of the files
+     - scripts/handoff_manifest.py
+     - size, SHA-256 and the commit each file came from
+
+The read-back checks are part of the target, and each is seen to fail once on a damaged copy from tests/cases/ before it runs on the real view:
+
+- The abstract and each corner's model are read by the timing tool into a board netlist that instantiates the chip on every port. The pins of both must equal the netlist's ports in name and direction, the abstract's supply pins must be the layout's four supply nets, and the model must time the board's tx outputs and the rx and SPI inputs. A copy of the abstract without rx_data[3], and a model with spi_miso renamed, must fail.
+- The netlist, each corner's SPEF and each mode's SDC are timed as a user would, with clocks propagated, and the worst setup and hold slack must lie within 5 ps of the sign-off run's in every mode and corner. The slow corner timed with the fast corner's SPEF must fail.
+- The GDS must have one top cell, ``yildun``, of the abstract's size, and a label with the pin's name inside every port shape of the abstract, with no other label on a pin layer. A copy with the tx_valid label moved off its bond pad must fail.
+
+Read back from the layout of commit 78a5db5 (``make handoff`` on that checkout's ``make signoff``), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup slack
+     - hold slack
+   * - func
+     - slow_1p08V_125C
+     - +1.013 ns
+     - +0.285 ns
+   * - func
+     - typ_1p20V_25C
+     - +3.731 ns
+     - +0.176 ns
+   * - func
+     - fast_1p32V_m40C
+     - +4.025 ns
+     - +0.098 ns
+   * - shift
+     - slow_1p08V_125C
+     - +10.381 ns
+     - +0.285 ns
+   * - shift
+     - typ_1p20V_25C
+     - +14.008 ns
+     - +0.175 ns
+   * - shift
+     - fast_1p32V_m40C
+     - +15.825 ns
+     - +0.098 ns
+
+Each read-back figure equals the sign-off run's to 0.1 ps. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave hold 37 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin.
+
+A board that instantiates the chip through the models sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slow_1p08V_125C
+     - typ_1p20V_25C
+     - fast_1p32V_m40C
+     - limit
+   * - tx outputs, latest clock to output
+     - 5.05 ns
+     - 3.08 ns
+     - 2.14 ns
+     - 12 ns
+   * - tx outputs, earliest clock to output
+     - 4.64 ns
+     - 2.66 ns
+     - 1.78 ns
+     - 0 ns
+   * - spi_miso after the falling spi_sck edge
+     - 6.12 ns
+     - 3.70 ns
+     - 2.50 ns
+     - 20 ns
+   * - rx inputs, setup needed before rx_clk
+     - 5.04 ns
+     - 3.14 ns
+     - 2.06 ns
+     - 26.46 ns, what the 20 ns input delay leaves
+   * - rx inputs, hold needed after rx_clk
+     - -3.26 ns
+     - -2.05 ns
+     - -1.39 ns
+     - 2 ns, the least input delay
+
+
+Figures that rest on the SRAM models
+------------------------------------
+
+The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural Verilog views. Their Liberty has slow, typical and fast corners, so no timing figure rests on a typical-only view, but every one is an estimate wherever an SRAM is on the path, because the views are the kit's characterisation and not an extraction of the layout. The fast corner of the SRAM views is characterised at -55 C against -40 C for the cells, so hold into and out of the SRAMs at the fast corner is judged at a slightly faster memory than the rest. The SRAM views carry no leakage, so the workload power leaves out SRAM leakage and its SRAM part is an estimate from the views' internal power. The fixed latencies and the throughput are measured in simulation on the behavioural models, whose read data arrive in the cycle after the clock edge, and the two-port output buffer is simulated with the kit's ideal model.
+
+Open items
+----------
+
+The chip is not signed off. The sign-off run of commit 78a5db5 ends SIGNOFF FAIL with every timing, layout, logic and function check passed except those below. Each item stands in signoff/pending, but the first, which is a setting of the sign-off configuration:
+
+- DRC. The main and density rules find nothing in the GDS of 78a5db5 (the fill now brings Metal2 and Metal3 over 25% in every window), and the kit's extra rules are left out for run time, so they have not been run on this die. The DRC check of that run fails only because the two density rows of signoff/pending now match nothing and must be removed.
+- Mutants. The bench catches 25 of 30 drawn mutants, against 26 needed, and 17 of 20 in control logic. The survivors lie in the output hand-over, the CORDIC's unreset registers, a lane's data path and test-mode clocking.
+- Scan capture. The capture cycle with test clocking is timed in no mode, so a tester must not rely on capture at 25 MHz until it is.
+- Lane count. The bench at 16 and 24 lanes fails its tx_reset run on a correlation mismatch whose cause is not found. The delivered chip has 12 lanes, where every run passes.
+- late_estimate is raised only when the next sequence has been detected. The interface asks for it also when that sequence is not yet detected, so a host that counts late estimates sees fewer than specified (19 against 21 with OUT_DELAY 4).
+- With tx_clk stopped while both output-buffer halves are handed over, the tx port sends the later half first.
+- A tx reset over a segment's start, released before the segment ends, loses that segment with output_underrun. The interface names only a segment finished during the reset.
+- Insertion delay of core_clk. signoff/pending records 4.71 ns at the slow corner from the core_clk port, 2.3 ns of it in the input pad, against the 3.5 ns limit, and 2.13 ns from the pad cell's output, on an earlier layout. In the read-back session of 78a5db5 (func, slow corner, board driving cell), rising edges reach the registers 2.34 to 3.00 ns after the port, so the row is to be measured again on this layout. A board that needs the clock's phase at the pins must allow for the pad.
+- The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5. No routed signal wire lies above Metal5.
