@@ -129,25 +129,30 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
    * - chain
      - scan in
      - scan out
-     - length (flops and shift cycles)
+     - flops
+     - shift cycles
    * - 0
      - rx_data[0]
      - tx_data[0]
+     - 1,752
      - 1,752
    * - 1
      - rx_data[1]
      - tx_data[1]
      - 1,724
+     - 1,724
    * - 2
      - rx_data[2]
      - tx_data[2]
      - 1,683
+     - 1,684
    * - 3
      - rx_data[3]
      - tx_data[3]
      - 1,573
+     - 1,573
 
-The lengths are those of the scan stitch of commit 78a5db5. ``make check-scan`` shifts a pattern through every chain of the stitched netlist in simulation and checks each length. It did not run on 78a5db5, because ``make signoff`` stops before the project's own checks when the sign-off verdict fails, and last passed with the same lengths at commit fa6505a. No ATPG patterns are delivered, and the capture cycle (test_mode 1, scan_en 0) is timed in no mode, so fault coverage and capture timing are not known.
+The flops are counted by the scan stitch of commit 78a5db5, and the shift cycles by ``make check-scan`` on that commit's stitched netlist, which shifts alternating and random patterns through every chain in simulation and passed. Chain 2 takes one shift cycle more than it has flops. No ATPG patterns are delivered, and the capture cycle (test_mode 1, scan_en 0) is timed in no mode, so fault coverage and capture timing are not known.
 
 Workload power
 --------------
