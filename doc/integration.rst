@@ -227,6 +227,8 @@ The read-back checks are part of the target, and each is seen to fail once on a 
 - The netlist, each corner's SPEF and each mode's SDC are timed as a user would, with clocks propagated, and the worst setup and hold slack must lie within 5 ps of the sign-off run's in every mode and corner. The slow corner timed with the fast corner's SPEF must fail.
 - The GDS must have one top cell, ``yildun``, of the abstract's size, and a label with the pin's name inside every port shape of the abstract, with no other label on a pin layer. A copy with the tx_valid label moved off its bond pad must fail.
 
+The target also checks that the pad table of the pad list still matches the final DEF and GDS, and repeats the bonding plan's wire checks, each with its own failing case.
+
 Read back from the layout of commit 78a5db5 (``make handoff`` on that checkout's ``make signoff``), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
 
 .. list-table::
