@@ -10,7 +10,7 @@ proc fail {text} {
     incr ::failures
 }
 
-# netlist ports, one bit a line; the supplies are the final layout's special pins
+# netlist ports, one bit a line, and the chip's supply nets
 set expected {}
 set stream [open $::env(HANDOFF_PORTS)]
 foreach line [split [string trim [read $stream]] \n] {
@@ -33,6 +33,7 @@ if {$master eq "NULL"} {
     exit 1
 }
 set lef_pins {}
+set lef_supplies {}
 foreach term [$master getMTerms] {
     set name [$term getName]
     set kind [$term getSigType]
