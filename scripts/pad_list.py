@@ -54,8 +54,7 @@ for side in ("west", "east", "north", "south"):
         found = [text for text, place in labels if bond_box.contains(db.DPoint(place.x, place.y))]
         if found != [pad["net"]]:
             faults.append(f"{pad['instance']}: the DEF puts {pad['net']} on its bond pad, the GDS labels it {found or 'nothing'}")
-        net = pad["net"]
-        rows.append(f"   {side}, {order}, ``{pad['instance']}``, {pad['master']}, {net}, {pad['direction']}, "
+        rows.append(f"   {side}, {order}, ``{pad['instance']}``, {pad['master']}, {pad['net']}, {pad['direction']}, "
                     f"{middle.x:g}, {middle.y:g}, {bond.x:g}, {bond.y:g}, {pin_of[pad['instance']]}\n")
 
 with open(arguments.rst) as stream:
