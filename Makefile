@@ -178,16 +178,25 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv --current VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
 		--report $(CHECKS_DIR)/electromigration.txt
 
-# the test command: each landing check in turn, counted
-TESTS = mutants place check-floorplan flow-cases eqcheck early
+# the test command: the bench, coverage and mutants need only the sources, so they run beside the flow's chain;
+# each target's output is printed when it ends, and every target must report a verdict
+TEST_LANES = mutants "place check-floorplan flow-cases equivalence early"
+TEST_COUNT = $(words $(subst ",,$(TEST_LANES)))
+TEST_LOGS = build/test
 test:
-	@passed=0; failed=0; \
-	for target in $(TESTS); do \
-		if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "failed: $$target"; fi; \
-	done; \
+	@rm -rf $(TEST_LOGS); mkdir -p $(TEST_LOGS); \
+	for lane in $(TEST_LANES); do \
+		( for target in $$lane; do \
+			start=$$(date +%s); \
+			if $(MAKE) --no-print-directory $$target > $(TEST_LOGS)/$$target.log 2>&1; then verdict=passed; else verdict=failed; fi; \
+			{ echo "== $$target: $$verdict after $$(( $$(date +%s) - start )) s"; cat $(TEST_LOGS)/$$target.log; } > $(TEST_LOGS)/$$target.out; \
+			cat $(TEST_LOGS)/$$target.out; echo "$$target $$verdict" >> $(TEST_LOGS)/verdicts; \
+		done ) & \
+	done; wait; \
+	passed=$$(grep -c " passed$$" $(TEST_LOGS)/verdicts); failed=$$(grep -c " failed$$" $(TEST_LOGS)/verdicts); \
+	grep " failed$$" $(TEST_LOGS)/verdicts | sed 's/^/failed: /; s/ failed$$//'; \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $(TEST_COUNT)
 
 # the GDS of the final layout, with seal ring and fill, by KLayout
 FINAL_DEF ?= $(FLOW_DIR)/12_eco.def
@@ -199,7 +208,7 @@ $(FLOW_DIR)/yildun.gds: $(call stamp,gds)
 gds: $(FLOW_DIR)/yildun.gds
 .PHONY: gds
 
-# the README's picture, the bus plan's figures and the bonding diagram, from the finished layout
+# the README's picture and the bus plan's figures, from the finished layout
 layout-image: $(FLOW_DIR)/yildun.gds scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png
 # metal coverage in every 800 um density window of the finished GDS
@@ -217,11 +226,7 @@ bus-plan: scripts/bus_plan.py scripts/bus_timing.tcl
 		$(call layout_check,scripts/bus_timing.tcl,build/docs/bus_timing.log) || { grep FAIL build/docs/bus_timing.log; exit 1; }
 	$(bus_plan) --timing build/docs/bus_timing.txt > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
 	cat build/docs/bus_plan.txt
-bonding-diagram: scripts/bonding_diagram.py
-	mkdir -p build/docs
-	python3 scripts/bonding_diagram.py --def $(SIGNOFF_DEF) --output doc/bonding.png > build/docs/bonding.txt
-	cat build/docs/bonding.txt
-.PHONY: layout-image density-windows bus-plan bonding-diagram
+.PHONY: layout-image density-windows bus-plan
 
 # no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
 check-signal-layers:
@@ -231,3 +236,6 @@ check-signal-layers:
 	grep -q "on TopMetal1" $(CHECKS_DIR)/signal_layers_case.log
 	python3 scripts/signal_layers.py --def $(SIGNOFF_DEF)
 .PHONY: check-signal-layers
+
+# hand-off views
+include handoff.mk

@@ -10,7 +10,7 @@ The design is **not signed off**. The whole sign-off run in both modes (`func`, 
 
 - `drc`: Metal2 and Metal3 density, 4 and 3 windows of 800 um in the routed core centre under 25%. The fill's squares find too little room between the wires there.
 - `mutants`: 25 of 30 caught, against 26 (control logic passes, 17 of 20).
-- `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make eqcheck`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
+- `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make equivalence`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
 - `routing:top_layer`: a fault of the check, which counts the 38 signal ports on the kit's bond pads in TopMetal2; `make check-signal-layers` shows no routed signal wire above Metal5.
 
 Since that run the shift mode also times the capture cycle, with scan_en driven by the tester. On eco-12-capture the timing checks and the crossing check pass, with shift setup slack of +0.303 ns at the fast corner ([runs/scan-capture.rst](runs/scan-capture.rst)); the whole run has not been repeated.
@@ -55,12 +55,14 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make route` | clock trees, repair and routing |
 | `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks |
 | `make checks` | the project's own checks: scan shift, four-state reset, fixed latencies, clock insertion and skew, utilization, electromigration, signal layers |
+| `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
+| `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 
 ## Documents
 
 - [doc/plan.rst](doc/plan.rst): the specification, with arithmetic, units, sizing, latencies and spacing
 - [doc/interface.rst](doc/interface.rst): pads, SPI, registers, resets and contention
-- [doc/integration.rst](doc/integration.rst): board connections and start-up
+- [doc/integration.rst](doc/integration.rst): supplies, clocks, reset, start-up, test, power, the hand-off views and what an integrator must know
 - [doc/pads.rst](doc/pads.rst) and [doc/bonding.png](doc/bonding.png): pad list and QFN-80 bonding plan
 - [doc/bus_plan.rst](doc/bus_plan.rst): stations, layers and repeaters of the long buses
 - [doc/design_review.rst](doc/design_review.rst): review findings and what covers them
