@@ -76,7 +76,9 @@
    "+test=rx_reset",
    "+test=core_reset",
    "+test=tx_reset",
-   "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+   "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=overflow",
+   "+test=reuse"
   ]
  },
  "spec": "doc/plan.rst",
