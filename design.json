@@ -72,7 +72,7 @@
    "+test=workload",
    "+test=brackets",
    "+test=doppler",
-   "+test=schedule",
+   "+test=schedule +all_levels",
    "+test=rx_reset",
    "+test=core_reset",
    "+test=tx_reset",

@@ -259,7 +259,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
 
 Reads of pending registers return the pending value. The active set is not readable. CTRL resets with all three domain resets held, so after rst_n the host releases them by writing CTRL (for example 0x00000001).
 
-The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. A table write waits for a cycle in which the correlator does not read the table. The correlator reads one table word in 16 cycles, so the wait is at most 16 cycles, far shorter than the next SPI write (about 2 us), and no write is lost. Table writes are served while the core domain is in reset. A host that writes the table while a correlation runs changes the result of that correlation in an order that is not specified.
+The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. The correlator multiplies by any 4-bit value as written, the even values -8 to 6 included. A table write waits for a cycle in which the correlator does not read the table. The correlator reads one table word in 16 cycles, so the wait is at most 16 cycles, far shorter than the next SPI write (about 2 us), and no write is lost. Table writes are served while the core domain is in reset. A host that writes the table while a correlation runs changes the result of that correlation in an order that is not specified.
 
 Interrupts
 ----------
