@@ -5,7 +5,7 @@ CONFIG := signoff/yildun.toml
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all test ci bench mutants early signoff record
+.PHONY: all test ci bench bench-long-gap mutants early signoff record
 
 all: place
 
@@ -15,6 +15,10 @@ bench:
 
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
+
+# the Doppler runs across a gap of 34 sequence spacings, kept out of the sign-off runs for their length
+bench-long-gap:
+	BENCH_RUNS=long tb/bench.sh
 
 # constraints and taps on the placed design, every mode and corner
 early: $(FLOW_DIR)/8_detail_place.def
