@@ -117,7 +117,7 @@ Second review
      - the residual over a gap is filtered unscaled: with a ratio of 34, gain 1/8 and a 2 degree error the step error grows from group to group
      - serious
      - the residual is multiplied by the bracket's reciprocal ratio before the filter
-     - bench Doppler run across a gap with a ratio of 6.5 (a ratio of 34 is not yet run)
+     - bench Doppler run across a gap with a ratio of 6.5; open at a ratio of 34: the long-gap runs (make bench-long-gap, ratio 34.22, 4 degrees a spacing, gain 1/8, three groups) match the model in every output word, but with FILTER at its reset value (alpha 64) the main path's step error after each group grows (0.45, 1.91, 7.04 degrees). The smoothed tap keeps 1 - alpha of the phase error that the gap's prediction makes, and the next measurement in the group takes it as step. With alpha 224 it shrinks (1.95, 0.37, 0.06 degrees)
    * - C4
      - the scan capture cycle is timed in neither mode, so a crossing can fail hold on the tester
      - moderate
