@@ -59,7 +59,7 @@ Each survivor was read against the RTL. None of those below changes a pad in any
      - changes ``ready_first`` only while half 1 is not ready, which decides the order only when both halves wait after half 1 went out of turn. That is the case of the pending row segment_order_after_tx_stop, which the sign-off runs do not reach
    * - default 101 (control)
      - interpolator, ``!handover_up`` stuck at 0 in the logic of ``ev_output_underrun``
-     - not explained. In the RTL, ``!handover_up`` raises output_underrun in two places: at a segment start during a tx reset, and when a tx reset ends a segment under way. The tx_reset run counts 13 output_underrun with and without the mutant, and its resets at hand-over positions accept any count from 2 to 14, a range wide enough to hide a lost event
+     - not explained. In the RTL, ``!handover_up`` raises output_underrun in two places: at a segment start during a tx reset, and when a tx reset ends a segment under way. The tx_reset run counts 13 output_underrun with and without the mutant, and its resets at hand-over positions accept 2 to 14 of them beyond those of its hand-over search, a range wide enough to hide a lost event
    * - default 109 (control)
      - CORDIC, ``busy`` not reset
      - after a core reset in mid-rotation the CORDIC runs on from zeros to its last iteration. The tracker starts it again before it reads any output
