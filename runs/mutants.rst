@@ -82,4 +82,4 @@ Each survivor was read against the RTL. None of those below changes a pad in any
      - CORDIC, ``start`` stuck at 0 in the logic of ``iteration``
      - a completed rotation leaves ``iteration`` at 0, and the tracker never starts the CORDIC while it is busy
 
-The default run took 1,081 s for the mutants. Its bench figure ``rtl_simulation_s`` is 30.1 s for the ten runs, against 35.9 s for the eight runs before the change, both with the two draws running at once.
+The default run took 1,081 s for the mutants. Its bench figure ``rtl_simulation_s`` is 30.1 s for the ten runs, against 35.9 s for the eight runs before the change, both with the two draws running at once. A second run of the default draw on the final bench, with the mutant row gone from the pending list, passed the check (26 of 30, 17 of 20 in control logic, 688 s); its bench took 40 s for the ten runs, the budget at which sign-off notes that gate simulation and mutants slow down.
