@@ -72,12 +72,14 @@
    "+test=workload",
    "+test=brackets",
    "+test=doppler",
-   "+test=schedule",
+   "+test=schedule +all_levels",
    "+test=rx_reset",
    "+test=core_reset",
    "+test=tx_reset",
-   "+test=late",
-   "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+    "+test=late",
+    "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+    "+test=overflow",
+    "+test=reuse"
   ]
  },
  "spec": "doc/plan.rst",
