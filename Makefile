@@ -26,13 +26,16 @@ early: $(FLOW_DIR)/8_detail_place.def
 
 ci: test
 
+# SIGNOFF_FLAGS=--record writes the whole run's figures to runs/signoff.csv, for a run that sets the record
+SIGNOFF_FLAGS ?=
+
 # the whole sign-off: the routed layout's parasitics for the ECO, then every check on the ECO's layout and GDS,
 # then the project's own checks, which also run when the sign-off verdict is not a pass
 signoff:
 	$(MAKE) route
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
-	signoff run $(CONFIG) --out build/signoff/yildun; verdict=$$?; $(MAKE) checks && exit $$verdict
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/yildun; verdict=$$?; $(MAKE) checks && exit $$verdict
 
 record:
 	signoff run $(CONFIG) --record --out build/signoff/yildun
