@@ -114,7 +114,8 @@ Measured::
     err   = wrap16(theta - pred)
     corr  = (err * Q) >>> 15
     phi   = wrap16(phi + (corr >>> G))
-    rot   = wrap16((phi * R) >>> 10)
+    rot   = theta                          if R >= 2048
+    rot   = wrap16((phi * R) >>> 10)       if R < 2048
     hr    = rotate(h, rot)
     h_i   = sat(hr_i + (((r_i - hr_i) * A) >>> 8), 16)
     h_q   = sat(hr_q + (((r_q - hr_q) * A) >>> 8), 16)
@@ -122,6 +123,8 @@ Measured::
 phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. A dropped sequence that arrives before the tracker is primed gives an estimate of zero taps with phi = 0, and leaves the tracker unprimed, so the next measured estimate is taken raw. FILTER is read once per estimate, when its first tap starts.
 
 The new h and phi are written to the tap state, and h to the estimate store as tap t of estimate e. The tracker is primed once every tap of its first estimate is written. Scaling the residual by Q keeps the filter in units of one sequence spacing, so an error that grew over a long gap between groups does not enter the filter magnified.
+
+A bracket of ratio 2.0 or more (R >= 2048) is taken as the gap between two groups, and the measured estimate at its end rotates h by the measured angle theta instead of the prediction. Over a gap the prediction misses by R times the error of phi. The filter moves phi by only 2^-G of that, so a rotation by the new prediction would leave about (1 - 2^-G) of the miss in the phase of hr, and the blend would keep (1 - A/256) of it in h. The next measurement, one spacing later, would read that phase as step, and at FILTER's reset value with a ratio of 34 the step error grows from group to group. Rotated by theta, h takes the phase of the measurement, and phi is updated as in any other bracket. Brackets within a group are close to one spacing, and the shortest gap between groups (76 segments after sequences 16 segments apart) is 4.75 spacings, so 2.0 lies clear of both. Brackets below 2.0, and dropped sequences, keep the predicted rotation.
 
 Interpolation
 ~~~~~~~~~~~~~
