@@ -168,6 +168,8 @@ package yildun_model;
 
   // doppler tracker, one tap
 
+  localparam int unsigned GAP_RATIO = 2048;
+
   function automatic int predicted_rotation(int phi, int unsigned ratio);
     return wrap16((longint'(phi) * longint'(ratio)) >>> 10);
   endfunction
@@ -194,6 +196,7 @@ package yildun_model;
     int predicted;
     int error;
     longint correction;
+    int rotation;
     int rotated_i;
     int rotated_q;
     z_i = sat((longint'(r_i) * h_i + longint'(r_q) * h_q) >>> 14, 18);
@@ -203,7 +206,10 @@ package yildun_model;
     error = wrap16(longint'(theta) - predicted);
     correction = (longint'(error) * longint'(reciprocal)) >>> 15;
     phi = wrap16(longint'(phi) + (correction >>> gain_shift));
-    cordic_rotate(h_i, h_q, predicted_rotation(phi, ratio), rotated_i, rotated_q);
+
+    // after a gap the smoothed tap takes the measured phase, so none of the gap's prediction error stays in it
+    rotation = (ratio >= GAP_RATIO) ? theta : predicted_rotation(phi, ratio);
+    cordic_rotate(h_i, h_q, rotation, rotated_i, rotated_q);
     h_i = int'(sat(rotated_i + ((longint'(r_i - rotated_i) * alpha) >>> 8), 16));
     h_q = int'(sat(rotated_q + ((longint'(r_q - rotated_q) * alpha) >>> 8), 16));
   endfunction

@@ -56,6 +56,7 @@ module doppler (
   localparam logic [5:0] PHASE_UPDATE  = 6'd38;
 
   localparam logic [15:0] GAIN_INVERSE = 16'd19898;
+  localparam logic [15:0] GAP_RATIO = 16'd2048;
 
   logic               unit_clk;
   logic               unit_enable;
@@ -161,6 +162,8 @@ module doppler (
   logic [21:0]        cordic_y;
   logic [15:0]        cordic_angle;
   logic [15:0]        error_angle;
+  logic               reacquire;
+  logic [15:0]        rotation;
 
   logic               state_en;
   logic               state_we;
@@ -517,6 +520,11 @@ module doppler (
     end
   end
 
+  // rotation of the smoothed tap
+  // after a gap the tap is rotated by its measured angle, which the cordic still holds from the vectoring at ROTATE_START
+  assign reacquire = !job_dropped && (job_ratio >= GAP_RATIO);
+  assign rotation = reacquire ? cordic_angle : shared_product[25:10];
+
   assign cordic_start = (step == VECTOR_START) || (step == ROTATE_START);
   assign cordic_x_in = rotating ? {{6{current_h_i[15]}}, current_h_i} : {{4{next_z_i[17]}}, next_z_i};
   assign cordic_y_in = rotating ? {{6{current_h_q[15]}}, current_h_q} : {{4{next_z_q[17]}}, next_z_q};
@@ -529,7 +537,7 @@ module doppler (
     .rotate(rotating),
     .x_in(cordic_x_in),
     .y_in(cordic_y_in),
-    .z_in(shared_product[25:10]),
+    .z_in(rotation),
     .x_out(cordic_x),
     .y_out(cordic_y),
     .angle(cordic_angle)
