@@ -116,8 +116,8 @@ Second review
    * - C3
      - the residual over a gap is filtered unscaled: with a ratio of 34, gain 1/8 and a 2 degree error the step error grows from group to group
      - serious
-     - the residual is multiplied by the bracket's reciprocal ratio before the filter
-     - bench Doppler run across a gap with a ratio of 6.5; open at a ratio of 34: the long-gap runs (make bench-long-gap, ratio 34.22, 4 degrees a spacing, gain 1/8, three groups) match the model in every output word, but with FILTER at its reset value (alpha 64) the main path's step error after each group grows (0.45, 1.91, 7.04 degrees). The smoothed tap keeps 1 - alpha of the phase error that the gap's prediction makes, and the next measurement in the group takes it as step. With alpha 224 it shrinks (1.95, 0.37, 0.06 degrees)
+     - the residual is multiplied by the bracket's reciprocal ratio before the filter. At a ratio of 34 that was not enough, because the smoothed tap kept most of the gap's prediction error in its phase and the next measurement took it as step. A measured estimate at the end of a bracket of ratio 2.0 or more now rotates the smoothed tap by the measured angle
+     - bench Doppler run across a gap with a ratio of 6.5, and the long-gap runs (make bench-long-gap, ratio 34.22, 4 degrees a spacing, gain 1/8, three groups, outside the sign-off bench for their length), which match the model in every output word. At commit 7b77bf8 the main path's step error after each group is 0.45, 0.08 and 0.05 degrees at FILTER's reset value (alpha 64), against 0.45, 1.91 and 7.04 before, and 1.95, 0.86 and 0.40 degrees at alpha 224, against 1.95, 0.37 and 0.06 before
    * - C4
      - the scan capture cycle is timed in neither mode, so a crossing can fail hold on the tester
      - moderate
