@@ -192,7 +192,7 @@ route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_e
 
 signoff-78a5db5 is ``make signoff`` on commit 78a5db5 (`record <baseline-78a5db5.rst>`_). eco-12-merged is the layout of commit eaaa807, with the interface fixes, the capture timing and the bus plan's placement together, timed by ``signoff run --only slack,clocks,electrical,crossings,equiv,rtl,structure``, which passed.
 
-Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_.
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_, `tracker across a long gap <long-gap.rst>`_.
 
 route-12-base is the layout of commit 78a5db5. The runs from gp-repeaters to eco-12-bus place the tap select and the repeaters of the bus plan. gr-tapselect-c is commit ec20dae, and route-12-bus and eco-12-bus are commit 3d84e86. The others ran trial versions of the placement scripts, which were not committed. Rows at global route give the flow's timing on global routes after repair.
 
