@@ -36,4 +36,4 @@ Result
 
 At alpha 224 the error now shrinks more slowly. The old rotation left an eighth of the gap's miss in the tap, which the next bracket took as an extra correction of phi. After the fix only the filter's own gain acts on it.
 
-The sign-off bench (``make bench``, 11 runs) passes at 7b77bf8, and its runs take 44 s against the bench's budget of 40 s, so the long-gap runs (28.5 s each) stay outside it. Synthesis (``make synth``, 4 threads) at 7b77bf8 gives 37,990 cells and a worst slack of -1.833 ns by ideal clocks before repair, against 39,003 cells and -1.743 ns for the same script at 76e723f. Both worst paths lie in doppler's cordic and scale multipliers and do not pass the new select. The cell list moved by 1,939 inverters and 1,105 a22oi cells fewer, far more than a 16-bit select accounts for, so most of the difference is a different mapping. No repeat synthesis was run to separate the two. The brackets run of the sign-off bench now writes ratios of 2047 and 2048 into two brackets within the first group. Two altered copies of doppler, one that rotates by the measured angle only above 2048 and one from 2047 on, each fail that run (54 and 71 of 512 words differ in the first output segment that uses the bracket). With that change the sign-off bench passes again, its runs taking 40.3 s. The layout flow was not run, and the mutant draw of the sign-off command was not repeated.
+The sign-off bench (``make bench``, 11 runs) passes at 7b77bf8, and its runs take 44 s against the bench's budget of 40 s, so the long-gap runs (28.5 s each) stay outside it. Synthesis (``make synth``, 4 threads) at 7b77bf8 gives 37,990 cells and a worst slack of -1.833 ns by ideal clocks before repair, against 39,003 cells and -1.743 ns for the same script at 76e723f. Both worst paths lie in doppler's cordic and scale multipliers and do not pass the new select. The cell list moved by 1,939 inverters and 1,105 a22oi cells fewer, far more than a 16-bit select accounts for, so most of the difference is a different mapping. No repeat synthesis was run to separate the two. The brackets run of the sign-off bench now writes ratios of 2047 and 2048 into two brackets within the first group. Two altered copies of doppler, one that rotates by the measured angle only above 2048 and one from 2047 on, each fail that run (54 and 71 of 512 words differ in the first output segment that fails). With that change the sign-off bench passes again, its runs taking 40.3 s. The layout flow was not run, and the mutant draw of the sign-off command was not repeated.
