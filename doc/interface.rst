@@ -132,7 +132,7 @@ Configuration is double-buffered. The host writes the pending set (SEQ_POS, BRAC
 Bracket settings
 ----------------
 
-Bracket k of a group runs from its sequence k to sequence k + 1, and bracket 5 from its sequence 5 to the next group's sequence 0. When the core detects sequence k of a group, it copies bracket k's start weight, weight step, ratio and reciprocal from the active set into a table entry kept with estimate e. The tracker and the interpolator use that entry until the bracket ends, so a new active set taken at the next group start does not change a bracket that is already under way.
+Bracket k of a group runs from its sequence k to sequence k + 1, and bracket 5 from its sequence 5 to the next group's sequence 0. When the core detects sequence k of a group, it copies bracket k's start weight, weight step, ratio and reciprocal from the active set into a table entry kept with estimate e. The tracker and the interpolator use that entry until the bracket ends, so a new active set taken at the next group start does not change a bracket that is already under way. A ratio of 2.0 (2,048) or more marks a gap between groups: the tracker then aligns each smoothed tap's phase with the measured sequence instead of the predicted rotation, so the host must give brackets within a group a ratio below 2.0.
 
 Output
 ------
