@@ -116,6 +116,8 @@ A segment has 832 symbols. A segment starts on rx_seg_sync, or after symbol 831 
 
 Every symbol passes the rx FIFO (8 entries) into the core. A symbol that finds the FIFO full is lost and sets FIFO overflow. The core reads the FIFO whenever it holds a symbol, so rx_clk may lie 100 ppm above or below a half of 11 core_clk periods without loss.
 
+Lost symbols are not counted, so the rest of their segment is numbered short by the number lost, and the next rx_seg_sync restores the count. That number depends on the timing of the FIFO's two clocks and is not specified. A sequence scheduled in that part of the segment may therefore be found on a later symbol or not at all. An estimate whose window holds a lost symbol, or the symbols after one in its segment, has no specified value. Because the tracker carries its state from one estimate to the next, neither has any later estimate until a core reset or rst_n unprimes the tracker, nor any output segment interpolated from these estimates. A loss outside every window, in a segment that holds no scheduled sequence after it, changes no estimate as long as the sequences stay the least distance apart counted in symbols taken.
+
 Framing and the slot schedule
 -----------------------------
 
