@@ -161,11 +161,11 @@ Run by the same ``make signoff`` after the verdict, and by ``make -k`` for those
    * - check-signal-layers
      - pass, no routed signal wire above Metal5
    * - check-lanes
-     - see the run table
+     - pass, the sign-off bench's eleven runs at 16, 20 and 24 lanes
 
 The utilization check fails because the outline was fixed at RTL freeze at 51.8%, and the repeaters of the long spans and the fixes that failing checks asked for added 0.34 points since. The core cannot grow without leaving the frozen outline and the locked die area, so the miss is listed and the outline kept.
 
 Not run
 -------
 
-The kit's extra DRC rules (``[decks] extra_rules = false``). A second draw of mutants (``--seed 2``) on this commit; on 76e723f it caught 25 of 30, one short of the bar, and stays listed. The long-gap run at a ratio of 34 is its own make target, outside the sign-off bench.
+The kit's extra DRC rules (``[decks] extra_rules = false``). A second draw of mutants (``--seed 2``) on this commit; on the bench of 876bd20, before the interface fixes and the gap rotation, it caught 25 of 30, one short of the bar, and stays listed. The long-gap run at a ratio of 34 is its own make target, outside the sign-off bench.
