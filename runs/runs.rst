@@ -217,9 +217,9 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
 
 route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
 
-signoff-78a5db5 is ``make signoff`` on commit 78a5db5 (`record <baseline-78a5db5.rst>`_). eco-12-merged is the layout of commit eaaa807, with the interface fixes, the capture timing and the bus plan's placement together, timed by ``signoff run --only slack,clocks,electrical,crossings,equiv,rtl,structure``, which passed. eco-12-tracker is the layout of commit 516714a, with the tracker's rotation after a gap; the same checks with bench, coverage and mutants passed, the mutants at 28 of 30 and 19 of 20 in control logic.
+signoff-78a5db5 is ``make signoff`` on commit 78a5db5 (`record <baseline-78a5db5.rst>`__). eco-12-merged is the layout of commit eaaa807, with the interface fixes, the capture timing and the bus plan's placement together, timed by ``signoff run --only slack,clocks,electrical,crossings,equiv,rtl,structure``, which passed. eco-12-tracker is the layout of commit 516714a, with the tracker's rotation after a gap; the same checks with bench, coverage and mutants passed, the mutants at 28 of 30 and 19 of 20 in control logic.
 
-signoff-e9887f2 is ``make signoff`` on commit e9887f2, the interface fixes, the capture timing and the bus plan without the tracker's gap rotation: 28 checks passed and only routing:top_layer stayed open, and the project's utilization check then failed at 52.09%. signoff-ff32a1e is the release run (`record <release-ff32a1e.rst>`_), with the gap rotation and the bench's last runs.
+signoff-e9887f2 is ``make signoff`` on commit e9887f2, the interface fixes, the capture timing and the bus plan without the tracker's gap rotation: 28 checks passed and only routing:top_layer stayed open, and the project's utilization check then failed at 52.09%. signoff-ff32a1e is the release run (`record <release-ff32a1e.rst>`__), with the gap rotation and the bench's last runs.
 
 Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_, `tracker across a long gap <long-gap.rst>`_, `overflow run at 20 and 24 lanes <overflow-lanes.rst>`_, `mutants <mutants.rst>`_, `whole run at ff32a1e <release-ff32a1e.rst>`_.
 
