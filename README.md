@@ -2,65 +2,72 @@
 
 Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbols from the demodulator, correlates the six training sequences of each M/H group with the known training symbols, tracks each tap's Doppler rotation between sequences, and sends one interpolated 256-tap channel estimate per data segment to the equalizer. It is one flat chip, `yildun`, in IHP SG13G2 at 118.38 MHz, with twelve correlator lanes, nine SRAMs and a 54-pad ring, taken to a sealed and filled GDS.
 
-![layout](doc/layout.png)
+<img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey" width="400">
+
+The picture is drawn from the GDS of the release run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run in both modes (`func`, `shift`) on the ECO database and its GDS, at commit `fa6505a`, ends SIGNOFF FAIL: 25 checks pass, and `mutants`, `rtl` and `drc` fail, with `routing` open. Every timing, layout, logic and function check passes except those below, each listed in `signoff/pending`:
+The chip is **not signed off**. The release run, `make signoff` from a clean checkout of commit `ff32a1e`, ends **SIGNOFF OPEN**: 28 checks pass in both modes (`func`, `shift`) at every corner, and one item stays open on the pending list. Two further items are listed by the project's own checks. Each is in `signoff/pending`:
 
-- `drc`: Metal2 and Metal3 density, 4 and 3 windows of 800 um in the routed core centre under 25%. The fill's squares find too little room between the wires there.
-- `mutants`: 25 of 30 caught, against 26 (control logic passes, 17 of 20).
-- `rtl`: 18 flag registers of the tracker's queue, which synthesis re-encodes, failed the register comparison. They are now compared by their effects (`[[retimed]]`, proved by `make equivalence`), and `signoff run --only rtl` passes on commit `1c4efe2`; the whole run has not been repeated.
-- `routing:top_layer`: a fault of the check, which counts the 38 signal ports on the kit's bond pads in TopMetal2; `make check-signal-layers` shows no routed signal wire above Metal5.
+- `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The run's layout has no routed wire or via above Metal5 (0 um on TopMetal1 and TopMetal2), and `make check-signal-layers` stands in and passes ([runs/release-ff32a1e.rst](runs/release-ff32a1e.rst)).
+- `utilization_after_freeze`: the placed design holds 52.12% of the square core, over the 52.0% that `make check-utilization` holds it to. The outline was fixed at RTL freeze at 51.8%, and the repeaters of the long spans and the fixes that failing checks asked for added 0.34 points since. The core is kept, because growing it would leave the frozen outline and the die area of 6,604,900 um2.
+- `mutants_seed_2`: the second draw of mutants (`--seed 2`) caught 25 of 30, one short of the bar, on the bench before the interface fixes, and was not repeated. The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
 
-Since that run the shift mode also times the capture cycle, with scan_en driven by the tester. On eco-12-capture the timing checks and the crossing check pass, with shift setup slack of +0.303 ns at the fast corner ([runs/scan-capture.rst](runs/scan-capture.rst)); the whole run has not been repeated.
+The kit's extra DRC rules are not run (`[decks] extra_rules = false`), for run time. The main and density rules are, and show no marker.
 
-RTL is frozen at commit `fa6505a`: from then on an RTL change needs a reason from a report, a review or a failing test. The outline is fixed from the frozen design's placed area, 0.758 mm2 of cells and 1.013 mm2 of SRAM: a square core of 1,848.48 by 1,848.42 um gives 51.8% at placement (run `place-12-core` in [runs/](runs/runs.rst), repeated by CI), and the die with the pad ring is 2,570 um square.
+RTL was frozen at commit `fa6505a`. Four RTL changes followed, each with the failing check that asked for it: late_estimate before the next sequence is detected, a segment started during a tx reset, the order of the halves after tx_clk stops, and the tracker's rotation after a gap between groups.
 
 ## Targets and results
 
-Figures are from the whole sign-off run at commit `fa6505a` unless the run column says otherwise. Timing is flat over the one level, at the slow corner (1.08 V, 125 C) for setup and the fast corner for hold, with 5% OCV and extracted parasitics.
+Figures are from the release run at commit `ff32a1e` (`make signoff SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`) unless the run column says otherwise. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock | 8.447 ns | setup slack +1.013 ns, hold slack +0.098 ns, both modes and all corners | sign-off slack |
+| core clock, func | 8.447 ns | setup slack +0.701 ns (slow), hold slack +0.103 ns (fast) | sign-off slack |
+| shift and capture, 25 MHz | 40 ns | setup slack +0.206 ns (scan_en into spi_miso, fast), hold +0.103 ns | sign-off slack |
 | estimate latency | 27,456 cycles | 25,399 cycles | bench `+test=workload` |
-| sample-buffer read address to lane window | 4 cycles | 4 on every sample | `make check-latency` |
-| estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap | `make check-latency` |
-| core_clk insertion from the pad | 3.5 ns | 3.002 ns slow, func and shift, counted from the core_clk port (2.518 ns from the pad's output) | `make check-clock-tree` on eco-12-capture with its sign-off parasitics, [runs/clock-insertion.rst](runs/clock-insertion.rst) |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.316 ns func, 0.534 ns shift, slow corner | `make check-clock-tree` on eco-12-capture |
+| sample-buffer read address to lane window | 4 cycles | 4 on every sample, RTL and final netlist | `make check-latency`, `make check-latency-netlist` |
+| estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap, RTL and final netlist | same |
+| core_clk insertion from the pad | 3.5 ns | 2.779 ns slow, 1.772 typical, 1.183 fast, counted from the core_clk port | `make check-clock-tree` on the run's parasitics |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.425 ns slow, 0.134 ns fast (scan_clk 0.425, 0.158) | same |
 | port budgets, skew at port registers | the specification's | met | sign-off sdc, clocks |
-| power of the workload | none set | 27.2 mW | sign-off power |
-| static IR drop per rail | 3% | 0.19% (VDD 2.32 mV, VSS 1.82 mV at the typical corner) | sign-off ir |
-| DC electromigration | technology LEF | worst 15% of its limit (a Metal1 rail) | `make check-em` |
-| utilization of the square core | 52% | 51.8% placed, 52.9% after tree, repair and ECO | `make check-utilization`, sign-off placement |
-| logic cells | about 30,000 | 35,678 at 12 lanes (the count nearest the estimate) | first synthesis, [runs/lanes.rst](runs/lanes.rst) |
-| DRC, main and density rules | none | Metal2 and Metal3 density short in 7 windows; no other marker (680 bond-pad markers of the kit's own pads not counted) | sign-off drc |
+| power of the workload | none set | 28.0 mW at the typical corner | sign-off power |
+| static IR drop per rail | 3% | 0.19% (2.34 mV) | sign-off ir |
+| DC electromigration | technology LEF | worst 13.5% of its limit, a Metal1 rail | `make check-em` |
+| square core at 52%, fixed at RTL freeze | 52% | 51.8% placed at freeze; 52.12% placed and 53.4% routed now | `make check-utilization`, sign-off placement |
+| die area | 6,604,900 um2 | 6,604,900 um2 (2,570 um square) | sign-off goals |
+| logic cells | about 30,000 | 35,154 at 12 lanes, the count nearest the estimate | sign-off size, [runs/lanes.rst](runs/lanes.rst) |
+| DRC, main and density rules | none | none (680 markers where the kit's bond pads meet their I/O cells not counted) | sign-off drc |
 | LVS | clean | clean, 27 of 27 | sign-off lvs |
-| coverage | 90% lines and branches | 98.8% lines, 96.8% branches | sign-off coverage |
-| scan shift through four chains | every bit out after the chain's length | passes, chains of 1,573 to 1,752 shift cycles | `make check-scan` |
+| equivalence and register mapping | proved | proved | sign-off equiv, rtl |
+| gate-level simulation | passes | 22 of 22 | sign-off gatesim |
+| coverage | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
+| scan shift through four chains | every bit out after the chain's length | passes, 1,763, 1,721, 1,685 and 1,568 shift cycles | `make check-scan` |
 | no control output unknown after reset | none | none in four states | `make check-xstate` |
-
-The kit's extra DRC rules are not run on this die (`[decks] extra_rules = false`), for run time; the main rules and the density rules are.
+| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | `make check-lanes` |
 
 ## Building
 
-The project needs the installed `signoff` command, which is its sign-off, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`. `build/` holds everything that is built; it may be a link to a cache folder. A stage is redone when the content of its inputs changes.
+The project needs the installed `signoff` command, which is its sign-off, the synthesis, layout, simulation and equivalence tools named in [tools/README.rst](tools/README.rst), OpenROAD, KLayout, Verilator and the IHP SG13G2 kit in `$PDK_ROOT` with the flow platform in `$FLOW_HOME`. `build/` holds everything that is built, and may be a link to a cache folder. A stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, beside synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the bench runs on the RTL |
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
-| `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks |
-| `make checks` | the project's own checks: scan shift, four-state reset, fixed latencies, clock insertion and skew, utilization, electromigration, signal layers |
+| `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
+| `make checks` | the project's own checks: scan shift, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion and skew, utilization, electromigration, signal layers, the bench at 16 to 24 lanes |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
+| `make bus-plan`, `make density-windows`, `make layout-image` | the bus plan's figures, the metal coverage of every density window, and the picture above, from the final layout |
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
+| `make bench-long-gap` | the bench's run across a gap of 34 sequence spacings, outside the sign-off bench for run time |
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with arithmetic, units, sizing, latencies and spacing
+- [doc/plan.rst](doc/plan.rst): the specification, with arithmetic, units, sizing, latencies, floorplan, clock tree, power grid and scan as built
 - [doc/interface.rst](doc/interface.rst): pads, SPI, registers, resets and contention
 - [doc/integration.rst](doc/integration.rst): supplies, clocks, reset, start-up, test, power, the hand-off views and what an integrator must know
 - [doc/pads.rst](doc/pads.rst) and [doc/bonding.png](doc/bonding.png): pad list and QFN-80 bonding plan
