@@ -16,6 +16,8 @@ The chip is **not signed off**. The release run, `make signoff` from a clean che
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), for run time. The main and density rules are, and show no marker.
 
+Release 1.0 is commit `ff32a1e`: its clean-checkout `make signoff` and `make handoff` gave the figures above and the hand-off views, which read back within 5 ps of the sign-off slack ([doc/integration.rst](doc/integration.rst)). It is released with the open items above, not signed off.
+
 RTL was frozen at commit `fa6505a`. Four RTL changes followed, each with the failing check that asked for it: late_estimate before the next sequence is detected, a segment started during a tx reset, the order of the halves after tx_clk stops, and the tracker's rotation after a gap between groups.
 
 ## Targets and results
