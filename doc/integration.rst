@@ -64,7 +64,7 @@ Clocks
      - 20 MHz at most, idle low
      - SPI mode 0, spi_cs_n high for 50 ns at least between transactions
 
-The four clocks are asynchronous to each other, and each must run free of glitches. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
+The four clocks are asynchronous to each other, and each must run free of glitches. In the whole run at ff32a1e, core_clk reaches the registers 2.779 ns after its port at the slow corner, 2.296 ns of it after the pad cell's output, with 0.425 ns of skew (1.772 ns and 0.245 ns typical, 1.183 ns and 0.134 ns fast, against limits of 3.5 ns and 0.7 ns). A board that needs the clock's phase at the registers must allow for this delay. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
 
 Reset
 -----
@@ -134,30 +134,30 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
    * - 0
      - rx_data[0]
      - tx_data[0]
-     - 1,752
-     - 1,752
+     - 1,763
+     - 1,763
    * - 1
      - rx_data[1]
      - tx_data[1]
-     - 1,724
-     - 1,724
+     - 1,721
+     - 1,721
    * - 2
      - rx_data[2]
      - tx_data[2]
-     - 1,683
      - 1,684
+     - 1,685
    * - 3
      - rx_data[3]
      - tx_data[3]
-     - 1,573
-     - 1,573
+     - 1,568
+     - 1,568
 
-The flops are counted by the scan stitch of commit 78a5db5, and the shift cycles by ``make check-scan`` on that commit's stitched netlist, which shifts alternating and random patterns through every chain in simulation and passed. Chain 2 takes one shift cycle more than it has flops. No ATPG patterns are delivered, so fault coverage is not known. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. No simulation drives a capture cycle.
+The flops and shift cycles are those of the whole run at ff32a1e. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. No ATPG patterns are delivered, so fault coverage is not known. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. No simulation drives a capture cycle.
 
 Workload power
 --------------
 
-The sign-off run of commit 78a5db5 puts the chip at 27.2 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
+The whole run at ff32a1e puts the chip at 28.0 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +165,19 @@ The sign-off run of commit 78a5db5 puts the chip at 27.2 mW on the bench's workl
    * - part
      - power
    * - clock network
-     - 6.7 mW
+     - 7.3 mW
    * - registers
      - 16.4 mW
    * - logic
-     - 2.0 mW
+     - 2.3 mW
    * - SRAMs
      - 0.42 mW
    * - pads
      - 1.7 mW
-   * - total (20.3 mW internal, 6.9 mW switching, 0.01 mW leakage)
-     - 27.2 mW
+   * - total (20.9 mW internal, 7.1 mW switching, 0.01 mW leakage)
+     - 28.0 mW
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Static IR drop at this power is 0.19% (2.3 mV), against a limit of 3%, with each supply fed at its four pads.
+The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Static IR drop at this power is 0.19% (2.34 mV) in the same run, against a limit of 3%, with each supply fed at its four pads.
 
 Hand-off views
 --------------
@@ -229,7 +229,7 @@ The read-back checks are part of the target, and each is seen to fail once on a 
 
 The target also checks that the pad table of the pad list still matches the final DEF and GDS, and repeats the bonding plan's wire checks, each with its own failing case.
 
-Read back from the layout of commit 78a5db5 (``make handoff`` on that checkout's ``make signoff``), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
+Read back from the layout of the whole run at ff32a1e (``make handoff`` on that run's build), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -240,32 +240,32 @@ Read back from the layout of commit 78a5db5 (``make handoff`` on that checkout's
      - hold slack
    * - func
      - slow_1p08V_125C
-     - +1.013 ns
-     - +0.285 ns
+     - +0.701 ns
+     - +0.270 ns
    * - func
      - typ_1p20V_25C
-     - +3.731 ns
-     - +0.176 ns
+     - +3.539 ns
+     - +0.164 ns
    * - func
      - fast_1p32V_m40C
-     - +4.025 ns
-     - +0.098 ns
+     - +3.935 ns
+     - +0.103 ns
    * - shift
      - slow_1p08V_125C
-     - +10.381 ns
-     - +0.285 ns
+     - +0.579 ns
+     - +0.270 ns
    * - shift
      - typ_1p20V_25C
-     - +14.008 ns
-     - +0.175 ns
+     - +0.355 ns
+     - +0.164 ns
    * - shift
      - fast_1p32V_m40C
-     - +15.825 ns
-     - +0.098 ns
+     - +0.206 ns
+     - +0.103 ns
 
-Each read-back figure equals the sign-off run's to 0.1 ps. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave hold 37 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin.
+Each read-back figure equals the sign-off run's to 0.1 ps. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave setup 77 ps and hold 52 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin.
 
-A board that instantiates the chip through the models sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
+A board that instantiates the chip through the models of the whole run at ff32a1e sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
 
 .. list-table::
    :header-rows: 1
@@ -276,29 +276,29 @@ A board that instantiates the chip through the models sees these figures at the 
      - fast_1p32V_m40C
      - limit
    * - tx outputs, latest clock to output
-     - 5.05 ns
-     - 3.08 ns
-     - 2.14 ns
+     - 5.81 ns
+     - 3.50 ns
+     - 2.37 ns
      - 12 ns
    * - tx outputs, earliest clock to output
-     - 4.64 ns
-     - 2.66 ns
-     - 1.78 ns
+     - 4.67 ns
+     - 2.67 ns
+     - 1.77 ns
      - 0 ns
    * - spi_miso after the falling spi_sck edge
-     - 6.12 ns
-     - 3.70 ns
-     - 2.50 ns
+     - 6.29 ns
+     - 3.81 ns
+     - 2.57 ns
      - 20 ns
    * - rx inputs, setup needed before rx_clk
-     - 5.04 ns
-     - 3.14 ns
-     - 2.06 ns
+     - 5.00 ns
+     - 3.04 ns
+     - 1.94 ns
      - 26.46 ns, what the 20 ns input delay leaves
    * - rx inputs, hold needed after rx_clk
-     - -3.26 ns
-     - -2.05 ns
-     - -1.39 ns
+     - -3.33 ns
+     - -2.07 ns
+     - -1.38 ns
      - 2 ns, the least input delay
 
 
@@ -310,14 +310,11 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The sign-off run of commit 78a5db5 ends SIGNOFF FAIL with every timing, layout, logic and function check passed except those below. Each item stands in signoff/pending, but the first, which is a setting of the sign-off configuration:
+The chip is not signed off. The whole run at ff32a1e ends SIGNOFF OPEN with 28 checks passed and the routing check open on its top-layer item alone. The first three items stand in signoff/pending, and the last three were not run or are not delivered:
 
-- DRC. The main and density rules find nothing in the GDS of 78a5db5 (the fill now brings Metal2 and Metal3 over 25% in every window), and the kit's extra rules are left out for run time, so they have not been run on this die. The DRC check of that run fails only because the two density rows of signoff/pending now match nothing and must be removed.
-- Mutants. The bench catches 25 of 30 drawn mutants, against 26 needed, and 17 of 20 in control logic. The survivors lie in the output hand-over, the CORDIC's unreset registers, a lane's data path and test-mode clocking.
-- Scan capture. The capture cycle with test clocking is timed in no mode, so a tester must not rely on capture at 25 MHz until it is.
-- Lane count. The bench at 16 and 24 lanes fails its tx_reset run on a correlation mismatch whose cause is not found. The delivered chip has 12 lanes, where every run passes.
-- late_estimate is raised only when the next sequence has been detected. The interface asks for it also when that sequence is not yet detected, so a host that counts late estimates sees fewer than specified (19 against 21 with OUT_DELAY 4).
-- With tx_clk stopped while both output-buffer halves are handed over, the tx port sends the later half first.
-- A tx reset over a segment's start, released before the segment ends, loses that segment with output_underrun. The interface names only a segment finished during the reset.
-- Insertion delay of core_clk. signoff/pending records 4.71 ns at the slow corner from the core_clk port, 2.3 ns of it in the input pad, against the 3.5 ns limit, and 2.13 ns from the pad cell's output, on an earlier layout. In the read-back session of 78a5db5 (func, slow corner, board driving cell), rising edges reach the registers 2.34 to 3.00 ns after the port, so the row is to be measured again on this layout. A board that needs the clock's phase at the pins must allow for the pad.
-- The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5. No routed signal wire lies above Metal5.
+- routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 48,158 routed signal nets), so the item is a fault of the check.
+- utilization_after_freeze. ``make check-utilization`` reads 52.12% of the core placed against its 52.0%. The outline was fixed at RTL freeze at 51.8%, and the repeaters of the long spans and the RTL fixes added 0.34 points since. The core cannot grow without leaving the frozen outline and die area, so the outline is kept.
+- mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run at ff32a1e. A second draw (``--seed 2``) caught 25 of 30, one short of the 26 needed, on the bench of commit 876bd20 before the RTL fixes, and it has not been repeated since.
+- DRC. The main and density rules find nothing in the GDS of the whole run at ff32a1e. The kit's extra rules are left out for run time, so they have not been run on this die.
+- No ATPG patterns are delivered, so fault coverage is not known.
+- The capture cycle is timed in the ``shift`` mode, but no simulation drives one.
