@@ -83,3 +83,17 @@ Each survivor was read against the RTL. None of those below changes a pad in any
      - a completed rotation leaves ``iteration`` at 0, and the tracker never starts the CORDIC while it is busy
 
 The default run took 1,081 s for the mutants. Its bench figure ``rtl_simulation_s`` is 30.1 s for the ten runs, against 35.9 s for the eight runs before the change, both with the two draws running at once. A second run of the default draw on the final bench, with the mutant row gone from the pending list, passed the check (26 of 30, 17 of 20 in control logic, 688 s); its bench took 40 s for the ten runs, the budget at which sign-off notes that gate simulation and mutants slow down.
+
+After the interface fixes and the gap rotation
+----------------------------------------------
+
+The release run at ff32a1e draws by default and catches 28 of 30, 19 of 20 in control logic. ``signoff run ... --only lock,design,bench,coverage,mutants --seed 2`` on commit f77c1e5, with the same RTL and bench, catches 25 of 30 (1 more proved equivalent), one short of the bar::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    note: survivor 1 (all): rtl/tx_port.sv:75: u_tx_port.handed is never reset
+    note: survivor 8 (all): rtl/rx_fifo.sv:40: u_rx_port.u_fifo.entry is never reset
+    note: survivor 15 (all): rtl/spi_slave.sv:127: u_spi_slave.write_toggle_seen is never reset
+    note: survivor 28 (all): rtl/regfile.sv:110: u_regfile.wr_valid inverted in 'wr_valid & (wr_addr == ADDR_FILTER)', in the logic of u_regfile.write_filter
+    note: survivor 30 (all): rtl/corr_lane.sv:75: u_correlator.group[2].u_group.lane[0].u_lane.carry_i is never reset
+
+Read against the RTL, the first four registers sample their inputs in every cycle during a reset as well, so a reset of one clock cycle or more leaves them as the reset would. The fifth lets FILTER be written in every cycle without a write strobe from the SPI side's address and data, which hold from one write frame to the next, so FILTER takes each written value a few cycles from the strobe. The bench has no run that tells either apart, and the row mutants_seed_2 stays open with these reasons.

@@ -168,6 +168,6 @@ The utilization check fails because the outline was fixed at RTL freeze at 51.8%
 Not run
 -------
 
-The kit's extra DRC rules (``[decks] extra_rules = false``). A second draw of mutants (``--seed 2``) on this commit; on the bench of 876bd20, before the interface fixes and the gap rotation, it caught 25 of 30, one short of the bar, and stays listed. The long-gap run at a ratio of 34 is its own make target, outside the sign-off bench.
+The kit's extra DRC rules (``[decks] extra_rules = false``). A second draw of mutants (``--seed 2``) in this run. Run afterwards on commit f77c1e5, which has the same RTL and bench, it catches 25 of 30, one short of the bar, and stays listed with the survivors' reasons. The long-gap run at a ratio of 34 is its own make target, outside the sign-off bench.
 
 ``make handoff``, the last three checks and the picture targets ran side by side in the same checkout after the run. Their content stamps raced (one make found the synthesis stamp half written), so synthesis ran once more on unchanged inputs. No layout stage was redone, and the hand-off netlist is the sign-off run's.
