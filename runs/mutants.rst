@@ -96,4 +96,4 @@ The release run at ff32a1e draws by default and catches 28 of 30, 19 of 20 in co
     note: survivor 28 (all): rtl/regfile.sv:110: u_regfile.wr_valid inverted in 'wr_valid & (wr_addr == ADDR_FILTER)', in the logic of u_regfile.write_filter
     note: survivor 30 (all): rtl/corr_lane.sv:75: u_correlator.group[2].u_group.lane[0].u_lane.carry_i is never reset
 
-Read against the RTL, the first four registers sample their inputs in every cycle during a reset as well, so a reset of one clock cycle or more leaves them as the reset would. The fifth lets FILTER be written in every cycle without a write strobe from the SPI side's address and data, which hold from one write frame to the next, so FILTER takes each written value a few cycles from the strobe. The bench has no run that tells either apart, and the row mutants_seed_2 stays open with these reasons.
+Read against the RTL, the rx FIFO entries are read only behind the reset pointers after being written, a lane's carry is loaded by the first accumulate of a pass, the hand-over's handed bits decide the order only while both halves wait, when both have been given again since the reset, and write_toggle_seen samples its input in every cycle, during a core reset too. The fifth lets FILTER be written in every cycle without a write strobe from the SPI side's address and data, which hold from one write frame to the next, so FILTER takes each written value a few cycles from the strobe. The bench has no run that tells either apart, and the row mutants_seed_2 stays open with these reasons.

@@ -12,7 +12,7 @@ The chip is **not signed off**. The release run, `make signoff` from a clean che
 
 - `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The run's layout has no routed wire or via above Metal5 (0 um on TopMetal1 and TopMetal2), and `make check-signal-layers` stands in and passes ([runs/release-ff32a1e.rst](runs/release-ff32a1e.rst)).
 - `utilization_after_freeze`: the placed design holds 52.12% of the square core, over the 52.0% that `make check-utilization` holds it to. The outline was fixed at RTL freeze at 51.8%, and the repeaters of the long spans and the fixes that failing checks asked for added 0.34 points since. The core is kept, because growing it would leave the frozen outline and the die area of 6,604,900 um2.
-- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `f77c1e5` with the release's RTL and bench. Its five survivors take resets away from registers that sample their inputs during reset too, or let the FILTER write fire from the held SPI address and data without its strobe, and no bench run tells them apart. The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
+- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `f77c1e5` with the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire from the held SPI address and data without its strobe, and no bench run tells them apart. The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
 
 The kit's extra DRC rules are not run (`[decks] extra_rules = false`), for run time. The main and density rules are, and show no marker.
 
