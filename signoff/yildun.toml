@@ -1,6 +1,7 @@
 include = "signoff/yildun.limits.toml"
 design = "design.json"
-patience = 3
+# the kit's whole deck, extra rules included, takes about 90 minutes on this die
+patience = 8
 
 # the layout judged: the ECO database, or the routed one for the parasitics that the ECO reads
 [vars]
@@ -10,10 +11,6 @@ layout = "build/flow/12_eco"
 synth = "build/synth/yildun.v"
 def = "$layout.def"
 gds = "build/flow/yildun.gds"
-
-# the kit's extra rules take hours on this die; the main rules and the density rules run
-[decks]
-extra_rules = false
 
 [[mode]]
 name = "func"
