@@ -30,12 +30,12 @@ ci: test
 SIGNOFF_FLAGS ?=
 
 # the whole sign-off: the routed layout's parasitics for the ECO, then every check on the ECO's layout and GDS,
-# then the project's own checks, which also run when the sign-off verdict is not a pass
+# then the project's own checks, which also run when the sign-off verdict is not a pass, each one even after another fails
 signoff:
 	$(MAKE) route
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/yildun; verdict=$$?; $(MAKE) checks && exit $$verdict
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/yildun; verdict=$$?; $(MAKE) -k checks && exit $$verdict
 
 record:
 	signoff run $(CONFIG) --record --out build/signoff/yildun
@@ -68,8 +68,8 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-em check-lanes
-checks: check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-em check-signal-layers check-lanes
+.PHONY: checks check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-lanes
+checks: check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-signal-layers check-lanes
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -174,6 +174,13 @@ check-utilization: $(PLACED_DB) scripts/utilization.tcl tests/cases/utilization_
 		|| { grep "FAIL\|^core\|^util" $(CHECKS_DIR)/utilization.log; exit 1; }
 	grep "^core\|^utilization" $(CHECKS_DIR)/utilization.log
 
+# the same on the final layout, with the clock trees, repair, hold buffers and diodes, but without fill
+check-utilization-final: $(SIGNOFF_DEF) scripts/utilization.tcl
+	mkdir -p $(CHECKS_DIR)
+	CHECK_DB=$(SIGNOFF_DEF) $(OPENROAD) -exit scripts/utilization.tcl > $(CHECKS_DIR)/utilization_final.log 2>&1 \
+		|| { grep "FAIL\|^core\|^util" $(CHECKS_DIR)/utilization_final.log; exit 1; }
+	grep "^core\|^utilization" $(CHECKS_DIR)/utilization_final.log
+
 # DC current of every supply segment and via from the sign-off run's power grid analysis against the LEF's
 # limits, and once on a strap and via carrying more than their limits, which must fail
 check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_strap.current.csv
@@ -233,7 +240,14 @@ bus-plan: scripts/bus_plan.py scripts/bus_timing.tcl
 		$(call layout_check,scripts/bus_timing.tcl,build/docs/bus_timing.log) || { grep FAIL build/docs/bus_timing.log; exit 1; }
 	$(bus_plan) --timing build/docs/bus_timing.txt > build/docs/bus_plan.txt || { cat build/docs/bus_plan.txt; exit 1; }
 	cat build/docs/bus_plan.txt
-.PHONY: layout-image density-windows bus-plan
+# cell area of the placed and final layouts by the class that put each cell there
+area-by-class: scripts/area_by_class.py
+	mkdir -p build/docs
+	python3 scripts/area_by_class.py --lef $(MACRO_LEFS) --stitched $(FLOW_DIR)/7_scan_stitch.def \
+		--placed $(FLOW_DIR)/8_detail_place.def --repeaters $$(sed -n 's/^repeaters: \([0-9]*\) cells$$/\1/p' $(FLOW_DIR)/detail_place.log) \
+		--label placed --label final $(FLOW_DIR)/8_detail_place.def $(SIGNOFF_DEF) > build/docs/area_by_class.txt
+	column -t -s "$$(printf '\t')" build/docs/area_by_class.txt
+.PHONY: layout-image density-windows bus-plan area-by-class
 
 # no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
 check-signal-layers:
