@@ -153,8 +153,19 @@ def fill_to_target(inputs, keep_out, target):
     processor.execute("fill")
     for mesh in meshes.values():
         layout.delete_layer(mesh)
-    # slanted pieces beside the corner pads would leave the 5 nm grid
-    return found.rectilinear().snapped(5, 5)
+    # each piece becomes its largest rectangle on the 5 nm grid that is 1 um wide and high
+    # Pieces that the keep-out cut into other shapes kept steps and notches of a few nm, which broke the extra
+    # rules' fill width and space (MxFil.a1, MxFil.b).
+    pieces = db.Region()
+    least = um(1.0)
+    for polygon in found.merged().each():
+        parts = [polygon] if polygon.is_box() else polygon.decompose_convex(db.Polygon.PO_any)
+        rectangles = [part.bbox() for part in parts if part.is_box()]
+        rectangles = [piece for piece in rectangles if piece.width() >= least and piece.height() >= least
+                      and all(value % 5 == 0 for value in (piece.left, piece.bottom, piece.right, piece.top))]
+        if rectangles:
+            pieces.insert(max(rectangles, key=lambda piece: piece.area()))
+    return pieces
 
 
 seal = shapes(39, 0)

@@ -4,7 +4,7 @@ import re
 import sys
 
 CLASSES = [
-    "logic", "synthesis buffers", "flops and lockups", "clock gates", "tie cells", "clock tree",
+    "logic", "synthesis buffers", "timing-driven placement buffers", "flops and lockups", "clock gates", "tie cells", "clock tree",
     "slew, capacitance and fanout repair", "repeaters of the long spans", "setup repair, new cells",
     "resized by repair", "hold buffers", "antenna diodes", "other new cells",
 ]
@@ -89,7 +89,12 @@ def classify(cells, stitched, repeaters, sizes, kinds):
         if name in stitched:
             before = stitched[name]
             if kind is None:
-                kind = "synthesis buffers" if re.match(r"rebuffer\d", name) else "logic"
+                if re.match(r"rebuffer\d", name):
+                    kind = "timing-driven placement buffers"
+                elif before.startswith("sg13g2_buf_"):
+                    kind = "synthesis buffers"
+                else:
+                    kind = "logic"
             counts[kind] += 1
             areas[kind] += sizes[before]
             if before != master:
