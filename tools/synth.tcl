@@ -44,7 +44,7 @@ read_rtl -top yildun {*}$sources
 read_sdc $constraints
 
 # the inner stages guide the equivalence check of the layout's netlist
-synthesize -effort high -stages [file dirname $netlist]/stages
+synthesize -effort high -goal area -stages [file dirname $netlist]/stages
 report_results > $reports.results.txt
 report_cell_usage > $reports.cells.txt
 report_checks -path_count 20 > $reports.paths.txt
