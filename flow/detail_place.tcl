@@ -15,6 +15,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 
+# cells off the critical paths down to the size that their slack needs, keeping the margin that the tree and
+# the routes took from the placed slack of the release layout
+repair_timing -recover_power 100 -setup_margin $place_recover_margin
+
 # repeaters, so that no driver reaches further than 500 um on its wire
 # Timing repair removes buffers that it does not need for slack, these among them, so they are kept from it.
 set before {}

@@ -125,6 +125,7 @@ set sram_straps {width 4 spacing 4 pitch 20 start 50}
 set place_density 0.55
 set target_utilization 52
 set place_setup_margin 0.0
+set place_recover_margin 0.3
 
 # scan
 set scan_chains 4
