@@ -214,6 +214,60 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - none left
      - 0 (main and density rules)
      - 0.812 (53.4%)
+   * - freeze-rebuilt
+     - 12, 1,848 um
+     - ECO on the routed database, from a clean checkout of fa6505a
+     - +0.766 (flow)
+     - 0
+     - not read
+     - none left
+     - not run
+     - 0.795 (52.9%)
+   * - drc-extra-ff32a1e
+     - 12, 1,848 um
+     - the kit's whole DRC deck on the release 1.0 GDS
+     - not timed
+     - not timed
+     - not timed
+     - none left
+     - 1,718 (extra rules, fill width and space)
+     - 0.812 (53.4%)
+   * - place-area-goal (A)
+     - 12, 1,848 um
+     - detailed placement
+     - +0.341 (flow constraints)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 0.767 (52.09% placed)
+   * - place-keep-netlist (B)
+     - 12, 1,848 um
+     - detailed placement
+     - -0.368 (flow constraints)
+     - -1.480
+     - not timed
+     - not routed
+     - not routed
+     - 0.766 (52.07% placed)
+   * - gr-hold-margin (C)
+     - 12, 1,848 um
+     - global route
+     - +0.773 (flow)
+     - 0
+     - +0.052 (flow, fast)
+     - none left
+     - not routed
+     - 0.809 (53.3%)
+   * - eco-12-recover (D)
+     - 12, 1,848 um
+     - ECO on the routed database, sign-off slack, clocks, electrical and power
+     - +0.174 (sign-off, shift at the fast corner; func +0.365)
+     - 0
+     - +0.110 (sign-off)
+     - none left
+     - not run
+     - 0.807 (53.28%; 51.99% placed)
 
 route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
 
@@ -221,7 +275,9 @@ signoff-78a5db5 is ``make signoff`` on commit 78a5db5 (`record <baseline-78a5db5
 
 signoff-e9887f2 is ``make signoff`` on commit e9887f2, the interface fixes, the capture timing and the bus plan without the tracker's gap rotation: 28 checks passed and only routing:top_layer stayed open, and the project's utilization check then failed at 52.09%. signoff-ff32a1e is the release run (`record <release-ff32a1e.rst>`__), with the gap rotation and the bench's last runs.
 
-Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_, `tracker across a long gap <long-gap.rst>`_, `overflow run at 20 and 24 lanes <overflow-lanes.rst>`_, `mutants <mutants.rst>`_, `whole run at ff32a1e <release-ff32a1e.rst>`_.
+Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_, `tracker across a long gap <long-gap.rst>`_, `overflow run at 20 and 24 lanes <overflow-lanes.rst>`_, `mutants <mutants.rst>`_, `whole run at ff32a1e <release-ff32a1e.rst>`_, `area by class and its recovery <area-recovery.rst>`_, `the kit's whole DRC deck <extra-drc.rst>`_.
+
+freeze-rebuilt, A, B, C and D are described in the area record; D is the flow of commit e043d81, and drc-extra-ff32a1e is ``signoff run --only drc`` on the release 1.0 GDS without ``extra_rules = false``.
 
 route-12-base is the layout of commit 78a5db5. The runs from gp-repeaters to eco-12-bus place the tap select and the repeaters of the bus plan. gr-tapselect-c is commit ec20dae, and route-12-bus and eco-12-bus are commit 3d84e86. The others ran trial versions of the placement scripts, which were not committed. Rows at global route give the flow's timing on global routes after repair.
 

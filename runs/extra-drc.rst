@@ -1,0 +1,50 @@
+The kit's whole DRC deck
+========================
+
+The whole runs up to release 1.0 checked the kit's main and density rules only. The extra rules were first run on the GDS of the release 1.0 layout (commit ff32a1e), with ``signoff run --only drc`` and the configuration without ``extra_rules = false``, on 8 cores. The check took 5,357 s, of which the extra rules took 72 minutes on one core.
+
+Before
+------
+
+The main, front-end, well and density rules found nothing. The extra rules found 1,718 markers, every one of them on the fill of the metals::
+
+    fail rule/M2Fil.a1: 851 of 'Min. Metal2:filler width = 1.00' at (1082.81, 1292.13) in yildun, ...
+    fail rule/M2Fil.b: 353 of 'Min. Metal2:filler space = 0.42' at (1911.60, 1416.24) in yildun, ...
+    figures: drc_violations=1718
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - MxFil.a1, fill width 1.00 um
+     - 2
+     - 851
+     - 204
+     - 98
+     - 12
+   * - MxFil.b, fill space 0.42 um
+     - 2
+     - 353
+     - 168
+     - 26
+     - 2
+
+Cause
+-----
+
+The fill of Metal1 to Metal5 cuts the free space of each 100 um tile into pieces of one mesh square each, opens them by 1 um and keeps what is left. 28,813 of the 168,141 Metal2 pieces (16% of the fill area) were not rectangles but shapes cut by the keep-out around wires, pins and the seal ring's chamfered corners. Squared off and snapped to the 5 nm grid, some kept steps of 5 to 100 nm and notches. Each marker's edge pair lies across such a step (for example 1082.805 against 1082.810 um), so the rules counted a width under 1 um or a space under 0.42 um inside one piece. No marker lies between two pieces or between a piece and a wire.
+
+Fix
+---
+
+Each piece is now replaced by its largest rectangle on the 5 nm grid that is at least 1 um wide and high, from its convex decomposition. Rectangles of different pieces stay at least 0.6 um apart, as the mesh squares do. On the release 1.0 layout the new fill keeps 167,924 Metal2 pieces against 168,141; the largest rectangles hold 61% of the area of the pieces that were not rectangles.
+
+Markers inside the kit's cells
+------------------------------
+
+The sign-off command does not count, and reports as notes, 680 markers where the kit's 70 um bond pad meets its I/O cell: Pad.fR_M2 (386), Pad.fR_M3, Pad.fR_M4, Pad.fR_M5 and Pad.fR_TM1 (54 each) and Pad.fR_TM2 (78). Each lies in the 4 um strip at the inner edge of a bond pad, for example (468, 143) to (538, 147) um on the south side, wholly inside the bond pad and pad cells of the kit. They are the same in the main deck and are listed in the README. Nothing was waived and no rule was taken out of the deck.
