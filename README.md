@@ -8,21 +8,25 @@ The picture is drawn from the GDS of the release run: SRAMs in blue, standard-ce
 
 ## Status
 
-The chip is **not signed off**. The release run, `make signoff` from a clean checkout of commit `ff32a1e`, ends **SIGNOFF OPEN**: 28 checks pass in both modes (`func`, `shift`) at every corner, and one item stays open on the pending list. Two further items are listed by the project's own checks. Each is in `signoff/pending`:
+The chip is **not signed off**. The last whole run, `make signoff` from a clean checkout of commit `ff32a1e` (release 1.0), ended **SIGNOFF OPEN**: 28 checks passed in both modes (`func`, `shift`) at every corner, and one item stayed open on the pending list. The figures below are from that run unless their row names another.
 
-- `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The run's layout has no routed wire or via above Metal5 (0 um on TopMetal1 and TopMetal2), and `make check-signal-layers` stands in and passes ([runs/release-ff32a1e.rst](runs/release-ff32a1e.rst)).
-- `utilization_after_freeze`: the placed design holds 52.12% of the square core, over the 52.0% that `make check-utilization` holds it to. The outline was fixed at RTL freeze at 51.8%, and the repeaters of the long spans and the fixes that failing checks asked for added 0.34 points since. The core is kept, because growing it would leave the frozen outline and the die area of 6,604,900 um2.
+Since release 1.0 the flow synthesizes with the area goal and gives spare setup slack at placement back by downsizing, the fill is drawn as whole rectangles, and every whole run checks the kit's extra DRC rules too. These changes have not yet had a whole run of their own: the flow was run on them through the ECO (run D of [runs/area-recovery.rst](runs/area-recovery.rst)) with sign-off's slack, clocks, electrical and power checks and the project's clock check, and the new fill was drawn on the release 1.0 layout and checked with the whole DRC deck ([runs/extra-drc.rst](runs/extra-drc.rst)). Release 1.1 is not made.
+
+Open items, each in `signoff/pending`:
+
+- `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes ([runs/release-ff32a1e.rst](runs/release-ff32a1e.rst)).
+- `utilization_final`: the final layout holds 53.28% of the frozen square core in run D, over the 52.0% that `make check-utilization-final` holds it to. The placed design holds 51.99% and passes. The clock tree, hold buffers and repair added after placement take about 50,000 um2 on their own ([runs/area-recovery.rst](runs/area-recovery.rst)).
 - `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `f77c1e5` with the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire from the held SPI address and data without its strobe, and no bench run tells them apart. The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
 
-The kit's extra DRC rules are not run (`[decks] extra_rules = false`), for run time. The main and density rules are, and show no marker.
+The kit's whole DRC deck found 1,718 markers on the release 1.0 GDS, all of them fill width and space steps inside fill pieces; the fill was redrawn for them (result in [runs/extra-drc.rst](runs/extra-drc.rst)). The 680 markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them.
 
-Release 1.0 is commit `ff32a1e`: its clean-checkout `make signoff` and `make handoff` gave the figures above and the hand-off views, which read back within 5 ps of the sign-off slack ([doc/integration.rst](doc/integration.rst)). It is released with the open items above, not signed off.
+Release 1.0 is commit `ff32a1e`: its clean-checkout `make signoff` and `make handoff` gave the figures below and the hand-off views, which read back within 5 ps of the sign-off slack ([doc/integration.rst](doc/integration.rst)). It was released with its open items, not signed off.
 
 RTL was frozen at commit `fa6505a`. Four RTL changes followed, each with the failing check that asked for it: late_estimate before the next sequence is detected, a segment started during a tx reset, the order of the halves after tx_clk stops, and the tracker's rotation after a gap between groups.
 
 ## Targets and results
 
-Figures are from the release run at commit `ff32a1e` (`make signoff SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`) unless the run column says otherwise. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release 1.0 run at commit `ff32a1e` (`make signoff SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`) unless the run column says otherwise. Run D is the flow of commit `e043d81` through the ECO ([runs/area-recovery.rst](runs/area-recovery.rst)). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,10 +41,11 @@ Figures are from the release run at commit `ff32a1e` (`make signoff SIGNOFF_FLAG
 | power of the workload | none set | 28.0 mW at the typical corner | sign-off power |
 | static IR drop per rail | 3% | 0.19% (2.34 mV) | sign-off ir |
 | DC electromigration | technology LEF | worst 13.5% of its limit, a Metal1 rail | `make check-em` |
-| square core at 52%, fixed at RTL freeze | 52% | 51.8% placed at freeze; 52.12% placed and 53.4% routed now | `make check-utilization`, sign-off placement |
+| square core at 52%, fixed at RTL freeze | 52% | 51.8% placed at freeze; release 1.0 52.12% placed and 53.40% final; run D 51.99% placed and 53.28% final | `make check-utilization`, `make check-utilization-final` |
 | die area | 6,604,900 um2 | 6,604,900 um2 (2,570 um square) | sign-off goals |
 | logic cells | about 30,000 | 35,154 at 12 lanes, the count nearest the estimate | sign-off size, [runs/lanes.rst](runs/lanes.rst) |
 | DRC, main and density rules | none | none (680 markers where the kit's bond pads meet their I/O cells not counted) | sign-off drc |
+| DRC, the kit's extra rules | none | 1,718 fill markers on the release 1.0 GDS; with the redrawn fill, see [runs/extra-drc.rst](runs/extra-drc.rst) | sign-off drc, `--only drc` |
 | LVS | clean | clean, 27 of 27 | sign-off lvs |
 | equivalence and register mapping | proved | proved | sign-off equiv, rtl |
 | gate-level simulation | passes | 22 of 22 | sign-off gatesim |
@@ -61,8 +66,9 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
 | `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
-| `make checks` | the project's own checks: scan shift, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion and skew, utilization, electromigration, signal layers, the bench at 16 to 24 lanes |
+| `make checks` | the project's own checks, each run even after another fails: scan shift, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion and skew, utilization of the placed and the final layout, electromigration, signal layers, the bench at 16 to 24 lanes |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
+| `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
 | `make bus-plan`, `make density-windows`, `make layout-image` | the bus plan's figures, the metal coverage of every density window, and the picture above, from the final layout |
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 | `make bench-long-gap` | the bench's run across a gap of 34 sequence spacings, outside the sign-off bench for run time |
