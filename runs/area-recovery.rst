@@ -191,9 +191,12 @@ Run D was taken through the tree, routing, the routed layout's parasitics and th
    * - repeaters of the long spans
      - 628
      - 684
+   * - latencies on the final netlist, workload and brackets runs (cycles)
+     - 4 and 8
+     - 4 and 8
    * - power of the workload, typical (mW)
      - 28.0
-     - see below
+     - 27.5
 
 What limits the final layout
 ----------------------------

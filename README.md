@@ -38,7 +38,7 @@ Figures are from the release 1.0 run at commit `ff32a1e` (`make signoff SIGNOFF_
 | core_clk insertion from the pad | 3.5 ns | 2.779 ns slow, 1.772 typical, 1.183 fast, counted from the core_clk port | `make check-clock-tree` on the run's parasitics |
 | core_clk skew, SRAM clock pins included | 0.7 ns | 0.425 ns slow, 0.134 ns fast (scan_clk 0.425, 0.158) | same |
 | port budgets, skew at port registers | the specification's | met | sign-off sdc, clocks |
-| power of the workload | none set | 28.0 mW at the typical corner | sign-off power |
+| power of the workload | none set | 28.0 mW at the typical corner; run D 27.5 mW | sign-off power |
 | static IR drop per rail | 3% | 0.19% (2.34 mV) | sign-off ir |
 | DC electromigration | technology LEF | worst 13.5% of its limit, a Metal1 rail | `make check-em` |
 | square core at 52%, fixed at RTL freeze | 52% | 51.8% placed at freeze; release 1.0 52.12% placed and 53.40% final; run D 51.99% placed and 53.28% final | `make check-utilization`, `make check-utilization-final` |
