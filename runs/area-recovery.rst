@@ -159,7 +159,11 @@ The margin of 0.3 ns kept by D's downsizing is the setup slack that the tree and
 Run D through the ECO
 ---------------------
 
-Run D was taken through the tree, routing, the routed layout's parasitics and the ECO, and sign-off's slack, clocks, electrical and power checks ran on its final layout (``signoff run --only``), with the project's clock and latency checks. Its final layout holds 807,375 um2 of cells, 53.28%.
+Run D was taken through the tree, routing, the routed layout's parasitics, the ECO and the GDS with the redrawn fill. The sign-off command then ran every check but drc and mutants on it (``signoff run --only``, 8 cores, 43 minutes), with the project's clock and latency checks. Its final layout holds 807,375 um2 of cells, 53.28%. The run ended::
+
+    SIGNOFF PARTIAL yildun (not signed off): 25 passed; open: routing; not applicable: lock, frozen, rebuilt, levels, faults; not run: mutants, drc, record
+
+slack, clocks, electrical, equiv, rtl, gatesim (22 of 22), lvs (27 of 27), power and ir passed, and routing failed only on top_layer, the fault of the check that is listed. The lock is not applicable in a scratch folder, and is compared by every landing's test. drc was left out for its 90 minutes, and mutants because the RTL and bench are those of release 1.0.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,7 @@ The picture is drawn from the GDS of the release run: SRAMs in blue, standard-ce
 
 The chip is **not signed off**. The last whole run, `make signoff` from a clean checkout of commit `ff32a1e` (release 1.0), ended **SIGNOFF OPEN**: 28 checks passed in both modes (`func`, `shift`) at every corner, and one item stayed open on the pending list. The figures below are from that run unless their row names another.
 
-Since release 1.0 the flow synthesizes with the area goal and gives spare setup slack at placement back by downsizing, the fill is drawn as whole rectangles, and every whole run checks the kit's extra DRC rules too. These changes have not yet had a whole run of their own: the flow was run on them through the ECO (run D of [runs/area-recovery.rst](runs/area-recovery.rst)) with sign-off's slack, clocks, electrical and power checks and the project's clock check, and the new fill was drawn on the release 1.0 layout and checked with the whole DRC deck ([runs/extra-drc.rst](runs/extra-drc.rst)). Release 1.1 is not made.
+Since release 1.0 the flow synthesizes with the area goal and gives spare setup slack at placement back by downsizing, the fill is drawn as whole rectangles, and every whole run checks the kit's extra DRC rules too. These changes have not yet had a whole run of their own. The flow of commit `e043d81` was run through the ECO and the GDS (run D of [runs/area-recovery.rst](runs/area-recovery.rst)), and every sign-off check but drc and mutants ran on it: 25 passed and routing stayed open on its top-layer item alone. The new fill was drawn on the release 1.0 layout and checked with the whole DRC deck ([runs/extra-drc.rst](runs/extra-drc.rst)). Release 1.1 is not made: its clean-checkout `make signoff` with the extra rules takes over two hours.
 
 Open items, each in `signoff/pending`:
 
