@@ -261,7 +261,7 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - 0.809 (53.3%)
    * - eco-12-recover (D)
      - 12, 1,848 um
-     - ECO on the routed database, sign-off slack, clocks, electrical and power
+     - ECO and GDS, every sign-off check but drc and mutants, SIGNOFF PARTIAL
      - +0.174 (sign-off, shift at the fast corner; func +0.365)
      - 0
      - +0.110 (sign-off)
