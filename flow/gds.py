@@ -153,18 +153,32 @@ def fill_to_target(inputs, keep_out, target):
     processor.execute("fill")
     for mesh in meshes.values():
         layout.delete_layer(mesh)
-    # each piece becomes its largest rectangle on the 5 nm grid that is 1 um wide and high
+    # each piece becomes rectangles on the 5 nm grid, 1 um wide and high, 0.42 um apart within its mesh square
     # Pieces that the keep-out cut into other shapes kept steps and notches of a few nm, which broke the extra
-    # rules' fill width and space (MxFil.a1, MxFil.b).
-    pieces = db.Region()
+    # rules' fill width and space (MxFil.a1, MxFil.b), and the opening can split a square's piece at a neck into
+    # two parts closer than the fill space. Squares stand 0.6 um apart, so only rectangles of one square can meet.
     least = um(1.0)
+    space = um(0.42)
+    pitch = um(5.0)
+    squares_found = {}
     for polygon in found.merged().each():
         parts = [polygon] if polygon.is_box() else polygon.decompose_convex(db.Polygon.PO_any)
-        rectangles = [part.bbox() for part in parts if part.is_box()]
-        rectangles = [piece for piece in rectangles if piece.width() >= least and piece.height() >= least
-                      and all(value % 5 == 0 for value in (piece.left, piece.bottom, piece.right, piece.top))]
-        if rectangles:
-            pieces.insert(max(rectangles, key=lambda piece: piece.area()))
+        for part in parts:
+            piece = part.bbox()
+            if not part.is_box() or piece.width() < least or piece.height() < least:
+                continue
+            if any(value % 5 for value in (piece.left, piece.bottom, piece.right, piece.top)):
+                continue
+            square = ((piece.left - box.left) // pitch, (piece.bottom - box.bottom) // pitch)
+            squares_found.setdefault(square, []).append(piece)
+    pieces = db.Region()
+    for candidates in squares_found.values():
+        kept = []
+        for piece in sorted(candidates, key=lambda piece: -piece.area()):
+            if all(max(0, piece.left - other.right, other.left - piece.right) ** 2
+                   + max(0, piece.bottom - other.top, other.bottom - piece.top) ** 2 >= space ** 2 for other in kept):
+                kept.append(piece)
+                pieces.insert(piece)
     return pieces
 
 
