@@ -315,6 +315,6 @@ The chip is not signed off. The whole run at ff32a1e ends SIGNOFF OPEN with 28 c
 - routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 48,158 routed signal nets), so the item is a fault of the check.
 - utilization_final. The final layout holds 53.28% of the core against 52.0% (``make check-utilization-final``) in the flow of commit e043d81 taken through the ECO, and release 1.0 held 53.40%. Its placed design holds 51.99% and passes ``make check-utilization``. The clock tree, hold buffers and repair added after placement take about 50,000 um2 (run record "Area by class and its recovery"). The core cannot grow without leaving the frozen outline and die area, so the outline is kept.
 - mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run at ff32a1e. A second draw (``--seed 2``) catches 25 of 30, one short of the 26 needed, on commit f77c1e5, which has the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire without its strobe from the held SPI address and data. No bench run tells them apart.
-- DRC. The main and density rules find nothing in the GDS of the whole run at ff32a1e. The kit's extra rules, run on that GDS afterwards, found 1,718 markers on fill width and space inside fill pieces, and the fill has been redrawn as whole rectangles since (run record "The kit's whole DRC deck"). Every whole run now checks the extra rules too.
+- DRC. The main and density rules find nothing in the GDS of the whole run at ff32a1e. The kit's extra rules, run on that GDS afterwards, found 1,718 markers on fill width and space inside fill pieces, and 321 fill space markers remained with the first redrawn fill. The fill has been redrawn a second time, and the deck has not run on it yet (run record "The kit's whole DRC deck"). Every whole run now checks the extra rules too.
 - No ATPG patterns are delivered, so fault coverage is not known.
 - The capture cycle is timed in the ``shift`` mode, but no simulation drives one.

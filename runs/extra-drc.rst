@@ -44,6 +44,35 @@ Fix
 
 Each piece is now replaced by its largest rectangle on the 5 nm grid that is at least 1 um wide and high, from its convex decomposition. Rectangles of different pieces stay at least 0.6 um apart, as the mesh squares do. On the release 1.0 layout the new fill keeps 167,924 Metal2 pieces against 168,141; the largest rectangles hold 61% of the area of the pieces that were not rectangles.
 
+After
+-----
+
+The whole deck ran again on the release 1.0 layout with the fill of commit 87e41b6 (``signoff run --only drc``, 8 cores, 5,617 s). The width markers are gone, and 321 space markers remain, all between two fill rectangles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+   * - MxFil.a1, fill width 1.00 um
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - MxFil.b, fill space 0.42 um
+     - 2
+     - 192
+     - 110
+     - 15
+     - 2
+
+Each remaining pair lies in one mesh square, for example two Metal2 rectangles 0.35 um apart at (1232.8, 1507.6) um. The opening by 1 um splits a square's piece at a neck narrower than 1 um, and both parts grow back to within less than 0.42 um of each other. The fill now keeps, within each mesh square, the rectangles that stand at least 0.42 um from a larger one of that square, since rectangles of different squares stand at least 0.6 um apart. This second fix was drawn on the release 1.0 layout, but the deck has not yet run on it, so the fill rules stay unconfirmed until the next whole run.
+
 Markers inside the kit's cells
 ------------------------------
 

@@ -18,7 +18,7 @@ Open items, each in `signoff/pending`:
 - `utilization_final`: the final layout holds 53.28% of the frozen square core in run D, over the 52.0% that `make check-utilization-final` holds it to. The placed design holds 51.99% and passes. The clock tree, hold buffers and repair added after placement take about 50,000 um2 on their own ([runs/area-recovery.rst](runs/area-recovery.rst)).
 - `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `f77c1e5` with the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire from the held SPI address and data without its strobe, and no bench run tells them apart. The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
 
-The kit's whole DRC deck found 1,718 markers on the release 1.0 GDS, all of them fill width and space steps inside fill pieces; the fill was redrawn for them (result in [runs/extra-drc.rst](runs/extra-drc.rst)). The 680 markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them.
+The kit's extra DRC rules are not met yet. On the release 1.0 layout they found 1,718 fill width and space markers, and 321 fill space markers (MxFil.b) with the first redrawn fill. The fill was redrawn a second time for those, and the deck has not run on it ([runs/extra-drc.rst](runs/extra-drc.rst)). The 680 markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them.
 
 Release 1.0 is commit `ff32a1e`: its clean-checkout `make signoff` and `make handoff` gave the figures below and the hand-off views, which read back within 5 ps of the sign-off slack ([doc/integration.rst](doc/integration.rst)). It was released with its open items, not signed off.
 
@@ -45,7 +45,7 @@ Figures are from the release 1.0 run at commit `ff32a1e` (`make signoff SIGNOFF_
 | die area | 6,604,900 um2 | 6,604,900 um2 (2,570 um square) | sign-off goals |
 | logic cells | about 30,000 | 35,154 at 12 lanes, the count nearest the estimate | sign-off size, [runs/lanes.rst](runs/lanes.rst) |
 | DRC, main and density rules | none | none (680 markers where the kit's bond pads meet their I/O cells not counted) | sign-off drc |
-| DRC, the kit's extra rules | none | 1,718 fill markers on the release 1.0 GDS; with the redrawn fill, see [runs/extra-drc.rst](runs/extra-drc.rst) | sign-off drc, `--only drc` |
+| DRC, the kit's extra rules | none | 1,718 fill markers on the release 1.0 GDS, 321 with the fill of `87e41b6`; the current fill not yet run | sign-off drc, `--only drc` ([runs/extra-drc.rst](runs/extra-drc.rst)) |
 | LVS | clean | clean, 27 of 27 | sign-off lvs |
 | equivalence and register mapping | proved | proved | sign-off equiv, rtl |
 | gate-level simulation | passes | 22 of 22 | sign-off gatesim |
