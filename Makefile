@@ -247,7 +247,12 @@ area-by-class: scripts/area_by_class.py
 		--placed $(FLOW_DIR)/8_detail_place.def --repeaters $$(sed -n 's/^repeaters: \([0-9]*\) cells$$/\1/p' $(FLOW_DIR)/detail_place.log) \
 		--label placed --label final $(FLOW_DIR)/8_detail_place.def $(SIGNOFF_DEF) > build/docs/area_by_class.txt
 	column -t -s "$$(printf '\t')" build/docs/area_by_class.txt
-.PHONY: layout-image density-windows bus-plan area-by-class
+# hold buffers of the final layout by the pin that each chain of them ends on
+hold-by-sink: scripts/hold_by_sink.py scripts/area_by_class.py
+	mkdir -p build/docs
+	python3 scripts/hold_by_sink.py --lef $(MACRO_LEFS) $(SIGNOFF_DEF) > build/docs/hold_by_sink.txt
+	column -t -s "$$(printf '\t')" build/docs/hold_by_sink.txt
+.PHONY: layout-image density-windows bus-plan area-by-class hold-by-sink
 
 # no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
 check-signal-layers:

@@ -206,3 +206,29 @@ What limits the final layout
 ----------------------------
 
 The final layout needs 47,900 um2 less than release 1.0 to reach 52.0%, and run D gives back 4,300. The classes that the tree, repair and hold add after placement (clock tree 22,000, hold buffers 17,500 to 18,500, repair 10,000) come to 50,000 um2 on their own, and the placed design would have to leave that much room below 52%. The flops (428,000 um2), the tie cells that the fanout limit sets, and the clock tree that the skew and insertion limits need are not reduced by a flow margin. The final utilization stays open with run D's figure.
+
+``make hold-by-sink`` follows each chain of hold buffers to the pin where it ends. On run D's final layout, 1,475 hold cells of 17,542 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - end of the chain
+     - cells
+     - um2
+   * - SRAM data and bit-mask inputs (A_DIN, A_BM)
+     - 640
+     - 8,651
+   * - SRAM address and controls
+     - 89
+     - 928
+   * - scan data of the next flop in the chain (SCD)
+     - 401
+     - 3,618
+   * - flop data (D)
+     - 144
+     - 1,555
+   * - other logic, and scan enable
+     - 200
+     - 2,791
+
+More than half of the hold area sits at the SRAM inputs, whose hold time at the fast corner is 0.41 ns on data and bit mask and 0.34 ns on address and controls (the kit's Liberty at 1.32 V, -55 C), against a clock-to-output of about 0.15 ns from the launching flops. An SRAM clock made earlier than its registers' would need that much less delay, but the SRAM clock pins count in the 0.7 ns skew limit, and the slow corner's 0.30 ns of skew in ``func`` and 0.44 ns in ``shift`` leave 0.26 ns. Insertion at the fast corner is 0.43 of the slow corner's (1.183 against 2.779 ns in release 1.0), so that room gives about 0.11 ns at the fast corner, a third of what the SRAM inputs ask. Of the tree's 1,312 cells and 22,168 um2 in run D, 954 are buffers of drive 4, 212 of drive 8, 91 of drive 2 and 55 of drive 16 (the hand-placed trunk, h-tree and balancing buffers among them); with 6,700 flops and the kit's fanout limit of 8 the leaf level alone needs about 850 buffers.
