@@ -250,7 +250,7 @@ area-by-class: scripts/area_by_class.py
 # hold buffers of the final layout by the pin that each chain of them ends on
 hold-by-sink: scripts/hold_by_sink.py scripts/area_by_class.py
 	mkdir -p build/docs
-	python3 scripts/hold_by_sink.py --lef $(MACRO_LEFS) $(SIGNOFF_DEF) > build/docs/hold_by_sink.txt
+	python3 scripts/hold_by_sink.py $(SIGNOFF_DEF) --lef $(MACRO_LEFS) > build/docs/hold_by_sink.txt
 	column -t -s "$$(printf '\t')" build/docs/hold_by_sink.txt
 .PHONY: layout-image density-windows bus-plan area-by-class hold-by-sink
 
