@@ -71,7 +71,17 @@ The whole deck ran again on the release 1.0 layout with the fill of commit 87e41
      - 15
      - 2
 
-Each remaining pair lies in one mesh square, for example two Metal2 rectangles 0.35 um apart at (1232.8, 1507.6) um. The opening by 1 um splits a square's piece at a neck narrower than 1 um, and both parts grow back to within less than 0.42 um of each other. The fill now keeps, within each mesh square, the rectangles that stand at least 0.42 um from a larger one of that square, since rectangles of different squares stand at least 0.6 um apart. This second fix was drawn on the release 1.0 layout, but the deck has not yet run on it, so the fill rules stay unconfirmed until the next whole run.
+Each remaining pair lies in one mesh square, for example two Metal2 rectangles 0.35 um apart at (1232.8, 1507.6) um. The opening by 1 um splits a square's piece at a neck narrower than 1 um, and both parts grow back to within less than 0.42 um of each other. The fill now keeps, within each mesh square, the rectangles that stand at least 0.42 um from a larger one of that square, since rectangles of different squares stand at least 0.6 um apart. This second fix (commit 184f613) was drawn on the release 1.0 layout and checked by the whole deck there.
+
+The second fill
+---------------
+
+The whole deck ran on the release 1.0 layout with the fill of commit 184f613 (``signoff run --only drc``, 5,725 s)::
+
+    PASS  drc          3 of 3 items passed, 5725 s
+            note: not counted: 680 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+No marker of any rule remains outside the kit's cells: MxFil.a1 and MxFil.b are 0 on Metal1 to Metal5, and the main, front-end, well and density rules stay clean. The whole run of release 1.1 checks the deck again on its own layout.
 
 Markers inside the kit's cells
 ------------------------------

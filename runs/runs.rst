@@ -268,6 +268,15 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - none left
      - not run
      - 0.807 (53.28%; 51.99% placed)
+   * - drc-fill2-ff32a1e
+     - 12, 1,848 um
+     - the kit's whole DRC deck on the release 1.0 layout with the fill of commit 184f613
+     - not timed
+     - not timed
+     - not timed
+     - none left
+     - 0 (drc passed, 5,725 s)
+     - 0.812 (53.4%)
 
 route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
 
@@ -277,7 +286,7 @@ signoff-e9887f2 is ``make signoff`` on commit e9887f2, the interface fixes, the 
 
 Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_, `tracker across a long gap <long-gap.rst>`_, `overflow run at 20 and 24 lanes <overflow-lanes.rst>`_, `mutants <mutants.rst>`_, `whole run at ff32a1e <release-ff32a1e.rst>`_, `area by class and its recovery <area-recovery.rst>`_, `the kit's whole DRC deck <extra-drc.rst>`_.
 
-freeze-rebuilt, A, B, C and D are described in the area record; D is the flow of commit e043d81, and drc-extra-ff32a1e is ``signoff run --only drc`` on the release 1.0 GDS without ``extra_rules = false``.
+freeze-rebuilt, A, B, C and D are described in the area record; D is the flow of commit e043d81, drc-extra-ff32a1e is ``signoff run --only drc`` on the release 1.0 GDS without ``extra_rules = false``, and drc-fill2-ff32a1e the same on that layout's GDS drawn again with the second fill.
 
 route-12-base is the layout of commit 78a5db5. The runs from gp-repeaters to eco-12-bus place the tap select and the repeaters of the bus plan. gr-tapselect-c is commit ec20dae, and route-12-bus and eco-12-bus are commit 3d84e86. The others ran trial versions of the placement scripts, which were not committed. Rows at global route give the flow's timing on global routes after repair.
 
