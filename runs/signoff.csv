@@ -1,16 +1,16 @@
 name,figure,value
 yildun,bench_estimate_latency_cycles,25399
-yildun,cell_area_um2,811636
+yildun,cell_area_um2,807375
 yildun,core_area_um2,3.41677e+06
 yildun,die_area_um2,6.6049e+06
 yildun,excepted_endpoints,1992
 yildun,exceptions,22
-yildun,hold_slack_ns,0.102783
+yildun,hold_slack_ns,0.110066
 yildun,max_delays_ns,8
 yildun,multicycles,3
 yildun,period_ns,8.447
-yildun,power_mw,28.02
-yildun,setup_slack_ns,0.206416
-yildun,synth_cells,37965
+yildun,power_mw,27.5339
+yildun,setup_slack_ns,0.174206
+yildun,synth_cells,37976
 yildun,timed_endpoints,41706
-yildun,wire_length_um,2.4675e+06
+yildun,wire_length_um,2.52029e+06
