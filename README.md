@@ -4,56 +4,55 @@ Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbol
 
 <img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey" width="400">
 
-The picture is drawn from the GDS of the release run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey.
+The picture is drawn from the GDS of the release 1.1 run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey.
 
 ## Status
 
-The chip is **not signed off**. The last whole run, `make signoff` from a clean checkout of commit `ff32a1e` (release 1.0), ended **SIGNOFF OPEN**: 28 checks passed in both modes (`func`, `shift`) at every corner, and one item stayed open on the pending list. The figures below are from that run unless their row names another.
+The chip is **not signed off**. Release 1.1 is commit `82ad5d8`. Its whole run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder, ended **SIGNOFF OPEN**: 28 checks passed in both modes (`func`, `shift`) at every corner, the DRC check ran the kit's whole deck with its extra rules and found no marker, and one item stayed open on the pending list ([runs/release-82ad5d8.rst](runs/release-82ad5d8.rst)). Of the project's checks, which `make signoff` runs after the verdict, only `check-utilization-final` failed, and it is listed. `make handoff` on the same build wrote the hand-off views, which read back within 0.1 ps of the sign-off slack ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another. Later commits change documents and report targets only.
 
-Since release 1.0 the flow synthesizes with the area goal and gives spare setup slack at placement back by downsizing, the fill is drawn as whole rectangles, and every whole run checks the kit's extra DRC rules too. These changes have not yet had a whole run of their own. The flow of commit `e043d81` was run through the ECO and the GDS (run D of [runs/area-recovery.rst](runs/area-recovery.rst)), and every sign-off check but drc and mutants ran on it: 25 passed and routing stayed open on its top-layer item alone. The new fill was drawn on the release 1.0 layout and checked with the whole DRC deck ([runs/extra-drc.rst](runs/extra-drc.rst)). Release 1.1 is not made: its clean-checkout `make signoff` with the extra rules takes over two hours.
+Release 1.1 gives back area at placement (synthesis with the area goal, and downsizing where setup slack exceeds 0.3 ns), draws the fill as whole rectangles that keep the fill space, and checks the kit's extra DRC rules in every whole run.
 
 Open items, each in `signoff/pending`:
 
-- `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes ([runs/release-ff32a1e.rst](runs/release-ff32a1e.rst)).
-- `utilization_final`: the final layout holds 53.28% of the frozen square core in run D, over the 52.0% that `make check-utilization-final` holds it to. The placed design holds 51.99% and passes. The clock tree, hold buffers and repair added after placement take about 50,000 um2 on their own ([runs/area-recovery.rst](runs/area-recovery.rst)).
+- `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
+- `utilization_final`: the final layout holds 53.28% of the frozen square core, over the 52.0% that `make check-utilization-final` holds it to. The placed design holds 51.99% and passes `make check-utilization`. The clock tree, hold buffers and repair added after placement take 44,000 um2, and the SRAM inputs' hold time alone needs 9,600 um2 of hold buffers ([runs/area-recovery.rst](runs/area-recovery.rst)).
 - `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `f77c1e5` with the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire from the held SPI address and data without its strobe, and no bench run tells them apart. The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
 
-The kit's extra DRC rules are not met yet. On the release 1.0 layout they found 1,718 fill width and space markers, and 321 fill space markers (MxFil.b) with the first redrawn fill. The fill was redrawn a second time for those, and the deck has not run on it ([runs/extra-drc.rst](runs/extra-drc.rst)). The 680 markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them.
+The 680 DRC markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells. The sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
-Release 1.0 is commit `ff32a1e`: its clean-checkout `make signoff` and `make handoff` gave the figures below and the hand-off views, which read back within 5 ps of the sign-off slack ([doc/integration.rst](doc/integration.rst)). It was released with its open items, not signed off.
+Release 1.0, the previous release, is commit `ff32a1e`. Its whole run ended SIGNOFF OPEN with the same open routing item, with the kit's main and density DRC rules only, and with the placed design at 52.12% ([runs/release-ff32a1e.rst](runs/release-ff32a1e.rst)). Both releases were made with their open items, not signed off.
 
 RTL was frozen at commit `fa6505a`. Four RTL changes followed, each with the failing check that asked for it: late_estimate before the next sequence is detected, a segment started during a tx reset, the order of the halves after tx_clk stops, and the tracker's rotation after a gap between groups.
 
 ## Targets and results
 
-Figures are from the release 1.0 run at commit `ff32a1e` (`make signoff SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`) unless the run column says otherwise. Run D is the flow of commit `e043d81` through the ECO ([runs/area-recovery.rst](runs/area-recovery.rst)). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release 1.1 run at commit `82ad5d8` (`make signoff SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`), with release 1.0 (`ff32a1e`) beside them where they changed. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, func | 8.447 ns | setup slack +0.701 ns (slow), hold slack +0.103 ns (fast) | sign-off slack |
-| shift and capture, 25 MHz | 40 ns | setup slack +0.206 ns (scan_en into spi_miso, fast), hold +0.103 ns | sign-off slack |
-| estimate latency | 27,456 cycles | 25,399 cycles | bench `+test=workload` |
-| sample-buffer read address to lane window | 4 cycles | 4 on every sample, RTL and final netlist | `make check-latency`, `make check-latency-netlist` |
-| estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap, RTL and final netlist | same |
-| core_clk insertion from the pad | 3.5 ns | 2.779 ns slow, 1.772 typical, 1.183 fast, counted from the core_clk port | `make check-clock-tree` on the run's parasitics |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.425 ns slow, 0.134 ns fast (scan_clk 0.425, 0.158) | same |
-| port budgets, skew at port registers | the specification's | met | sign-off sdc, clocks |
-| power of the workload | none set | 28.0 mW at the typical corner; run D 27.5 mW | sign-off power |
-| static IR drop per rail | 3% | 0.19% (2.34 mV) | sign-off ir |
-| DC electromigration | technology LEF | worst 13.5% of its limit, a Metal1 rail | `make check-em` |
-| square core at 52%, fixed at RTL freeze | 52% | 51.8% placed at freeze; release 1.0 52.12% placed and 53.40% final; run D 51.99% placed and 53.28% final | `make check-utilization`, `make check-utilization-final` |
-| die area | 6,604,900 um2 | 6,604,900 um2 (2,570 um square) | sign-off goals |
-| logic cells | about 30,000 | 35,154 at 12 lanes, the count nearest the estimate | sign-off size, [runs/lanes.rst](runs/lanes.rst) |
-| DRC, main and density rules | none | none (680 markers where the kit's bond pads meet their I/O cells not counted) | sign-off drc |
-| DRC, the kit's extra rules | none | 1,718 fill markers on the release 1.0 GDS, 321 with the fill of `87e41b6`; the current fill not yet run | sign-off drc, `--only drc` ([runs/extra-drc.rst](runs/extra-drc.rst)) |
-| LVS | clean | clean, 27 of 27 | sign-off lvs |
-| equivalence and register mapping | proved | proved | sign-off equiv, rtl |
-| gate-level simulation | passes | 22 of 22 | sign-off gatesim |
-| coverage | 90% lines and branches | 98.8% lines, 97.2% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | sign-off mutants |
-| scan shift through four chains | every bit out after the chain's length | passes, 1,763, 1,721, 1,685 and 1,568 shift cycles | `make check-scan` |
-| no control output unknown after reset | none | none in four states | `make check-xstate` |
-| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | `make check-lanes` |
+| target | limit | release 1.1 | release 1.0 | from |
+|---|---|---|---|---|
+| core clock, func | 8.447 ns | setup slack +0.365 ns (slow), hold slack +0.110 ns (fast) | +0.701 ns, +0.103 ns | sign-off slack |
+| shift and capture, 25 MHz | 40 ns | setup slack +0.174 ns (scan_en into spi_miso, fast), hold +0.110 ns | +0.206 ns, +0.103 ns | sign-off slack |
+| estimate latency | 27,456 cycles | 25,399 cycles | same | bench `+test=workload` |
+| sample-buffer read address to lane window | 4 cycles | 4 on every sample, RTL and final netlist | same | `make check-latency`, `make check-latency-netlist` |
+| estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap, RTL and final netlist | same | same |
+| core_clk insertion from the pad | 3.5 ns | 2.745 ns slow, 1.770 typical, 1.200 fast, counted from the core_clk port | 2.779 ns slow | `make check-clock-tree` on the run's parasitics |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.304 ns slow, 0.148 ns fast (scan_clk 0.440, 0.192) | 0.425 ns slow (scan_clk 0.425) | same |
+| port budgets, skew at port registers | the specification's | met | met | sign-off sdc, clocks |
+| power of the workload | none set | 27.5 mW at the typical corner | 28.0 mW | sign-off power |
+| static IR drop per rail | 3% | 0.20% (2.37 mV) | 0.19% (2.34 mV) | sign-off ir |
+| DC electromigration | technology LEF | worst 14.9% of its limit, a Metal1 rail | 13.5% | `make check-em` |
+| square core at 52%, fixed at RTL freeze | 52% | 51.99% placed, 53.28% final | 52.12% placed, 53.40% final | `make check-utilization`, `make check-utilization-final` |
+| die area | 6,604,900 um2 | 6,604,900 um2 (2,570 um square) | same | sign-off goals |
+| logic cells | about 30,000 | 35,302 at 12 lanes, the count nearest the estimate | 35,154 | sign-off size, [runs/lanes.rst](runs/lanes.rst) |
+| DRC | none | none with the kit's whole deck, extra rules included (680 markers where the kit's bond pads meet their I/O cells not counted) | none with the main and density rules | sign-off drc |
+| LVS | clean | clean, 27 of 27 | same | sign-off lvs |
+| equivalence and register mapping | proved | passed; register mapping rests on random simulation for 97 of 22,297 compare points | passed, 95 points on random simulation | sign-off equiv, rtl |
+| gate-level simulation | passes | 22 of 22 | same | sign-off gatesim |
+| coverage | 90% lines and branches | 98.8% lines, 97.2% branches | same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same | sign-off mutants |
+| scan shift through four chains | every bit out after the chain's length | passes, 1,755, 1,724, 1,685 and 1,573 shift cycles | passes | `make check-scan` |
+| no control output unknown after reset | none | none in four states | same | `make check-xstate` |
+| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | same | `make check-lanes` |
 
 ## Building
 
@@ -69,6 +68,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make checks` | the project's own checks, each run even after another fails: scan shift, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion and skew, utilization of the placed and the final layout, electromigration, signal layers, the bench at 16 to 24 lanes |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
+| `make hold-by-sink` | hold buffers of the final layout by the pin where each chain of them ends |
 | `make bus-plan`, `make density-windows`, `make layout-image` | the bus plan's figures, the metal coverage of every density window, and the picture above, from the final layout |
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 | `make bench-long-gap` | the bench's run across a gap of 34 sequence spacings, outside the sign-off bench for run time |
