@@ -64,7 +64,7 @@ Clocks
      - 20 MHz at most, idle low
      - SPI mode 0, spi_cs_n high for 50 ns at least between transactions
 
-The four clocks are asynchronous to each other, and each must run free of glitches. In the whole run at ff32a1e, core_clk reaches the registers 2.779 ns after its port at the slow corner, 2.296 ns of it after the pad cell's output, with 0.425 ns of skew (1.772 ns and 0.245 ns typical, 1.183 ns and 0.134 ns fast, against limits of 3.5 ns and 0.7 ns). A board that needs the clock's phase at the registers must allow for this delay. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
+The four clocks are asynchronous to each other, and each must run free of glitches. In the whole run of release 1.1 (commit 82ad5d8), core_clk reaches the registers 2.745 ns after its port at the slow corner, 2.261 ns of it after the pad cell's output, with 0.304 ns of skew (1.770 ns and 0.213 ns typical, 1.200 ns and 0.148 ns fast, against limits of 3.5 ns and 0.7 ns). A board that needs the clock's phase at the registers must allow for this delay. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
 
 Reset
 -----
@@ -134,13 +134,13 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
    * - 0
      - rx_data[0]
      - tx_data[0]
-     - 1,763
-     - 1,763
+     - 1,755
+     - 1,755
    * - 1
      - rx_data[1]
      - tx_data[1]
-     - 1,721
-     - 1,721
+     - 1,724
+     - 1,724
    * - 2
      - rx_data[2]
      - tx_data[2]
@@ -149,15 +149,15 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
    * - 3
      - rx_data[3]
      - tx_data[3]
-     - 1,568
-     - 1,568
+     - 1,573
+     - 1,573
 
-The flops and shift cycles are those of the whole run at ff32a1e. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. No ATPG patterns are delivered, so fault coverage is not known. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. No simulation drives a capture cycle.
+The flops and shift cycles are those of the whole run of release 1.1. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. No ATPG patterns are delivered, so fault coverage is not known. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. No simulation drives a capture cycle.
 
 Workload power
 --------------
 
-The whole run at ff32a1e puts the chip at 28.0 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
+The whole run of release 1.1 puts the chip at 27.5 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -165,19 +165,19 @@ The whole run at ff32a1e puts the chip at 28.0 mW on the bench's workload run (`
    * - part
      - power
    * - clock network
-     - 7.3 mW
+     - 6.9 mW
    * - registers
      - 16.4 mW
    * - logic
-     - 2.3 mW
+     - 2.2 mW
    * - SRAMs
      - 0.42 mW
    * - pads
      - 1.7 mW
-   * - total (20.9 mW internal, 7.1 mW switching, 0.01 mW leakage)
-     - 28.0 mW
+   * - total (20.5 mW internal, 7.1 mW switching, 0.01 mW leakage)
+     - 27.5 mW
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Static IR drop at this power is 0.19% (2.34 mV) in the same run, against a limit of 3%, with each supply fed at its four pads.
+The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Release 1.0 (commit ff32a1e) drew 28.0 mW on the same run. Static IR drop at this power is 0.20% (2.37 mV) in the same run, against a limit of 3%, with each supply fed at its four pads.
 
 Hand-off views
 --------------
@@ -229,7 +229,7 @@ The read-back checks are part of the target, and each is seen to fail once on a 
 
 The target also checks that the pad table of the pad list still matches the final DEF and GDS, and repeats the bonding plan's wire checks, each with its own failing case.
 
-Read back from the layout of the whole run at ff32a1e (``make handoff`` on that run's build), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
+Read back from the layout of the whole run of release 1.1 (``make handoff`` on that run's build), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -240,32 +240,32 @@ Read back from the layout of the whole run at ff32a1e (``make handoff`` on that 
      - hold slack
    * - func
      - slow_1p08V_125C
-     - +0.701 ns
-     - +0.270 ns
+     - +0.365 ns
+     - +0.228 ns
    * - func
      - typ_1p20V_25C
-     - +3.539 ns
-     - +0.164 ns
+     - +3.308 ns
+     - +0.170 ns
    * - func
      - fast_1p32V_m40C
-     - +3.935 ns
-     - +0.103 ns
+     - +3.977 ns
+     - +0.110 ns
    * - shift
      - slow_1p08V_125C
-     - +0.579 ns
-     - +0.270 ns
+     - +0.478 ns
+     - +0.228 ns
    * - shift
      - typ_1p20V_25C
-     - +0.355 ns
-     - +0.164 ns
+     - +0.295 ns
+     - +0.170 ns
    * - shift
      - fast_1p32V_m40C
-     - +0.206 ns
-     - +0.103 ns
+     - +0.174 ns
+     - +0.110 ns
 
-Each read-back figure equals the sign-off run's to 0.1 ps. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave setup 77 ps and hold 52 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin.
+Each read-back figure equals the sign-off run's to 0.1 ps. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave setup 175 ps and hold 22 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin.
 
-A board that instantiates the chip through the models of the whole run at ff32a1e sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
+A board that instantiates the chip through the models of the whole run of release 1.1 sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
 
 .. list-table::
    :header-rows: 1
@@ -276,28 +276,28 @@ A board that instantiates the chip through the models of the whole run at ff32a1
      - fast_1p32V_m40C
      - limit
    * - tx outputs, latest clock to output
-     - 5.81 ns
-     - 3.50 ns
-     - 2.37 ns
+     - 5.48 ns
+     - 3.34 ns
+     - 2.28 ns
      - 12 ns
    * - tx outputs, earliest clock to output
-     - 4.67 ns
-     - 2.67 ns
-     - 1.77 ns
+     - 4.63 ns
+     - 2.63 ns
+     - 1.74 ns
      - 0 ns
    * - spi_miso after the falling spi_sck edge
-     - 6.29 ns
-     - 3.81 ns
-     - 2.57 ns
+     - 6.47 ns
+     - 3.90 ns
+     - 2.62 ns
      - 20 ns
    * - rx inputs, setup needed before rx_clk
-     - 5.00 ns
-     - 3.04 ns
-     - 1.94 ns
+     - 4.99 ns
+     - 3.08 ns
+     - 1.99 ns
      - 26.46 ns, what the 20 ns input delay leaves
    * - rx inputs, hold needed after rx_clk
-     - -3.33 ns
-     - -2.07 ns
+     - -3.24 ns
+     - -2.03 ns
      - -1.38 ns
      - 2 ns, the least input delay
 
@@ -310,11 +310,12 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The whole run at ff32a1e ends SIGNOFF OPEN with 28 checks passed and the routing check open on its top-layer item alone. The first three items stand in signoff/pending, and the last three were not run or are not delivered:
+The chip is not signed off. The whole run of release 1.1 (commit 82ad5d8) ends SIGNOFF OPEN with 28 checks passed and the routing check open on its top-layer item alone. The first three items stand in signoff/pending, and the last two are not delivered:
 
-- routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 48,158 routed signal nets), so the item is a fault of the check.
-- utilization_final. The final layout holds 53.28% of the core against 52.0% (``make check-utilization-final``) in the flow of commit e043d81 taken through the ECO, and release 1.0 held 53.40%. Its placed design holds 51.99% and passes ``make check-utilization``. The clock tree, hold buffers and repair added after placement take about 50,000 um2 (run record "Area by class and its recovery"). The core cannot grow without leaving the frozen outline and die area, so the outline is kept.
-- mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run at ff32a1e. A second draw (``--seed 2``) catches 25 of 30, one short of the 26 needed, on commit f77c1e5, which has the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire without its strobe from the held SPI address and data. No bench run tells them apart.
-- DRC. The main and density rules find nothing in the GDS of the whole run at ff32a1e. The kit's extra rules, run on that GDS afterwards, found 1,718 markers on fill width and space inside fill pieces, and 321 fill space markers remained with the first redrawn fill. The fill has been redrawn a second time, and the deck has not run on it yet (run record "The kit's whole DRC deck"). Every whole run now checks the extra rules too.
+- routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 47,859 routed signal nets), so the item is a fault of the check.
+- utilization_final. The final layout holds 53.28% of the core against 52.0% (``make check-utilization-final``), and release 1.0 held 53.40%. Its placed design holds 51.99% and passes ``make check-utilization``. The clock tree, hold buffers and repair added after placement take 44,000 um2, over half of the hold buffers sit at SRAM inputs (run record "Area by class and its recovery"), and the core cannot grow without leaving the frozen outline and die area, so the outline is kept.
+- mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run of release 1.1. A second draw (``--seed 2``) catches 25 of 30, one short of the 26 needed, on commit f77c1e5, which has the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire without its strobe from the held SPI address and data. No bench run tells them apart.
 - No ATPG patterns are delivered, so fault coverage is not known.
 - The capture cycle is timed in the ``shift`` mode, but no simulation drives one.
+
+The kit's whole DRC deck, extra rules included, finds no marker in the GDS of release 1.1. The 680 markers where the kit's bond pads meet their I/O cells lie inside the kit's cells and are not counted by the sign-off command (run record "The kit's whole DRC deck").

@@ -8,7 +8,7 @@ Inputs are sg13g2_IOPadIn and outputs are sg13g2_IOPadOut16mA. core_clk is on th
 Pad list
 --------
 
-The table is written by ``scripts/pad_list.py`` (``make pad-list``) from the final layout: the pad cells, bond pads and their nets are read from the ECO database's DEF, and each bond pad's net is confirmed by its pin label in the final GDS. ``make pad-list-check`` fails when the table no longer matches the layout. The table below was written from the layout of commit 78a5db5 (``build/flow/12_eco.def`` and ``build/flow/yildun.gds``), and ``make pad-list-check`` found it unchanged on the layout of the whole run at ff32a1e.
+The table is written by ``scripts/pad_list.py`` (``make pad-list``) from the final layout: the pad cells, bond pads and their nets are read from the ECO database's DEF, and each bond pad's net is confirmed by its pin label in the final GDS. ``make pad-list-check`` fails when the table no longer matches the layout. The table below was written from the layout of commit 78a5db5 (``build/flow/12_eco.def`` and ``build/flow/yildun.gds``), and ``make pad-list-check`` found it unchanged on the layouts of the whole runs at ff32a1e (release 1.0) and 82ad5d8 (release 1.1).
 
 Coordinates are in um from the die's south-west corner. The order counts from the south end of the west and east sides, and from the west end of the north and south sides, as the pad ring places them. The pad centre is that of the pad cell. The bond-pad centre has the same coordinate along the side, 125 um further out. The package pin comes from the bonding plan below.
 
@@ -114,7 +114,7 @@ Bonding diagram
 .. figure:: bonding.png
    :width: 100%
 
-   Bonding plan for the pads of the final layout, the whole run at ff32a1e. Signal wires are blue, VDD and IOVDD wires red, VSS and IOVSS wires black, and unconnected pins are marked nc.
+   Bonding plan for the pads of the final layout, the whole run of release 1.1 at 82ad5d8. Signal wires are blue, VDD and IOVDD wires red, VSS and IOVSS wires black, and unconnected pins are marked nc.
 
 ``doc/bonding.png`` is drawn by ``scripts/bonding_diagram.py`` (``make bonding-diagram``), which reads the pads, bond pads and their nets from the final DEF, assigns the pins and prints the assignment that it drew with each wire's length and angle.
 

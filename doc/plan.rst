@@ -229,7 +229,7 @@ From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles),
 Floorplan
 ---------
 
-The core is square and sized at RTL freeze for 52% utilization at placement. At 12 lanes the placed cells take 0.758 mm2 and the SRAMs 1.013 mm2, so the core is 1,848.48 by 1,848.42 um (489 rows of 3.78 um, 3,851 sites of 0.48 um) and holds 51.8%. The pad ring adds 360 um a side (180 um pads, 70 um bond pads, 70 um to the seal ring and 40 um from the pads to the core), so the die is 2,570 um square. The repeaters of the long spans and the fixes made after freeze bring the placed design to 52.12%, and clock tree, repair and ECO cells bring the routed core to 53.4% (whole run at ff32a1e). The outline stays as frozen.
+The core is square and sized at RTL freeze for 52% utilization at placement. At 12 lanes the placed cells take 0.758 mm2 and the SRAMs 1.013 mm2, so the core is 1,848.48 by 1,848.42 um (489 rows of 3.78 um, 3,851 sites of 0.48 um) and holds 51.8%. The pad ring adds 360 um a side (180 um pads, 70 um bond pads, 70 um to the seal ring and 40 um from the pads to the core), so the die is 2,570 um square. The repeaters of the long spans and the fixes made after freeze brought the placed design to 52.12% in release 1.0. Synthesis with the area goal and downsizing at placement bring it back to 51.99%, and clock tree, repair and ECO cells bring the routed core to 53.28% (whole run of release 1.1 at 82ad5d8). The outline stays as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +277,7 @@ Clock tree
 
 core_clk enters at the first south pad beside the south-west corner. Three trunk buffers on Metal4 and Metal5, at double width and spacing, take it to the core centre, where two bar buffers feed four quadrant taps. The tree builder then serves each quadrant's registers and clock gates, and the SRAM clock pins are balanced with the flops with no advance. rx_clk, tx_clk and spi_sck get short trees of their own. In test mode the three test clock muxes hang the other domains on the quadrant taps of the core_clk tree. scan_en has its own buffer tree with a fanout of 8 at most, and the falling-edge flop spi_miso gets its own short branch of it.
 
-Insertion is counted from the core_clk port, and skew over every register and SRAM clock pin of the domain, by ``make check-clock-tree`` on the sign-off run's parasitics (whole run at ff32a1e):
+Insertion is counted from the core_clk port, and skew over every register and SRAM clock pin of the domain, by ``make check-clock-tree`` on the sign-off run's parasitics (whole run of release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +289,16 @@ Insertion is counted from the core_clk port, and skew over every register and SR
      - fast corner
    * - core_clk, func
      - 3.5 ns insertion, 0.7 ns skew
-     - 2.779 ns, skew 0.425 ns
-     - 1.772 ns, skew 0.245 ns
-     - 1.183 ns, skew 0.134 ns
+     - 2.745 ns, skew 0.304 ns
+     - 1.770 ns, skew 0.213 ns
+     - 1.200 ns, skew 0.148 ns
    * - scan_clk, shift
      - 3.5 ns insertion, 0.7 ns skew
-     - 2.779 ns, skew 0.425 ns
-     - 1.772 ns, skew 0.245 ns
-     - 1.207 ns, skew 0.158 ns
+     - 2.881 ns, skew 0.440 ns
+     - 1.839 ns, skew 0.283 ns
+     - 1.243 ns, skew 0.192 ns
 
-The tree keeps 0.72 ns of insertion and 0.28 ns of skew in hand at the slow corner. About 0.5 ns of the insertion lies in the port and the input pad, 1.0 ns in the trunk, bar and quadrant tap, and the rest in the six to seven levels below each tap. The pad's edge is set by the board driver of the constraints and the pad's own input capacitance, so moving the first trunk buffer against the pad gains little.
+The tree keeps 0.76 ns of insertion and 0.40 ns of skew in hand at the slow corner in ``func``, and 0.62 ns and 0.26 ns in ``shift``, where the registers of the other domains join through the test clock muxes (6,752 clock pins against 6,297). About 0.5 ns of the insertion lies in the port and the input pad, 1.0 ns in the trunk, bar and quadrant tap, and the rest in the six to seven levels below each tap. The pad's edge is set by the board driver of the constraints and the pad's own input capacitance, so moving the first trunk buffer against the pad gains little.
 
 Power grid
 ~~~~~~~~~~
@@ -307,14 +307,14 @@ The core ring (10 um on TopMetal1 and TopMetal2) is fed by the VDD and VSS pads 
 
 The pitch is not set by the rails. On the workload the core draws about 21 mA over 3.42 mm2, 6.2 mA per mm2 on average. A row of 3.78 um then takes 23 nA per um of rail, so a rail carries 1.4 uA into each via stack and drops 3 uV between straps (0.135 ohm a square, 0.31 ohm per um). Even at twenty times the average, at the clock edges, the rails stay far below their drop and current limits. The pitch trades routing against the SRAMs' supply. Each stack is as wide as its strap, so the stacks of both nets block 10 um of every 60 um, a sixth of the vertical tracks of Metal2 and Metal4, which the router afforded at 53% utilization with no overflow left. A wider pitch would free tracks, but the narrowest SRAM, 417 um wide, would then meet fewer straps with its Metal5 bands. At 60 um it meets six of each net.
 
-The whole run at ff32a1e gives a static drop of 2.34 mV (0.19% of 1.2 V, limit 3%) at the typical corner with the supply pads as sources, and 28.0 mW on the workload. ``make check-em`` on that run's currents finds the worst DC current at 13.5% of the technology LEF's limit, in a Metal1 rail, and every strap, ring segment and via array below 4%.
+The whole run of release 1.1 gives a static drop of 2.37 mV (0.20% of 1.2 V, limit 3%) at the typical corner with the supply pads as sources, and 27.5 mW on the workload. ``make check-em`` on that run's currents finds the worst DC current at 14.9% of the technology LEF's limit, in a Metal1 rail, and every strap, ring segment and via array below 4%.
 
 Scan
 ~~~~
 
 Every flop is a scan flop with a reset. The flow swaps the flops after the floorplan and stitches four chains by location after global placement, with lockup latches where a chain changes clock domain or edge. Each chain starts at an rx_data pad and ends at a tx_data pad through the test mux, and no chain ends on a synchronizer's first stage. The tester shifts at 25 MHz, and drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk, so the ``shift`` mode times shift and capture together.
 
-The whole run at ff32a1e stitched these chains, and ``make check-scan`` shifted alternating and random bits through each of them in simulation of the placed netlist:
+The whole run of release 1.1 stitched these chains, and ``make check-scan`` shifted alternating and random bits through each of them in simulation of the placed netlist:
 
 .. list-table::
    :header-rows: 1
@@ -326,14 +326,14 @@ The whole run at ff32a1e stitched these chains, and ``make check-scan`` shifted 
      - shift cycles
    * - 0
      - rx_data[0], tx_data[0]
-     - 1,763
+     - 1,755
      - 2
-     - 1,763
+     - 1,755
    * - 1
      - rx_data[1], tx_data[1]
-     - 1,721
+     - 1,724
      - 2
-     - 1,721
+     - 1,724
    * - 2
      - rx_data[2], tx_data[2]
      - 1,684
@@ -341,8 +341,8 @@ The whole run at ff32a1e stitched these chains, and ``make check-scan`` shifted 
      - 1,685
    * - 3
      - rx_data[3], tx_data[3]
-     - 1,568
+     - 1,573
      - 1
-     - 1,568
+     - 1,573
 
 Chain 2 holds the one falling-edge flop, spi_miso, so it takes one shift cycle more than it has flops.

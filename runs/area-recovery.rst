@@ -205,6 +205,8 @@ slack, clocks, electrical, equiv, rtl, gatesim (22 of 22), lvs (27 of 27), power
 What limits the final layout
 ----------------------------
 
+The whole run of release 1.1 (commit 82ad5d8, record "Whole run at 82ad5d8") rebuilt the same layouts from a clean checkout, with the same cell count and area at placement and in the final layout as run D, and its sign-off slack, tree and power equal run D's above. ``make check-utilization-final`` failed there at 53.28%, and ``make check-utilization`` passed at 51.99%.
+
 The final layout needs 47,900 um2 less than release 1.0 to reach 52.0%, and run D gives back 4,300. The classes that the tree, repair and hold add after placement (clock tree 22,000, hold buffers 17,500 to 18,500, repair 10,000) come to 50,000 um2 on their own, and the placed design would have to leave that much room below 52%. The flops (428,000 um2), the tie cells that the fanout limit sets, and the clock tree that the skew and insertion limits need are not reduced by a flow margin. The final utilization stays open with run D's figure.
 
 ``make hold-by-sink`` follows each chain of hold buffers to the pin where it ends. On run D's final layout, 1,475 hold cells of 17,542 um2:
