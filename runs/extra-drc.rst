@@ -87,3 +87,8 @@ Markers inside the kit's cells
 ------------------------------
 
 The sign-off command does not count, and reports as notes, 680 markers where the kit's 70 um bond pad meets its I/O cell: Pad.fR_M2 (386), Pad.fR_M3, Pad.fR_M4, Pad.fR_M5 and Pad.fR_TM1 (54 each) and Pad.fR_TM2 (78). Each lies in the 4 um strip at the inner edge of a bond pad, for example (468, 143) to (538, 147) um on the south side, wholly inside the bond pad and pad cells of the kit. They are the same in the main deck and are listed in the README. Nothing was waived and no rule was taken out of the deck.
+
+Release 1.1
+-----------
+
+The whole run of release 1.1 (commit 82ad5d8) checked the whole deck on its own GDS, with run D's layout and the second fill. The DRC check passed in 6,636 s with no marker outside the kit's cells, and the same 680 Pad.fR markers inside them were noted and not counted (record "Whole run at 82ad5d8").
