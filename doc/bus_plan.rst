@@ -16,12 +16,12 @@ Each bit of the tap select picks from four pins, A_DOUT[k] and A_DOUT[k+32] of b
 
 The east 300 um of the strip under u_es0 carries that bank's read data, the tracker's write bus and the read address towards the gap. Logic that the placer put there overflowed the global routes, so a soft placement blockage at (854, 1911) to (1154, 1985) keeps it out. The 30 um band at the pin edge stays free for the capture flops, and repair buffers may still use the strip.
 
-Repeaters are inserted after timing repair at detailed placement, on every wire longer than 500 um, and are then kept from later repair steps. Timing repair removes buffers that it does not need for slack. When the repeaters were inserted after global placement (Long spans of the bus plan), it removed 1,288 buffers at detailed placement, and 42 nets of these spans were again longer than 500 um.
+Repeaters are inserted at detailed placement, after timing repair and after the downsizing that keeps 0.3 ns of setup slack, on every wire longer than 500 um, and are then kept from later repair steps. The whole run at 82ad5d8 (release 1.1) inserted 684 of them, against 628 in the whole run at ff32a1e (release 1.0). Timing repair removes buffers that it does not need for slack. When the repeaters were inserted after global placement (Long spans of the bus plan), it removed 1,288 buffers at detailed placement, and 42 nets of these spans were again longer than 500 um.
 
 The run
 -------
 
-Every figure below was read from the ECO layout of the whole run at ff32a1e (``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit ff32a1e, ``build/flow/12_eco.def``, 12 lanes), by ``make bus-plan`` on that build (``scripts/bus_plan.py`` and ``scripts/bus_timing.tcl``). Coordinates are die coordinates in um, and the core starts at (360, 359.1). A station's place is the bounding box of its flops, or of its macros. Synthesis removes register bits that no output depends on, so a station can hold fewer flops than its RTL width. Where a span changed materially from the earlier layout of run eco-12-bus (commit 3d84e86), the text below says so.
+Every figure below was read from the ECO layout of the whole run at 82ad5d8 (release 1.1), by ``make bus-plan`` on that build (``scripts/bus_plan.py`` and ``scripts/bus_timing.tcl``). That run is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 82ad5d8, and its ECO layout is ``build/flow/12_eco.def`` at 12 lanes. Coordinates are die coordinates in um, and the core starts at (360, 359.1). A station's place is the bounding box of its flops, or of its macros. Synthesis removes register bits that no output depends on, so a station can hold fewer flops than its RTL width. Where a span changed materially from the layout of release 1.0 (the whole run at ff32a1e), the text below says so.
 
 A span is the set of combinational cells on paths from one station's data outputs to the next station's data inputs (scan inputs excluded), with the nets that they and the first station drive. Its wire length per layer is summed over those nets whole, scan connections included. Repeaters are the buffers and inverters that the flow's repair steps inserted (max_length, rebuffer, fanout, load_slew and max_cap instances), max_length being the long-wire repeaters. Hold repair can turn a repeater into a delay cell, which is then still counted as a repeater. Hold buffers and delay cells (hold instances) are counted apart. The length of a span is its longest reach, the largest distance from a driver to one of its sinks on the span, measured from a macro's nearest edge. Cells are named without their ``sg13g2_`` prefix.
 
@@ -30,7 +30,7 @@ The worst slack of a span is that of its worst path from the first station to th
 Fixed latencies
 ---------------
 
-Both latencies are counted in core_clk cycles, in the top-level simulation of the sign-off bench's workload and brackets runs. The check follows every sample and every tap and fails above the limit. ``make check-latency`` measures them on the RTL of commit ff32a1e. ``make check-latency-netlist`` measures them on the netlist that the sign-off of the whole run at ff32a1e wrote of its layout (``build/signoff/yildun/layout/final.v``), from the pins of the SRAMs and of a few named flops, in zero-delay simulation with the kit's cell and SRAM models. Each check has a case that must fail. On the RTL, one station is added to each path and the check reads 5 or more cycles on the sample path and 9 on the estimate path. On the netlist, port A of the output buffer takes its enables and address a cycle late and the check reads 9 cycles on every tap. Both cases failed as required in the whole run at ff32a1e, and both checks then passed with these figures:
+Both latencies are counted in core_clk cycles, in the top-level simulation of the sign-off bench's workload and brackets runs. The check follows every sample and every tap and fails above the limit. ``make check-latency`` measures them on the RTL of commit 82ad5d8. ``make check-latency-netlist`` measures them on the netlist that the sign-off of the whole run at 82ad5d8 (release 1.1) wrote of its layout, ``build/signoff/yildun/layout/final.v``, from the pins of the SRAMs and of a few named flops, in zero-delay simulation with the kit's cell and SRAM models. Each check has a case that must fail. On the RTL, one station is added to each path and the check reads 5 or more cycles on the sample path and 9 on the estimate path. On the netlist, port A of the output buffer takes its enables and address a cycle late and the check reads 9 cycles on every tap. Both cases failed as required in the whole run at 82ad5d8, and both checks then passed with these figures:
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +61,7 @@ Both latencies are counted in core_clk cycles, in the top-level simulation of th
      - 8 to 8 over 5,632 even and 5,632 odd taps
      - 8 to 8 over 9,216 even and 9,216 odd taps
 
-The same workload run gives an estimate latency of 25,399 cycles against the limit of 27,456, which is the only bound on the lane results.
+In the whole run at 82ad5d8 the same workload run gives an estimate latency of 25,399 cycles against the limit of 27,456, which is the only bound on the lane results.
 
 Sample path
 -----------
@@ -78,7 +78,7 @@ The read address register takes the correlator's read pointer and enables one ba
    * - 1 read address register
      - u_sample_buffer row, bank_enable, read_bank
      - 15
-     - (901, 571) to (1112, 631)
+     - (957, 582) to (1045, 627)
    * - 2 SRAM
      - u_sb0 to u_sb3
      - 4 macros
@@ -86,17 +86,17 @@ The read address register takes the correlator's read pointer and enables one ba
    * - 3 capture bank
      - u_sample_buffer captured[0] to captured[3]
      - 80
-     - (392, 559) to (1002, 635)
+     - (370, 556) to (1102, 635)
    * - 4 mux register
      - u_sample_buffer rd_data
      - 20
-     - (595, 605) to (804, 650)
+     - (749, 609) to (831, 714)
    * - 5 window
      - u_correlator window
      - 240
-     - (575, 733) to (1120, 1323)
+     - (721, 748) to (1438, 1255)
 
-The capture bank and the mux register are placed in the sample-buffer channel, between the top edge of u_sb0 and u_sb1 (y 550) and the bottom edge of u_sb2 and u_sb3 (y 640). The mux register feeds only the window's entry, whose 20 flops lie within (575, 733) to (807, 934), around the 40 um gap between u_sb2 and u_sb3 (x 777 to 817) and above those banks.
+The capture bank is placed in the sample-buffer channel, between the top edge of u_sb0 and u_sb1 (y 550) and the bottom edge of u_sb2 and u_sb3 (y 640). The mux register lies where that channel meets the 40 um gap between u_sb2 and u_sb3 (x 777 to 817). Ten of its flops are in the channel and ten in the gap, up to y 714. The mux register feeds only the window's entry, whose 20 flops lie within (725, 748) to (832, 979), around the gap and above those banks.
 
 .. list-table::
    :header-rows: 1
@@ -109,35 +109,35 @@ The capture bank and the mux register are placed in the sample-buffer channel, b
      - worst slew, ns
      - worst slack, ns
    * - 1 to 2
-     - 574 / 1,280 / 2,875 / 971 / 2,464
-     - 10 buf_1, 3 buf_2, 3 buf_4, 9 inv_1, 2 inv_2, 4 inv_4, 1 inv_8
-     - 20 buffers, 20 delay cells
-     - 490
-     - 0.614
-     - +5.976
+     - 559 / 1,139 / 3,174 / 1,175 / 1,960
+     - 9 buf_1, 3 buf_2, 2 buf_4, 6 delay cells, 5 inv_1, 1 inv_2, 1 inv_4
+     - 27 buffers, 23 delay cells
+     - 473
+     - 0.591
+     - +6.185
    * - 2 to 3
-     - 223 / 1,020 / 1,991 / 28 / 0
-     - 11 buf_1
+     - 138 / 903 / 192 / 0 / 0
      - none
-     - 43
-     - 0.125
-     - +0.759
+     - none
+     - 29
+     - 0.079
+     - +0.943
    * - 3 to 4
-     - 965 / 1,929 / 10,034 / 328 / 5,960
+     - 743 / 2,551 / 10,029 / 682 / 8,125
      - none
      - none
-     - 322
-     - 0.476
-     - +6.563
+     - 393
+     - 0.577
+     - +6.322
    * - 4 to 5
-     - 224 / 1,903 / 2,823 / 2,752 / 1,604
-     - 10 buf_1
-     - 2 buffers
-     - 455
-     - 0.589
-     - +6.503
+     - 27 / 1,471 / 741 / 2,931 / 66
+     - none
+     - none
+     - 288
+     - 0.455
+     - +6.659
 
-The SRAM reads into the capture banks of this path and the estimate path are the tightest spans of the buses, since the macro's clock-to-output takes most of the cycle. The read into the capture bank now carries 11 repair buffers, where the eco-12-bus layout had none, and its slack fell from +0.994 to +0.759 ns. The first two spans have only 5 um and 22 um of Metal2 inside macro outlines, at the pins. The fourth span now crosses a bank. It has 178 um of Metal5 inside SRAM outlines, with one run of 122 um, where the eco-12-bus layout had 12 um.
+Apart from the estimate path's span from the difference to the product, the SRAM reads into the capture banks of this path and the estimate path are the tightest spans of the buses, since the macro's clock-to-output takes most of the cycle. The read into the capture bank carries no repair buffer in this layout, where release 1.0 had 11, and its slack is +0.943 ns against +0.759 ns. The first two spans have only 5 um and 22 um of Metal2 inside macro outlines, at the pins. The fourth span no longer crosses a bank. It has no wire inside an SRAM outline, where release 1.0 had 178 um of Metal5 with one run of 122 um, and it reaches 288 um with no repeater, against 455 um with 10 repeaters in release 1.0.
 
 Lane results
 ------------
@@ -154,19 +154,19 @@ The unload chain shifts the results of a pass out of the lane groups towards lan
    * - 1 unload chain head
      - u_correlator group[0] lane[0] result
      - 34
-     - (632, 1380) to (888, 1550)
+     - (825, 1297) to (1308, 1391)
    * - 2 unload station
      - u_correlator res_i, res_q, res_tap, res_last, res_valid
      - 44
-     - (716, 1406) to (1282, 1864)
+     - (840, 1361) to (1376, 1584)
    * - 3 tracker intake
      - u_doppler next_r_i, next_r_q, next_tap, next_last, next_valid, state_addr
      - 50
-     - (792, 1516) to (1266, 1950)
+     - (825, 1565) to (1364, 1735)
    * - 4 tracker write register
      - u_doppler es_wr_data, es_wr_mask, es_wr_addr, es_wr_bank, es_wr_req
      - 139
-     - (689, 1572) to (1457, 2053)
+     - (703, 1588) to (1605, 2064)
    * - 5 SRAM
      - u_es0, u_es1
      - 2 macros
@@ -183,28 +183,28 @@ The unload chain shifts the results of a pass out of the lane groups towards lan
      - worst slew, ns
      - worst slack, ns
    * - 1 to 2
-     - 168 / 1,398 / 1,183 / 421 / 0
+     - 93 / 1,437 / 1,431 / 471 / 482
      - none
-     - 13 buffers
-     - 76
-     - 0.208
-     - +6.933
+     - none
+     - 218
+     - 0.286
+     - +6.922
    * - 2 to 3
-     - 429 / 2,980 / 3,331 / 1,470 / 663
-     - 8 buf_1, 6 inv_1
+     - 467 / 3,627 / 4,035 / 6,183 / 763
+     - 9 buf_1, 3 inv_1
      - none
-     - 371
-     - 0.669
-     - +3.452
+     - 289
+     - 0.647
+     - +3.138
    * - 4 to 5
-     - 19,746 / 15,233 / 76,110 / 10,034 / 56,711
-     - 201 buf_1, 57 buf_2, 19 buf_4, 1 buf_16, 13 delay cells, 180 inv_1, 20 inv_2, 5 inv_4, 6 inv_8, 8 inv_16
-     - 164 buffers, 234 delay cells
-     - 496
-     - 1.173
-     - +5.399
+     - 16,857 / 16,129 / 78,877 / 16,159 / 65,341
+     - 240 buf_1, 90 buf_2, 17 buf_4, 23 delay cells, 182 inv_1, 15 inv_2, 3 inv_4, 2 inv_8, 3 inv_16
+     - 114 buffers, 265 delay cells
+     - 506
+     - 1.220
+     - +3.549
 
-The write span carries the data and the mask to both banks along their pin edges, and most of its cells are repeaters and hold cells in front of the SRAM pins. Its Metal5 inside SRAM outlines is 398 um, with two runs of 100 um or more (the longest 158 um), so the write bus crosses a bank again in this layout. The eco-12-bus layout had 54 um and no such run. The first span is shorter than in that layout (76 um against 183 um).
+The write span carries the data and the mask to both banks along their pin edges, and most of its cells are repeaters and hold cells in front of the SRAM pins. Its Metal5 inside SRAM outlines is 3,227 um, in six runs of 100 um or more, where release 1.0 had 398 um in two such runs (the longest 158 um). Four of these runs cross the output buffer u_ob, which holds 2,081 um of the span's Metal5, and two run over u_es1 (1,138 um), the longest of them 784 um. The span's worst slack fell from +5.399 to +3.549 ns, at the A_MEN pin of u_es0. Its worst slew, 1.220 ns, is the largest of the buses, at an inverter on the pin edge of u_es1 whose net the estimate path's read address span shares. The longest reach, 506 um, runs between two cells that timing repair inserted at global placement, on a net that the repeater step did not split, and it is the only reach of the buses over 500 um. The first span reaches 218 um against 76 um in release 1.0, and it has no hold cells, where release 1.0 had 13 hold buffers.
 
 Estimate path
 -------------
@@ -221,7 +221,7 @@ The read address register addresses the word of a tap pair in the bank of each e
    * - 1 read address register
      - u_interpolator es_rd_addr0, es_rd_addr1, es_rd_en0, es_rd_en1
      - 20
-     - (1507, 1947) to (1599, 1988)
+     - (1596, 1614) to (1750, 1667)
    * - 2 SRAM
      - u_es0, u_es1
      - 2 macros
@@ -229,27 +229,27 @@ The read address register addresses the word of a tap pair in the bank of each e
    * - 3 capture bank
      - u_estimate_store rd_data0, rd_data1
      - 128
-     - (383, 1947) to (2190, 2019)
+     - (370, 1988) to (2208, 2007)
    * - 4 tap select
      - u_interpolator h0_i, h0_q, h1_i, h1_q
      - 64
-     - (1218, 1867) to (1503, 1898)
+     - (1200, 1867) to (1503, 1905)
    * - 5 difference
      - u_interpolator diff_i, diff_q, diff_h0_i, diff_h0_q
      - 66
-     - (1316, 1625) to (1607, 1913)
+     - (1270, 1716) to (1766, 1992)
    * - 6 product
      - u_interpolator low_i, low_q, high_i, high_q, product_h0_i, product_h0_q
      - 116
-     - (1336, 1576) to (1677, 1867)
+     - (1287, 1659) to (1776, 1992)
    * - 7 sum
      - u_interpolator out_i, out_q
      - 32
-     - (1461, 1909) to (1659, 1962)
+     - (1409, 1826) to (1845, 1981)
    * - 8 output-buffer write register
      - u_interpolator ob_a_en, ob_a_we, ob_a_addr, ob_a_wdata
      - 43
-     - (1495, 1599) to (1872, 1950)
+     - (1452, 1542) to (1951, 1977)
    * - 9 output buffer
      - u_ob port A
      - 1 macro
@@ -266,65 +266,67 @@ The read address register addresses the word of a tap pair in the bank of each e
      - worst slew, ns
      - worst slack, ns
    * - 1 to 2
-     - 1,660 / 1,858 / 7,119 / 685 / 3,350
-     - 17 buf_1, 6 buf_2, 4 inv_1, 1 inv_4
-     - 20 buffers, 10 delay cells
-     - 492
-     - 0.680
-     - +4.949
+     - 1,700 / 3,443 / 10,130 / 5,556 / 5,284
+     - 34 buf_1, 14 buf_2, 6 inv_1
+     - 9 buffers
+     - 487
+     - 1.220
+     - +4.213
    * - 2 to 3
-     - 290 / 2,066 / 1,694 / 300 / 0
-     - 32 buf_1
+     - 325 / 1,914 / 446 / 34 / 0
      - none
-     - 77
-     - 0.165
-     - +0.952
+     - none
+     - 31
+     - 0.081
+     - +0.984
    * - 3 to 4
-     - 5,646 / 7,669 / 34,307 / 8,334 / 27,429
-     - 65 buf_1, 2 buf_2
+     - 4,153 / 7,194 / 33,595 / 9,322 / 31,191
+     - 64 buf_1, 3 buf_2
      - none
-     - 488
-     - 0.816
-     - +5.293
+     - 497
+     - 0.837
+     - +5.430
    * - 4 to 5
-     - 275 / 3,790 / 4,427 / 4,532 / 245
+     - 424 / 3,679 / 3,957 / 1,446 / 1,348
      - none
      - none
-     - 343
-     - 1.022
-     - +2.194
+     - 324
+     - 0.675
+     - +2.987
    * - 5 to 6
-     - 2,675 / 22,792 / 26,552 / 10,915 / 1,345
-     - 107 buf_1, 3 buf_2, 1 buf_4, 77 inv_1, 1 inv_2
+     - 3,042 / 20,219 / 36,294 / 9,384 / 7,584
+     - 127 buf_1, 2 buf_2, 60 inv_1, 2 inv_2
      - none
-     - 294
-     - 0.689
-     - +0.700
+     - 349
+     - 0.747
+     - +0.437
    * - 6 to 7
-     - 1,020 / 8,298 / 9,559 / 7,756 / 2,909
-     - 29 buf_1, 24 inv_1
+     - 597 / 4,928 / 7,084 / 1,089 / 1,177
+     - 1 buf_1, 1 inv_1
      - none
-     - 428
-     - 1.561
-     - +1.189
+     - 336
+     - 0.584
+     - +1.733
    * - 7 to 8
-     - 77 / 528 / 2,253 / 64 / 539
+     - 52 / 663 / 1,829 / 117 / 133
      - none
      - none
-     - 273
-     - 0.392
-     - +7.170
+     - 313
+     - 0.511
+     - +7.001
    * - 8 to 9
-     - 1,260 / 2,262 / 8,532 / 2,408 / 5,548
-     - 39 buf_1, 16 buf_2, 2 buf_4, 4 delay cells, 2 inv_1
-     - 26 buffers, 54 delay cells
-     - 490
-     - 0.716
-     - +5.728
+     - 1,347 / 3,871 / 8,413 / 2,066 / 3,433
+     - 41 buf_1, 17 buf_2, 1 buf_4, 8 inv_1
+     - 23 buffers, 65 delay cells
+     - 484
+     - 0.526
+     - +6.246
 
-The 128-bit span from the capture bank to the tap select reaches 488 um, from 946 um with no repeater before the tap select was placed (run route-12-base below), and its 67 repeaters split every wire over 500 um. Its Metal5 inside macro outlines is 451 um, with one run of 165 um, where the eco-12-bus layout had 280 um in no run of 100 um or more. The last span no longer crosses the output buffer, and its only wire inside a macro outline is 5 um of Metal2 at the pins. The read into the capture bank carries 32 repair buffers, where the eco-12-bus layout had none.
+The read address register lies south of the output buffer at (1596, 1614) to (1750, 1667), about 350 um from the banks' pin edge, where release 1.0 placed it at that edge. Its span carries 54 repeaters (28 in release 1.0) and 17 um of Metal5 inside the outline of the output buffer, and its worst slack fell from +4.949 to +4.213 ns.
 
-After the SRAM read, the least slack of the path lies in the multiplier and adder logic and not in wire. The span from the difference to the product has +0.700 ns, down from +1.142 ns, and its path from diff_q[3] to high_q[23] is the worst setup path of the whole run in the functional mode. The span from the product to the sum now reaches 428 um (310 um before) with 53 repeaters, and its worst slew rose from 1.191 to 1.561 ns, within the 2.507 ns limit. The span from the tap select to the difference lost 0.446 ns of slack (+2.194 ns) and its worst slew rose from 0.587 to 1.022 ns.
+The 128-bit span from the capture bank to the tap select reaches 497 um, from 946 um with no repeater before the tap select was placed (run route-12-base below), and its 67 repeaters split every wire over 500 um. Its Metal5 inside macro outlines is 83 um, over the tap state u_ts and the output buffer in no run of 100 um or more, where release 1.0 had 451 um with one run of 165 um. The last span does not cross the output buffer. Inside its outline the span has 5 um of Metal2 at the pins and 38 um of Metal5, in no run of 100 um or more. The read into the capture bank carries no repair buffer in this layout, where release 1.0 had 32.
+
+After the SRAM read, the least slack of the path lies in the multiplier and adder logic and not in wire. The span from the difference to the product has +0.437 ns, down from +0.700 ns in release 1.0. Its path from diff_q[11] to high_q[24] is the second worst setup path of the whole run at 82ad5d8 in the functional mode at the slow corner. The worst, at +0.365 ns, runs in the Doppler tracker's CORDIC from u_doppler.u_cordic.iteration[1] to u_doppler.u_cordic.y[21]. The span from the product to the sum reaches 336 um with 2 repeaters, where release 1.0 had 428 um with 53, and its worst slew fell from 1.561 to 0.584 ns. The span from the tap select to the difference has +2.987 ns of slack (+2.194 ns in release 1.0), and its worst slew fell from 1.022 to 0.675 ns.
 
 Before the placement steps
 --------------------------
@@ -344,33 +346,33 @@ Run route-12-base is the routed layout of commit 78a5db5, read by the same scrip
      - 1.068
      - +4.446
      - 204
-   * - estimate path 1 to 2 (whole run at ff32a1e)
-     - 492
-     - 0.680
-     - +4.949
-     - 0
+   * - estimate path 1 to 2 (whole run at 82ad5d8)
+     - 487
+     - 1.220
+     - +4.213
+     - 17
    * - estimate path 3 to 4 (route-12-base)
      - 946
      - 1.193
      - +5.021
      - 784
-   * - estimate path 3 to 4 (whole run at ff32a1e)
-     - 488
-     - 0.816
-     - +5.293
-     - 451
+   * - estimate path 3 to 4 (whole run at 82ad5d8)
+     - 497
+     - 0.837
+     - +5.430
+     - 83
    * - lane results 4 to 5 (route-12-base)
      - 1,046
      - 1.292
      - +5.533
      - 8,934
-   * - lane results 4 to 5 (whole run at ff32a1e)
-     - 496
-     - 1.173
-     - +5.399
-     - 398
+   * - lane results 4 to 5 (whole run at 82ad5d8)
+     - 506
+     - 1.220
+     - +3.549
+     - 3,227
 
 Not covered
 -----------
 
-Crosstalk on the long spans was not analysed. The slews and slacks above come from a timing run without coupling noise or delay change from aggressors, and the repeaters are set by wire length alone. Only the slow corner in the functional mode is given per span, while hold and the other corners and modes are left to the sign-off timing of the whole layout, whose slack check passed in the whole run at ff32a1e (setup +0.206 ns over both modes, hold +0.103 ns). The netlist latencies were measured without delays, so they show the cycle count of the layout's logic and not its timing. The crossings of SRAM outlines on Metal5 noted above were not checked for coupling into the macros. The layouts are recorded in the run records Long spans of the bus plan and Whole run at ff32a1e.
+Crosstalk on the long spans was not analysed. The slews and slacks above come from a timing run without coupling noise or delay change from aggressors, and the repeaters are set by wire length alone. Only the slow corner in the functional mode is given per span, while hold and the other corners and modes are left to the sign-off timing of the whole layout, whose slack check passed in the whole run at 82ad5d8 (release 1.1) with +0.174 ns of setup slack over both modes and +0.110 ns of hold slack. The netlist latencies were measured without delays, so they show the cycle count of the layout's logic and not its timing. The crossings of SRAM outlines on Metal5 noted above were not checked for coupling into the macros. The layouts are recorded in the run records Long spans of the bus plan, Whole run at ff32a1e and Whole run at 82ad5d8 (release 1.1).
