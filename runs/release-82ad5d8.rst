@@ -194,7 +194,7 @@ The area that the flow gives back at placement (4,300 um2) keeps the placed desi
 Notes of the run
 ----------------
 
-The sign-off command's notes are those of release 1.0 but for the DRC deck, which now runs the extra rules. Among them, the rtl check's register mapping rests on 20,000 random cycles for 97 of its 22,297 compare points (the Doppler datapath's shared multiplier products, 95 in release 1.0), so it is not a full proof there. Equivalence and register mapping are compared with scan_en and test_mode at 0. The command records a clock_skew_ns figure of 0.735 ns (0.911 ns in release 1.0) and judges no limit on it. That figure was not broken down here. The skew limit of the specification is held by check-clock-tree, which measures the spread of the latest clock arrivals over every register and SRAM clock pin.
+The sign-off command's notes are those of release 1.0 but for the DRC deck, which now runs the extra rules. Among them, the rtl check's register mapping rests on 20,000 random cycles for 97 of its 22,297 compare points (the Doppler datapath's shared multiplier products, 95 in release 1.0), so it is not a full proof there. Equivalence and register mapping are compared with scan_en and test_mode at 0. The command records a clock_skew_ns figure of 0.735 ns (0.911 ns in release 1.0) and judges no limit on it. That figure was not broken down here. The skew limit of the specification is held by check-clock-tree, which measures the spread of the latest clock arrivals over every register and SRAM clock pin. ``make bus-plan`` on this build found one reach of the long buses over the flow's 500 um repeater length, 506 um in the write span of the lane results, between two cells that timing repair inserted at global placement, and that span now runs 3,227 um of Metal5 over SRAMs (398 um in release 1.0). Its slack is +3.549 ns and its worst slew 1.220 ns. Coupling into the SRAMs from it was not analysed (Yildun-CE bus plan, Lane results).
 
 Hand-off
 --------
