@@ -64,7 +64,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make bench` | the bench runs on the RTL |
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
-| `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks; `SIGNOFF_FLAGS=--record` records its figures |
+| `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks, and fails if any of them fails; `SIGNOFF_FLAGS=--record` records its figures. From a clean checkout it takes about 2 h 20 min on 8 threads, 111 minutes of it the sign-off run with the kit's whole DRC deck |
 | `make checks` | the project's own checks, each run even after another fails: scan shift, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion and skew, utilization of the placed and the final layout, electromigration, signal layers, the bench at 16 to 24 lanes |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
