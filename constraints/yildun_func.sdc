@@ -12,6 +12,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# design rules
+# a tenth of the core period, which only the under-driven long wires exceed
+set_max_transition 0.85 [current_design]
+# the board driver gives 0.53 ns at the clock pads at the slow corner, and the tree stays below it
+set_max_transition -clock_path 0.55 [all_clocks]
+set_max_fanout 8 [current_design]
+
 # functional mode
 # test clocking, the scan pads and the reset bypass are off in functional use
 set_case_analysis 0 [get_ports test_mode]
