@@ -3,8 +3,15 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # limits of the specification, counted from the core_clk port
 set insertion_limit 3.5
 set skew_limit 0.7
-# the clock of each mode, and the macro clock pins that it must reach
-set checked_clocks {func core_clk {A_CLK} shift scan_clk {A_CLK B_CLK}}
+# the clock of each mode, whether its insertion is judged, and the macro clock pins that it must reach
+# The rx, tx and spi trees are held to the same skew; their insertion is reported only.
+set checked_clocks {
+    func core_clk 1 {A_CLK}
+    func rx_clk 0 {}
+    func tx_clk 0 {B_CLK}
+    func spi_sck 0 {}
+    shift scan_clk 1 {A_CLK B_CLK}
+}
 
 if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
     puts "FAIL no database: set CHECK_DB to a placed, clock-tree or routed .odb or .def"
@@ -107,22 +114,25 @@ if {[info exists ::env(CHECK_SPEF_DIR)]} {
     estimate_parasitics -placement
 }
 
-# latest arrival of the rising edge at each given pin, with the constraints' derates
+# latest arrival of the clock's rising edge at each given pin, with the constraints' derates
+# A pin behind an inversion (a falling-edge flop, a latch's GATE_N) falls on that edge, so both pin edges are read.
 proc arrivals_at {clock scene pins} {
     set found {}
     foreach pin $pins {
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> tag_scene tag_clock]
-                && $tag_scene eq $scene && $tag_clock eq $clock} {
-                set time [sta::time_sta_ui [$path arrival]]
-                if {![dict exists $found [get_full_name $pin]] || $time > [dict get $found [get_full_name $pin]]} {
-                    dict set found [get_full_name $pin] $time
+        foreach pin_edge {rise fall} {
+            set paths [[lindex [$pin vertices] 0] path_iterator $pin_edge max]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> tag_scene tag_clock]
+                    && $tag_scene eq $scene && $tag_clock eq $clock} {
+                    set time [sta::time_sta_ui [$path arrival]]
+                    if {![dict exists $found [get_full_name $pin]] || $time > [dict get $found [get_full_name $pin]]} {
+                        dict set found [get_full_name $pin] $time
+                    }
                 }
             }
+            $paths finish
         }
-        $paths finish
     }
     return $found
 }
@@ -270,8 +280,8 @@ proc say {text} {
 }
 say "database $database"
 say "parasitics $parasitics"
-say "arrivals are the latest rising edges at the register and macro clock pins, counted from the clock's port with the board driver of the constraints and their late derate"
-foreach {mode clock pin_names} $checked_clocks {
+say "arrivals are the latest arrivals of the clock's rising edge at the register, latch and macro clock pins, whichever way the pin switches, counted from the clock's port with the board driver of the constraints and their late derate"
+foreach {mode clock judged pin_names} $checked_clocks {
     set_mode $mode
     foreach corner [dict keys $corner_files] {
         set scene ${corner}_$mode
@@ -293,12 +303,13 @@ foreach {mode clock pin_names} $checked_clocks {
             incr failures
             continue
         }
-        set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "pass" : "FAIL"}]
+        set verdict [expr {(!$judged || $latest <= $insertion_limit) && $skew <= $skew_limit ? "pass" : "FAIL"}]
         if {$verdict ne "pass"} {
             incr failures
         }
-        say [format "%s %s %s: insertion %.3f ns from the port (limit %.1f), %.3f from %s, skew %.3f ns (limit %.1f) over %d clock pins, earliest %s, latest %s" \
-            $verdict $clock $scene $latest $insertion_limit [expr {$latest - $pad}] [get_full_name $pad_pin] \
+        set limit [expr {$judged ? [format "limit %.1f" $insertion_limit] : "not judged"}]
+        say [format "%s %s %s: insertion %.3f ns from the port (%s), %.3f from %s, skew %.3f ns (limit %.1f) over %d clock pins, earliest %s, latest %s" \
+            $verdict $clock $scene $latest $limit [expr {$latest - $pad}] [get_full_name $pad_pin] \
             $skew $skew_limit [dict size $arrivals] $earliest_pin $latest_pin]
         set missing {}
         foreach pin [macro_pins $pin_names] {
