@@ -68,8 +68,8 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-lanes
-checks: check-scan check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-signal-layers check-lanes
+.PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-lanes
+checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-signal-layers check-lanes
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -93,6 +93,33 @@ check-scan: $(CELL_MODELS) $(SCAN_NETLIST) tests/scan_shift_tb.sv scripts/scan_c
 		|| { grep -v warning $(CHECKS_DIR)/scan/shift.log | tail -n 20; exit 1; }
 	grep "^chain" $(CHECKS_DIR)/scan/shift.log
 	grep -q "^SCAN PASS" $(CHECKS_DIR)/scan/shift.log
+
+# the netlist of the final layout, which the capture check simulates
+$(FLOW_DIR)/12_eco.v: $(FLOW_DIR)/12_eco.odb scripts/final_netlist.tcl
+	CHECK_DB=$(FLOW_DIR)/12_eco.odb CHECK_NETLIST=$@ $(call layout_session,scripts/final_netlist.tcl,$(FLOW_DIR)/final_netlist.log) \
+		|| { tail -n 5 $(FLOW_DIR)/final_netlist.log; exit 1; }
+
+# one capture cycle in test mode between a load and an unload of the final netlist's chains, each unloaded bit
+# against the next state of the netlist before scan from the same state, bits fed by SRAM reads masked; once with
+# a gate of the reference turned into its complement, which must fail at the flop behind it
+CAPTURE_NETLIST ?= $(FLOW_DIR)/12_eco.v
+CAPTURE_PATTERNS ?= 4
+CAPTURE_DIR = $(CHECKS_DIR)/scan_capture
+scan_capture = python3 scripts/scan_capture.py $(CAPTURE_NETLIST) $(foreach chain,0 1 2 3,--chain u_pad_rx_data_$(chain):u_scan_out_mux_$(chain))
+capture_sim = $(call simulate,scan_capture_tb,$(MODELS) $(CAPTURE_NETLIST) $(CAPTURE_DIR)/$(1)/reference.v +incdir+$(CAPTURE_DIR)/$(1) \
+	tests/scan_capture_tb.sv,+map=$(CAPTURE_DIR)/$(1)/scan_capture.map +patterns=$(CAPTURE_PATTERNS),$(CAPTURE_DIR)/$(1).log)
+check-scan-capture: $(CELL_MODELS) $(CAPTURE_NETLIST) $(SYNTH_NETLIST) tests/scan_capture_tb.sv scripts/scan_capture.py \
+		scripts/scan_chains.py tests/cases/scan_capture_changed_gate.py
+	rm -rf $(CAPTURE_DIR)
+	mkdir -p $(CAPTURE_DIR)
+	python3 tests/cases/scan_capture_changed_gate.py $(SYNTH_NETLIST) $(CAPTURE_DIR)/changed_reference.v > $(CAPTURE_DIR)/changed_gate.txt
+	$(scan_capture) --reference $(CAPTURE_DIR)/changed_reference.v --output $(CAPTURE_DIR)/changed > $(CAPTURE_DIR)/changed_map.log
+	! $(call capture_sim,changed)
+	flop=$$(cut -d " " -f 1 $(CAPTURE_DIR)/changed_gate.txt); grep -qF "differ from the reference, the first at $$flop in pattern" $(CAPTURE_DIR)/changed.log
+	$(scan_capture) --reference $(SYNTH_NETLIST) --output $(CAPTURE_DIR)/real
+	$(call capture_sim,real) || { grep -v warning $(CAPTURE_DIR)/real.log | tail -n 20; exit 1; }
+	grep "^chain\|^capture" $(CAPTURE_DIR)/real.log
+	grep -q "^CAPTURE PASS" $(CAPTURE_DIR)/real.log
 
 # no control output unknown after reset, from unknown registers and memories, and once with the tracker
 # primed at reset, so that it reads tap state never written, which must fail
