@@ -152,7 +152,120 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
      - 1,573
      - 1,573
 
-The flops and shift cycles are those of the whole run of release 1.1. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. No ATPG patterns are delivered, so fault coverage is not known. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. No simulation drives a capture cycle.
+The flops and shift cycles are those of the whole run of release 1.1. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. ``make check-scan-capture`` simulates the capture cycle between a load and an unload on the netlist of the final layout, as the next section describes.
+
+Test procedure
+--------------
+
+No ATPG tool has been run on the design, so no pattern set and no stuck-at coverage are delivered, and fault coverage is not known. This section gives the procedure that a tester's scan patterns must follow. It is the one that ``make check-scan-capture`` simulates, and its timing is the one that the ``shift`` mode of the constraints times at every corner. The pins take these roles in test mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - package pin
+     - direction
+     - in test
+   * - test_mode
+     - 34
+     - input
+     - 1 throughout the test
+   * - scan_en
+     - 33
+     - input
+     - 1 to shift, 0 for the one capture cycle of each pattern
+   * - core_clk
+     - 27
+     - input
+     - scan_clk, which clocks every domain
+   * - rst_n
+     - 28
+     - input
+     - 1 throughout the test
+   * - rx_data[0], rx_data[1], rx_data[2], rx_data[3]
+     - 15, 14, 13, 12
+     - input
+     - scan_in of chains 0 to 3 while scan_en is 1, functional inputs in capture
+   * - tx_data[0], tx_data[1], tx_data[2], tx_data[3]
+     - 42, 43, 44, 45
+     - output
+     - scan_out of chains 0 to 3
+   * - rx_data[9:4], rx_seg_sync, rx_field_sync, rx_group_start, spi_cs_n, spi_mosi
+     - as in the pad list
+     - input
+     - the pattern's functional inputs, held from the capture cycle's start to its capture edge
+   * - rx_clk, tx_clk, spi_sck
+     - as in the pad list
+     - input
+     - unused, held at a constant level, since the test clock muxes give their domains core_clk
+   * - spi_miso
+     - as in the pad list
+     - output
+     - 0 while test_mode is 1
+
+The timing is given at the core_clk pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - scan_clk
+     - 40 ns period (25 MHz), rising at 0 ns, falling at 20 ns
+   * - scan_en, scan inputs and functional inputs
+     - driven from 0 to 20 ns after a rising edge, held until the next rising edge
+   * - scan outputs
+     - strobed from 20 ns after a rising edge until the next rising edge, which reads the bit that the earlier edge shifted out
+   * - load and unload
+     - 1,755 cycles, the length of chain 0
+   * - capture
+     - one period with scan_en at 0
+
+A pattern runs as follows.
+
+1. With core_clk, rx_clk, tx_clk and spi_sck stopped, set test_mode to 1 and rst_n to 1. The test clock muxes are plain multiplexers, so test_mode may change only while the clocks are stopped, or a domain can see a short clock pulse.
+2. Load with scan_en at 1. Each rising edge shifts one bit into each chain from rx_data[3:0]. Chains 1, 2 and 3 are shorter than chain 0, so the first 31, 70 and 182 bits of their load leave them again before the capture.
+3. Within 20 ns after the last load edge, set scan_en to 0 and the functional inputs to the pattern's values. The falling edge 20 ns later is the capture edge of the one falling-edge flop, u_spi_slave.spi_miso, and the next rising edge is the capture edge of every other flop.
+4. Within 20 ns after that rising edge, set scan_en back to 1. The first strobe of the unload comes before the next rising edge, and each chain's captured bits come out over the following cycles while the next pattern loads. A last unload follows the last pattern.
+5. Before functional use, stop the clocks, set test_mode and scan_en to 0 and reset the chip with rst_n.
+
+rst_n stays high from the first load edge to the last unload, because any reset clears the chains. In chains 0, 1 and 3, which hold rising-edge flops alone, the bits of a load lie in the chain in the order of their shift, and an unload shows the flops from the scan output back to the scan input. Chain 2 holds spi_miso between two lockup latches, the one ahead of it open while the clock is low and the one after it open while the clock is high, and takes 1,685 cycles for 1,684 flops. At the capture the latch ahead of spi_miso holds one bit of the load that no flop holds, and that bit is lost. In the unload, spi_miso's captured bit is the 56th bit of chain 2 in release 1.1. The 57th is the bit that the flop ahead of spi_miso held before the capture, and the 58th is that flop's captured bit. A pattern that leaves out the 57th bit reads every later bit of chain 2 one cycle early.
+
+The nine SRAMs are in no chain. Their clocks run during shift, straight from core_clk or through clock gates that scan_en holds open, and their enables come from flops of the chains, so shifting can write them and their read data are unknown to a pattern. The flops that take an SRAM's read data within one clock capture an unknown value, and a pattern masks them. There are 346 of them in release 1.1, behind the read ports of the sample buffer, the estimate store, the training table, the tap state and the output buffer.
+
+``make check-scan-capture`` writes the netlist of the final layout from the ECO database, traces its chains and works out, in half clock periods through every flop and lockup latch, which load bit each flop holds at the capture and which flop each unload cycle shows. It then simulates four patterns of random bits by this procedure, with scan_en and the inputs driven 5 ns after each rising edge and the outputs strobed 2 ns before the next one. Before each capture it compares every flop with the load bit worked out for it, and loads the same state into the synthesized netlist before scan, which sees the same pins. Each unloaded bit is compared with that netlist's state after the capture edges, or with the load bit that it carries, and the flops fed by SRAM reads are masked and counted. The check fails on a flop loaded with another bit, on any bit that differs, on a reference bit left unknown outside the mask, and when no bit is compared. It runs first on a reference in which the gate in front of one register file flop is turned into its complement, and must fail at that flop.
+
+The check of commit 2a57bf6 ran on the final layout and the synthesized netlist of the whole run of release 1.1 (commit 82ad5d8):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - captured bits compared
+     - masked, fed by SRAM reads
+     - load bits shifted out again
+   * - 0
+     - 6,444
+     - 576
+     - 0
+   * - 1
+     - 6,792
+     - 104
+     - 0
+   * - 2
+     - 6,736
+     - 0
+     - 4
+   * - 3
+     - 5,588
+     - 704
+     - 0
+   * - all, four patterns
+     - 25,560
+     - 1,384
+     - 4
+
+Every flop held the bit shifted into it, and every compared bit matched. The complemented gate failed as planned, at u_regfile.act_ratio_reg[0][0] in each of the four patterns. The whole target took 75 s of wall time on 4 threads, with both simulations and the netlist written from the database in under 2 s. It runs in zero delay, so it shows the capture's logic and the order of the chains, not its timing, which the ``shift`` mode's slack covers. The synthesized netlist that serves as the reference is proved equal to the RTL only with test_mode and scan_en at 0, so a fault of synthesis in the test-mode logic would stand in both netlists alike. The run record "Scan capture cycle in simulation" gives the run.
 
 Workload power
 --------------
@@ -310,12 +423,12 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The whole run of release 1.1 (commit 82ad5d8) ends SIGNOFF OPEN with 28 checks passed and the routing check open on its top-layer item alone. The first three items stand in signoff/pending, and the last two are not delivered:
+The chip is not signed off. The whole run of release 1.1 (commit 82ad5d8) ends SIGNOFF OPEN with 28 checks passed and the routing check open on its top-layer item alone. The first three items stand in signoff/pending, and the last two are not delivered in full:
 
 - routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 47,859 routed signal nets), so the item is a fault of the check.
 - utilization_final. The final layout holds 53.28% of the core against 52.0% (``make check-utilization-final``), and release 1.0 held 53.40%. Its placed design holds 51.99% and passes ``make check-utilization``. The clock tree, hold buffers and repair added after placement take 44,000 um2, over half of the hold buffers sit at SRAM inputs (run record "Area by class and its recovery"), and the core cannot grow without leaving the frozen outline and die area, so the outline is kept.
 - mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run of release 1.1. A second draw (``--seed 2``) catches 25 of 30, one short of the 26 needed, on commit f77c1e5, which has the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire without its strobe from the held SPI address and data. No bench run tells them apart.
 - No ATPG patterns are delivered, so fault coverage is not known.
-- The capture cycle is timed in the ``shift`` mode, but no simulation drives one.
+- The capture simulation (``make check-scan-capture``) leaves out the 346 flops that SRAM reads feed, and no pattern exercises the SRAMs in test mode.
 
 The kit's whole DRC deck, extra rules included, finds no marker in the GDS of release 1.1. The 680 markers where the kit's bond pads meet their I/O cells lie inside the kit's cells and are not counted by the sign-off command (run record "The kit's whole DRC deck").
