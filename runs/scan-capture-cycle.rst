@@ -21,6 +21,8 @@ RELEASE stands for that run's build folder. The target took 75 s of wall time on
 
 The third line is the damaged reference, in which the inverter in front of that register file flop became a buffer. It failed once in each pattern and nowhere else.
 
+The real simulation was then run once more by hand on the same files with ``+patterns=8 +seed=2``. It compared 51,120 captured bits, masked 2,768, and passed in 58 s.
+
 Falling-edge flop and lockup latches
 ------------------------------------
 
