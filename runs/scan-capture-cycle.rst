@@ -11,7 +11,7 @@ The check of commit 2a57bf6 ran on the build of the whole run of release 1.1 (co
     make check-scan-capture FLOW_DIR=build/rel11_flow SYNTH_DIR=RELEASE/synth TOOL_THREADS=4 \
         -o build/rel11_flow/12_eco.odb -o RELEASE/synth/yildun.v
 
-RELEASE stands for that run's build folder. The target took 75 s of wall time on 4 threads, on a machine shared with other jobs. The map and the two simulations printed::
+RELEASE stands for that run's build folder. The target took 75 s of wall time on 4 threads while other jobs ran on the machine. The map and the two simulations printed::
 
     chain 2: 1684 flops (1 falling-edge), 3 lockup latches; unloaded in 1685 cycles, 1 loaded bits shifted out again; 0 flops fed by SRAM reads
     6736 flops, 346 fed by SRAM reads; load 1755 cycles, unload 1755
