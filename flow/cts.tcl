@@ -166,7 +166,7 @@ report_scenes tree
 report_insertion tree core_clk slow_func
 
 # limits first, with scan_en, which needs its tree in every mode though the constraints hold it constant
-repair_design -case_ports
+repair_design -case_ports -max_wire_length $repeater_length
 set scan_net [[[find_instance $scan_enable_pad sg13g2_IOPad*] findITerm p2c] getNet]
 set widest 0
 set level [list $scan_net]

@@ -26,7 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] 1
 }
 estimate_parasitics -placement
-repair_design -max_wire_length 500
+repair_design -max_wire_length $repeater_length
 set repeaters {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {![dict exists $before [$inst getName]]} {

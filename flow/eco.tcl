@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+# the last split of long wires, after every stage that moves cells, with 5% in hand for legalizing the new repeaters
+repair_design -max_wire_length [expr {0.95 * $repeater_length}]
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05
 

@@ -16,7 +16,7 @@ report_scenes routed
 
 # repair on the global routes, then route the touched nets again
 global_route -start_incremental
-repair_design
+repair_design -max_wire_length $repeater_length
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -116,6 +116,15 @@ proc routing_layers {} {
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+    # Metal5 over an SRAM also carries its grid straps and couples into the array, so the channels beside it come first
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+                [microns [$box xMax]] [microns [$box yMax]]] -layer Metal5 -adjustment 0.7
+        }
+    }
 }
 
 # The extraction here loads each signal port's net, which joins its pad by abutment and its bond pad by pin

@@ -123,9 +123,13 @@ set sram_straps {width 4 spacing 4 pitch 20 start 50}
 
 # placement
 set place_density 0.55
+# the cells' own slew limit at the slow corner, ns
+set cell_slew_limit 2.507
 set target_utilization 52
 set place_setup_margin 0.0
 set place_recover_margin 0.3
+# longest reach from a driver to a sink on any signal wire
+set repeater_length 500
 
 # scan
 set scan_chains 4
