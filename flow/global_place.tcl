@@ -119,6 +119,60 @@ dict for {inst state} $members {
 puts [format "tap select: %d flops and %d cells, %.0f um2, in (%.1f, %.1f) to (%.1f, %.1f)" \
     [llength $flops] [dict size $cone] $area $left $bottom $right $top]
 
+# tie cells shared by up to eight neighbouring constant pins of one SRAM
+# Synthesis ties the SRAMs' BIST, mask and delay pins to two cells. The placer's repair would buffer those nets, and
+# the repair at detailed placement would give each of the 1,456 pins its own tie cell in the channels beside the
+# SRAMs, so the shared nets are kept from both.
+set db [ord::get_db]
+set tie_loads {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                lassign [$load getAvgXY] found x y
+                dict lappend tie_loads [list [$master getName] [[$output getMTerm] getName] [[$load getInst] getName]] \
+                    [list [microns $x] [microns $y] $load]
+            }
+        }
+    }
+}
+set shared_ties 0
+dict for {key loads} $tie_loads {
+    lassign $key tie_master tie_pin
+    set group {}
+    foreach load [concat [lsort -real -index 0 [lsort -real -index 1 $loads]] {{}}] {
+        lassign $load x y
+        lassign [lindex $group 0] first_x first_y
+        if {[llength $group] == 8 || ([llength $group] && ($load eq "" || abs($x - $first_x) + abs($y - $first_y) > 20))} {
+            set tie [odb::dbInst_create $block [$db findMaster $tie_master] tie_shared_$shared_ties]
+            set net [odb::dbNet_create $block tie_shared_${shared_ties}_net]
+            [$tie findITerm $tie_pin] connect $net
+            foreach member $group {
+                set iterm [lindex $member 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $net setDoNotTouch 1
+            incr shared_ties
+            set group {}
+        }
+        if {$load ne ""} {
+            lappend group $load
+        }
+    }
+}
+puts "tie cells: $shared_ties shared by [tcl::mathop::+ 0 {*}[lmap loads [dict values $tie_loads] { llength $loads }]] SRAM pins"
+if {$shared_ties == 0} {
+    error "no SRAM pin is tied"
+}
+
 # east end of the strip under the west bank
 # Its buses leave the strip there, and the logic that the placer put in it overflowed the global routes. A soft
 # blockage keeps that logic out and leaves the band at the pin edge to the capture flops and the strip to repair buffers.
@@ -130,6 +184,9 @@ set strip_blockage [odb::dbBlockage_create $block {*}[lmap value $strip_box { db
 $strip_blockage setSoft
 puts [format "strip blockage: (%.1f, %.1f) to (%.1f, %.1f)" {*}$strip_box]
 
+# The placer's own repair would buffer against the data slew limit where cells do not stand yet, so it sees only
+# the cells' limits, and detailed placement repairs against the constraints' limit.
+set_max_transition $cell_slew_limit [current_design]
 global_placement -timing_driven -density $place_density
 
 save_stage 6_global_place
