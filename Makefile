@@ -69,7 +69,7 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
 .PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-lanes
-checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-signal-layers check-lanes
+checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-signal-layers check-wire-reach check-lanes
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -289,6 +289,17 @@ check-signal-layers:
 	grep -q "on TopMetal1" $(CHECKS_DIR)/signal_layers_case.log
 	python3 scripts/signal_layers.py --def $(SIGNOFF_DEF)
 .PHONY: check-signal-layers
+
+# no signal wire of the final layout reaches further than the flow's 500 um repeater length from its driver to a
+# sink, and once with a long-wire repeater moved to the far corner of the core, which must fail
+check-wire-reach: scripts/wire_reach.py scripts/bus_plan.py tests/cases/wire_reach_moved_repeater.py
+	mkdir -p $(CHECKS_DIR)
+	moved=$$(python3 tests/cases/wire_reach_moved_repeater.py $(SIGNOFF_DEF) $(CHECKS_DIR)/wire_reach_case.def) \
+		&& ! python3 scripts/wire_reach.py --def $(CHECKS_DIR)/wire_reach_case.def --lef $(TECH_LEF) $(MACRO_LEFS) \
+			> $(CHECKS_DIR)/wire_reach_case.log \
+		&& grep -q "^FAIL .* from $$moved to .*over 500 um\|^FAIL .* to $$moved, over 500 um" $(CHECKS_DIR)/wire_reach_case.log
+	python3 scripts/wire_reach.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS)
+.PHONY: check-wire-reach
 
 # hand-off views
 include handoff.mk
