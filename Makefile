@@ -68,8 +68,8 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-lanes
-checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-utilization check-utilization-final check-em check-signal-layers check-wire-reach check-lanes
+.PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-lanes
+checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-signal-layers check-wire-reach check-lanes
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -178,7 +178,7 @@ check-latency-netlist: $(CELL_MODELS) $(LATENCY_NETLIST) $(BENCH_FILES) tests/la
 
 # insertion from the core_clk port and skew of core_clk and scan_clk at every corner, and the clock slew where the
 # constraints limit it; once with an SRAM clock pin hung late and a slew limit of 0.05 ns, which must fail
-check-clock-tree: $(LAYOUT_DB) scripts/clock_tree.tcl tests/cases/clock_tree_late_sram.tcl tests/cases/clock_slew_limit.sdc
+check-clock-tree: $(LAYOUT_DB) scripts/clock_tree.tcl scripts/timing_session.tcl tests/cases/clock_tree_late_sram.tcl tests/cases/clock_slew_limit.sdc
 	mkdir -p $(CHECKS_DIR)
 	! CHECK_DB=$(LAYOUT_DB) CHECK_EDIT=tests/cases/clock_tree_late_sram.tcl CHECK_REPORT=$(CHECKS_DIR)/clock_tree_case.txt \
 		CHECK_CONSTRAINTS="func tests/cases/clock_slew_limit.sdc shift constraints/yildun_shift.sdc" \
@@ -190,6 +190,18 @@ check-clock-tree: $(LAYOUT_DB) scripts/clock_tree.tcl tests/cases/clock_tree_lat
 		$(call layout_check,scripts/clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log) \
 		|| { grep -v "^    " $(CHECKS_DIR)/clock_tree.txt; tail -n 5 $(CHECKS_DIR)/clock_tree.log; exit 1; }
 	grep -v "^    " $(CHECKS_DIR)/clock_tree.txt
+
+# no pin inside the pad ring over the constraints' data slew limit in either mode at any corner, the outputs' pins
+# that face the board aside; once with a limit of 0.2 ns, which must fail
+check-data-slew: $(SIGNOFF_DEF) scripts/data_slew.tcl scripts/timing_session.tcl tests/cases/data_slew_limit.sdc
+	mkdir -p $(CHECKS_DIR)
+	! CHECK_DB=$(SIGNOFF_DEF) CHECK_REPORT=$(CHECKS_DIR)/data_slew_case.txt CHECK_CONSTRAINTS="func tests/cases/data_slew_limit.sdc" \
+		CHECK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics $(call layout_check,scripts/data_slew.tcl,$(CHECKS_DIR)/data_slew_case.log)
+	grep -q "^FAIL slow_func: [0-9]* pins inside the pad ring over the slew limit (0.2)" $(CHECKS_DIR)/data_slew_case.txt
+	CHECK_DB=$(SIGNOFF_DEF) CHECK_REPORT=$(CHECKS_DIR)/data_slew.txt CHECK_SPEF_DIR=$(SIGNOFF_DIR)/parasitics \
+		$(call layout_check,scripts/data_slew.tcl,$(CHECKS_DIR)/data_slew.log) \
+		|| { cat $(CHECKS_DIR)/data_slew.txt; tail -n 5 $(CHECKS_DIR)/data_slew.log; exit 1; }
+	cat $(CHECKS_DIR)/data_slew.txt
 
 # cells and macros over the square core at placement, where the core is sized, and once on a core cut to four fifths of its width, which must fail
 check-utilization: $(PLACED_DB) scripts/utilization.tcl tests/cases/utilization_narrow_core.tcl

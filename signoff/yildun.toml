@@ -45,9 +45,8 @@ stage = "layout"
 reason = "the scan chains, their enable on the scan flops and the chain ends on tx_data[3:0] are added by the layout flow; scan_en and test_mode are 0 in functional use"
 
 [[timing.macro_pin]]
-name = ["u_pad_tx_data_*.u_pad/pad", "u_pad_tx_valid.u_pad/pad", "u_pad_tx_seg_start.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad",
-        "IO_BOND_u_pad_tx_data_*.u_pad/pad", "IO_BOND_u_pad_tx_valid.u_pad/pad", "IO_BOND_u_pad_tx_seg_start.u_pad/pad", "IO_BOND_u_pad_spi_miso.u_pad/pad", "IO_BOND_u_pad_irq.u_pad/pad"]
-reason = "the 10 pF board load on each output lies above the 16 mA pad's Liberty capacitance and slew limits but inside its own delay tables, which reach 30 pF; the bond pad on the same net sees the same board edge, which the constraints' data limit for the core's own nets does not govern"
+name = ["u_pad_tx_data_*.u_pad/pad", "u_pad_tx_valid.u_pad/pad", "u_pad_tx_seg_start.u_pad/pad", "u_pad_spi_miso.u_pad/pad", "u_pad_irq.u_pad/pad"]
+reason = "the 10 pF board load on each output lies above the 16 mA pad's Liberty capacitance and slew limits but inside its own delay tables, which reach 30 pF"
 
 # the flow's own views, with the pads and bond pads that the kit's default list leaves out
 [platform]
