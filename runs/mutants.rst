@@ -97,3 +97,75 @@ The release run at ff32a1e draws by default and catches 28 of 30, 19 of 20 in co
     note: survivor 30 (all): rtl/corr_lane.sv:75: u_correlator.group[2].u_group.lane[0].u_lane.carry_i is never reset
 
 Read against the RTL, the rx FIFO entries are read only behind the reset pointers after being written, a lane's carry is loaded by the first accumulate of a pass, the hand-over's handed bits decide the order only while both halves wait, when both have been given again since the reset, and write_toggle_seen samples its input in every cycle, during a core reset too. The fifth lets FILTER be written in every cycle without a write strobe from the SPI side's address and data, which hold from one write frame to the next, so FILTER takes each written value a few cycles from the strobe. The bench has no run that tells either apart, and the row mutants_seed_2 stays open with these reasons.
+
+Resets in traffic and the second draw again
+-------------------------------------------
+
+The resets run gained rst_n alone at its least length of 200 ns in traffic, with the soft resets released. It asserts while an output segment goes out, symbols cross the rx FIFO and a FILTER write is on the bus, cut after 23 of its 40 bits. spi_cs_n stays low over the reset, and the next transaction, a read of FILTER, has its first rising spi_sck edge 10 ns after the release. It must read 0x340, the reset values are then read back as after the first rst_n of the run, and irq, tx_valid and spi_miso must be 0 just after the release. rst_n then asserts in each of the eight core_clk cycles after the 40th rising edge of a FILTER write, which covers the write's crossing to the core, and each time the read in the first spi_sck cycle after the release must return 0x340. The run then writes the registers again and goes on as before, with rst_n under the held soft resets. The runs before already had each soft reset alone in traffic, the three together, and releases in each cycle of an rx FIFO transfer and at the tx hand-over, so rst_n alone was the case that was missing.
+
+Both draws were run on commit 73368f6 with ``signoff run signoff/yildun.toml -j 4 --seed 2 --only lock,design,bench,coverage,mutants --out build/signoff_mutants_seed2`` and the same command without ``--seed 2`` and with ``--out build/signoff_mutants_default``, one after the other. The bench figure before the change is from ``signoff run signoff/yildun.toml -j 4 --only lock,design,bench --out build/signoff_bench_before`` on commit 27485b4. The other figures before it are those of the earlier runs (the second draw on f77c1e5, the default draw and coverage in the release runs at ff32a1e and 82ad5d8), whose RTL and bench are those of 27485b4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after (73368f6)
+   * - default draw, all modules
+     - 28 of 30
+     - 28 of 30
+   * - default draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - second draw, all modules
+     - 25 of 30
+     - 25 of 30
+   * - second draw, control logic
+     - 19 of 20
+     - 19 of 20
+   * - rtl_simulation_s
+     - 48.0 s
+     - 46.6 s (second draw), 47.1 s (default draw)
+   * - lines, branches
+     - 98.8%, 97.2%
+     - 98.8%, 97.2%
+   * - bench_estimate_latency_cycles
+     - 25,399
+     - 25,399
+
+The default draw passes with the same survivors as before, the CORDIC's ``x`` and ``busy`` not reset and the test pin of a lane group's clock gate stuck at 0. The second draw still fails by one::
+
+    fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+    note: survivor 1 (all): rtl/tx_port.sv:75: u_tx_port.handed is never reset
+    note: survivor 8 (all): rtl/rx_fifo.sv:40: u_rx_port.u_fifo.entry is never reset
+    note: survivor 15 (all): rtl/spi_slave.sv:127: u_spi_slave.write_toggle_seen is never reset
+    note: survivor 28 (all): rtl/regfile.sv:110: u_regfile.wr_valid inverted in 'wr_valid & (wr_addr == ADDR_FILTER)', in the logic of u_regfile.write_filter
+    note: survivor 30 (all): rtl/corr_lane.sv:75: u_correlator.group[2].u_group.lane[0].u_lane.carry_i is never reset
+
+The mutant check took 892 s on the second draw and 1,069 s on the default draw. The bench figure is within what the machine varies between runs. The resets run now simulates 4.96 ms instead of 4.80 ms (568,697 and 587,000 core_clk edges), and run alone it took 3.8 s and 4.6 s before the change and 4.6 s and 4.5 s after.
+
+Survivor 28 and the new runs
+----------------------------
+
+The new cases do not catch survivor 28, because rst_n clears the SPI side's held address and data together with the registers. After any rst_n the held address is ID, so the mutant has nothing to write. A probe in a copy of the RTL outside the repository, with that reset also taken from ``write_address`` and ``write_data``, fails the new sweep in all eight cycles (``FILTER reads 0000000b after rst_n 0 core_clk cycles into its write's crossing, expected 00000340``), so the cases do reach the path that was suspected.
+
+The mutant makes FILTER follow the held data whenever the held address is FILTER. The held address and data change only at the 40th rising edge of a write, and the write strobe follows within three core_clk cycles with the same data, while rst_n clears both the held address and FILTER. FILTER therefore takes each written value up to two core_clk cycles earlier than the RTL does, and equals it at all other times. The interface lets a write take effect anywhere within 8 core_clk cycles of its 40th rising edge, and the tracker reads FILTER once per estimate, so an estimate that starts in those two cycles may use either value. The mutant is not equivalent, but no check that follows the interface can fail on it, and it stays a survivor.
+
+The other four survivors
+------------------------
+
+Each of these was read against the RTL from rst_n, and none can change a pad, so no run can tell it apart and no test was added for it. No formal equivalence run of them was made here, and the sign-off check's own proof gave no answer on them within its time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why it is equivalent at the pads
+   * - 1, tx port ``handed``
+     - ``handed`` is read only when a half is given, to set ``first_half``, and ``first_half_sync`` is read only while both halves are ready on the tx side. A stale bit belongs to a half that has not been given since the reset. Both halves can be ready only once that half has been given too, and that give sets ``first_half`` again from the other half's bit, which was set by its own give in both designs. The give toggle and ``first_half`` change on the same core_clk edge and pass two-stage synchronizers on the same tx_clk edges, so the tx side never reads the earlier value. Both sides of the hand-over are reset together from tx_side_rst_n
+   * - 8, rx FIFO ``entry``
+     - the framer uses ``rd_data`` only when it pops a valid word. rx_rst_n and fifo_rst_n both come from rx_side_rst_n, so both pointers are cleared at once, and the write pointer moves only in the cycle that writes the entry behind it. Every entry read after a reset was written after that reset
+   * - 15, SPI slave ``write_toggle_seen``
+     - it only forms ``wr_valid``, which only the register file uses. The register file, ``write_toggle_core`` and the held address are all cleared as rst_n falls, and the register file is released two core_clk edges after rst_n rises. If the flop samples during reset, it is 0 from the first edge, while the register file is still held. If it holds, the one extra ``wr_valid`` after the release writes data 0 to ID, which is read-only, because no SPI write can end within three core_clk cycles of the release
+   * - 30, lane ``carry_i``
+     - ``carry_i`` is read only by an accumulate without ``first`` and by a result load. After a core reset the correlator's stages are cleared and the sequencer goes through PRELOAD to token 0 of pass 0, whose accumulate carries ``first`` and clears the carry. Loads are issued only at token 0 of later passes and in FLUSH, so the carry is always written before it is read
