@@ -158,8 +158,10 @@ foreach net $clock_nets {
         set_dont_touch [get_nets [$net getName]]
     }
 }
+# The builder aims at the constraints' clock-path limit unless told, and that limit only clears the board's edge at
+# the pads; 0.15 ns at the slow corner keeps the register clock pins near 0.1 ns at typical, inside sign-off's 0.15.
 clock_tree_synthesis -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2} -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -max_skew 0.3
+    -sink_clustering_size 8 -max_skew 0.3 -max_slew 0.15
 read_constraints_after_tree
 estimate_parasitics -placement
 report_scenes tree
