@@ -38,6 +38,33 @@ Clocks and modes
 
 The four functional clocks are asynchronous to each other. In ``func``, test_mode and scan_en are 0. In ``shift``, test_mode is 1, and a clock mux in each of the rx, tx and spi domains selects the core_clk pad, which then carries scan_clk. The core domain has no mux. scan_en is driven by the tester within the same 0 to 20 ns budget as the other test inputs, so the mode times both the shift cycles and the capture cycle between them. In capture every functional crossing is a path on scan_clk.
 
+Design rules
+~~~~~~~~~~~~
+
+Both modes' constraints state three design rules beside the cells' own limits, and the flow's constraints take them from the functional ones. The hand-off constraints carry them for the integrator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - value
+     - basis
+   * - data transition
+     - 0.85 ns
+     - a tenth of the core period, at the slow corner
+   * - clock-path transition
+     - 0.55 ns
+     - the board driver's edge at the clock pads, at the slow corner
+   * - fanout
+     - 8
+     - the kit's Liberty limit, which also binds clock nets
+
+The data limit was set from the slow corner's slews on the layout of release 1.1. Of its 120,789 input pins inside the pad ring, 97 were above 0.85 ns. They lie on long wires, among them the lane results' write span and the estimate path's first span at 1.220 ns, whose repeaters were sized for length alone. The rest of the logic stays below it, so the limit binds only the under-driven wires, and the repair at detailed placement, on the global routes and in the ECO sizes their drivers and repeaters for it. The SRAMs' own pins keep their Liberty limit of 0.595 ns at the slow corner. The output pads drive the 10 pF board load with 3.75 ns edges at their outer pins and bond pads, inside the pads' delay tables, which reach 30 pF. Those pins face the board and are listed in the sign-off configuration, where their slew is not judged.
+
+The board driver of the constraints gives 0.531 ns at the clock pads' pins and 0.398 ns at their bond pads at the slow corner, and a clock-path limit holds every pin of a tree, so the limit stands just above that edge. Inside the pads the trees stay below 0.35 ns. ``make check-clock-tree`` holds every pin of every clock tree to the limit at each corner and mode.
+
+No capacitance limit is stated. Each output pin's Liberty limit binds, and a single design value would only repeat the smallest of them.
+
 Sizing
 ------
 
@@ -265,9 +292,9 @@ The core is square and sized at RTL freeze for 52% utilization at placement. At 
 
 The south and west macros keep the places of the trial floorplan, and the north and east ones keep their distance from the far edges of the larger core. Rows stop 10 um beside and 5 um above and below each SRAM. The flow places the macros by query from this table (flow/settings.tcl), and the floorplan check holds the placed design to it.
 
-The estimate path's tap select is placed in a region halfway between the read pins of the two estimate-store banks, in the gap between u_ts and u_ob, and a soft blockage keeps other logic out of the east end of the strip under u_es0. Repeaters split every wire over 500 um. The section Placement of the Yildun-CE bus plan derives both.
+The estimate path's tap select is placed in a region halfway between the read pins of the two estimate-store banks, in the gap between u_ts and u_ob, and a soft blockage keeps other logic out of the east end of the strip under u_es0. Repeaters split every wire over 500 um at detailed placement and at each later repair, and once more at 475 um in the ECO, after every stage that moves cells. ``make check-wire-reach`` holds every signal wire of the final layout to 500 um from its driver to each sink. The section Placement of the Yildun-CE bus plan derives the region, the blockage and the repeaters. The SRAMs' constant BIST, mask and delay pins share tie cells, up to eight neighbouring pins of one value within 20 um.
 
-Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power grid. Only Metal5 is open over an SRAM.
+Signals route on Metal1 to Metal5. TopMetal1 and TopMetal2 carry the power grid. Only Metal5 is open over an SRAM, where it also carries the macro's grid straps and couples into the array, so the global router's Metal5 capacity over each SRAM is cut by 70%.
 
 Clock, power and test
 ---------------------
@@ -277,7 +304,9 @@ Clock tree
 
 core_clk enters at the first south pad beside the south-west corner. Three trunk buffers on Metal4 and Metal5, at double width and spacing, take it to the core centre, where two bar buffers feed four quadrant taps. The tree builder then serves each quadrant's registers and clock gates, and the SRAM clock pins are balanced with the flops with no advance. rx_clk, tx_clk and spi_sck get short trees of their own. In test mode the three test clock muxes hang the other domains on the quadrant taps of the core_clk tree. scan_en has its own buffer tree with a fanout of 8 at most, and the falling-edge flop spi_miso gets its own short branch of it.
 
-Insertion is counted from the core_clk port, and skew over every register and SRAM clock pin of the domain, by ``make check-clock-tree`` on the sign-off run's parasitics (whole run of release 1.1):
+Skew is held to one definition. It is the spread of the latest arrivals of a clock's rising edge at the port, with the board driver of the constraints and their 5% late derate, over every sink of the clock in one mode at one corner: register and latch clock pins and SRAM clock pins. A sink clocked through an inversion (the falling-edge flop spi_miso, and the lockup latches whose GATE_N is driven from an inverted branch) is read at the arrival of that same rising edge, at which its pin falls. The specification's 0.7 ns binds core_clk in ``func`` and scan_clk in ``shift`` at every corner, SRAM clock pins included, and insertion from the core_clk port is held to 3.5 ns. The rx_clk, tx_clk and spi_sck trees are held to the same 0.7 ns of skew, their insertion is reported only, and sign-off holds their port registers to its own rule. ``make check-clock-tree`` measures all of this on the sign-off run's parasitics, and holds every pin of every tree to the constraints' clock-path limit. The builder aims at 0.15 ns on the register clock pins at the slow corner. Left to aim at the clock-path limit of 0.55 ns, it built a tree of 13,388 um2 with 0.505 ns of skew.
+
+The whole run of release 1.2 gives:
 
 .. list-table::
    :header-rows: 1
@@ -289,16 +318,33 @@ Insertion is counted from the core_clk port, and skew over every register and SR
      - fast corner
    * - core_clk, func
      - 3.5 ns insertion, 0.7 ns skew
-     - 2.745 ns, skew 0.304 ns
-     - 1.770 ns, skew 0.213 ns
-     - 1.200 ns, skew 0.148 ns
+     - 2.728 ns, skew 0.253 ns
+     - 1.722 ns, skew 0.146 ns
+     - 1.155 ns, skew 0.097 ns
    * - scan_clk, shift
      - 3.5 ns insertion, 0.7 ns skew
-     - 2.881 ns, skew 0.440 ns
-     - 1.839 ns, skew 0.283 ns
-     - 1.243 ns, skew 0.192 ns
+     - 2.735 ns, skew 0.260 ns
+     - 1.786 ns, skew 0.211 ns
+     - 1.221 ns, skew 0.163 ns
+   * - rx_clk, func
+     - 0.7 ns skew
+     - 1.503 ns, skew 0.131 ns
+     - 0.958 ns, skew 0.082 ns
+     - 0.637 ns, skew 0.052 ns
+   * - tx_clk, func
+     - 0.7 ns skew
+     - 1.787 ns, skew 0.047 ns
+     - 1.129 ns, skew 0.048 ns
+     - 0.753 ns, skew 0.052 ns
+   * - spi_sck, func
+     - 0.7 ns skew
+     - 2.011 ns, skew 0.181 ns
+     - 1.291 ns, skew 0.107 ns
+     - 0.862 ns, skew 0.059 ns
 
-The tree keeps 0.76 ns of insertion and 0.40 ns of skew in hand at the slow corner in ``func``, and 0.62 ns and 0.26 ns in ``shift``, where the registers of the other domains join through the test clock muxes (6,752 clock pins against 6,297). About 0.5 ns of the insertion lies in the port and the input pad, 1.0 ns in the trunk, bar and quadrant tap, and the rest in the six to seven levels below each tap. The pad's edge is set by the board driver of the constraints and the pad's own input capacitance, so moving the first trunk buffer against the pad gains little.
+About 0.5 ns of the insertion lies in the port and the input pad, 1.0 ns in the trunk, bar and quadrant tap, and the rest in the six to seven levels below each tap. The pad's edge is set by the board driver of the constraints and the pad's own input capacitance, so moving the first trunk buffer against the pad gains little.
+
+The sign-off command records a figure of its own, clock_skew_ns, and judges no limit on it. It counts the level's registers and latches, not the SRAM pins, and takes each sink's latency on the edge that the sink acts on. In release 1.1 it read 0.735 ns, and in release 1.2 0.769 ns, both from scan_clk in ``shift`` at the slow corner, between the falling-edge flop u_spi_slave.spi_miso (3.082 ns) and a rising-edge register (u_framer.corr_start, 2.313 ns, in release 1.1 u_rx_port.u_overflow_sync.dst_toggle_last). On those two pins and the rising edge, check-clock-tree reads 2.554 and 2.475 ns, 0.079 ns apart. The rest is the input pad. At the slow corner sg13g2_IOPadIn takes 0.186 ns to pass a rising edge from its pad pin to p2c and 0.886 ns to pass a falling one, so every sink's falling-edge latency stands about 0.67 ns after its rising-edge latency. That delay is common to the whole tree and lengthens the high phase, and shortens the low phase, at every sink alike. It is not a spread between sinks, and the timing of the half-cycle paths through spi_miso and the lockup latches includes it. The command's latencies stand about 6.5% below check-clock-tree's on both pins.
 
 Power grid
 ~~~~~~~~~~

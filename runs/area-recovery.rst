@@ -82,7 +82,7 @@ Area by class
      - 44,570 / 767,758 (52.12%)
      - 47,820 / 811,636 (53.40%)
 
-Cells are given as count / area. The synthesized netlist's own buffers (about 26,000 um2) do not appear, because timing-driven global placement takes them out and buffers again; its buffers are the second row. Flops are 53% of the cell area and are the smallest scan flop of the kit (sg13g2_sdfrbpq_1, 63.5 um2) but for 95 of drive 2. The tie cells hold the reset pins of the flops without a reset, at most 8 pins each under the kit's fanout limit.
+Cells are given as count / area. The synthesized netlist's own buffers (about 26,000 um2) do not appear, because timing-driven global placement takes them out and buffers again; its buffers are the second row. Flops are 53% of the cell area and are the smallest scan flop of the kit (sg13g2_sdfrbpq_1, 63.5 um2) but for 95 of drive 2. The tie cells were read here as holding the reset pins of flops at up to 8 pins each. In fact each held one pin, almost all of them the SRAMs' constant BIST, mask and delay pins, and release 1.2 shares them (Design-rule limits, long wires and the shared tie cells).
 
 Of the 10,000 um2 that placement gained since freeze, the repeaters of the long spans took 5,000, timing-driven placement's buffers 7,200 and the RTL fixes 2,900 of logic, while setup repair at placement added 4,500 less. The final layout gained 16,500 um2, the same three and 3,100 of hold buffers.
 
@@ -208,6 +208,8 @@ What limits the final layout
 The whole run of release 1.1 (commit 82ad5d8, record "Whole run at 82ad5d8") rebuilt the same layouts from a clean checkout, with the same cell count and area at placement and in the final layout as run D, and its sign-off slack, tree and power equal run D's above. ``make check-utilization-final`` failed there at 53.28%, and ``make check-utilization`` passed at 51.99%.
 
 The final layout needs 47,900 um2 less than release 1.0 to reach 52.0%, and run D gives back 4,300. The classes that the tree, repair and hold add after placement (clock tree 22,000, hold buffers 17,500 to 18,500, repair 10,000) come to 50,000 um2 on their own, and the placed design would have to leave that much room below 52%. The flops (428,000 um2), the tie cells that the fanout limit sets, and the clock tree that the skew and insertion limits need are not reduced by a flow margin. The final utilization stays open with run D's figure.
+
+Release 1.2 found a fifth attempt that these did not. One tie cell a constant SRAM pin had taken 10,567 um2, and sharing a tie among up to eight neighbouring pins brought the class to 2,968 um2. With the new data slew limit and a clock tree built to a 0.15 ns aim, the placed design holds 51.82% and the final layout 52.91% (Design-rule limits, long wires and the shared tie cells). The tree, hold buffers and repair after placement still add 37,380 um2, and the final layout stays over 52.0%.
 
 ``make hold-by-sink`` follows each chain of hold buffers to the pin where it ends. On run D's final layout, 1,475 hold cells of 17,542 um2:
 
