@@ -59,7 +59,7 @@ Both modes' constraints state three design rules beside the cells' own limits, a
      - 8
      - the kit's Liberty limit, which also binds clock nets
 
-The data limit was set from the slow corner's slews on the layout of release 1.1. Of its 120,789 input pins inside the pad ring, 97 were above 0.85 ns. They lie on long wires, among them the lane results' write span and the estimate path's first span at 1.220 ns, whose repeaters were sized for length alone. The rest of the logic stays below it, so the limit binds only the under-driven wires, and the repair at detailed placement, on the global routes and in the ECO sizes their drivers and repeaters for it. The SRAMs' own pins keep their Liberty limit of 0.595 ns at the slow corner. The output pads drive the 10 pF board load with 3.75 ns edges at their outer pins and bond pads, inside the pads' delay tables, which reach 30 pF. Those pins face the board and are listed in the sign-off configuration, where their slew is not judged.
+The data limit was set from the slow corner's slews on the layout of release 1.1. Of its 120,789 input pins inside the pad ring, 97 were above 0.85 ns. They lie on long wires, among them the lane results' write span and the estimate path's first span at 1.220 ns, whose repeaters were sized for length alone. The rest of the logic stays below it, so the limit binds only the under-driven wires, and the repair at detailed placement, on the global routes and in the ECO sizes their drivers and repeaters for it. The SRAMs' own pins keep their Liberty limit of 0.595 ns at the slow corner. The output pads drive the 10 pF board load with edges of 2.812 ns at their bond pads at the slow corner (sign-off extraction), inside the pads' delay tables, which reach 30 pF. The pads' outer pins are listed in the sign-off configuration as facing the board, and their slew is not judged there. The bond pads on the same nets cannot be listed, so the sign-off's slew items stay open on them as a fault of the check, and ``make check-data-slew`` holds every other pin to the limit in both modes at every corner.
 
 The board driver of the constraints gives 0.531 ns at the clock pads' pins and 0.398 ns at their bond pads at the slow corner, and a clock-path limit holds every pin of a tree, so the limit stands just above that edge. Inside the pads the trees stay below 0.35 ns. ``make check-clock-tree`` holds every pin of every clock tree to the limit at each corner and mode.
 
