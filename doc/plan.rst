@@ -256,7 +256,7 @@ From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles),
 Floorplan
 ---------
 
-The core is square and sized at RTL freeze for 52% utilization at placement. At 12 lanes the placed cells take 0.758 mm2 and the SRAMs 1.013 mm2, so the core is 1,848.48 by 1,848.42 um (489 rows of 3.78 um, 3,851 sites of 0.48 um) and holds 51.8%. The pad ring adds 360 um a side (180 um pads, 70 um bond pads, 70 um to the seal ring and 40 um from the pads to the core), so the die is 2,570 um square. The repeaters of the long spans and the fixes made after freeze brought the placed design to 52.12% in release 1.0. Synthesis with the area goal and downsizing at placement bring it back to 51.99%, and clock tree, repair and ECO cells bring the routed core to 53.28% (whole run of release 1.1 at 82ad5d8). The outline stays as frozen.
+The core is square and sized at RTL freeze for 52% utilization at placement. At 12 lanes the placed cells take 0.758 mm2 and the SRAMs 1.013 mm2, so the core is 1,848.48 by 1,848.42 um (489 rows of 3.78 um, 3,851 sites of 0.48 um) and holds 51.8%. The pad ring adds 360 um a side (180 um pads, 70 um bond pads, 70 um to the seal ring and 40 um from the pads to the core), so the die is 2,570 um square. The repeaters of the long spans and the fixes made after freeze brought the placed design to 52.12% in release 1.0. Synthesis with the area goal, downsizing at placement and shared tie cells at the SRAMs' constant pins bring it back to 51.82%, and clock tree, repair and ECO cells bring the routed core to 52.91% (whole run of release 1.2 at 76bdcbd). The outline stays as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -353,14 +353,14 @@ The core ring (10 um on TopMetal1 and TopMetal2) is fed by the VDD and VSS pads 
 
 The pitch is not set by the rails. On the workload the core draws about 21 mA over 3.42 mm2, 6.2 mA per mm2 on average. A row of 3.78 um then takes 23 nA per um of rail, so a rail carries 1.4 uA into each via stack and drops 3 uV between straps (0.135 ohm a square, 0.31 ohm per um). Even at twenty times the average, at the clock edges, the rails stay far below their drop and current limits. The pitch trades routing against the SRAMs' supply. Each stack is as wide as its strap, so the stacks of both nets block 10 um of every 60 um, a sixth of the vertical tracks of Metal2 and Metal4, which the router afforded at 53% utilization with no overflow left. A wider pitch would free tracks, but the narrowest SRAM, 417 um wide, would then meet fewer straps with its Metal5 bands. At 60 um it meets six of each net.
 
-The whole run of release 1.1 gives a static drop of 2.37 mV (0.20% of 1.2 V, limit 3%) at the typical corner with the supply pads as sources, and 27.5 mW on the workload. ``make check-em`` on that run's currents finds the worst DC current at 14.9% of the technology LEF's limit, in a Metal1 rail, and every strap, ring segment and via array below 4%.
+The whole run of release 1.2 gives a static drop of 2.43 mV (0.20% of 1.2 V, limit 3%) at the typical corner with the supply pads as sources, and 26.1 mW on the workload. ``make check-em`` on that run's currents finds the worst DC current at 26.9% of the technology LEF's limit, in a Metal1 rail, and every strap, ring segment and via array below 4%.
 
 Scan
 ~~~~
 
 Every flop is a scan flop with a reset. The flow swaps the flops after the floorplan and stitches four chains by location after global placement, with lockup latches where a chain changes clock domain or edge. Each chain starts at an rx_data pad and ends at a tx_data pad through the test mux, and no chain ends on a synchronizer's first stage. The tester shifts at 25 MHz, and drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk, so the ``shift`` mode times shift and capture together.
 
-The whole run of release 1.1 stitched these chains, and ``make check-scan`` shifted alternating and random bits through each of them in simulation of the placed netlist:
+The whole run of release 1.2 stitched these chains, and ``make check-scan`` shifted alternating and random bits through each of them in simulation of the placed netlist:
 
 .. list-table::
    :header-rows: 1
@@ -372,9 +372,9 @@ The whole run of release 1.1 stitched these chains, and ``make check-scan`` shif
      - shift cycles
    * - 0
      - rx_data[0], tx_data[0]
-     - 1,755
+     - 1,754
      - 2
-     - 1,755
+     - 1,754
    * - 1
      - rx_data[1], tx_data[1]
      - 1,724
@@ -387,8 +387,8 @@ The whole run of release 1.1 stitched these chains, and ``make check-scan`` shif
      - 1,685
    * - 3
      - rx_data[3], tx_data[3]
-     - 1,573
+     - 1,574
      - 1
-     - 1,573
+     - 1,574
 
 Chain 2 holds the one falling-edge flop, spi_miso, so it takes one shift cycle more than it has flops.
