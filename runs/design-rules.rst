@@ -1,7 +1,7 @@
 Design-rule limits, long wires and the shared tie cells
 =======================================================
 
-Release 1.1 carried no transition, capacitance or fanout limit in its constraints. The lane results' write span and the estimate path's first span reached 1.220 ns at the slow corner on repeaters sized for wire length alone, one net of the write span reached 506 um against the flow's 500 um repeater length, and that span ran 3,227 um of Metal5 over SRAM outlines. Four flow runs (rules-1 to rules-4) took the constraints' new limits through the flow, each from synthesis to the ECO with the routed layout's sign-off parasitics. Runs 3 and 4 were timed by ``signoff run --only slack,electrical,clocks`` on their ECO layouts.
+Release 1.1 carried no transition, capacitance or fanout limit in its constraints. The lane results' write span and the estimate path's first span reached 1.220 ns at the slow corner on repeaters sized for wire length alone, one net of the write span reached 506 um against the flow's 500 um repeater length, and that span ran 3,227 um of Metal5 over SRAM outlines. Four flow runs (rules-1 to rules-4) took the constraints' new limits through the flow, each from synthesis to the ECO with the routed layout's sign-off parasitics. Runs 3 and 4 were timed by ``signoff run --only slack,electrical,clocks`` on their ECO layouts. rules-3 is the flow of commit ad57753 and rules-4 that of commit 2164154. rules-1 and rules-2 ran the constraints of commit 69f2bd9 with the flow changes of their paragraphs below, before those were committed.
 
 Limits
 ------

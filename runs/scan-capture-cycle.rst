@@ -62,3 +62,8 @@ Not checked
 -----------
 
 The 346 flops behind the SRAMs' read ports are not compared, and no pattern writes or reads an SRAM in test mode. The simulation has no delays, so the capture's timing rests on the ``shift`` mode's slack. The reference is the synthesized netlist, which is proved equal to the RTL only with test_mode and scan_en at 0, so a fault of synthesis in the test-mode logic would stand in both netlists. Four random patterns show that the capture works as the netlist before scan does, not what faults a pattern set would find, and no ATPG tool has been run. The check was not run within a whole ``make signoff``.
+
+Release 1.2
+-----------
+
+The whole run at 76bdcbd ran the check on its own final layout and synthesized netlist, and it passed: 25,560 captured bits compared over four patterns and 1,384 masked as fed by SRAM reads (346 flops), with chains of 1,754, 1,724, 1,685 and 1,574 cycles. Per chain, 6,440, 6,792, 6,720 and 5,608 bits were compared and 576, 104, 16 and 688 masked. The damaged reference failed at the changed flop first, as required.
