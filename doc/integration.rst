@@ -64,7 +64,11 @@ Clocks
      - 20 MHz at most, idle low
      - SPI mode 0, spi_cs_n high for 50 ns at least between transactions
 
-The four clocks are asynchronous to each other, and each must run free of glitches. In the whole run of release 1.1 (commit 82ad5d8), core_clk reaches the registers 2.745 ns after its port at the slow corner, 2.261 ns of it after the pad cell's output, with 0.304 ns of skew (1.770 ns and 0.213 ns typical, 1.200 ns and 0.148 ns fast, against limits of 3.5 ns and 0.7 ns). A board that needs the clock's phase at the registers must allow for this delay. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
+The four clocks are asynchronous to each other, and each must run free of glitches. Every crossing between them passes a two-stage synchronizer or a handshake behind one.
+
+In the whole run of release 1.2 (commit 76bdcbd), core_clk reaches the registers 2.728 ns after its port at the slow corner, 2.246 ns of it after the pad cell's output, with 0.253 ns of skew (1.722 ns and 0.146 ns typical, 1.155 ns and 0.097 ns fast, against limits of 3.5 ns and 0.7 ns). In test mode scan_clk reaches them 2.735 ns after the port with 0.260 ns of skew at the slow corner. A board that needs the clock's phase at the registers must allow for this delay. Skew is held to the one definition of the plan (Yildun-CE plan, section Clock tree), the spread of the latest arrivals of the clock's rising edge over every register, latch and SRAM clock pin, and ``make check-clock-tree`` measures it so. The sign-off command records a figure of its own, clock_skew_ns, which reads 0.769 ns in the same run. It takes each register's latency on the edge that the register acts on, so it mixes rising-edge and falling-edge latencies. The input pad passes a falling edge 0.70 ns slower than a rising one at the slow corner, so at every sink the latency of core_clk's falling edge is about 0.7 ns longer than that of its rising edge, and the high phase at the registers is that much longer than at the pin. A board that uses the falling edge of core_clk must allow for it.
+
+The constraints of both modes state three design rules, which the hand-off constraints carry for the integrator: a data transition of 0.85 ns, a clock-path transition of 0.55 ns and a fanout of 8 (Yildun-CE plan, section Design rules). The clock-path limit holds every pin of the clock trees, the clock pads' own pins included, and the constraints' board driver gives 0.531 ns there at the slow corner, the worst edge that ``make check-clock-tree`` finds on any tree. The board's clock drivers must therefore give edges no slower than that driver's. The outputs drive the 10 pF board load with edges of 2.812 ns at their bond pads at the slow corner (1.834 ns typical, 1.298 ns fast). The sign-off's slew check counts these against the data limit although the bond pads face the board, so its six slew items stay open as a fault of the check (see Open items). ``make check-data-slew`` holds every other pin to the data limit in both modes at every corner, and passed in the same run.
 
 Reset
 -----
@@ -134,8 +138,8 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
    * - 0
      - rx_data[0]
      - tx_data[0]
-     - 1,755
-     - 1,755
+     - 1,754
+     - 1,754
    * - 1
      - rx_data[1]
      - tx_data[1]
@@ -149,10 +153,10 @@ Every flop is a scan flop. Four chains are stitched by location, with lockup lat
    * - 3
      - rx_data[3]
      - tx_data[3]
-     - 1,573
-     - 1,573
+     - 1,574
+     - 1,574
 
-The flops and shift cycles are those of the whole run of release 1.1. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. ``make check-scan-capture`` simulates the capture cycle between a load and an unload on the netlist of the final layout, as the next section describes.
+The flops and shift cycles are those of the whole run of release 1.2. ``make check-scan`` traces the chains in that run's stitched netlist and shifts alternating and random patterns through every chain in simulation, and it passed. Chain 2 takes one shift cycle more than it has flops. The tester drives scan_en and the scan inputs between 0 and 20 ns after each rising edge of scan_clk at the core_clk pin, and the ``shift`` mode times shift and capture together with that budget. ``make check-scan-capture`` simulates the capture cycle between a load and an unload on the netlist of the final layout, as the next section describes.
 
 Test procedure
 --------------
@@ -217,25 +221,25 @@ The timing is given at the core_clk pin:
    * - scan outputs
      - strobed from 20 ns after a rising edge until the next rising edge, which reads the bit that the earlier edge shifted out
    * - load and unload
-     - 1,755 cycles, the length of chain 0
+     - 1,754 cycles, the length of chain 0
    * - capture
      - one period with scan_en at 0
 
 A pattern runs as follows.
 
 1. With core_clk, rx_clk, tx_clk and spi_sck stopped, set test_mode to 1 and rst_n to 1. The test clock muxes are plain multiplexers, so test_mode may change only while the clocks are stopped, or a domain can see a short clock pulse.
-2. Load with scan_en at 1. Each rising edge shifts one bit into each chain from rx_data[3:0]. Chains 1, 2 and 3 are shorter than chain 0, so the first 31, 70 and 182 bits of their load leave them again before the capture.
+2. Load with scan_en at 1. Each rising edge shifts one bit into each chain from rx_data[3:0]. Chains 1, 2 and 3 are shorter than chain 0, so the first 30, 69 and 180 bits of their load leave them again before the capture.
 3. Within 20 ns after the last load edge, set scan_en to 0 and the functional inputs to the pattern's values. The falling edge 20 ns later is the capture edge of the one falling-edge flop, u_spi_slave.spi_miso, and the next rising edge is the capture edge of every other flop.
 4. Within 20 ns after that rising edge, set scan_en back to 1. The first strobe of the unload comes before the next rising edge, and each chain's captured bits come out over the following cycles while the next pattern loads. A last unload follows the last pattern.
 5. Before functional use, stop the clocks, set test_mode and scan_en to 0 and reset the chip with rst_n.
 
-rst_n stays high from the first load edge to the last unload, because any reset clears the chains. In chains 0, 1 and 3, which hold rising-edge flops alone, the bits of a load lie in the chain in the order of their shift, and an unload shows the flops from the scan output back to the scan input. Chain 2 holds spi_miso between two lockup latches, the one ahead of it open while the clock is low and the one after it open while the clock is high, and takes 1,685 cycles for 1,684 flops. At the capture the latch ahead of spi_miso holds one bit of the load that no flop holds, and that bit is lost. In the unload, spi_miso's captured bit is the 56th bit of chain 2 in release 1.1. The 57th is the bit that the flop ahead of spi_miso held before the capture, and the 58th is that flop's captured bit. A pattern that leaves out the 57th bit reads every later bit of chain 2 one cycle early.
+rst_n stays high from the first load edge to the last unload, because any reset clears the chains. In chains 0, 1 and 3, which hold rising-edge flops alone, the bits of a load lie in the chain in the order of their shift, and an unload shows the flops from the scan output back to the scan input. Chain 2 holds spi_miso between two lockup latches, the one ahead of it open while the clock is low and the one after it open while the clock is high, and takes 1,685 cycles for 1,684 flops. At the capture the latch ahead of spi_miso holds one bit of the load that no flop holds, and that bit is lost. In the unload, spi_miso's captured bit is the 57th bit of chain 2 in release 1.2, one later than in release 1.1. The 58th is the bit that the flop ahead of spi_miso held before the capture, and the 59th is that flop's captured bit. A pattern that leaves out the 58th bit reads every later bit of chain 2 one cycle early.
 
-The nine SRAMs are in no chain. Their clocks run during shift, straight from core_clk or through clock gates that scan_en holds open, and their enables come from flops of the chains, so shifting can write them and their read data are unknown to a pattern. The flops that take an SRAM's read data within one clock capture an unknown value, and a pattern masks them. There are 346 of them in release 1.1, behind the read ports of the sample buffer, the estimate store, the training table, the tap state and the output buffer.
+The nine SRAMs are in no chain. Their clocks run during shift, straight from core_clk or through clock gates that scan_en holds open, and their enables come from flops of the chains, so shifting can write them and their read data are unknown to a pattern. The flops that take an SRAM's read data within one clock capture an unknown value, and a pattern masks them. There are 346 of them in release 1.2, behind the read ports of the sample buffer, the estimate store, the training table, the tap state and the output buffer.
 
 ``make check-scan-capture`` writes the netlist of the final layout from the ECO database, traces its chains and works out, in half clock periods through every flop and lockup latch, which load bit each flop holds at the capture and which flop each unload cycle shows. It then simulates four patterns of random bits by this procedure, with scan_en and the inputs driven 5 ns after each rising edge and the outputs strobed 2 ns before the next one. Before each capture it compares every flop with the load bit worked out for it, and loads the same state into the synthesized netlist before scan, which sees the same pins. Each unloaded bit is compared with that netlist's state after the capture edges, or with the load bit that it carries, and the flops fed by SRAM reads are masked and counted. The check fails on a flop loaded with another bit, on any bit that differs, on a reference bit left unknown outside the mask, and when no bit is compared. It runs first on a reference in which the gate in front of one register file flop is turned into its complement, and must fail at that flop.
 
-The check of commit 2a57bf6 ran on the final layout and the synthesized netlist of the whole run of release 1.1 (commit 82ad5d8):
+The check ran in the whole run of release 1.2 (commit 76bdcbd), on that run's final layout and synthesized netlist:
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +249,7 @@ The check of commit 2a57bf6 ran on the final layout and the synthesized netlist 
      - masked, fed by SRAM reads
      - load bits shifted out again
    * - 0
-     - 6,444
+     - 6,440
      - 576
      - 0
    * - 1
@@ -253,24 +257,24 @@ The check of commit 2a57bf6 ran on the final layout and the synthesized netlist 
      - 104
      - 0
    * - 2
-     - 6,736
-     - 0
+     - 6,720
+     - 16
      - 4
    * - 3
-     - 5,588
-     - 704
+     - 5,608
+     - 688
      - 0
    * - all, four patterns
      - 25,560
      - 1,384
      - 4
 
-Every flop held the bit shifted into it, and every compared bit matched. The complemented gate failed as planned, at u_regfile.act_ratio_reg[0][0] in each of the four patterns. The whole target took 75 s of wall time on 4 threads, with both simulations and the netlist written from the database in under 2 s. It runs in zero delay, so it shows the capture's logic and the order of the chains, not its timing, which the ``shift`` mode's slack covers. The synthesized netlist that serves as the reference is proved equal to the RTL only with test_mode and scan_en at 0, so a fault of synthesis in the test-mode logic would stand in both netlists alike. The run record "Scan capture cycle in simulation" gives the run.
+Every flop held the bit shifted into it, and every compared bit matched. Of the 346 flops fed by SRAM reads, 144, 26, 4 and 172 lie in chains 0 to 3. The complemented gate failed as planned, with four bits differing from the reference, the first at u_regfile.act_ratio_reg[0][0] in pattern 0. The whole target took about 70 s of wall time on 4 threads, most of it in the two simulations. It runs in zero delay, so it shows the capture's logic and the order of the chains, not its timing, which the ``shift`` mode's slack covers. The synthesized netlist that serves as the reference is proved equal to the RTL only with test_mode and scan_en at 0, so a fault of synthesis in the test-mode logic would stand in both netlists alike. The run record "Scan capture cycle in simulation" describes the check, and the run record "Whole run at 76bdcbd (release 1.2)" gives this run.
 
 Workload power
 --------------
 
-The whole run of release 1.1 puts the chip at 27.5 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
+The whole run of release 1.2 (commit 76bdcbd) puts the chip at 26.1 mW on the bench's workload run (``+test=workload``), which streams symbols through every unit at the specified rates, read at the typical corner (1.2 V core, 3.3 V I/O, 25 C) with the extracted parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +282,19 @@ The whole run of release 1.1 puts the chip at 27.5 mW on the bench's workload ru
    * - part
      - power
    * - clock network
-     - 6.9 mW
+     - 5.6 mW
    * - registers
-     - 16.4 mW
+     - 16.2 mW
    * - logic
      - 2.2 mW
    * - SRAMs
      - 0.42 mW
    * - pads
      - 1.7 mW
-   * - total (20.5 mW internal, 7.1 mW switching, 0.01 mW leakage)
-     - 27.5 mW
+   * - total (19.1 mW internal, 7.0 mW switching, 0.01 mW leakage)
+     - 26.1 mW
 
-The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Release 1.0 (commit ff32a1e) drew 28.0 mW on the same run. Static IR drop at this power is 0.20% (2.37 mV) in the same run, against a limit of 3%, with each supply fed at its four pads.
+The activity comes from a simulation without cell delays, so glitch power is left out. The figure is read at the typical corner only, is not split between VDD and IOVDD, and leaves out SRAM leakage, which the kit's views do not give. Release 1.1 (commit 82ad5d8) drew 27.5 mW on the same run, with 6.9 mW in the clock network, whose tree has since shrunk from 22,168 to 14,550 um2. Static IR drop at this power is 0.20% (2.43 mV) in the same run, against a limit of 3%, with each supply fed at its four pads.
 
 Hand-off views
 --------------
@@ -328,7 +332,7 @@ Hand-off views
    * - yildun_func.sdc, yildun_shift.sdc
      - constraints of each mode
      - constraints/, copied
-     - the board's driving cell and 10 pF load, port budgets, crossings and exceptions, each with its reason
+     - the board's driving cell and 10 pF load, the design rules, port budgets, crossings and exceptions, each with its reason
    * - MANIFEST
      - list of the files
      - scripts/handoff_manifest.py
@@ -342,7 +346,7 @@ The read-back checks are part of the target, and each is seen to fail once on a 
 
 The target also checks that the pad table of the pad list still matches the final DEF and GDS, and repeats the bonding plan's wire checks, each with its own failing case.
 
-Read back from the layout of the whole run of release 1.1 (``make handoff`` on that run's build), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
+Read back from the layout of the whole run of release 1.2 (``make handoff`` in the same checkout after the sign-off), the abstract and the three models each show the 38 signal pins of the netlist, and the abstract the four supply nets on 16 bond pads. The parasitics gave the sign-off run's worst slack in every mode and corner:
 
 .. list-table::
    :header-rows: 1
@@ -353,32 +357,32 @@ Read back from the layout of the whole run of release 1.1 (``make handoff`` on t
      - hold slack
    * - func
      - slow_1p08V_125C
-     - +0.365 ns
-     - +0.228 ns
+     - +0.713 ns
+     - +0.260 ns
    * - func
      - typ_1p20V_25C
-     - +3.308 ns
-     - +0.170 ns
+     - +3.498 ns
+     - +0.174 ns
    * - func
      - fast_1p32V_m40C
-     - +3.977 ns
-     - +0.110 ns
+     - +4.015 ns
+     - +0.087 ns
    * - shift
      - slow_1p08V_125C
-     - +0.478 ns
-     - +0.228 ns
+     - +0.783 ns
+     - +0.260 ns
    * - shift
      - typ_1p20V_25C
-     - +0.295 ns
-     - +0.170 ns
+     - +0.474 ns
+     - +0.174 ns
    * - shift
      - fast_1p32V_m40C
-     - +0.174 ns
-     - +0.110 ns
+     - +0.280 ns
+     - +0.087 ns
 
-Each read-back figure equals the sign-off run's to 0.1 ps. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave setup 175 ps and hold 22 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin.
+Each read-back figure equals the sign-off run's, with a difference of 0.0 ps in every mode and corner. The worst setup slack is +0.713 ns in ``func`` at the slow corner, and +0.280 ns over both modes, in ``shift`` at the fast corner on the path from scan_en to the falling-edge flop spi_miso. The worst hold slack is +0.087 ns, at an SRAM enable at the fast corner. Release 1.1 had +0.365, +0.174 and +0.110 ns. The damaged copies failed as planned: the abstract without rx_data[3] and the model with spi_miso renamed were each reported for the missing pin, the fast corner's SPEF at the slow corner gave setup 187 ps and hold 27 ps away from the sign-off run's, and the moved tx_valid label was reported as missing from its pin. The manifest marks the views of this run "with local changes", because the sign-off run had rewritten runs/signoff.csv with its recorded figures.
 
-A board that instantiates the chip through the models of the whole run of release 1.1 sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
+A board that instantiates the chip through the models of the whole run of release 1.2 sees these figures at the pins, with the pads and the clock trees inside the model, no board delay and 10 pF on each output. Outputs are counted from the rising edge of their clock at the pin (spi_miso from the falling edge), and an input's setup from the edge that samples it.
 
 .. list-table::
    :header-rows: 1
@@ -389,31 +393,37 @@ A board that instantiates the chip through the models of the whole run of releas
      - fast_1p32V_m40C
      - limit
    * - tx outputs, latest clock to output
-     - 5.48 ns
-     - 3.34 ns
-     - 2.28 ns
+     - 5.62 ns
+     - 3.42 ns
+     - 2.34 ns
      - 12 ns
    * - tx outputs, earliest clock to output
-     - 4.63 ns
-     - 2.63 ns
+     - 4.58 ns
+     - 2.62 ns
      - 1.74 ns
      - 0 ns
    * - spi_miso after the falling spi_sck edge
-     - 6.47 ns
-     - 3.90 ns
-     - 2.62 ns
+     - 6.34 ns
+     - 3.83 ns
+     - 2.58 ns
      - 20 ns
    * - rx inputs, setup needed before rx_clk
-     - 4.99 ns
-     - 3.08 ns
-     - 1.99 ns
+     - 4.56 ns
+     - 2.83 ns
+     - 1.85 ns
      - 26.46 ns, what the 20 ns input delay leaves
    * - rx inputs, hold needed after rx_clk
-     - -3.24 ns
-     - -2.03 ns
-     - -1.38 ns
+     - -3.19 ns
+     - -2.00 ns
+     - -1.35 ns
      - 2 ns, the least input delay
+   * - spi_cs_n, setup needed before the falling spi_sck edge
+     - 5.53 ns
+     - 3.41 ns
+     - 2.18 ns
+     - 35 ns, the select's 10 ns before the first rising edge and the high phase
 
+The read-back gives the worst SPI input alone, and at every corner it is spi_cs_n at the falling-edge flop spi_miso. The model leaves out the select's multicycle, so it checks spi_cs_n at the falling edge that follows the rising edge launching it. The host brings spi_cs_n low at least 10 ns before the first rising edge, and with the clock idle low the first falling edge follows 25 ns after that rising edge at 20 MHz.
 
 Figures that rest on the SRAM models
 ------------------------------------
@@ -423,12 +433,15 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The whole run of release 1.1 (commit 82ad5d8) ends SIGNOFF OPEN with 28 checks passed and the routing check open on its top-layer item alone. The first three items stand in signoff/pending, and the last two are not delivered in full:
+The chip is not signed off. The whole run of release 1.2 (commit 76bdcbd) ends "SIGNOFF OPEN yildun (not signed off): 27 passed; open: routing, electrical". Release 1.1 passed 28 checks with routing open alone, and the electrical items came with the design rules. The first four items stand in signoff/pending, and the rest are not delivered or not analysed:
 
-- routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 47,859 routed signal nets), so the item is a fault of the check.
-- utilization_final. The final layout holds 53.28% of the core against 52.0% (``make check-utilization-final``), and release 1.0 held 53.40%. Its placed design holds 51.99% and passes ``make check-utilization``. The clock tree, hold buffers and repair added after placement take 44,000 um2, over half of the hold buffers sit at SRAM inputs (run record "Area by class and its recovery"), and the core cannot grow without leaving the frozen outline and die area, so the outline is kept.
-- mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run of release 1.1. A second draw (``--seed 2``) catches 25 of 30, one short of the 26 needed, on commit f77c1e5, which has the release's RTL and bench. Four of its five survivors take away the reset of a register that is written before it is read or samples its input during reset too, and the fifth lets the FILTER write fire without its strobe from the held SPI address and data. No bench run tells them apart.
-- No ATPG patterns are delivered, so fault coverage is not known.
-- The capture simulation (``make check-scan-capture``) leaves out the 346 flops that SRAM reads feed, and no pattern exercises the SRAMs in test mode.
+- routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 46,917 routed signal nets), so the item is a fault of the check.
+- electrical:slew, six items, one for each mode and corner. The check holds the 16 bond pads of the outputs to the data limit of 0.85 ns, and finds them at 2.812 ns at the slow corner, 1.834 ns typical and 1.298 ns fast. Each bond pad shares its net with a pad pin that faces the 10 pF board load. That pin is listed in the sign-off configuration as facing the board and its slew is not judged, but the list takes only macro and pad pins, so the bond pads cannot join it. The items are a fault of the check, and no pin inside the pad ring is over the limit (``make check-data-slew``).
+- mutants_seed_2. The default draw catches 28 of 30 mutants, and 19 of 20 in control logic, in the whole run of release 1.2. A second draw (``--seed 2``) catches 25 of 30, one short of the 26 needed, on commit 73368f6, which has the release's RTL and a bench with resets in traffic. Survivor 28 lets the FILTER write fire without its strobe. rst_n also clears the SPI side's held address and data, and CTRL.core_reset leaves the registers alone, so the mutant only writes FILTER's last written value up to two cycles early, inside the 8 cycles that the interface allows. The other four take away the reset of a register that is written before it is read or that samples its input in every cycle, and each is argued equivalent in the run record "Mutants after the bench's event and level checks".
+- utilization_final. The final layout holds 52.91% of the core against 52.0% (``make check-utilization-final``), and release 1.1 held 53.28%. Its placed design holds 51.82% and passes ``make check-utilization``. The clock tree, hold buffers and repair added after placement take 37,380 um2, 65% of the hold buffers sit at SRAM inputs (run record "Area by class and its recovery"), and the core cannot grow without leaving the frozen outline and die area, so the outline is kept.
+- No ATPG patterns are delivered, so stuck-at coverage, and fault coverage of any kind, is not known.
+- The capture simulation (``make check-scan-capture``) leaves out the 346 flops that SRAM reads feed, and no pattern exercises the SRAMs in test mode. It runs in zero delay, and its reference netlist is proved equal to the RTL only in functional mode.
+- Coupling from Metal5 into the SRAM arrays is not analysed. The bus plan reports 278 um of the write span and 706 um of the span from the capture bank to the tap select on Metal5 inside SRAM outlines (Yildun-CE bus plan).
+- The rtl check's register mapping rests on 20,000 random cycles, not on a proof, for 96 of its 22,297 compare points, the product registers of the Doppler tracker's shared multiplier (31) and of the interpolator (65).
 
-The kit's whole DRC deck, extra rules included, finds no marker in the GDS of release 1.1. The 680 markers where the kit's bond pads meet their I/O cells lie inside the kit's cells and are not counted by the sign-off command (run record "The kit's whole DRC deck").
+The sign-off's DRC check ran the kit's whole deck, extra rules included, on the GDS of release 1.2 and found no marker. The 680 markers where the kit's bond pads meet their I/O cells lie inside the kit's cells and are not counted by the sign-off command (run record "The kit's whole DRC deck").

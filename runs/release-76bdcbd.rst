@@ -245,7 +245,7 @@ Area, repeater and tree figures are from ``make area-by-class`` and ``make hold-
 Notes of the run
 ----------------
 
-The sign-off command's notes are those of release 1.1. Among them, the rtl check's register mapping rests on 20,000 random cycles for 96 of its 22,297 compare points (the Doppler datapath's shared multiplier products), so it is not a full proof there. Equivalence and register mapping are compared with scan_en and test_mode at 0. The capture check now simulates the test-mode capture against the netlist before scan, which shares that limitation, since both netlists come from the same synthesis. The span from the capture bank to the tap select runs 706 um of Metal5 inside SRAM outlines, its longest run 145 um, against 83 um in release 1.1, and coupling from Metal5 into the SRAM arrays was not analysed for any span (Yildun-CE bus plan).
+The sign-off command's notes are those of release 1.1. Among them, the rtl check's register mapping rests on 20,000 random cycles for 96 of its 22,297 compare points (31 of the Doppler datapath's shared multiplier products and 65 of the interpolator's product registers), so it is not a full proof there. Equivalence and register mapping are compared with scan_en and test_mode at 0. The capture check now simulates the test-mode capture against the netlist before scan, which shares that limitation, since both netlists come from the same synthesis. The span from the capture bank to the tap select runs 706 um of Metal5 inside SRAM outlines, its longest run 145 um, against 83 um in release 1.1, and coupling from Metal5 into the SRAM arrays was not analysed for any span (Yildun-CE bus plan).
 
 Hand-off
 --------
