@@ -238,6 +238,11 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
      - WO
      - n/a
      - bits 63:32; the write stores the 64-bit word at TABLE_ADDR and increments TABLE_ADDR
+   * - 0x0B
+     - ERROR_COUNT (release 1.3)
+     - RO, write subtracts
+     - 0
+     - 7:0 fifo_overflow, 15:8 schedule_error, 23:16 late_estimate, 31:24 output_underrun (see Error counts)
    * - 0x10 + k
      - SEQ_POS[k], k = 0..5
      - RW, pending
@@ -285,6 +290,45 @@ An event sets its IRQ_STATUS bit. irq is 1 while any bit of IRQ_STATUS AND IRQ_E
      - an output segment started before its later estimate was complete
    * - output_underrun
      - an output segment was not produced because both buffer halves were still with the tx port
+
+Error counts
+------------
+
+Release 1.3 adds ERROR_COUNT at 0x0B with the ERROR_COUNT change. The build of release 1.2 has no such register: it reads 0 at 0x0B and ignores writes there. Every other address, reset value, port, latency and interrupt is the same in both releases.
+
+Each field of ERROR_COUNT counts the core_clk cycles in which the event of the IRQ_STATUS bit of the same name occurs, one per cycle, whether or not that bit is already 1 and whether or not IRQ_ENABLE enables it. A field holds at 255. The count and the bit take the same event, so an event that sets the bit is counted, and an event that never reaches the bit is not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7:0
+     - fifo_overflow
+   * - 15:8
+     - schedule_error
+   * - 23:16
+     - late_estimate
+   * - 31:24
+     - output_underrun
+
+A read returns the four fields as they stood in one core_clk cycle, the one in which the read samples the register, and changes nothing. A write subtracts each of its four bytes from its field, and a field that would go below 0 becomes 0. An event in the cycle in which the write takes effect is counted after the subtraction. A host that writes back the value it read therefore loses no event that came after its read, as long as the field stays below 255 until the write takes effect. A field at 255 means 255 events or more. A clear by any write would lose the events between a read's sample and the write taking effect, at least 3.7 us at a 20 MHz spi_sck, or about 40 symbol periods, and a clear on read would break the rule that a transaction cut short has no effect.
+
+rst_n clears every field. CTRL.rx_reset, core_reset and tx_reset leave the fields, as they leave every register, and an event during a soft reset is counted (a segment that finishes during tx_reset raises output_underrun and counts).
+
+Lost symbols
+^^^^^^^^^^^^
+
+A symbol that finds the rx FIFO full is lost in the rx_clk domain. The loss crosses to core_clk as a change of a toggle through a two-stage synchronizer, and the core takes it within 4 core_clk cycles of the rx_clk edge at which the symbol was lost. A symbol is two words, so two losses are at least two rx_clk periods (11 core_clk cycles) apart. While core_clk runs at its specified frequency, each loss therefore crosses on its own, and every lost symbol counts exactly once. At the specified clocks the core reads each symbol as it arrives, so the FIFO fills only while core_clk is stopped. The symbols that arrive after the restart, before the rx side sees the entries freed, are lost at the specified clocks and count one each.
+
+While core_clk is stopped, the toggle changes with every lost symbol, and the core sees only its level when core_clk restarts. The losses during a stop therefore count as one event, and set fifo_overflow, if their number is odd, and count as none if it is even.
+
+A loss whose toggle is in the crossing when rx_reset, core_reset or rst_n asserts is dropped with the crossing, because each of these resets both sides of it. It neither sets IRQ_STATUS.fifo_overflow nor counts. A loss that the core has taken before the reset asserts keeps its count and its bit, except under rst_n, which clears both. tx_reset does not touch the crossing. The count and the bit agree in every case.
+
+Subtracting writes
+^^^^^^^^^^^^^^^^^^
+
+A write to ERROR_COUNT crosses from spi_sck to core_clk as every write does, and takes effect within 8 core_clk cycles of its 40th rising edge, in the same cycle as a write to any other register with the same timing. The soft resets leave the crossing alone, so a write during a soft reset subtracts once. A soft reset begins and ends with writes of its own to CTRL, so it can meet a subtracting write only by being held across it. rst_n clears both sides of the crossing, including the address and data that the SPI side holds, so a write still in its crossing when rst_n asserts is lost. The fields read 0 after rst_n whether or not the write took effect, and no write is taken after rst_n ends without a new transaction.
 
 Resets
 ------
@@ -341,6 +385,12 @@ Where requests meet
    * - IRQ_STATUS
      - event and clearing write in one cycle
      - the bit stays set
+   * - ERROR_COUNT (release 1.3)
+     - event and subtracting write in one cycle
+     - the write subtracts first and the event then counts, so a field at 0 written with 1 reads 1
+   * - ERROR_COUNT (release 1.3)
+     - event with the field at 255
+     - the field stays at 255
    * - pending registers
      - write while COMMIT is 1
      - ignored, STATUS.cfg_dropped set; cleared by the next COMMIT write
