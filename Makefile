@@ -4,8 +4,9 @@ CONFIG := signoff/yildun.toml
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
 
-.PHONY: all test ci bench bench-long-gap mutants early signoff record
+.PHONY: all test ci bench bench-long-gap mutants early signoff
 
 all: place
 
@@ -29,16 +30,45 @@ ci: test
 # SIGNOFF_FLAGS=--record writes the whole run's figures to runs/signoff.csv, for a run that sets the record
 SIGNOFF_FLAGS ?=
 
-# the whole sign-off: the routed layout's parasitics for the ECO, then every check on the ECO's layout and GDS,
-# then the project's own checks, which also run when the sign-off verdict is not a pass, each one even after another fails
+# the whole sign-off: the routed layout's parasitics for the flow's last repair, then every check on the release's
+# layout and GDS beside the ERROR_COUNT ECO, which is built on that layout and signed off on its own, then the
+# project's checks on both, which also run when a verdict is not a pass, each one even after another fails. The
+# release's run is compared with its recorded rows and never recorded; SIGNOFF_FLAGS go to the ECO's run.
+SIGNOFF_CORES ?= 7
+ECO_SIGNOFF_CORES ?= 8
 signoff:
+	mkdir -p build/signoff
+	date +%s > build/signoff/start.txt
 	$(MAKE) route
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out build/signoff/yildun; verdict=$$?; $(MAKE) -k checks && exit $$verdict
+	echo "release layout from an empty build: $$(( $$(date +%s) - $$(cat build/signoff/start.txt) )) s" > build/signoff/layout_times.txt
+	$(MAKE) signoff-release & $(MAKE) eco-signoff & wait
+	cat build/signoff/layout_times.txt
+	tail -n 3 build/signoff/yildun.log build/signoff/yildun-eco.log
+	{ $(MAKE) -k checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status; } & \
+	{ $(MAKE) -k eco-checks > build/signoff/eco_checks.log 2>&1; echo $$? > build/signoff/eco_checks.status; } & \
+	wait
+	grep -h "^make.*Error" build/signoff/checks.log build/signoff/eco_checks.log || true
+	for part in yildun yildun-eco checks eco_checks; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
+	test "$$(cat build/signoff/yildun.status build/signoff/yildun-eco.status build/signoff/checks.status build/signoff/eco_checks.status | sort -u)" = 0
 
-record:
-	signoff run $(CONFIG) --record --out build/signoff/yildun
+# the release's sign-off on its rebuilt layout, compared with its recorded rows
+signoff-release:
+	mkdir -p build/signoff
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/yildun > build/signoff/yildun.log 2>&1; echo $$? > build/signoff/yildun.status
+
+# the ECO's layout from the release's final database, timed, and the ECO's own sign-off with SIGNOFF_FLAGS
+eco-signoff:
+	mkdir -p build/signoff
+	start=$$(date +%s); \
+	if $(MAKE) eco-gds TOOL_THREADS=$(ECO_SIGNOFF_CORES) > build/signoff/eco_layout.log 2>&1; then \
+		echo "ECO layout from the release's final database: $$(( $$(date +%s) - start )) s" >> build/signoff/layout_times.txt; \
+		signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) > build/signoff/yildun-eco.log 2>&1; \
+		echo $$? > build/signoff/yildun-eco.status; \
+	else tail -n 20 build/signoff/eco_layout.log; echo 1 > build/signoff/yildun-eco.status; fi
+
+.PHONY: signoff-release eco-signoff
 
 # project checks beside the sign-off command
 CHECKS_DIR ?= build/checks
@@ -54,6 +84,10 @@ MACRO_LEFS = $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(
 CELL_MODELS = $(CHECKS_DIR)/cells/cells.v
 MODELS = $(CELL_MODELS) $(SRAM_MODELS)
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# the sources that the RTL checks simulate, the release's unless told
+CHECK_RTL_DIR ?= rtl
+CHECK_RTL_FILES ?= $(RTL_FILES)
+LANES_SCRIPT ?= tb/bench_lanes.sh
 scan_lengths = $$(awk '{printf "+length%s=%s +inverted%s=%s ", $$2, $$NF, $$2, $$(NF - 2)}' $(CHECKS_DIR)/scan/chains.txt)
 
 # the latest layout unless told: the netlist and database that the scan, clock and utilization checks read
@@ -103,34 +137,35 @@ $(FLOW_DIR)/12_eco.v: $(FLOW_DIR)/12_eco.odb scripts/final_netlist.tcl
 # against the next state of the netlist before scan from the same state, bits fed by SRAM reads masked; once with
 # a gate of the reference turned into its complement, which must fail at the flop behind it
 CAPTURE_NETLIST ?= $(FLOW_DIR)/12_eco.v
+CAPTURE_REFERENCE ?= $(SYNTH_NETLIST)
 CAPTURE_PATTERNS ?= 4
 CAPTURE_DIR = $(CHECKS_DIR)/scan_capture
 scan_capture = python3 scripts/scan_capture.py $(CAPTURE_NETLIST) $(foreach chain,0 1 2 3,--chain u_pad_rx_data_$(chain):u_scan_out_mux_$(chain))
 capture_sim = $(call simulate,scan_capture_tb,$(MODELS) $(CAPTURE_NETLIST) $(CAPTURE_DIR)/$(1)/reference.v +incdir+$(CAPTURE_DIR)/$(1) \
 	tests/scan_capture_tb.sv,+map=$(CAPTURE_DIR)/$(1)/scan_capture.map +patterns=$(CAPTURE_PATTERNS),$(CAPTURE_DIR)/$(1).log)
-check-scan-capture: $(CELL_MODELS) $(CAPTURE_NETLIST) $(SYNTH_NETLIST) tests/scan_capture_tb.sv scripts/scan_capture.py \
+check-scan-capture: $(CELL_MODELS) $(CAPTURE_NETLIST) $(CAPTURE_REFERENCE) tests/scan_capture_tb.sv scripts/scan_capture.py \
 		scripts/scan_chains.py tests/cases/scan_capture_changed_gate.py
 	rm -rf $(CAPTURE_DIR)
 	mkdir -p $(CAPTURE_DIR)
-	python3 tests/cases/scan_capture_changed_gate.py $(SYNTH_NETLIST) $(CAPTURE_DIR)/changed_reference.v > $(CAPTURE_DIR)/changed_gate.txt
+	python3 tests/cases/scan_capture_changed_gate.py $(CAPTURE_REFERENCE) $(CAPTURE_DIR)/changed_reference.v > $(CAPTURE_DIR)/changed_gate.txt
 	$(scan_capture) --reference $(CAPTURE_DIR)/changed_reference.v --output $(CAPTURE_DIR)/changed > $(CAPTURE_DIR)/changed_map.log
 	! $(call capture_sim,changed)
 	flop=$$(cut -d " " -f 1 $(CAPTURE_DIR)/changed_gate.txt); grep -qF "differ from the reference, the first at $$flop in pattern" $(CAPTURE_DIR)/changed.log
-	$(scan_capture) --reference $(SYNTH_NETLIST) --output $(CAPTURE_DIR)/real
+	$(scan_capture) --reference $(CAPTURE_REFERENCE) --output $(CAPTURE_DIR)/real
 	$(call capture_sim,real) || { grep -v warning $(CAPTURE_DIR)/real.log | tail -n 20; exit 1; }
 	grep "^chain\|^capture" $(CAPTURE_DIR)/real.log
 	grep -q "^CAPTURE PASS" $(CAPTURE_DIR)/real.log
 
 # no control output unknown after reset, from unknown registers and memories, and once with the tracker
 # primed at reset, so that it reads tap state never written, which must fail
-check-xstate: $(CELL_MODELS) $(RTL_FILES) tests/xstate_tb.sv tests/cases/xstate_primed_at_reset.patch
+check-xstate: $(CELL_MODELS) $(CHECK_RTL_FILES) tests/xstate_tb.sv tests/cases/xstate_primed_at_reset.patch
 	rm -rf $(CHECKS_DIR)/xstate/primed
 	mkdir -p $(CHECKS_DIR)/xstate/primed
-	cp -r rtl $(CHECKS_DIR)/xstate/primed/
+	cp -r $(CHECK_RTL_DIR) $(CHECKS_DIR)/xstate/primed/
 	patch -s -d $(CHECKS_DIR)/xstate/primed -p1 < tests/cases/xstate_primed_at_reset.patch
 	! $(call simulate,xstate_tb,$(MODELS) $(addprefix $(CHECKS_DIR)/xstate/primed/,$(RTL_FILES)) tests/xstate_tb.sv,,$(CHECKS_DIR)/xstate/primed.log)
 	grep -q "tx_data xxxxxxxxxxxx" $(CHECKS_DIR)/xstate/primed.log
-	$(call simulate,xstate_tb,$(MODELS) $(RTL_FILES) tests/xstate_tb.sv,,$(CHECKS_DIR)/xstate/reset.log) \
+	$(call simulate,xstate_tb,$(MODELS) $(CHECK_RTL_FILES) tests/xstate_tb.sv,,$(CHECKS_DIR)/xstate/reset.log) \
 		|| { grep -v warning $(CHECKS_DIR)/xstate/reset.log | tail -n 20; exit 1; }
 	grep "^xstate" $(CHECKS_DIR)/xstate/reset.log
 	grep -q "^XSTATE PASS" $(CHECKS_DIR)/xstate/reset.log
@@ -138,10 +173,10 @@ check-xstate: $(CELL_MODELS) $(RTL_FILES) tests/xstate_tb.sv tests/cases/xstate_
 # the two fixed latencies on every access of the sign-off bench's workload and bracket runs, and once with a
 # station added to each path, which must fail
 LATENCY_TESTS = workload brackets
-check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv tests/cases/latency_extra_station.patch
+check-latency: $(CELL_MODELS) $(CHECK_RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv tests/cases/latency_extra_station.patch
 	rm -rf $(CHECKS_DIR)/latency/extra_station
 	mkdir -p $(CHECKS_DIR)/latency/extra_station
-	cp -r rtl $(CHECKS_DIR)/latency/extra_station/
+	cp -r $(CHECK_RTL_DIR) $(CHECKS_DIR)/latency/extra_station/
 	patch -s -d $(CHECKS_DIR)/latency/extra_station -p1 < tests/cases/latency_extra_station.patch
 	$(call simulate,latency_tb,$(MODELS) $(addprefix $(CHECKS_DIR)/latency/extra_station/,$(RTL_FILES)) $(BENCH_FILES) tests/latency_tb.sv,\
 		+test=workload,$(CHECKS_DIR)/latency/extra_station.log) || true
@@ -149,15 +184,15 @@ check-latency: $(CELL_MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv te
 	grep -q "lane window: 5 to [0-9]* cycles" $(CHECKS_DIR)/latency/extra_station.log
 	grep -q "even taps 9 to 9 cycles over [1-9][0-9]*, odd taps 9 to 9" $(CHECKS_DIR)/latency/extra_station.log
 	for test in $(LATENCY_TESTS); do \
-		$(call simulate,latency_tb,$(MODELS) $(RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv,+test=$$test,$(CHECKS_DIR)/latency/$$test.log) \
+		$(call simulate,latency_tb,$(MODELS) $(CHECK_RTL_FILES) $(BENCH_FILES) tests/latency_tb.sv,+test=$$test,$(CHECKS_DIR)/latency/$$test.log) \
 			|| { grep -v warning $(CHECKS_DIR)/latency/$$test.log | tail -n 20; exit 1; }; \
 		grep "^FIGURE\|^sample-buffer\|^estimate-store\|^LATENCY" $(CHECKS_DIR)/latency/$$test.log; \
 		grep -q "^BENCH PASS" $(CHECKS_DIR)/latency/$$test.log && grep -q "^LATENCY PASS" $(CHECKS_DIR)/latency/$$test.log || exit 1; \
 	done
 
 # the sign-off bench on the RTL built at 16, 20 and 24 lanes
-check-lanes: $(RTL_FILES) $(BENCH_FILES) tb/bench.sh tb/bench_files.sh tb/bench_lanes.sh
-	tb/bench_lanes.sh
+check-lanes: $(CHECK_RTL_FILES) $(BENCH_FILES) $(LANES_SCRIPT)
+	$(LANES_SCRIPT)
 
 # the same latencies on the netlist that the sign-off run wrote of the final layout, and once with port A of the
 # output buffer taking its enables and address a cycle late, which must fail
@@ -231,9 +266,10 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv --current VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
 		--report $(CHECKS_DIR)/electromigration.txt
 
-# the test command: the bench, coverage and mutants need only the sources, so they run beside the flow's chain;
+# the test command: the bench, coverage and mutants, and the ECO's bench and coverage on its patched copy, need only
+# the sources, so they run beside the flow's chain;
 # each target's output is printed when it ends, and every target must report a verdict
-TEST_LANES = mutants "place check-floorplan flow-cases equivalence early"
+TEST_LANES = mutants eco-bench "place check-floorplan flow-cases equivalence early"
 TEST_COUNT = $(words $(subst ",,$(TEST_LANES)))
 TEST_LOGS = build/test
 test:
