@@ -57,8 +57,8 @@ $(ECO_FLOW_DIR)/3_repair.odb: $(call stamp,eco_repair)
 # the changed nets lose their wires and are routed around every held net. Where the router cannot reach a changed
 # pin without a held net's metal, the held nets in its violations are released to the next pass, and a net that
 # breaks an antenna rule gets a diode at each gate input before it. A violation between changed nets alone releases
-# the held nets of the cells around it. At most five passes
-ECO_ROUTE_PASSES = 1 2 3 4 5
+# the held nets of the cells around it. Two passes at most
+ECO_ROUTE_PASSES = 1 2
 $(call stamp,eco_route): $(ECO_FLOW_DIR)/3_repair.odb eco/antenna.tcl eco/changed_nets.py eco/released_nets.py eco/route_held.tcl \
 		eco/splice_nets.py $(BACK_COMMON)
 $(ECO_FLOW_DIR)/4_route.def: $(call stamp,eco_route)
@@ -104,7 +104,12 @@ $(ECO_FLOW_DIR)/4_cleanup.def: $(call stamp,eco_cleanup)
 	ECO_MARKERS=$(ECO_FLOW_DIR)/route_work_$$last/detailed_route.drc.rpt ECO_ANTENNA_NETS=$(ECO_FLOW_DIR)/4_cleanup.antenna.txt \
 		$(call eco_step,eco/cleanup.tcl,cleanup)
 
-$(call stamp,eco_final): $(ECO_FLOW_DIR)/4_cleanup.def eco/final.tcl $(BACK_COMMON)
+# setup and hold repaired on the routed wires, new cells only, and their nets routed again
+$(call stamp,eco_timing): $(ECO_FLOW_DIR)/4_cleanup.def eco/timing.tcl $(BACK_COMMON)
+$(ECO_FLOW_DIR)/4_timing.def: $(call stamp,eco_timing)
+	$(call eco_step,eco/timing.tcl,timing)
+
+$(call stamp,eco_final): $(ECO_FLOW_DIR)/4_timing.def eco/final.tcl $(BACK_COMMON)
 $(ECO_FLOW_DIR)/5_final.odb: $(call stamp,eco_final)
 	$(call eco_step,eco/final.tcl,final)
 $(ECO_FLOW_DIR)/5_final.def: $(ECO_FLOW_DIR)/5_final.odb ;

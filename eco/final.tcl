@@ -10,7 +10,7 @@ foreach corner {slow fast} {
 foreach file $lef_files {
     read_lef $file
 }
-read_def $flow_dir/4_cleanup.def
+read_def $flow_dir/4_timing.def
 foreach {mode file} $mode_constraints {
     read_sdc -mode $mode $file
 }

@@ -1,5 +1,7 @@
 # placement blockages over the Metal1 wires of the nets that the ECO holds, within a window, so that no new cell is
-# legalized onto a held net's Metal1 and shorts it: those wires lie over free sites beside the pins that they reach
+# legalized onto a held net's Metal1 and shorts it: those wires lie over free sites beside the pins that they reach.
+# Clock nets, which are never released, also keep the sites under their Metal2, where a new cell's pins could
+# be reached only through them
 proc held_net {net added_names lost} {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL" || [dict exists $lost [$net getName]]} {
         return 0
@@ -19,6 +21,7 @@ proc block_held_metal1 {block added window lost} {
         dict set added_names [$inst getName] 1
     }
     set metal1 [[[ord::get_db] getTech] findLayer Metal1]
+    set metal2 [[[ord::get_db] getTech] findLayer Metal2]
     set shape [odb::dbShape]
     set shapes [odb::dbWireShapeItr]
     set blockages {}
@@ -28,7 +31,11 @@ proc block_held_metal1 {block added window lost} {
         }
         $shapes begin [$net getWire]
         while {[$shapes next $shape]} {
-            if {[$shape isVia] || [$shape getTechLayer] ne $metal1} {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            if {$layer ne $metal1 && ($layer ne $metal2 || [$net getSigType] ne "CLOCK")} {
                 continue
             }
             if {[$shape xMax] < $x_min || [$shape xMin] > $x_max || [$shape yMax] < $y_min || [$shape yMin] > $y_max} {

@@ -79,7 +79,7 @@ set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mat
 set lost [read_lost $flow_dir/1_cones.lost.txt]
 set blockages [block_held_metal1 $block $added $window $lost]
 puts "place: [llength $blockages] blockages over held Metal1 wires"
-set_placement_padding -instances [lmap inst $added {$inst getName}] -left 2 -right 2
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
 detailed_placement
 
 # the new flops on leaves of their own, at most 8 sinks a leaf, hung from the register file's tree nets that have
@@ -160,7 +160,7 @@ foreach group [split_groups $flops] {
     }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set_placement_padding -instances [$buffer getName] -left 2 -right 2
+    set_placement_padding -instances [$buffer getName] -left 1 -right 1
     lappend added $buffer
     puts "place: leaf eco_clkbuf_leaf_$leaves ($leaf_master) on $best with [llength $group] flops, [format %.0f [expr {$best_distance / 1000.0}]] um from its net's centre"
     incr leaves

@@ -54,7 +54,7 @@ report_scenes placed
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/3_repair.before.drv.txt
 
 repair_design -max_wire_length $repeater_length
-repair_timing -setup -setup_margin 0.2 -skip_pin_swap
+repair_timing -setup -setup_margin 0.5 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 
 # the repair's own cells take free sites
@@ -65,7 +65,7 @@ set margin [dbu 100]
 set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
     [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
 set blockages [block_held_metal1 $block $new_cells $window [read_lost $flow_dir/1_cones.lost.txt]]
-set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 2 -right 2
+set_placement_padding -instances [lmap inst $new_cells {$inst getName}] -left 1 -right 1
 detailed_placement
 unblock $blockages
 foreach inst $locked {
@@ -89,6 +89,9 @@ dict for {name place} $start_places {
         error "repair moved or resized the start cell $name: $place, now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]"
     }
 }
+set list [open $flow_dir/3_repair.start.txt w]
+puts $list [join [dict keys $start_places] \n]
+close $list
 connect_supplies
 check_placement -verbose
 
