@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements and the plan alone. Each finding has a failing case worked through the plan, and the fix now in the specification. The last column names the test or run that covers it; where that test does not exist yet or does not pass, the row says so.
+The plan was reviewed twice before design work, against the requirements and the plan alone, and the ERROR_COUNT change of release 1.3 once more before its layout work. Each finding has a failing case worked through the plan, and the fix now in the specification. The last column names the test or run that covers it; where that test does not exist yet or does not pass, the row says so.
 
 First review
 ------------
@@ -133,3 +133,90 @@ Second review
      - moderate
      - the sequencer waits at the end of a pass until the unload chain is empty
      - the bench at 16, 20 and 24 lanes (tb/bench_lanes.sh) and the correlator's own runs with a stalled tracker
+
+Release 1.3 change
+------------------
+
+The ERROR_COUNT change, its specification and the ECO plan were read against the requirements, the project and the sign-off command's help. E1 to E8 were found on the work order before design work, and E9 to E14 on the change as written, by a reader who had no part in it, working counts at saturation and at a subtracting write, each reset, the SPI read, the clock and scan of the new flops, and the frozen table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The new flops cannot hang on the register file's clock leaves. The tree clusters 8 sinks a leaf and the kit's fanout limit of 8 binds clock nets, so 32 more flops on one leaf give it up to 40 loads: fanout fails in both modes at every corner, and the frozen register file flops' clock moves
+     - serious
+     - four new leaf buffers of the register file leaves' own cell, 8 flops each, each hung from a tree net above a register file leaf with room under the limit, so the new leaves sit at the same depth; the new cells are listed under the frozen table's exceptions
+     - check-clock-tree on the ECO's layout, and sign-off's clocks and electrical checks of the ECO (release run)
+   * - E2
+     - A clear by any write loses events. A read samples between the 8th and 15th spi_sck edge and the clearing write takes effect after its 40th edge and up to 8 core_clk cycles, at least 3.7 us later at 20 MHz, in which about 40 symbols can be lost and cleared unseen. A clear on read breaks the rule that a transaction cut short has no effect
+     - serious
+     - a write subtracts each written byte from its field, never below 0, and the host writes back what it read
+     - bench run error_count: losses between a read and its write-back survive it
+   * - E3
+     - Resized start cells move. Repair upsizes a start driver of a changed net, the wider cell overlaps its locked neighbour and legalization shifts it, so the frozen table's placement and the cells_moved goal fail on a cell that no exception names
+     - serious
+     - start cells are dont_touch through repair and locked by name, and repair fails if one moved or changed its cell; fixes use new cells only
+     - the ECO's repair step, and sign-off's frozen check and the cells_moved and cells_resized goals (release run)
+   * - E4
+     - A bound on rerouted nets from the changed nets alone fails, because the router also moves neighbours and clock trunks, and the count takes every net whose shapes differ
+     - serious
+     - the changed nets are routed around held special wiring; the bound is the changed, removed and new nets, plus the nets released in later routing passes and those moved by the last cleanup, which the record counts
+     - sign-off's nets_rerouted goal (release run)
+   * - E5
+     - Recording the frozen run voids the comparison with release 1.2: with --record the record check does not apply and release 1.2's rows are overwritten
+     - moderate
+     - make signoff never records the frozen run, which must pass its record check against release 1.2's rows; only the ECO's run records
+     - the frozen run of make signoff, record check
+   * - E6
+     - The reset tests skip the new crossings: the count takes the overflow toggle from rx_clk and the subtracting write from the SPI side
+     - moderate
+     - each reset at its least length over an overflow's crossing and a subtracting write's crossing, and all resets together, with IRQ_STATUS and the count agreeing; the outcome is in the interface document
+     - bench run error_count
+   * - E7
+     - CI would not cover the patched RTL: a run of lock, design and bench alone leaves its coverage to make signoff
+     - minor
+     - CI runs the ECO's configuration with lock, design, bench and coverage beside the frozen one; its mutants run in make signoff
+     - make test (lane eco-bench)
+   * - E8
+     - ERROR_COUNT and IRQ_STATUS cannot be read in one frame, since a frame carries one command and extra clocks are ignored
+     - minor
+     - consecutive frames, each checked against the events between the two sample points
+     - bench run error_count
+   * - E9
+     - The subtracting path missed the 8.0 ns limit on writes from the SPI side: at placement the write data passed a subtractor, a compare with 255, an increment and a mux in series, -0.099 ns at the slow corner
+     - serious
+     - the register forms the sums with and without the event beside each other from the count, so the write data meets one subtractor and a mux; the function is unchanged (all 262,144 cases of count, byte, event and write compared)
+     - sign-off slack of the ECO, func at the slow corner (release run)
+   * - E10
+     - Two start cells moved in repair, by 2.40 and 0.48 um, after repair swapped their input pins, and no exception names them
+     - moderate
+     - pin swapping off, start cells locked by name, and a check in the repair step that no start cell moved or changed its cell
+     - the ECO's repair step, and sign-off's frozen placement check (release run)
+   * - E11
+     - The nearest register file link lay in chain 1, which grew from 1,724 to 1,756 flops, longer than chain 0's 1,754, so a tester program for release 1.2 would shift chain 1 two bits short
+     - moderate
+     - the new flops join chain 3, the shortest, which grows from 1,574 to 1,606, so the longest chain keeps 1,754
+     - check-scan on the ECO's final netlist (make eco-checks)
+   * - E12
+     - Released nets included 55 clock leaf nets, so the tree would be rerouted in part
+     - moderate
+     - clock nets are never released
+     - the release run's count of released nets, check-clock-tree on the ECO's layout
+   * - E13
+     - The routing loop stopped early: a pass whose only news was an antenna net looked like a pass that released nothing, and each pass found one more antenna net
+     - moderate
+     - the stop test compares the lists before the pass's additions, and the antenna nets of the last pass get their diodes in the cleanup
+     - make eco-layout reaching the final layout with no marker
+   * - E14
+     - A write-back loses events once the field saturates: a field read at 250 with ten losses before the write-back of 250 leaves 5
+     - minor
+     - the interface document limits the write-back promise to a field below 255 until the write, and says that 255 means 255 or more
+     - interface document; no bench case drives a write-back across saturation
+
+Also read as sound: the counting rule, saturation and the subtract-first order agree with IRQ_STATUS's rule, since both take one event vector; rst_n reaches the counts and the soft resets do not; a read samples the four fields in one core_clk cycle; at the specified clocks losses are at least 11 core_clk cycles apart, so none merge in the toggle crossing; the new flops need no lockup latch, since their link joins two flops of the same clock and edge; the frozen table's keep list suits a functional change; no start cell but the listed ones is removed.

@@ -392,3 +392,68 @@ The whole run of release 1.2 stitched these chains, and ``make check-scan`` shif
      - 1,574
 
 Chain 2 holds the one falling-edge flop, spi_miso, so it takes one shift cycle more than it has flops.
+
+The ERROR_COUNT change
+----------------------
+
+Release 1.3 adds the ERROR_COUNT register of the interface document to release 1.2 as an ECO on release 1.2's final database. The sources, constraints and flow scripts of release 1.2 stay as they are, so ``make`` still rebuilds that database. The change itself is held in eco/ as patches to the register file, the reference model and the testbench, which make applies to a copy under build/eco.
+
+Netlist
+~~~~~~~
+
+The patched copy is synthesized with release 1.2's synthesis script. A register is changed when it is new or when its next state in the new netlist depends on a new register. That gives the 32 ERROR_COUNT flops and the 32 reply flops of the SPI slave, whose input is the read multiplexer. Each changed register's fan-in cone is copied from the new netlist into the database under new names. A cone ends at the outputs of registers, pads and SRAMs, which pair with the database by register name, and at nets that an unchanged register's input pin shares in both netlists (the register file's reset). Every gate of a cone is copied, even where the database holds an equal gate on the same nets, since a start cell can't be resized for the new load and a shared gate behind repeaters gets its inputs late. The gates of the old read multiplexer that then drive nothing are removed, back to the first gate that still has a load.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every start cell is locked where it stands, and the fill cells are taken out. Each new cell starts at the mean place of the cells that it connects to and is then legalized into free sites beside the register file and the SPI slave. Legalization keeps a site free on each side of every new cell for its pins' access, and keeps new cells off the held nets' Metal1 wires, which lie over free sites beside the pins that they reach. Both push new cells up to about 130 um from their start.
+
+The tree is not rebuilt. Most of its leaves carry 8 sinks, and the kit's fanout limit of 8 also binds clock nets, so no register file leaf can take another flop. The 32 new flops are split into groups of 8 by place, and each group gets a new leaf buffer of the register file leaves' own cell (sg13g2_buf_2). Each leaf buffer hangs from the nearest tree net above a register file leaf that has room under the fanout limit, so the new flops sit at the same depth of the tree as the register file. ``make eco-checks`` runs the clock tree check on the ECO's layout, which holds the new sinks to the same insertion, skew and slew limits as every other sink.
+
+The new flops are scan flops. They join chain 3, the shortest, between two of its flops on the core clock's own tree, nearest first, so the chip stays full scan and the longest chain keeps its length. Chain 3 grows from 1,574 to 1,606 flops.
+
+Repair and routing
+~~~~~~~~~~~~~~~~~~
+
+Repair after the change works on the changed nets with new cells only. A net is changed when its pins differ from the start's. Start cells and the nets that the change leaves alone are marked dont_touch, start cells are locked by name around legalization, pin swapping is off, and the step fails if a start cell has moved or changed its cell. Setup is repaired with 0.2 ns in hand, since the placement's wire estimate is all that the new nets have at this step.
+
+Only changed nets are routed, and every other net is held. In a session of its own the router sees each held net's wires as fixed special wiring, routes the changed nets around them, and their new wires are copied into the patched layout, in which every other net keeps its wires exactly. Where a changed pin can be reached only through a held net's metal, the router leaves a violation. The held nets in such violations, and where a violation lies between changed nets alone the held nets of the cells within 2 um of it, are released to the next pass, which routes them too. Clock nets are never released. A net that breaks an antenna rule gets a diode beside each gate input before the next pass. After two passes, or once a pass releases nothing new, the last few violations are routed again in the whole layout with nothing held, and the router may then move their neighbours. The record of the release run counts the nets of each kind.
+
+Targets
+~~~~~~~
+
+The ECO has targets of its own, beside the specification's limits, which it meets unchanged. They are the [[goal]] entries of its sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bound
+     - basis
+   * - cells_added
+     - 1,566
+     - 1.5 times the cells of the resynthesized cones (1,008 gates and 32 flops) and the 4 new leaf buffers, for repair's buffers and sizes, hold cells and diodes
+   * - cells_removed
+     - 706
+     - the gates of the old read path that the cone copy leaves driving nothing
+   * - cells_moved
+     - 0
+     - start cells are locked
+   * - cells_resized
+     - 0
+     - start cells are dont_touch, and repair fails on a start cell that changed its cell
+   * - nets_rerouted
+     - 3,350
+     - the changed and new nets (1,924) and the removed nets (706), which the change decides, and 720 for the nets that the router cannot hold: the held nets released after the first pass (584 in the development runs), the nets that the cleanup and the timing repair route again (49), and about a tenth in hand
+
+A start cell that the change must resize would be named under the frozen table's exceptions with its reason and counted by these bounds. None is.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The routed wires of the new logic run longer than placement showed, where they pass held nets, so setup and hold are repaired once more on the routed layout's own extraction, with new cells only. Cells that it resizes or adds, and their nets, are legalized and routed again with nothing held. In the development runs this upsized 8 new cells and took the worst setup slack of the new logic from -0.400 to +0.250 ns at the flow's extraction.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+This is an all-layer change on a frozen placement. The base has no spare cells, so every new gate takes free sites and every mask changes. A change made in metal alone needs spare cells placed in the base, with their inputs tied, and this one needs about 1,000 gates and 32 flops, far beyond any spare set that the core can hold: a spare set of 1% of the cells (about 450 gates and flops at 12 to 16 um2 each) takes about 6,000 um2, 0.2% of the core, and the final layout already holds 52.91% against the 52.0% target.
