@@ -2,7 +2,7 @@
 ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/yildun.v
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 
-$(call stamp,eco_synth): $(ECO_DIR)/design.json tools/synth.tcl constraints/yildun_func.sdc
+$(call stamp,eco_synth): $(ECO_DIR)/design.json $(ECO_RTL_FILES) tools/synth.tcl constraints/yildun_func.sdc
 $(ECO_SYNTH_NETLIST): $(call stamp,eco_synth)
 	mkdir -p $(@D)
 	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $@ constraints/yildun_func.sdc $(ECO_RTL_FILES) > $(@D)/synth.log 2>&1 \
