@@ -431,8 +431,8 @@ The ECO has targets of its own, beside the specification's limits, which it meet
      - bound
      - basis
    * - cells_added
-     - 1,566
-     - 1.5 times the cells of the resynthesized cones (1,008 gates and 32 flops) and the 4 new leaf buffers, for repair's buffers and sizes, hold cells and diodes
+     - 1,978
+     - 1.5 times the cells of the resynthesized cones (1,283 gates and 32 flops) and the 4 new leaf buffers, for repair's buffers and sizes, hold cells and diodes
    * - cells_removed
      - 706
      - the gates of the old read path that the cone copy leaves driving nothing
@@ -443,17 +443,17 @@ The ECO has targets of its own, beside the specification's limits, which it meet
      - 0
      - start cells are dont_touch, and repair fails on a start cell that changed its cell
    * - nets_rerouted
-     - 3,350
-     - the changed and new nets (1,924) and the removed nets (706), which the change decides, and 720 for the nets that the router cannot hold: the held nets released after the first pass (584 in the development runs), the nets that the cleanup and the timing repair route again (49), and about a tenth in hand
+     - 3,652
+     - the changed and new nets (2,226) and the removed nets (706), which the change decides, and 720 for the nets that the router cannot hold: the held nets released after the first pass (556 in the release run, 584 in a development run), the nets that the cleanup and the timing repair route again (49 in a development run), and about a tenth in hand
 
 A start cell that the change must resize would be named under the frozen table's exceptions with its reason and counted by these bounds. None is.
 
 Timing repair
 ~~~~~~~~~~~~~
 
-The routed wires of the new logic run longer than placement showed, where they pass held nets, so setup and hold are repaired once more on the routed layout's own extraction, with new cells only. Cells that it resizes or adds, and their nets, are legalized and routed again with nothing held. In the development runs this upsized 8 new cells and took the worst setup slack of the new logic from -0.400 to +0.250 ns at the flow's extraction.
+The routed wires of the new logic run longer than placement showed, where they pass held nets, so setup and hold are repaired once more on the routed layout's own extraction, with new cells only. Cells that it resizes or adds, and their nets, are legalized and routed again with nothing held. In a development run on the first RTL's netlist it upsized 8 new cells and took the worst setup slack of the new logic from -0.400 to +0.250 ns at the flow's extraction.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-This is an all-layer change on a frozen placement. The base has no spare cells, so every new gate takes free sites and every mask changes. A change made in metal alone needs spare cells placed in the base, with their inputs tied, and this one needs about 1,000 gates and 32 flops, far beyond any spare set that the core can hold: a spare set of 1% of the cells (about 450 gates and flops at 12 to 16 um2 each) takes about 6,000 um2, 0.2% of the core, and the final layout already holds 52.91% against the 52.0% target.
+This is an all-layer change on a frozen placement. The base has no spare cells, so every new gate takes free sites and every mask changes. A change made in metal alone needs spare cells placed in the base, with their inputs tied, and this one needs about 1,300 gates and 32 flops, far beyond any spare set that the core can hold: a spare set of 1% of the cells (about 450 gates and flops at 12 to 16 um2 each) takes about 6,000 um2, 0.2% of the core, and the final layout already holds 52.91% against the 52.0% target.

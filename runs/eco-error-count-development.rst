@@ -52,7 +52,7 @@ Releasing the held nets of each violation, and the held nets around violations b
 Timing of the new logic
 -----------------------
 
-The first RTL formed the new count as a subtraction, a compare with 255 and an increment in series. At placement with repair on new cells only it missed the limit on writes from the SPI side by 0.099 ns at the slow corner. The register now forms the sums with and without the event beside each other, and the write data meets one subtractor. Synthesis with the release's script still builds each field as about 28 gates in series, since it maps for area. At the flow's extraction of route-8 the worst path, from write_data through 27 new gates to error_count[3][5], missed by 0.122 ns, and one from count to count by 0.067 ns, with setup repaired to 0.2 ns at placement and cells moved up to 133 um by legalization. A site each side instead of two and setup repaired to 0.5 ns gave +0.329 ns at placement.
+The first RTL formed the new count as a subtraction, a compare with 255 and an increment in series. At placement with repair on new cells only it missed the limit on writes from the SPI side by 0.099 ns at the slow corner, and the register was changed to form the sums with and without the event beside each other, so that the write data meets one subtractor. The development runs from route-6 on still used the first RTL's netlist, because the ECO's synthesis was redone only when its design file changed and not when a patched source did. The synthesis step now follows the patched sources. On that netlist synthesis with the release's script builds each field as about 28 gates in series, since it maps for area, and at the flow's extraction of route-8 the worst path, from write_data through 27 new gates to error_count[3][5], missed by 0.122 ns, with setup repaired to 0.2 ns at placement and cells moved up to 133 um by legalization. A site each side instead of two and setup repaired to 0.5 ns gave +0.329 ns at placement, -0.400 ns after routing, and +0.250 ns after a timing repair on the routed wires that upsized 8 new cells. That repair is now a step of the ECO. The release run synthesized the RTL as committed, with 1,283 gates in the cones against 1,008, and its placement reached +0.682 ns.
 
 Start cells
 -----------

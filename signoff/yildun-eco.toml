@@ -112,7 +112,7 @@ reason = "the change adds the ERROR_COUNT flops and their clock leaf buffers, an
 # the ECO's own targets, derived in the plan (The ERROR_COUNT change, Targets)
 [[goal]]
 figure = "cells_added"
-max = 1566
+max = 1978
 [[goal]]
 figure = "cells_removed"
 max = 706
@@ -124,4 +124,4 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 3350
+max = 3652
