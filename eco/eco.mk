@@ -104,10 +104,13 @@ $(ECO_FLOW_DIR)/4_cleanup.def: $(call stamp,eco_cleanup)
 	ECO_MARKERS=$(ECO_FLOW_DIR)/route_work_$$last/detailed_route.drc.rpt ECO_ANTENNA_NETS=$(ECO_FLOW_DIR)/4_cleanup.antenna.txt \
 		$(call eco_step,eco/cleanup.tcl,cleanup)
 
-# setup and hold repaired on the routed wires, new cells only, and their nets routed again
-$(call stamp,eco_timing): $(ECO_FLOW_DIR)/4_cleanup.def eco/timing.tcl $(BACK_COMMON)
+# setup and hold repaired on sign-off's parasitics of the routed wires, new cells only, and their nets routed again
+ECO_ROUTE_PARASITICS = build/signoff/eco_route/parasitics
+$(ECO_ROUTE_PARASITICS)/slow_1p08V_125C.spef: $(ECO_FLOW_DIR)/4_cleanup.def
+	signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW_DIR)/4_cleanup --only parasitics --out build/signoff/eco_route
+$(call stamp,eco_timing): $(ECO_FLOW_DIR)/4_cleanup.def $(ECO_ROUTE_PARASITICS)/slow_1p08V_125C.spef eco/timing.tcl $(BACK_COMMON)
 $(ECO_FLOW_DIR)/4_timing.def: $(call stamp,eco_timing)
-	$(call eco_step,eco/timing.tcl,timing)
+	ECO_PARASITICS=$(ECO_ROUTE_PARASITICS) $(call eco_step,eco/timing.tcl,timing)
 
 $(call stamp,eco_final): $(ECO_FLOW_DIR)/4_timing.def eco/final.tcl $(BACK_COMMON)
 $(ECO_FLOW_DIR)/5_final.odb: $(call stamp,eco_final)

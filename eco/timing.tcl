@@ -26,10 +26,17 @@ read_constraints_after_tree
 set_thread_count $threads
 set block [ord::get_db_block]
 
-# timing on the routed wires, which run longer than placement showed where they pass held nets
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_dir/4_timing.before.spef
-read_extraction $flow_dir/4_timing.before.spef
+# timing on sign-off's parasitics of the routed wires, one file a corner, since the new logic's long wires on
+# small cells lose most at the maximum RC that sign-off reads at the slow corner
+foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    set spef $::env(ECO_PARASITICS)/$file
+    if {![file exists $spef]} {
+        error "no parasitics at $spef"
+    }
+    foreach mode {func shift} {
+        read_spef -corner ${corner}_$mode $spef
+    }
+}
 report_scenes routed
 
 # start cells and the nets that the change left alone stay as they are, so that repair sizes and buffers the new

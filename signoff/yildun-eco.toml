@@ -4,9 +4,13 @@ design = "build/eco/design.json"
 # the kit's whole deck, extra rules included, takes about 90 minutes on this die
 patience = 8
 
+# the layout judged: the ECO's final layout, or its routed one for the parasitics that the timing repair reads
+[vars]
+layout = "build/eco/flow/5_final"
+
 [files]
 synth = "build/eco/synth/yildun.v"
-def = "build/eco/flow/5_final.def"
+def = "$layout.def"
 gds = "build/eco/flow/yildun.gds"
 
 [[mode]]
