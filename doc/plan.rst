@@ -451,7 +451,7 @@ A start cell that the change must resize would be named under the frozen table's
 Timing repair
 ~~~~~~~~~~~~~
 
-The routed wires of the new logic run longer than placement showed, where they pass held nets, and its small cells lose most at the maximum RC that sign-off reads at the slow corner. Setup and hold are therefore repaired once more on sign-off's own parasitics of the routed layout, one file a corner, with new cells only, as the release's own ECO stage does. Cells that it resizes or adds, and their nets, are legalized and routed again with nothing held. In a development run on the first RTL's netlist it upsized 8 new cells and took the worst setup slack of the new logic from -0.400 to +0.250 ns at the flow's extraction.
+The routed wires of the new logic run longer than placement showed, where they pass held nets, and its small cells lose most at the maximum RC that sign-off reads at the slow corner. Slew, setup and hold are therefore repaired once more on sign-off's own parasitics of the routed layout, one file a corner, with new cells only, as the release's own ECO stage does. Cells that it resizes or adds, and their nets, are legalized and routed again with nothing held. In a development run on the first RTL's netlist it upsized 8 new cells and took the worst setup slack of the new logic from -0.400 to +0.250 ns at the flow's extraction.
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~

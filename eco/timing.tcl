@@ -26,8 +26,8 @@ read_constraints_after_tree
 set_thread_count $threads
 set block [ord::get_db_block]
 
-# timing on sign-off's parasitics of the routed wires, one file a corner, since the new logic's long wires on
-# small cells lose most at the maximum RC that sign-off reads at the slow corner
+# slew and timing on sign-off's parasitics of the routed wires, one file a corner, since the new logic's long wires
+# on small cells lose most at the maximum RC that sign-off reads at the slow corner
 foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
     set spef $::env(ECO_PARASITICS)/$file
     if {![file exists $spef]} {
@@ -74,6 +74,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+repair_design -max_wire_length $repeater_length
 repair_timing -setup -setup_margin 0.1 -skip_pin_swap
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap
 detailed_placement
