@@ -1,6 +1,6 @@
 diff -ruN a/tb/bench_files.sh b/tb/bench_files.sh
---- a/tb/bench_files.sh	2026-12-25 02:02:12.329801837 +0000
-+++ b/tb/bench_files.sh	2026-12-25 02:08:28.887134289 +0000
+--- a/tb/bench_files.sh	2026-12-25 01:53:06.915351049 +0000
++++ b/tb/bench_files.sh	2026-12-25 04:49:35.438791535 +0000
 @@ -36,6 +36,7 @@
    "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
    "+test=overflow"
@@ -10,8 +10,8 @@ diff -ruN a/tb/bench_files.sh b/tb/bench_files.sh
  
  # runs kept out of sign-off for their length, run by make bench-long-gap
 diff -ruN a/tb/yildun_scoreboard.sv b/tb/yildun_scoreboard.sv
---- a/tb/yildun_scoreboard.sv	2026-12-25 02:02:12.329939600 +0000
-+++ b/tb/yildun_scoreboard.sv	2026-12-25 02:05:36.498959456 +0000
+--- a/tb/yildun_scoreboard.sv	2026-12-25 01:53:06.915351049 +0000
++++ b/tb/yildun_scoreboard.sv	2026-12-25 04:49:35.439930068 +0000
 @@ -18,6 +18,7 @@
    localparam logic [6:0] TABLE_ADDR = 7'h08;
    localparam logic [6:0] TABLE_DATA_LO = 7'h09;
@@ -64,8 +64,8 @@ diff -ruN a/tb/yildun_scoreboard.sv b/tb/yildun_scoreboard.sv
        return rx_phase + real'(2 * g) * rx_period;
      endfunction
 diff -ruN a/tb/yildun_tb.sv b/tb/yildun_tb.sv
---- a/tb/yildun_tb.sv	2026-12-25 02:02:12.330075889 +0000
-+++ b/tb/yildun_tb.sv	2026-12-25 02:05:38.858793047 +0000
+--- a/tb/yildun_tb.sv	2026-12-25 01:53:06.915561907 +0000
++++ b/tb/yildun_tb.sv	2026-12-25 04:49:35.440968335 +0000
 @@ -1638,6 +1638,7 @@
    endtask
  
@@ -84,8 +84,8 @@ diff -ruN a/tb/yildun_tb.sv b/tb/yildun_tb.sv
          $display("BENCH ERROR: unknown test %s", test_name);
 diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 --- a/tb/yildun_tests_error_count.svh	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/yildun_tests_error_count.svh	2026-12-25 02:46:44.201620597 +0000
-@@ -0,0 +1,901 @@
++++ b/tb/yildun_tests_error_count.svh	2026-12-25 08:41:06.190603473 +0000
+@@ -0,0 +1,990 @@
 +  // error counts, release 1.3
 +
 +  localparam int FLAGGED_SYMBOLS = BLOCK_FLAG_LAST - BLOCK_FLAG_FIRST + 1;
@@ -104,6 +104,7 @@ diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 +  realtime core_edge_last = 0.0;
 +  realtime core_edge_period = 8.447;
 +  int write_latency;
++  int loss_offset;
 +  realtime phase1_reset;
 +  bit blocks_synced;
 +
@@ -489,6 +490,7 @@ diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 +      end
 +      count_reset();
 +    end
++    loss_offset = offset;
 +  endtask
 +
 +  // pauses of 12 to 15 symbols lose symbols while core_clk stands still, whose count only takes the parity
@@ -519,11 +521,70 @@ diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 +    end
 +  endtask
 +
-+  // many short pauses until the field holds at 255, then a write of 1 and one loss more
++  // an ERROR_COUNT write aimed x core_clk cycles after the first loss that follows a pause, with the
++  // field set to a value before it and fifo_overflow cleared. irq places the loss, as in write_at_loss
++  task automatic write_near_loss(int field, logic [31:0] data, int x, output int apart);
++    longint block;
++    int lost;
++    int id;
++    int previous;
++    realtime restart;
++    realtime sck_edge;
++    realtime taken;
++    realtime rose_previous;
++    logic [31:0] value;
++    begin_block(block);
++    spi_write(IRQ_STATUS, 32'h04);
++    irq_cleared(32'h04);
++    if (count_low.field(0) > field) begin
++      value = 32'(count_low.field(0) - field);
++      spi_write(ERROR_COUNT, value);
++      count_subtract(value);
++    end
++    previous = count_low.field(0);
++
++    rose_previous = sb.irq_rise_time;
++    restart = restart_after(block_time(block, 100), SHORT_PAUSE);
++    sck_edge = restart + (real'(loss_offset + x - write_latency) + 0.5) * sb.core_period;
++    id = spi_submit(1'b0, ERROR_COUNT, data, start_for_edge(sck_edge));
++    core_pause(block_time(block, 100), SHORT_PAUSE, restart);
++    sck_edge = write_edge(sck_edge, restart);
++    spi_wait(id, value);
++    count_read(value);
++    end_block(block, lost);
++
++    apart = 99;
++    if (lost > 0 && (sb.irq_rise_time == rose_previous || sb.irq_rise_time < restart)) begin
++      $display("ERROR: irq did not rise after %0d symbols were lost with fifo_overflow cleared and enabled at %0.1f ns", lost, restart);
++      sb.errors++;
++    end else if (lost > 0) begin
++      taken = sb.irq_rise_time - sb.core_period;
++      loss_offset = int'((taken - restart) / sb.core_period);
++      apart = int'((sck_edge - taken) / sb.core_period);
++    end
++
++    // a loss in the write's own cycle counts after the subtraction
++    if (apart > 0 && apart < 11) begin
++      count_events(0, 1, 1);
++      count_subtract(data);
++      count_events(0, lost - 1, lost - 1);
++    end else begin
++      count_subtract(data);
++      count_events(0, lost, lost);
++    end
++    check_count(value, $sformatf("write of %0d to fifo_overflow at %0d, %0d core_clk cycles after the first of %0d losses", data[7:0], previous, apart, lost));
++  endtask
++
++  // many short pauses until the field holds at 255, then writes of 0 around a loss there, a write of 1 and
++  // one loss more, and smaller writes in the cycle of a loss with the field high
 +  task automatic saturate();
 +    longint block;
 +    int lost;
 +    int held;
++    int met;
++    int apart;
++    int high [3] = '{254, 200, 127};
++    int high_data [3] = '{1, 60, 3};
 +    realtime restart;
 +    logic [31:0] value;
 +    held = 0;
@@ -538,6 +599,18 @@ diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 +    end
 +    if (held < 2) begin
 +      $display("BENCH ERROR: fifo_overflow did not reach 255");
++      sb.errors++;
++    end
++
++    // writes of 0 at 255 from a cycle before to a cycle after a loss
++    met = 0;
++    for (int x = -1; x < 2; x++) begin
++      write_near_loss(255, 32'h0, x, apart);
++      met += (apart == 0);
++    end
++    $display("error_count: writes of 0 at 255 in the cycle of a loss %0d of 3 times", met);
++    if (met == 0) begin
++      $display("BENCH ERROR: no write of 0 at 255 took effect in the cycle of a loss");
 +      sb.errors++;
 +    end
 +
@@ -561,11 +634,27 @@ diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 +    begin_block(block);
 +    pauses_in_block(block, 18, 3, 14, SHORT_PAUSE);
 +    count_read(value);
-+    spi_write(ERROR_COUNT, 32'hFF);
 +    end_block(block, lost);
 +    count_events(0, lost, lost);
 +    check_count(value, "ERROR_COUNT held at 255 after more losses");
++
++    // writes smaller than the field, from 254 down to 127, in the cycle of a loss
++    met = 0;
++    foreach (high[i]) begin
++      write_near_loss(high[i], 32'(high_data[i]), 0, apart);
++      met += (apart == 0);
++    end
++    $display("error_count: writes from 254 down to 127 in the cycle of a loss %0d of 3 times", met);
++    if (met == 0) begin
++      $display("BENCH ERROR: no write at 127 or more took effect in the cycle of a loss");
++      sb.errors++;
++    end
++
++    begin_block(block);
++    spi_write(ERROR_COUNT, 32'hFF);
++    end_block(block, lost);
 +    count_subtract(32'hFF);
++    count_events(0, lost, lost);
 +  endtask
 +
 +  // a soft reset asserted a core_clk cycle apart over the first losses after a pause, at its least
@@ -987,8 +1076,9 @@ diff -ruN a/tb/yildun_tests_error_count.svh b/tb/yildun_tests_error_count.svh
 +    error_count_registers();
 +    error_count_events();
 +  endtask
---- a/design.json	2026-12-25 02:02:12.330265400 +0000
-+++ b/design.json	2026-12-25 02:08:28.890419131 +0000
+diff -ruN a/design.json b/design.json
+--- a/design.json	2026-12-25 01:53:06.900891605 +0000
++++ b/design.json	2026-12-25 04:49:35.442766293 +0000
 @@ -79,7 +79,8 @@
      "+test=late",
      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
