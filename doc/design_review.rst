@@ -152,27 +152,27 @@ The ERROR_COUNT change, its specification and the ECO plan were read against the
      - The new flops cannot hang on the register file's clock leaves. The tree clusters 8 sinks a leaf and the kit's fanout limit of 8 binds clock nets, so 32 more flops on one leaf give it up to 40 loads: fanout fails in both modes at every corner, and the frozen register file flops' clock moves
      - serious
      - four new leaf buffers of the register file leaves' own cell, 8 flops each, each hung from a tree net above a register file leaf with room under the limit, so the new leaves sit at the same depth; the new cells are listed under the frozen table's exceptions
-     - check-clock-tree on the ECO's layout, and sign-off's clocks and electrical checks of the ECO (release run)
+     - check-clock-tree on the ECO's layout passed (core_clk skew 0.344 ns at the slow corner, the new flops latest), and the ECO's sign-off passed clocks and had no fanout or capacitance miss (release run at 76ab377)
    * - E2
      - A clear by any write loses events. A read samples between the 8th and 15th spi_sck edge and the clearing write takes effect after its 40th edge and up to 8 core_clk cycles, at least 3.7 us later at 20 MHz, in which about 40 symbols can be lost and cleared unseen. A clear on read breaks the rule that a transaction cut short has no effect
      - serious
      - a write subtracts each written byte from its field, never below 0, and the host writes back what it read
-     - bench run error_count: losses between a read and its write-back survive it
+     - bench run error_count, which passed in the ECO's sign-off: losses between a read and its write-back survive it
    * - E3
      - Resized start cells move. Repair upsizes a start driver of a changed net, the wider cell overlaps its locked neighbour and legalization shifts it, so the frozen table's placement and the cells_moved goal fail on a cell that no exception names
      - serious
      - start cells are dont_touch through repair and locked by name, and repair fails if one moved or changed its cell; fixes use new cells only
-     - the ECO's repair step, and sign-off's frozen check and the cells_moved and cells_resized goals (release run)
+     - the ECO's repair step, and the ECO's sign-off: frozen passed 9 of 9, cells_moved and cells_resized 0 (release run at 76ab377)
    * - E4
      - A bound on rerouted nets from the changed nets alone fails, because the router also moves neighbours and clock trunks, and the count takes every net whose shapes differ
      - serious
      - the changed nets are routed around held special wiring; the bound is the changed, removed and new nets, plus the nets released in later routing passes and those moved by the last cleanup, which the record counts
-     - sign-off's nets_rerouted goal (release run)
+     - sign-off's nets_rerouted goal, 3,377 against a bound of 3,652 (release run at 76ab377)
    * - E5
      - Recording the frozen run voids the comparison with release 1.2: with --record the record check does not apply and release 1.2's rows are overwritten
      - moderate
      - make signoff never records the frozen run, which must pass its record check against release 1.2's rows; only the ECO's run records
-     - the frozen run of make signoff, record check
+     - the frozen run of the release 1.3 run, whose record check passed 17 of 17 against release 1.2's rows
    * - E6
      - The reset tests skip the new crossings: the count takes the overflow toggle from rx_clk and the subtracting write from the SPI side
      - moderate
@@ -182,7 +182,7 @@ The ERROR_COUNT change, its specification and the ECO plan were read against the
      - CI would not cover the patched RTL: a run of lock, design and bench alone leaves its coverage to make signoff
      - minor
      - CI runs the ECO's configuration with lock, design, bench and coverage beside the frozen one; its mutants run in make signoff
-     - make test (lane eco-bench)
+     - make test (lane eco-bench), which passed in CI on a clean clone
    * - E8
      - ERROR_COUNT and IRQ_STATUS cannot be read in one frame, since a frame carries one command and extra clocks are ignored
      - minor
@@ -192,27 +192,27 @@ The ERROR_COUNT change, its specification and the ECO plan were read against the
      - The subtracting path missed the 8.0 ns limit on writes from the SPI side: at placement the write data passed a subtractor, a compare with 255, an increment and a mux in series, -0.099 ns at the slow corner
      - serious
      - the register forms the sums with and without the event beside each other from the count, so the write data meets one subtractor and a mux; the function is unchanged (all 262,144 cases of count, byte, event and write compared)
-     - sign-off slack of the ECO, func at the slow corner (release run)
+     - sign-off slack of the ECO passed 36 of 36 (release run at 76ab377), after a timing repair on sign-off's parasitics; the first ECO sign-off on the flow's nominal extraction had failed by 0.182 ns
    * - E10
      - Two start cells moved in repair, by 2.40 and 0.48 um, after repair swapped their input pins, and no exception names them
      - moderate
      - pin swapping off, start cells locked by name, and a check in the repair step that no start cell moved or changed its cell
-     - the ECO's repair step, and sign-off's frozen placement check (release run)
+     - the ECO's repair step, and the ECO's sign-off frozen placement check, which passed
    * - E11
      - The nearest register file link lay in chain 1, which grew from 1,724 to 1,756 flops, longer than chain 0's 1,754, so a tester program for release 1.2 would shift chain 1 two bits short
      - moderate
      - the new flops join chain 3, the shortest, which grows from 1,574 to 1,606, so the longest chain keeps 1,754
-     - check-scan on the ECO's final netlist (make eco-checks)
+     - check-scan on the ECO's final netlist passed with chains of 1,754, 1,724, 1,685 and 1,606 shift cycles
    * - E12
      - Released nets included 55 clock leaf nets, so the tree would be rerouted in part
      - moderate
      - clock nets are never released
-     - the release run's count of released nets, check-clock-tree on the ECO's layout
+     - the release run: no clock net of release 1.2 released or moved
    * - E13
      - The routing loop stopped early: a pass whose only news was an antenna net looked like a pass that released nothing, and each pass found one more antenna net
      - moderate
      - the stop test compares the lists before the pass's additions, and the antenna nets of the last pass get their diodes in the cleanup
-     - make eco-layout reaching the final layout with no marker
+     - the release run: two passes, the cleanup and the timing repair ended with no violation
    * - E14
      - A write-back loses events once the field saturates: a field read at 250 with ten losses before the write-back of 250 leaves 5
      - minor

@@ -3,6 +3,62 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes release 1.3's views from the ECO's layout, with the same ports. It needs the ECO sign-off's report, which the run of release 1.3 had not finished when this document was written, so the views described under Hand-off views are still release 1.2's. Every figure of this document is release 1.2's unless it is marked as release 1.3's.
+
+For test, the 32 new flops are scan flops in chain 3, which grows from 1,574 to 1,606 flops. The other chains keep their lengths, so the longest chain is still chain 0 with 1,754 flops, and a tester program for release 1.2 must lengthen chain 3's load and unload by 32 cycles. Chain 3's order changes at the new flops, which sit between u_tx_port.g_half[1].u_give.src_toggle and u_tx_port.first_half.
+
+The change is an all-layer change on a frozen placement, not a metal-only one. Release 1.2's base has no spare cells, so the new gates take free sites and every mask from the front-end layers up is new, although no cell of release 1.2 moved or changed. A metal-only change would need spare cells in the base, and this one needs about 1,300 gates and 32 flops, far beyond any spare set that the 52% core can hold (plan, section Metal-only changes).
+
+The run of release 1.3 (commit 76ab377) gave these figures for the ECO's layout, beside release 1.2's. Its DRC check with the kit's whole deck had not ended when they were taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.2
+   * - setup slack, func at the slow corner
+     - +0.138 ns
+     - +0.713 ns
+   * - setup slack over both modes
+     - +0.138 ns
+     - +0.280 ns
+   * - hold slack
+     - +0.087 ns
+     - +0.087 ns
+   * - core_clk insertion from the port, slow corner
+     - 2.842 ns, latest at a new ERROR_COUNT flop
+     - 2.728 ns
+   * - core_clk skew, slow corner
+     - 0.344 ns (scan_clk 0.389 ns)
+     - 0.253 ns (scan_clk 0.260 ns)
+   * - clock-path transition
+     - 0.531 ns at the core_clk pad pin
+     - the same
+   * - data transition inside the pad ring
+     - under 0.85 ns in both modes at every corner
+     - the same
+   * - longest wire reach
+     - 481 um
+     - 469 um
+   * - final utilization of the core
+     - 53.17%
+     - 52.91%
+   * - workload power, typical corner
+     - the power check passed; its figure comes with the sign-off report
+     - 26.1 mW
+   * - static IR drop
+     - the IR check passed; its figure comes with the sign-off report
+     - 0.20%
+   * - worst DC electromigration
+     - 26.9% of the limit, a Metal1 rail
+     - the same
+
+The ECO's insertion and skew come from ``make eco-checks``, which holds its new sinks to the same limits as every other sink. The new leaves hang one level below the tree nets that feed the register file's leaves, and the new flops are the latest sinks at every corner, 0.1 ns later than release 1.2's latest. Board timing, the pins' budgets and the integrator's constraints are unchanged.
+
 Supplies
 --------
 

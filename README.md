@@ -4,63 +4,68 @@ Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbol
 
 <img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey" width="400">
 
-The picture is drawn from the GDS of the release 1.2 run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey.
+The picture is drawn from the GDS of the release 1.2 run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey. Release 1.3's layout differs from it only inside the core, beside the register file.
 
 ## Status
 
-The chip is **not signed off**. Release 1.2 is commit `76bdcbd`. Its whole run, `make signoff SIGNOFF_FLAGS=--record` from a clean checkout with an empty build folder, ended **SIGNOFF OPEN**: 27 checks passed in both modes (`func`, `shift`) at every corner, the DRC check ran the kit's whole deck with its extra rules and found no marker, and two checks stayed open on items of the pending list, both faults of the check ([runs/release-76bdcbd.rst](runs/release-76bdcbd.rst)). Of the project's checks, which `make signoff` runs after the verdict, only `check-utilization-final` failed, and it is listed. `make handoff` on the same build wrote the hand-off views, which read back the sign-off slack to 0.0 ps ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another. Later commits change documents only.
+The chip is **not signed off**. Release 1.3 is release 1.2 with the ERROR_COUNT register, made as an ECO on release 1.2's final database. Its commit is `76ab377`. Release 1.2 (commit `76bdcbd`) is the frozen design: its sources, constraints and flow scripts are unchanged, and the ECO lives in `eco/` as patches and scripts ([doc/plan.rst](doc/plan.rst), section The ERROR_COUNT change).
 
-Release 1.2 states design-rule limits in both modes' constraints (data transition 0.85 ns, clock-path transition 0.55 ns, fanout 8), builds the tree to a 0.15 ns aim, splits long wires at every repair and last in the ECO, holds Metal5 over the SRAMs back in global routing, shares tie cells among the SRAMs' constant pins, and adds three project checks: a capture cycle in test mode, the data slew limit inside the pad ring, and the 500 um wire reach ([runs/design-rules.rst](runs/design-rules.rst)). Skew is held to one definition, given in [doc/plan.rst](doc/plan.rst), which also explains the sign-off command's recorded clock_skew_ns.
+The release run built both designs from a clean checkout with an empty build folder, in the steps of `make signoff` ([runs/release-76ab377.rst](runs/release-76ab377.rst)):
 
-Open items, each in `signoff/pending`:
+- The frozen rebuild of release 1.2 ended **SIGNOFF OPEN yildun: 28 passed; open: routing, electrical**, and its record check passed against release 1.2's recorded rows, so the rebuild equals release 1.2. Its layout DEF is identical to release 1.2's.
+- The ECO's own sign-off had **no verdict yet when this commit landed**: every check had finished but drc, goals and record. 26 checks passed, among them frozen, equiv, rtl, slack, clocks, lvs, gatesim, bench, coverage and mutants. routing and electrical are open on the same faults of the check as release 1.2, and no other pin is over a limit. The kit's whole DRC deck was still running after 62 minutes. Its ECO rows are therefore not yet recorded in `runs/signoff.csv`. It ran with the same locked limits, a frozen table that holds ports, pins, pin order, outline, placement and clock tree of release 1.2 and its TopMetal1 and TopMetal2, and the ECO's own goals.
+- The project's checks ran on both layouts (`make checks`, `make eco-checks`), and each check's own failing case failed as required. Every check passed except check-utilization-final, which is listed. The checks included scan shift with chain 3 at 1,606 flops, the capture cycle against the patched synthesis (25,688 bits compared), the comparison of every held net's wires, and the bench at 16, 20 and 24 lanes on the patched sources.
+
+`make handoff`, which writes the views of the ECO's layout, needs the ECO sign-off's report and was not run. The hand-off views of record are still release 1.2's ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another.
+
+Open items, each in `signoff/pending`, for both designs unless noted:
 
 - `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
 - `electrical:slew/MODE/CORNER`, six items, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
-- `utilization_final`: the final layout holds 52.91% of the frozen square core, over the 52.0% that `make check-utilization-final` holds it to. The placed design holds 51.82% and passes `make check-utilization`. The clock tree, hold buffers and repair after placement add 37,380 um2, and 65% of the hold buffers sit at SRAM inputs ([runs/area-recovery.rst](runs/area-recovery.rst)).
-- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `73368f6` with the release's RTL and bench. Survivor 28 makes a FILTER write take effect up to two cycles early, inside the 8 cycles that the interface allows, and the other four take away resets that no pad can show ([runs/mutants.rst](runs/mutants.rst)). The default draw of the release run catches 28 of 30 and 19 of 20 in control logic.
+- `utilization_final`: the final layout holds 53.17% of the frozen square core in release 1.3 and 52.91% in release 1.2, over the 52.0% that `make check-utilization-final` holds it to. The placed design of release 1.2 holds 51.82% and passes `make check-utilization` ([runs/area-recovery.rst](runs/area-recovery.rst)).
+- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, on commit `73368f6` with release 1.2's RTL and bench ([runs/mutants.rst](runs/mutants.rst)). The default draw catches 26 of 30 (18 of 20 in control logic) in release 1.3 and 28 of 30 in release 1.2.
 
-Not analysed or not delivered: coupling from Metal5 into the SRAM arrays (the bus plan reports 278 um of the write span and 706 um of the capture-to-tap-select span inside SRAM outlines), an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the 346 flops that SRAM reads feed), and a full proof of register mapping for 96 of 22,297 compare points, which rest on random cycles.
+Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), a full proof of register mapping for some compare points, which rest on random cycles, and a bench case that drives a write-back of ERROR_COUNT across saturation. The 680 DRC markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
-The 680 DRC markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells. The sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
+The ECO is an all-layer change on a frozen placement: no cell of release 1.2 moved or changed its cell, 706 gates of the old read path were removed, and every new gate took free sites, so every mask is new. A metal-only change would need spare cells in the base (plan, section Metal-only changes). Its path from release 1.2's final database to GDS took 1,617 s, against 908 s for the whole layout of release 1.2 from an empty build, because every held-net routing pass routes in a session of its own.
 
-Release 1.1, the previous release, is commit `82ad5d8`. Its whole run ended SIGNOFF OPEN with the routing item alone open, with no design-rule limit in its constraints, and with the final layout at 53.28% ([runs/release-82ad5d8.rst](runs/release-82ad5d8.rst)). Release 1.0 is commit `ff32a1e`. All releases were made with their open items, not signed off.
-
-RTL was frozen at commit `fa6505a`. Four RTL changes followed, each with the failing check that asked for it: late_estimate before the next sequence is detected, a segment started during a tx reset, the order of the halves after tx_clk stops, and the tracker's rotation after a gap between groups.
+Release 1.1 is commit `82ad5d8` and release 1.0 commit `ff32a1e`. All releases were made with their open items, not signed off. RTL was frozen at commit `fa6505a`; four RTL changes followed before release 1.1, each with the failing check that asked for it, and the ERROR_COUNT change is the only one since, as a patch.
 
 ## Targets and results
 
-Figures are from the release 1.2 run at commit `76bdcbd` (`make signoff SIGNOFF_FLAGS=--record`, figures in `runs/signoff.csv`), with release 1.1 (`82ad5d8`) beside them. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377` (recorded in `runs/signoff.csv` under `yildun-eco`) and the frozen rebuild beside it, whose figures equal release 1.2's (`76bdcbd`, recorded under `yildun`). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
-| target | limit | release 1.2 | release 1.1 | from |
+| target | limit | release 1.3 (ECO) | release 1.2 | from |
 |---|---|---|---|---|
-| core clock, func | 8.447 ns | setup slack +0.713 ns (slow), hold slack +0.087 ns (fast) | +0.365 ns, +0.110 ns | sign-off slack |
-| shift and capture, 25 MHz | 40 ns | setup slack +0.280 ns (scan_en into spi_miso, fast), hold +0.087 ns | +0.174 ns, +0.110 ns | sign-off slack |
+| core clock, func | 8.447 ns | setup slack +0.138 ns (slow), hold +0.087 ns (fast) | +0.713 ns, +0.087 ns | sign-off slack |
+| shift and capture, 25 MHz | 40 ns | setup slack +0.298 ns (fast), hold +0.087 ns | +0.280 ns, +0.087 ns | sign-off slack |
+| writes from the SPI side into the core | 8.0 ns | met | met | sign-off slack |
 | estimate latency | 27,456 cycles | 25,399 cycles | same | bench `+test=workload` |
 | sample-buffer read address to lane window | 4 cycles | 4 on every sample, RTL and final netlist | same | `make check-latency`, `make check-latency-netlist` |
 | estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap, RTL and final netlist | same | same |
-| core_clk insertion from the pad | 3.5 ns | 2.728 ns slow, 1.722 typical, 1.155 fast, counted from the core_clk port | 2.745 ns slow | `make check-clock-tree` on the run's parasitics |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.253 ns slow, 0.097 ns fast (scan_clk 0.260, 0.163) | 0.304 ns slow (scan_clk 0.440) | same |
-| skew of rx_clk, tx_clk, spi_sck | 0.7 ns, held by the project | 0.131, 0.047, 0.181 ns slow | not measured | same |
-| clock-path transition | 0.55 ns | 0.531 ns at the core_clk pad pin, below 0.35 ns inside the pads | no limit | same |
-| data transition inside the pad ring | 0.85 ns | met in both modes at every corner; worst of the long buses 0.738 ns | no limit; 1.220 ns | `make check-data-slew`, `make bus-plan` |
-| wire reach from a driver to a sink | 500 um | 469 um | 1,280 um, 13 nets over | `make check-wire-reach` |
-| port budgets, skew at port registers | the specification's | met | met | sign-off sdc, clocks |
-| power of the workload | none set | 26.1 mW at the typical corner | 27.5 mW | sign-off power |
-| static IR drop per rail | 3% | 0.20% (2.43 mV) | 0.20% (2.37 mV) | sign-off ir |
-| DC electromigration | technology LEF | worst 26.9% of its limit, a Metal1 rail | 14.9% | `make check-em` |
-| square core at 52%, fixed at RTL freeze | 52% | 51.82% placed, 52.91% final | 51.99% placed, 53.28% final | `make check-utilization`, `make check-utilization-final` |
-| die area | 6,604,900 um2 | 6,604,900 um2 (2,570 um square) | same | sign-off goals |
-| logic cells | about 30,000 | 35,302 at 12 lanes, the count nearest the estimate | same | sign-off size, [runs/lanes.rst](runs/lanes.rst) |
-| DRC | none | none with the kit's whole deck, extra rules included (680 markers where the kit's bond pads meet their I/O cells not counted) | same | sign-off drc |
+| core_clk insertion from the port | 3.5 ns | 2.842 ns slow, 1.797 typical, 1.190 fast | 2.728 ns slow | `make check-clock-tree` on the run's parasitics |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.344 ns slow (scan_clk 0.389) | 0.253 ns slow (scan_clk 0.260) | same |
+| clock-path transition | 0.55 ns | 0.531 ns at the core_clk pad pin | same | same |
+| data transition inside the pad ring | 0.85 ns | met in both modes at every corner | same | `make check-data-slew` |
+| wire reach from a driver to a sink | 500 um | 481 um | 469 um | `make check-wire-reach` |
+| DC electromigration | technology LEF | worst 26.9% of its limit, a Metal1 rail | same | `make check-em` |
+| square core at 52%, fixed at RTL freeze | 52% | 53.17% final | 51.82% placed, 52.91% final | `make check-utilization-final` |
+| ECO: start cells moved, resized | 0 | 0 moved, 0 resized | not applicable | sign-off frozen, goals |
+| ECO: cells added, removed | 1,978, 706 | 1,492 added, 706 removed | not applicable | same |
+| ECO: nets rerouted | 3,652 | 3,377 | not applicable | same |
+| DRC | none | not finished at landing | none with the kit's whole deck | sign-off drc |
 | LVS | clean | clean, 27 of 27 | same | sign-off lvs |
-| equivalence and register mapping | proved | passed; register mapping rests on random simulation for 96 of 22,297 compare points | passed, 97 points | sign-off equiv, rtl |
-| gate-level simulation | passes | 22 of 22 | same | sign-off gatesim |
-| coverage | 90% lines and branches | 98.8% lines, 97.2% branches | same | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same | sign-off mutants |
-| scan shift through four chains | every bit out after the chain's length | passes, 1,754, 1,724, 1,685 and 1,574 shift cycles | passes | `make check-scan` |
-| capture cycle in test mode | every captured bit as the netlist before scan | 25,560 bits compared over 4 patterns, 1,384 fed by SRAM reads masked | not simulated | `make check-scan-capture` |
+| equivalence and register mapping | proved | passed; register mapping rests on random simulation for 95 of 22,393 compare points | passed, 96 of 22,297 | sign-off equiv, rtl |
+| gate-level simulation | passes | 24 of 24 | 22 of 22 | sign-off gatesim |
+| coverage | 90% lines and branches | passed | 98.8% lines, 97.2% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; the two survivors in the new logic got tests after the run | 28 of 30, 19 of 20 | sign-off mutants |
+| scan shift through four chains | every bit out after the chain's length | 1,754, 1,724, 1,685 and 1,606 shift cycles | 1,754, 1,724, 1,685 and 1,574 | `make check-scan` |
+| capture cycle in test mode | every captured bit as the netlist before scan | 25,688 bits compared, 1,384 masked | 25,560, 1,384 | `make check-scan-capture` |
 | no control output unknown after reset | none | none in four states | same | `make check-xstate` |
 | every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | same | `make check-lanes` |
+
+Release 1.2's power is 26.1 mW on the workload at the typical corner and its IR drop 0.20%. The ECO's power and IR checks passed, and their figures come with its report.
+
 
 ## Building
 
@@ -68,13 +73,14 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, beside synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, the ECO's bench and coverage on its patched copy, beside synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the bench runs on the RTL |
+| `make eco-source`, `make eco-bench`, `make eco-layout` | the patched copy of the sources, its bench and coverage, and the ECO's layout from release 1.2's final database |
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
-| `make signoff` | the routed layout's parasitics, the ECO stage, the GDS with seal ring and fill, the whole sign-off run and the project's own checks, and fails if any of them fails; `SIGNOFF_FLAGS=--record` records its figures. From a clean checkout it takes about 2 h 25 min on 8 threads, 108 minutes of it the sign-off run with the kit's whole DRC deck |
-| `make checks` | the project's own checks, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization of the placed and the final layout, electromigration, signal layers, wire reach, the bench at 16 to 24 lanes |
-| `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
+| `make signoff` | release 1.2's layout rebuilt with its routed parasitics for the flow's last repair, the ECO's layout built on it, and both sign-off runs side by side, release 1.2's compared with its recorded rows and the ECO's recorded with `SIGNOFF_FLAGS=--record`; then the project's checks on both; fails if any of them fails. `make signoff-release` and `make eco-signoff` run one side |
+| `make checks`, `make eco-checks` | the project's own checks on release 1.2's layout and on the ECO's, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization, electromigration, signal layers, wire reach, the bench at 16 to 24 lanes; the ECO's also compare every held net's wires |
+| `make handoff` | the hand-off views of the ECO's final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
 | `make hold-by-sink` | hold buffers of the final layout by the pin where each chain of them ends |
 | `make bus-plan`, `make density-windows`, `make layout-image` | the bus plan's figures, the metal coverage of every density window, and the picture above, from the final layout |
