@@ -33,7 +33,7 @@ Release 1.1 is commit `82ad5d8` and release 1.0 commit `ff32a1e`. All releases w
 
 ## Targets and results
 
-Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377` (recorded in `runs/signoff.csv` under `yildun-eco`) and the frozen rebuild beside it, whose figures equal release 1.2's (`76bdcbd`, recorded under `yildun`). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377`, whose rows are not yet recorded since its DRC had not ended, and the frozen rebuild beside it, whose figures equal release 1.2's (`76bdcbd`, recorded under `yildun`). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
 | target | limit | release 1.3 (ECO) | release 1.2 | from |
 |---|---|---|---|---|
