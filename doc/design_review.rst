@@ -152,7 +152,7 @@ The ERROR_COUNT change, its specification and the ECO plan were read against the
      - The new flops cannot hang on the register file's clock leaves. The tree clusters 8 sinks a leaf and the kit's fanout limit of 8 binds clock nets, so 32 more flops on one leaf give it up to 40 loads: fanout fails in both modes at every corner, and the frozen register file flops' clock moves
      - serious
      - four new leaf buffers of the register file leaves' own cell, 8 flops each, each hung from a tree net above a register file leaf with room under the limit, so the new leaves sit at the same depth; the new cells are listed under the frozen table's exceptions
-     - check-clock-tree on the ECO's layout passed (core_clk skew 0.344 ns at the slow corner, the new flops latest), and the ECO's sign-off passed clocks and had no fanout or capacitance miss (release run at 76ab377)
+     - check-clock-tree on the ECO's layout passed (core_clk skew 0.344 ns at the slow corner, the new flops latest), and the ECO's sign-off had no fanout or capacitance miss; its clocks check failed on one new leaf's slew, 160.49 ps against 150 ps at the typical corner, which is listed (release run at 76ab377)
    * - E2
      - A clear by any write loses events. A read samples between the 8th and 15th spi_sck edge and the clearing write takes effect after its 40th edge and up to 8 core_clk cycles, at least 3.7 us later at 20 MHz, in which about 40 symbols can be lost and cleared unseen. A clear on read breaks the rule that a transaction cut short has no effect
      - serious

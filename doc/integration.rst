@@ -6,13 +6,13 @@ Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad 
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes release 1.3's views from the ECO's layout, with the same ports. It needs the ECO sign-off's report, which the run of release 1.3 had not finished when this document was written, so the views described under Hand-off views are still release 1.2's. Every figure of this document is release 1.2's unless it is marked as release 1.3's.
+Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes release 1.3's views from the ECO's layout, with the same ports. It was not run on release 1.3 before this document was written, so the views described under Hand-off views are still release 1.2's. Every figure of this document is release 1.2's unless it is marked as release 1.3's.
 
 For test, the 32 new flops are scan flops in chain 3, which grows from 1,574 to 1,606 flops. The other chains keep their lengths, so the longest chain is still chain 0 with 1,754 flops, and a tester program for release 1.2 must lengthen chain 3's load and unload by 32 cycles. Chain 3's order changes at the new flops, which sit between u_tx_port.g_half[1].u_give.src_toggle and u_tx_port.first_half.
 
 The change is an all-layer change on a frozen placement, not a metal-only one. Release 1.2's base has no spare cells, so the new gates take free sites and every mask from the front-end layers up is new, although no cell of release 1.2 moved or changed. A metal-only change would need spare cells in the base, and this one needs about 1,300 gates and 32 flops, far beyond any spare set that the 52% core can hold (plan, section Metal-only changes).
 
-The run of release 1.3 (commit 76ab377) gave these figures for the ECO's layout, beside release 1.2's. Its DRC check with the kit's whole deck had not ended when they were taken.
+The run of release 1.3 (commit 76ab377) gave these figures for the ECO's layout, beside release 1.2's. Its DRC check with the kit's whole deck found no marker, and its sign-off failed only the clock slew bar of 150 ps at the typical corner on one new leaf (160.49 ps), which is listed.
 
 .. list-table::
    :header-rows: 1
@@ -48,10 +48,10 @@ The run of release 1.3 (commit 76ab377) gave these figures for the ECO's layout,
      - 53.17%
      - 52.91%
    * - workload power, typical corner
-     - the power check passed; its figure comes with the sign-off report
+     - 26.4 mW
      - 26.1 mW
    * - static IR drop
-     - the IR check passed; its figure comes with the sign-off report
+     - 0.20% (2.45 mV)
      - 0.20%
    * - worst DC electromigration
      - 26.9% of the limit, a Metal1 rail

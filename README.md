@@ -13,13 +13,14 @@ The chip is **not signed off**. Release 1.3 is release 1.2 with the ERROR_COUNT 
 The release run built both designs from a clean checkout with an empty build folder, in the steps of `make signoff` ([runs/release-76ab377.rst](runs/release-76ab377.rst)):
 
 - The frozen rebuild of release 1.2 ended **SIGNOFF OPEN yildun: 28 passed; open: routing, electrical**, and its record check passed against release 1.2's recorded rows, so the rebuild equals release 1.2. Its layout DEF is identical to release 1.2's.
-- The ECO's own sign-off had **no verdict yet when this commit landed**: every check had finished but drc, goals and record. 26 checks passed, among them frozen, equiv, rtl, slack, clocks, lvs, gatesim, bench, coverage and mutants. routing and electrical are open on the same faults of the check as release 1.2, and no other pin is over a limit. The kit's whole DRC deck was still running after 62 minutes. Its ECO rows are therefore not yet recorded in `runs/signoff.csv`. It ran with the same locked limits, a frozen table that holds ports, pins, pin order, outline, placement and clock tree of release 1.2 and its TopMetal1 and TopMetal2, and the ECO's own goals.
+- The ECO's own sign-off ended **SIGNOFF FAIL yildun-eco: 27 passed; failed: clocks; open: routing, electrical**, and recorded its rows in `runs/signoff.csv`. Among the passes are frozen (9 of 9), goals (7 of 7: 1,492 cells added, 706 removed, none moved or resized, 3,377 nets rerouted), equiv, rtl, slack, drc with the kit's whole deck (0 markers), lvs, gatesim, bench, coverage and mutants. routing and electrical are open on release 1.2's faults of the check. **clocks failed**: one of the four new clock leaves reaches 160.49 ps of slew at the typical corner against the check's 150 ps, because its buffer, the register file leaves' own sg13g2_buf_2, drives 8 flops that legalization spread up to 120 um apart. It is listed in `signoff/pending` as a miss of the ECO, so release 1.3 ends no better than release 1.2 on this item.
 - The project's checks ran on both layouts (`make checks`, `make eco-checks`), and each check's own failing case failed as required. Every check passed except check-utilization-final, which is listed. The checks included scan shift with chain 3 at 1,606 flops, the capture cycle against the patched synthesis (25,688 bits compared), the comparison of every held net's wires, and the bench at 16, 20 and 24 lanes on the patched sources.
 
-`make handoff`, which writes the views of the ECO's layout, needs the ECO sign-off's report and was not run. The hand-off views of record are still release 1.2's ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another.
+`make handoff`, which writes the views of the ECO's layout, was not run before this landing. The hand-off views of record are still release 1.2's ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another.
 
 Open items, each in `signoff/pending`, for both designs unless noted:
 
+- `yildun-eco:clocks:slew/func/typ_1p20V_25C` and its shift twin: the new clock leaf described above, 160.49 ps against 150 ps at the typical corner. A stronger leaf buffer or a tighter group of flops is the fix, not yet run.
 - `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
 - `electrical:slew/MODE/CORNER`, six items, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
 - `utilization_final`: the final layout holds 53.17% of the frozen square core in release 1.3 and 52.91% in release 1.2, over the 52.0% that `make check-utilization-final` holds it to. The placed design of release 1.2 holds 51.82% and passes `make check-utilization` ([runs/area-recovery.rst](runs/area-recovery.rst)).
@@ -33,7 +34,7 @@ Release 1.1 is commit `82ad5d8` and release 1.0 commit `ff32a1e`. All releases w
 
 ## Targets and results
 
-Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377`, whose rows are not yet recorded since its DRC had not ended, and the frozen rebuild beside it, whose figures equal release 1.2's (`76bdcbd`, recorded under `yildun`). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377`, recorded in `runs/signoff.csv` under `yildun-eco`, and the frozen rebuild beside it, whose figures equal release 1.2's (`76bdcbd`, recorded under `yildun`). Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
 | target | limit | release 1.3 (ECO) | release 1.2 | from |
 |---|---|---|---|---|
@@ -46,6 +47,7 @@ Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377`, wh
 | core_clk insertion from the port | 3.5 ns | 2.842 ns slow, 1.797 typical, 1.190 fast | 2.728 ns slow | `make check-clock-tree` on the run's parasitics |
 | core_clk skew, SRAM clock pins included | 0.7 ns | 0.344 ns slow (scan_clk 0.389) | 0.253 ns slow (scan_clk 0.260) | same |
 | clock-path transition | 0.55 ns | 0.531 ns at the core_clk pad pin | same | same |
+| clock slew at the sinks, sign-off's bar | 150 ps | 160.49 ps at typical on a new leaf, **failed**, listed | 96 ps | sign-off clocks |
 | data transition inside the pad ring | 0.85 ns | met in both modes at every corner | same | `make check-data-slew` |
 | wire reach from a driver to a sink | 500 um | 481 um | 469 um | `make check-wire-reach` |
 | DC electromigration | technology LEF | worst 26.9% of its limit, a Metal1 rail | same | `make check-em` |
@@ -53,7 +55,7 @@ Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377`, wh
 | ECO: start cells moved, resized | 0 | 0 moved, 0 resized | not applicable | sign-off frozen, goals |
 | ECO: cells added, removed | 1,978, 706 | 1,492 added, 706 removed | not applicable | same |
 | ECO: nets rerouted | 3,652 | 3,377 | not applicable | same |
-| DRC | none | not finished at landing | none with the kit's whole deck | sign-off drc |
+| DRC | none | none with the kit's whole deck | same | sign-off drc |
 | LVS | clean | clean, 27 of 27 | same | sign-off lvs |
 | equivalence and register mapping | proved | passed; register mapping rests on random simulation for 95 of 22,393 compare points | passed, 96 of 22,297 | sign-off equiv, rtl |
 | gate-level simulation | passes | 24 of 24 | 22 of 22 | sign-off gatesim |
@@ -64,7 +66,7 @@ Figures are from the release 1.3 run: the ECO's sign-off at commit `76ab377`, wh
 | no control output unknown after reset | none | none in four states | same | `make check-xstate` |
 | every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | same | `make check-lanes` |
 
-Release 1.2's power is 26.1 mW on the workload at the typical corner and its IR drop 0.20%. The ECO's power and IR checks passed, and their figures come with its report.
+Power on the workload at the typical corner is 26.4 mW with the ECO and 26.1 mW in release 1.2; static IR drop is 0.20% in both (2.45 and 2.43 mV).
 
 
 ## Building
