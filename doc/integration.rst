@@ -6,7 +6,7 @@ Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad 
 Release 1.3
 -----------
 
-Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes release 1.3's views from the ECO's layout, with the same ports. It was not run on release 1.3 before this document was written, so the views described under Hand-off views are still release 1.2's. Every figure of this document is release 1.2's unless it is marked as release 1.3's.
+Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes release 1.3's views from the ECO's layout, with the same ports. In the run of release 1.3 it wrote them from the ECO's layout and read back the sign-off slack within its 5 ps tolerance. The detailed read-back figures under Hand-off views are release 1.2's. Every figure of this document is release 1.2's unless it is marked as release 1.3's.
 
 For test, the 32 new flops are scan flops in chain 3, which grows from 1,574 to 1,606 flops. The other chains keep their lengths, so the longest chain is still chain 0 with 1,754 flops, and a tester program for release 1.2 must lengthen chain 3's load and unload by 32 cycles. Chain 3's order changes at the new flops, which sit between u_tx_port.g_half[1].u_give.src_toggle and u_tx_port.first_half.
 

@@ -6,7 +6,7 @@ Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on releas
 - At commit 56821c4, ``make route``, sign-off's parasitics of the routed layout, ``make eco gds`` and ``make signoff-release`` (``signoff run signoff/yildun.toml -j 7``, without ``--record``), 05:11 to 07:10 UTC. Release 1.2's layout from an empty build took 908 s.
 - At commit 2904348 in the same checkout, the ECO's layout from release 1.2's final database, 05:58 to 06:21 UTC (1,406 s). Its sign-off failed setup at the slow corner by 0.182 ns on the count paths, and that run was stopped.
 - At commits fbb28c4 and 76ab377, the timing repair on sign-off's parasitics, then slew repair as well, and the steps after it again (``make eco-gds``), and the ECO's sign-off (``signoff run signoff/yildun-eco.toml -j 12 --record``), 07:33 to 09:20 UTC, its DRC check 6,033 s.
-- ``make checks`` and ``make eco-checks`` on both layouts. ``make handoff`` was not run before the landing.
+- ``make checks`` and ``make eco-checks`` on both layouts, and ``make handoff`` on the ECO's layout at 09:21 UTC, which passed: the views read back the sign-off slack within its 5 ps tolerance, and each damaged copy failed as required.
 
 Commits 56821c4 to 76ab377 change eco/, tools/eco.mk, the ECO's sign-off configuration, the Makefile's ECO targets and documents. Not one file that release 1.2's build reads differs between them (``git diff 56821c4 76ab377`` on rtl, tb, model, constraints, flow, scripts, tools/synth.tcl, tools/tools.mk, design.json, signoff/yildun.toml and the pending list's release rows is empty), so the frozen run stands for commit 76ab377 too. A rebuild of the ECO at 76ab377 in a second folder, from the same release 1.2 database with 8 threads, gave a final DEF identical to the run's, and its whole path from release 1.2's final database to the GDS, the ECO's synthesis and sign-off's parasitics run included, took 1,617 s on the loaded machine.
 

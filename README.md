@@ -16,7 +16,7 @@ The release run built both designs from a clean checkout with an empty build fol
 - The ECO's own sign-off ended **SIGNOFF FAIL yildun-eco: 27 passed; failed: clocks; open: routing, electrical**, and recorded its rows in `runs/signoff.csv`. Among the passes are frozen (9 of 9), goals (7 of 7: 1,492 cells added, 706 removed, none moved or resized, 3,377 nets rerouted), equiv, rtl, slack, drc with the kit's whole deck (0 markers), lvs, gatesim, bench, coverage and mutants. routing and electrical are open on release 1.2's faults of the check. **clocks failed**: one of the four new clock leaves reaches 160.49 ps of slew at the typical corner against the check's 150 ps, because its buffer, the register file leaves' own sg13g2_buf_2, drives 8 flops that legalization spread up to 120 um apart. It is listed in `signoff/pending` as a miss of the ECO, so release 1.3 ends no better than release 1.2 on this item.
 - The project's checks ran on both layouts (`make checks`, `make eco-checks`), and each check's own failing case failed as required. Every check passed except check-utilization-final, which is listed. The checks included scan shift with chain 3 at 1,606 flops, the capture cycle against the patched synthesis (25,688 bits compared), the comparison of every held net's wires, and the bench at 16, 20 and 24 lanes on the patched sources.
 
-`make handoff`, which writes the views of the ECO's layout, was not run before this landing. The hand-off views of record are still release 1.2's ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another.
+`make handoff` on the same build then wrote the views of the ECO's layout, read them back with the sign-off slack within its 5 ps tolerance, and passed its pad table and bonding checks ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another.
 
 Open items, each in `signoff/pending`, for both designs unless noted:
 
