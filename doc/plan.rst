@@ -408,7 +408,11 @@ Placement, clock and scan
 
 Every start cell is locked where it stands, and the fill cells are taken out. Each new cell starts at the mean place of the cells that it connects to and is then legalized into free sites beside the register file and the SPI slave. Legalization keeps a site free on each side of every new cell for its pins' access, and keeps new cells off the held nets' Metal1 wires, which lie over free sites beside the pins that they reach. Both push new cells up to about 130 um from their start.
 
-The tree is not rebuilt. Most of its leaves carry 8 sinks, and the kit's fanout limit of 8 also binds clock nets, so no register file leaf can take another flop. The 32 new flops are split into groups of 8 by place, and each group gets a new leaf buffer of the register file leaves' own cell (sg13g2_buf_2). Each leaf buffer hangs from the nearest tree net above a register file leaf that has room under the fanout limit, so the new flops sit at the same depth of the tree as the register file. ``make eco-checks`` runs the clock tree check on the ECO's layout, which holds the new sinks to the same insertion, skew and slew limits as every other sink.
+The tree is not rebuilt. Most of its leaves carry 8 sinks, and the kit's fanout limit of 8 also binds clock nets, so no register file leaf can take another flop. The new flops therefore get leaves of their own, one for each 8-bit field of ERROR_COUNT. A field's bits share the cone of its adder and saturation logic, so a leaf and its cone sit together. Each field's flops are placed as one group before the rest of the new logic. The group takes the free sites nearest the mean place of its flops within a window that keeps the flops' centres within 33 by 34 um, the median spread of the register file's 161 leaves on release 1.2's layout (``make eco-leaves`` reads the spread of every leaf). The leaf buffer takes the free site nearest the flops' centre. Where the sites beside the cones are full, the window moves outward in rings of 2 um until the group fits, at most 150 um.
+
+Each leaf buffer hangs from the nearest tree net above a register file leaf that has room under the fanout limit, so the new flops sit at the same depth of the tree as the register file. Its cell is the smallest of the tree builder's buffers (sg13g2_buf_2, _4, _8 and _16) whose slew at the flops' clock pins meets the builder's aim of 0.15 ns at the slow corner on the placement's wire estimate, which is the builder's own rule. The register file's leaves got sg13g2_buf_2 by that rule, apart from 8 larger ones. Once placed, the groups and their leaves are held like start cells, locked and dont_touch with their clock nets, since the later repair steps legalize new cells and route their nets again.
+
+``make eco-leaves`` reports every new leaf's slew at each corner and its sinks' insertion beside the register file's leaves, on sign-off's parasitics, and fails when a new leaf is over 0.15 ns at the slow corner. The ECO's timing repair makes the same check at the slow corner on sign-off's parasitics and stops there. ``make eco-checks`` also runs the clock tree check on the ECO's layout, which holds the new sinks to the same insertion, skew and slew limits as every other sink.
 
 The new flops are scan flops. They join chain 3, the shortest, between two of its flops on the core clock's own tree, nearest first, so the chip stays full scan and the longest chain keeps its length. Chain 3 grows from 1,574 to 1,606 flops.
 

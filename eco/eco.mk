@@ -46,7 +46,7 @@ $(call stamp,eco_cones): $(ECO_FLOW_DIR)/0_start.odb $(ECO_FLOW_DIR)/cones.edits
 $(ECO_FLOW_DIR)/1_cones.odb: $(call stamp,eco_cones)
 	ECO_EDITS=$(ECO_FLOW_DIR)/cones.edits $(call eco_step,eco/cones.tcl,cones)
 
-$(call stamp,eco_place): $(ECO_FLOW_DIR)/1_cones.odb eco/place.tcl eco/held.tcl $(BACK_COMMON)
+$(call stamp,eco_place): $(ECO_FLOW_DIR)/1_cones.odb eco/place.tcl eco/held.tcl eco/leaf_clock.tcl $(BACK_COMMON)
 $(ECO_FLOW_DIR)/2_place.odb: $(call stamp,eco_place)
 	$(call eco_step,eco/place.tcl,place)
 
@@ -108,7 +108,7 @@ $(ECO_FLOW_DIR)/4_cleanup.def: $(call stamp,eco_cleanup)
 ECO_ROUTE_PARASITICS = build/signoff/eco_route/parasitics
 $(ECO_ROUTE_PARASITICS)/slow_1p08V_125C.spef: $(ECO_FLOW_DIR)/4_cleanup.def
 	signoff run $(ECO_CONFIG) -D layout=$(ECO_FLOW_DIR)/4_cleanup --only parasitics --out build/signoff/eco_route
-$(call stamp,eco_timing): $(ECO_FLOW_DIR)/4_cleanup.def $(ECO_ROUTE_PARASITICS)/slow_1p08V_125C.spef eco/timing.tcl $(BACK_COMMON)
+$(call stamp,eco_timing): $(ECO_FLOW_DIR)/4_cleanup.def $(ECO_ROUTE_PARASITICS)/slow_1p08V_125C.spef eco/timing.tcl eco/leaf_clock.tcl $(BACK_COMMON)
 $(ECO_FLOW_DIR)/4_timing.def: $(call stamp,eco_timing)
 	ECO_PARASITICS=$(ECO_ROUTE_PARASITICS) $(call eco_step,eco/timing.tcl,timing)
 
@@ -136,7 +136,7 @@ $(ECO_FLOW_DIR)/5_final.v: $(ECO_FLOW_DIR)/5_final.odb scripts/final_netlist.tcl
 # cycle on its final netlist against the patched synthesis, four-state reset, both latencies and the three lane
 # counts on the patched sources, and the clock tree, slew, utilization, current, layers and reach of its layout
 ECO_SIGNOFF_DIR = build/signoff/yildun-eco
-ECO_CHECKS = check-eco-held check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew \
+ECO_CHECKS = check-eco-held eco-leaves check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew \
 	check-utilization-final check-em check-signal-layers check-wire-reach check-lanes
 eco-checks: $(ECO_DIR)/design.json $(ECO_FLOW_DIR)/5_final.v $(ECO_SYNTH_NETLIST)
 	$(MAKE) -k $(ECO_CHECKS) CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
@@ -145,6 +145,23 @@ eco-checks: $(ECO_DIR)/design.json $(ECO_FLOW_DIR)/5_final.v $(ECO_SYNTH_NETLIST
 		CHECK_RTL_DIR=$(ECO_SRC)/rtl CHECK_RTL_FILES="$(ECO_RTL_FILES)" LANES_SCRIPT=$(ECO_SRC)/tb/bench_lanes.sh \
 		BENCH_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["bench"]["files"]))')"
 .PHONY: eco-checks
+
+# each new clock leaf's slew at every corner and its sinks' insertion beside the register file's leaves, on the
+# sign-off run's parasitics of the layout, failing on a new leaf over the tree's aim at the slow corner; once with
+# the first new leaf's buffer weakened, which must fail
+ECO_LEAVES_DB ?= $(ECO_FLOW_DIR)/5_final.def
+ECO_LEAVES_SPEF_DIR ?= $(ECO_SIGNOFF_DIR)/parasitics
+ECO_LEAVES_DIR ?= $(ECO_DIR)/checks
+eco-leaves: $(ECO_LEAVES_DB) eco/leaves.tcl eco/leaf_clock.tcl scripts/timing_session.tcl tests/cases/eco_leaf_weak_buffer.tcl
+	mkdir -p $(ECO_LEAVES_DIR)
+	! CHECK_DB=$(ECO_LEAVES_DB) CHECK_SPEF_DIR=$(ECO_LEAVES_SPEF_DIR) CHECK_EDIT=tests/cases/eco_leaf_weak_buffer.tcl \
+		CHECK_REPORT=$(ECO_LEAVES_DIR)/leaves_case.txt $(call layout_check,eco/leaves.tcl,$(ECO_LEAVES_DIR)/leaves_case.log)
+	grep -q "^FAIL new leaf eco_clknet_leaf_0 sg13g2_buf_1 " $(ECO_LEAVES_DIR)/leaves_case.txt
+	CHECK_DB=$(ECO_LEAVES_DB) CHECK_SPEF_DIR=$(ECO_LEAVES_SPEF_DIR) CHECK_REPORT=$(ECO_LEAVES_DIR)/leaves.txt \
+		$(call layout_check,eco/leaves.tcl,$(ECO_LEAVES_DIR)/leaves.log) \
+		|| { grep -v "^regfile leaf" $(ECO_LEAVES_DIR)/leaves.txt; tail -n 5 $(ECO_LEAVES_DIR)/leaves.log; exit 1; }
+	grep -v "^regfile leaf" $(ECO_LEAVES_DIR)/leaves.txt
+.PHONY: eco-leaves
 
 # the ECO sign-off's list of removed and added cells, written from the ECO's build and committed beside its generator
 eco-except: $(ECO_FLOW_DIR)/2_place.odb eco/frozen_except.py

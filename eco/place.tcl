@@ -79,20 +79,228 @@ set window [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mat
 set lost [read_lost $flow_dir/1_cones.lost.txt]
 set blockages [block_held_metal1 $block $added $window $lost]
 puts "place: [llength $blockages] blockages over held Metal1 wires"
-set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
-detailed_placement
-
-# the new flops on leaves of their own, at most 8 sinks a leaf, hung from the register file's tree nets that have
-# room under the kit's fanout of 8, so that the new leaves sit as deep in the tree as the register file's own
+# each register field's flops as one group around its own clock leaf, since a field's bits share its adder's cone:
+# the group takes the free sites nearest its flops' mean within a window that keeps their centres within the
+# register file leaves' median spread on the frozen layout, and its leaf buffer the free site nearest the flops'
+# centre
+set group_window [list [dbu 33] [dbu 34]]
+set leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set leaf_aim 0.15
 set max_fanout 8
+set rows [$block getRows]
+set site_width [[[lindex $rows 0] getSite] getWidth]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+
+# free sites of the rows that cross a box, a string of 0 and 1 per row, with every placed cell, blockage and
+# padding of a site either side of each new cell counted as taken
+proc site_map {box} {
+    global block rows site_width
+    lassign $box x_min y_min x_max y_max
+    set map [dict create]
+    foreach row $rows {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $y_min || [$row_box yMax] > $y_max || [$row_box xMax] < $x_min || [$row_box xMin] > $x_max} {
+            continue
+        }
+        set origin [lindex [$row getOrigin] 0]
+        set first [expr {max(0, ($x_min - $origin + $site_width - 1) / $site_width)}]
+        set last [expr {min([$row getSiteCount], ($x_max - $origin) / $site_width)}]
+        if {$last <= $first} {
+            continue
+        }
+        dict set map [$row getName],$origin [list $row $origin $first [string repeat 0 [expr {$last - $first}]] [$row_box yMin]]
+    }
+    set taken {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {LOCKED FIRM}} {
+            lappend taken [$inst getBBox] [expr {[$inst getPlacementStatus] eq "FIRM" ? 1 : 0}]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        lappend taken [$blockage getBBox] 0
+    }
+    foreach {item padding} $taken {
+        dict for {key entry} $map {
+            lassign $entry row origin first sites y
+            if {[$item yMax] <= $y || [$item yMin] >= $y + $::row_height} {
+                continue
+            }
+            set from [expr {max(0, ([$item xMin] - $origin) / $site_width - $first - $padding)}]
+            set to [expr {min([string length $sites], ([$item xMax] - $origin + $site_width - 1) / $site_width - $first + $padding)}]
+            if {$to > $from} {
+                set sites [string replace $sites $from [expr {$to - 1}] [string repeat 1 [expr {$to - $from}]]]
+                dict set map $key [list $row $origin $first $sites $y]
+            }
+        }
+    }
+    return $map
+}
+
+# slots of a width in sites, with a free site either side, packed along each row of the map inside a box
+proc slots {map box width} {
+    lassign $box x_min y_min x_max y_max
+    set found {}
+    set run [string repeat 0 [expr {$width + 2}]]
+    dict for {key entry} $map {
+        lassign $entry row origin first sites y
+        if {$y < $y_min || $y + $::row_height > $y_max} {
+            continue
+        }
+        set from [expr {max(0, ($x_min - $origin + $::site_width - 1) / $::site_width - $first)}]
+        set to [expr {($x_max - $origin) / $::site_width - $first}]
+        set at [string first $run $sites $from]
+        while {$at >= 0 && $at + $width + 2 <= $to} {
+            lappend found [list [expr {$origin + ($first + $at + 1) * $::site_width}] $y $row]
+            set at [string first $run $sites [expr {$at + $width + 2}]]
+        }
+    }
+    return $found
+}
+
+proc place_at {inst slot map} {
+    lassign $slot x y row
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+}
+
+proc sites_of {master} {
+    expr {([$master getWidth] + $::site_width - 1) / $::site_width}
+}
+
+# more than 8 flops a field are halved along the longer side of their box
+proc split_groups {flops} {
+    if {[llength $flops] <= $::max_fanout} {
+        return [list $flops]
+    }
+    set xs [lmap flop $flops {lindex [dict get $::placed [$flop getName]] 0}]
+    set ys [lmap flop $flops {lindex [dict get $::placed [$flop getName]] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [dict get $::placed [$a getName]] $axis] - [lindex [dict get $::placed [$b getName]] $axis]}
+    }} $axis] $flops]
+    set half [expr {(([llength $sorted] + $::max_fanout - 1) / $::max_fanout + 1) / 2 * $::max_fanout}]
+    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]
+}
+
+set groups [dict create]
+foreach flop $flops {
+    set key [regsub {\\?\[[0-9]+\\?\][^\[]*$} [$flop getName] ""]
+    dict lappend groups $key $flop
+}
+set leaf_buffers {}
+set grouped {}
+set search [dbu 150]
+set step [dbu 2]
+set leaves 0
+dict for {key members} $groups {
+    foreach group [split_groups $members] {
+        lassign [list 0 0] sum_x sum_y
+        foreach flop $group {
+            lassign [dict get $placed [$flop getName]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        lassign $group_window window_width window_height
+        set window_width [expr {$window_width + [tcl::mathfunc::max {*}[lmap flop $group {[$flop getMaster] getWidth}]]}]
+        set window_height [expr {$window_height + $row_height}]
+        set map [site_map [list [expr {$centre_x - $search - $window_width}] [expr {$centre_y - $search - $window_height}] \
+            [expr {$centre_x + $search + $window_width}] [expr {$centre_y + $search + $window_height}]]]
+        set flop_sites [tcl::mathfunc::max {*}[lmap flop $group {sites_of [$flop getMaster]}]]
+        set leaf_sites [sites_of [$db findMaster [lindex $leaf_masters 2]]]
+
+        # the nearest window, by rings of windows around the flops' mean, with room for the group and its leaf
+        set chosen ""
+        set most 0
+        for {set ring 0} {$ring * $step <= $search && $chosen eq ""} {incr ring} {
+            for {set i -$ring} {$i <= $ring && $chosen eq ""} {incr i} {
+                for {set j -$ring} {$j <= $ring && $chosen eq ""} {incr j} {
+                    if {max(abs($i), abs($j)) != $ring} {
+                        continue
+                    }
+                    set x [expr {$centre_x + $i * $step}]
+                    set y [expr {$centre_y + $j * $step}]
+                    set box [list [expr {$x - $window_width / 2}] [expr {$y - $window_height / 2}] \
+                        [expr {$x + $window_width / 2}] [expr {$y + $window_height / 2}]]
+                    set free [slots $map $box $flop_sites]
+                    set most [expr {max($most, [llength $free])}]
+                    if {[llength $free] < [llength $group]} {
+                        continue
+                    }
+                    set free [lsort -integer -command [list apply {{x y a b} {
+                        expr {(abs([lindex $a 0] - $x) + abs([lindex $a 1] - $y)) - (abs([lindex $b 0] - $x) + abs([lindex $b 1] - $y))}
+                    }} $x $y] $free]
+                    set used [lsort -integer -index 1 [lrange $free 0 [expr {[llength $group] - 1}]]]
+                    set leaf_map $map
+                    foreach slot $used {
+                        lassign $slot slot_x slot_y
+                        dict for {row_key entry} $leaf_map {
+                            lassign $entry row origin first sites row_y
+                            if {$row_y == $slot_y && $slot_x >= $origin + $first * $site_width
+                                && $slot_x < $origin + ($first + [string length $sites]) * $site_width} {
+                                set from [expr {($slot_x - $origin) / $site_width - $first - 1}]
+                                set to [expr {min([string length $sites], $from + $flop_sites + 2)}]
+                                set from [expr {max(0, $from)}]
+                                set sites [string replace $sites $from [expr {$to - 1}] [string repeat 1 [expr {$to - $from}]]]
+                                dict set leaf_map $row_key [list $row $origin $first $sites $row_y]
+                            }
+                        }
+                    }
+                    set flops_x [expr {[tcl::mathop::+ {*}[lmap slot $used {lindex $slot 0}]] / [llength $used] + $flop_sites * $site_width / 2}]
+                    set flops_y [expr {[tcl::mathop::+ {*}[lmap slot $used {lindex $slot 1}]] / [llength $used] + $row_height / 2}]
+                    set leaf_slots [slots $leaf_map $box $leaf_sites]
+                    if {![llength $leaf_slots]} {
+                        continue
+                    }
+                    set leaf_slot [lindex [lsort -integer -command [list apply {{x y a b} {
+                        expr {(abs([lindex $a 0] - $x) + abs([lindex $a 1] - $y)) - (abs([lindex $b 0] - $x) + abs([lindex $b 1] - $y))}
+                    }} $flops_x $flops_y] $leaf_slots] 0]
+                    set chosen [list $x $y $used $leaf_slot]
+                }
+            }
+        }
+        if {$chosen eq ""} {
+            error "no window of [join [lmap size $group_window {expr {$size / 1000.0}}] { x }] um between flop centres within [expr {$search / 1000}] um of $key has room for [llength $group] flops and a leaf (at most $most flop slots)"
+        }
+        lassign $chosen x y used leaf_slot
+
+        # flops on the slots nearest the window's centre in the order of their cones, the leaf on the free site
+        # nearest the flops' centre
+        set sorted [lsort -integer -command [list apply {{a b} {
+            expr {[lindex [dict get $::placed [$a getName]] 1] - [lindex [dict get $::placed [$b getName]] 1]}
+        }}] $group]
+        foreach flop $sorted slot $used {
+            place_at $flop $slot $map
+        }
+
+        set buffer [odb::dbInst_create $block [$db findMaster [lindex $leaf_masters 0]] "eco_clkbuf_leaf_$leaves"]
+        set net [odb::dbNet_create $block "eco_clknet_leaf_$leaves"]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach flop $group {
+            [$flop findITerm CLK] connect $net
+        }
+        place_at $buffer $leaf_slot $map
+        lappend leaf_buffers $buffer
+        lappend grouped {*}$group $buffer
+        lappend added $buffer
+        puts [format "place: leaf eco_clkbuf_leaf_%d for %s, %d flops in a window at %.1f %.1f um, %.1f um from their mean" \
+            $leaves $key [llength $group] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+            [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / 1000.0}]]
+        incr leaves
+    }
+}
+
+# each leaf hangs from the register file's tree net with room under the kit's fanout of 8 nearest to it, so that
+# the new leaves sit as deep in the tree as the register file's own
 set parents [dict create]
-set leaf_master ""
 foreach inst [$block getInsts] {
     if {![string match u_regfile.* [$inst getName]] || [$inst findITerm CLK] eq "NULL" || $inst in $added} {
         continue
     }
     set leaf [[[[$inst findITerm CLK] getNet] getFirstOutput] getInst]
-    set leaf_master [[$leaf getMaster] getName]
     set parent [[$leaf findITerm A] getNet]
     set loads [expr {[llength [$parent getITerms]] - 1}]
     if {$loads < $max_fanout} {
@@ -112,27 +320,8 @@ proc net_centre {net} {
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-# groups of at most 8 by halving along the longer side
-proc split_groups {flops} {
-    if {[llength $flops] <= $::max_fanout} {
-        return [list $flops]
-    }
-    set xs [lmap flop $flops {lindex [centre $flop] 0}]
-    set ys [lmap flop $flops {lindex [centre $flop] 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -command [list apply {{axis a b} {
-        expr {[lindex [centre $a] $axis] - [lindex [centre $b] $axis]}
-    }} $axis] $flops]
-    set half [expr {(([llength $sorted] + $::max_fanout - 1) / $::max_fanout + 1) / 2 * $::max_fanout}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]]] [split_groups [lrange $sorted $half end]]
-}
-
-set leaves 0
-foreach group [split_groups $flops] {
-    set xs [lmap flop $group {lindex [centre $flop] 0}]
-    set ys [lmap flop $group {lindex [centre $flop] 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+foreach buffer $leaf_buffers {
+    lassign [centre $buffer] x y
     set best ""
     dict for {name room} $parents {
         if {$room < 1} {
@@ -149,23 +338,44 @@ foreach group [split_groups $flops] {
         error "no tree net has room for another leaf"
     }
     dict incr parents $best -1
-    set buffer [odb::dbInst_create $block [$db findMaster $leaf_master] "eco_clkbuf_leaf_$leaves"]
-    set net [odb::dbNet_create $block "eco_clknet_leaf_$leaves"]
-    $net setSigType CLOCK
-    set parent [$block findNet $best]
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm X] connect $net
-    foreach flop $group {
-        [$flop findITerm CLK] connect $net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set_placement_padding -instances [$buffer getName] -left 1 -right 1
-    lappend added $buffer
-    puts "place: leaf eco_clkbuf_leaf_$leaves ($leaf_master) on $best with [llength $group] flops, [format %.0f [expr {$best_distance / 1000.0}]] um from its net's centre"
-    incr leaves
+    [$buffer findITerm A] connect [$block findNet $best]
+    puts [format "place: %s on %s, %.0f um from its net's centre" [$buffer getName] $best [expr {$best_distance / 1000.0}]]
 }
+
+# each leaf's cell is the smallest of the tree's buffers that meets the tree's aim at the slow corner, as the tree
+# builder sizes its own leaves; the slot has room for the third
+source eco/leaf_clock.tcl
+estimate_parasitics -placement
+foreach buffer $leaf_buffers {
+    set net [[$buffer findITerm X] getNet]
+    foreach master $leaf_masters {
+        $buffer swapMaster [$db findMaster $master]
+        estimate_parasitics -placement
+        set slew [pins_worst_slew [leaf_sink_pins $net] slow_func]
+        if {$slew <= $leaf_aim} {
+            break
+        }
+    }
+    lassign [leaf_spread $net] width height offset
+    puts [format "place: %s %s, estimated clock slew %.3f ns at slow, flops spread %.1f x %.1f um, offset %.1f um" \
+        [$buffer getName] $master $slew $width $height $offset]
+    if {$slew > $leaf_aim} {
+        error "[$buffer getName] misses the tree's aim of $leaf_aim ns with every buffer"
+    }
+}
+
+# the groups stay where they are from here, and the cones take free sites around them
+foreach inst $grouped {
+    $inst setPlacementStatus LOCKED
+}
+set_placement_padding -instances [lmap inst $added {$inst getName}] -left 1 -right 1
 detailed_placement
+foreach inst $grouped {
+    $inst setPlacementStatus PLACED
+}
+set list [open $flow_dir/2_place.grouped.txt w]
+puts $list [join [lmap inst $grouped {$inst getName}] \n]
+close $list
 
 # the new flops join the shortest chain, chain 3, between two of its flops on the core clock's own tree, nearest
 # first from the link's first flop, so that the longest chain keeps its length

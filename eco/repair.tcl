@@ -7,13 +7,18 @@ set_thread_count $threads
 
 set block [ord::get_db_block]
 set added [lmap name [split [string trim [read [open $flow_dir/2_place.added.txt]]] \n] {$block findInst $name}]
+set grouped [dict create]
+foreach name [split [string trim [read [open $flow_dir/2_place.grouped.txt]]] \n] {
+    dict set grouped $name 1
+}
 
 # the start cells are neither moved nor resized, and the nets that the change leaves alone keep their wires,
-# so that repair works with new cells on the changed nets only
+# so that repair works with new cells on the changed nets only. The new flops and leaf buffers, placed as groups
+# around their leaves, are held as start cells from here, with their clock nets
 set changed_nets [dict create]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
             dict set changed_nets [[$iterm getNet] getName] 1
         }
     }
@@ -22,12 +27,12 @@ set held_cells {}
 set held_nets {}
 set start_places [dict create]
 foreach inst [$block getInsts] {
-    if {$inst ni $added} {
+    if {$inst ni $added || [dict exists $grouped [$inst getName]]} {
         dict set start_places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 }
 foreach inst [$block getInsts] {
-    if {$inst ni $added && ![$inst isDoNotTouch]} {
+    if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }

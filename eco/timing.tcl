@@ -67,7 +67,7 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net [$block getNets] {
-    if {![dict exists $ours [$net getName]] && ![$net isDoNotTouch]} {
+    if {(![dict exists $ours [$net getName]] || [$net getSigType] eq "CLOCK") && ![$net isDoNotTouch]} {
         $net setDoNotTouch 1
         lappend held_nets $net
     }
@@ -105,6 +105,19 @@ foreach name [dict keys $before] {
     if {![dict exists $start $name] && [$block findInst $name] eq "NULL"} {
         puts "timing: repair removed $name"
     }
+}
+
+# the new clock leaves against the tree's aim at the slow corner, on sign-off's parasitics, which still hold for
+# their nets since no clock net is repaired or routed again
+source eco/leaf_clock.tcl
+foreach name [dict keys $touched] {
+    if {[[$block findNet $name] getSigType] eq "CLOCK"} {
+        error "repair touched the clock net $name"
+    }
+}
+set over [check_new_leaf_slews $block slow_func 0.15]
+if {$over} {
+    error "$over new clock leaves over the tree's aim of 0.15 ns at the slow corner"
 }
 foreach inst $held_cells {
     $inst setDoNotTouch 0
