@@ -110,14 +110,14 @@ foreach name [dict keys $before] {
 # the new clock leaves against the tree's aim at the slow corner, on sign-off's parasitics, which still hold for
 # their nets since no clock net is repaired or routed again
 source eco/leaf_clock.tcl
+set over [check_new_leaf_slews $block slow_func 0.15]
+if {$over} {
+    error "$over new clock leaves over the tree's aim of 0.15 ns at the slow corner"
+}
 foreach name [dict keys $touched] {
     if {[[$block findNet $name] getSigType] eq "CLOCK"} {
         error "repair touched the clock net $name"
     }
-}
-set over [check_new_leaf_slews $block slow_func 0.15]
-if {$over} {
-    error "$over new clock leaves over the tree's aim of 0.15 ns at the slow corner"
 }
 foreach inst $held_cells {
     $inst setDoNotTouch 0
