@@ -1,7 +1,7 @@
 Whole run of release 1.3 (76ab377)
 ==================================
 
-Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final database. The run built both designs from a clean checkout under /work with an empty build folder, on 8 threads for every layout step, in the steps that ``make signoff`` takes:
+Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final database. The run built both designs from a clean checkout with an empty build folder, on 8 threads for every layout step, in the steps that ``make signoff`` takes:
 
 - At commit 56821c4, ``make route``, sign-off's parasitics of the routed layout, ``make eco gds`` and ``make signoff-release`` (``signoff run signoff/yildun.toml -j 7``, without ``--record``), 05:11 to 07:10 UTC. Release 1.2's layout from an empty build took 908 s.
 - At commit 2904348 in the same checkout, the ECO's layout from release 1.2's final database, 05:58 to 06:21 UTC (1,406 s). Its sign-off failed setup at the slow corner by 0.182 ns on the count paths, and that run was stopped.
