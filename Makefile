@@ -39,16 +39,21 @@ ECO_SIGNOFF_CORES ?= 8
 signoff:
 	mkdir -p build/signoff
 	date +%s > build/signoff/start.txt
+	echo "release layout started $$(date -u +%H:%M:%S)" > build/signoff/times.txt
 	$(MAKE) route
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
 	echo "release layout from an empty build: $$(( $$(date +%s) - $$(cat build/signoff/start.txt) )) s" > build/signoff/layout_times.txt
+	echo "release layout ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	$(MAKE) signoff-release & $(MAKE) eco-signoff & wait
 	cat build/signoff/layout_times.txt
 	tail -n 3 build/signoff/yildun.log build/signoff/yildun-eco.log
+	echo "checks started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	{ $(MAKE) -k checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status; } & \
 	{ $(MAKE) -k eco-checks > build/signoff/eco_checks.log 2>&1; echo $$? > build/signoff/eco_checks.status; } & \
 	wait
+	echo "checks ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	cat build/signoff/times.txt
 	grep -h "^make.*Error" build/signoff/checks.log build/signoff/eco_checks.log || true
 	for part in yildun yildun-eco checks eco_checks; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
 	test "$$(cat build/signoff/yildun.status build/signoff/yildun-eco.status build/signoff/checks.status build/signoff/eco_checks.status | sort -u)" = 0
@@ -56,16 +61,21 @@ signoff:
 # the release's sign-off on its rebuilt layout, compared with its recorded rows
 signoff-release:
 	mkdir -p build/signoff
+	echo "release sign-off started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/yildun > build/signoff/yildun.log 2>&1; echo $$? > build/signoff/yildun.status
+	echo "release sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 
 # the ECO's layout from the release's final database, timed, and the ECO's own sign-off with SIGNOFF_FLAGS
 eco-signoff:
 	mkdir -p build/signoff
+	echo "ECO layout started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	start=$$(date +%s); \
 	if $(MAKE) eco-gds TOOL_THREADS=$(ECO_SIGNOFF_CORES) > build/signoff/eco_layout.log 2>&1; then \
 		echo "ECO layout from the release's final database: $$(( $$(date +%s) - start )) s" >> build/signoff/layout_times.txt; \
+		echo "ECO sign-off started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt; \
 		signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) > build/signoff/yildun-eco.log 2>&1; \
 		echo $$? > build/signoff/yildun-eco.status; \
+		echo "ECO sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt; \
 	else tail -n 20 build/signoff/eco_layout.log; echo 1 > build/signoff/yildun-eco.status; fi
 
 .PHONY: signoff-release eco-signoff
