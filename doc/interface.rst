@@ -147,6 +147,8 @@ No output segment is produced for m before the first estimate's segment number a
 
 If estimate e + 1 is not complete, or its sequence has not yet been detected, when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If estimate e itself is not complete, the segment is not produced and late estimate is raised. The interpolator writes a segment into half m mod 2 of the output buffer, or into the other half when only that one is free, and the tx port sends the halves in the order they were written. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
 
+A segment start raises at most one of these two events. When estimate e is complete and the start meets both other conditions (estimate e + 1 not ready and both halves with the tx port), the segment is not produced and raises output underrun alone, without late estimate, so only the output_underrun field of ERROR_COUNT counts it. When estimate e itself is not complete, the start raises late estimate alone, whether or not the tx port holds both halves.
+
 SPI protocol
 ------------
 
@@ -314,6 +316,8 @@ Each field of ERROR_COUNT counts the core_clk cycles in which the event of the I
 
 A read returns the four fields as they stood in one core_clk cycle, the one in which the read samples the register, and changes nothing. A write subtracts each of its four bytes from its field, and a field that would go below 0 becomes 0. An event in the cycle in which the write takes effect is counted after the subtraction. A host that writes back the value it read therefore loses no event that came after its read, as long as the field stays below 255 until the write takes effect. A field at 255 means 255 events or more. A clear by any write would lose the events between a read's sample and the write taking effect, at least 3.7 us at a 20 MHz spi_sck, or about 40 symbol periods, and a clear on read would break the rule that a transaction cut short has no effect.
 
+A write-back across saturation loses the events after the read. A field read at 255 holds at 255 through any later events, and a write-back of 255 leaves 255 - 255 = 0, or 1 if an event occurs in the cycle in which the write takes effect.
+
 rst_n clears every field. CTRL.rx_reset, core_reset and tx_reset leave the fields, as they leave every register, and an event during a soft reset is counted (a segment that finishes during tx_reset raises output_underrun and counts).
 
 Lost symbols
@@ -391,6 +395,12 @@ Where requests meet
    * - ERROR_COUNT (release 1.3)
      - event with the field at 255
      - the field stays at 255
+   * - ERROR_COUNT (release 1.3)
+     - write of 255 to a field at 255, with an event in the write's cycle
+     - the field becomes 1
+   * - segment start
+     - estimate e + 1 not ready, and both output buffer halves with the tx port
+     - output_underrun alone when estimate e is complete, with no late_estimate raised or counted
    * - pending registers
      - write while COMMIT is 1
      - ignored, STATUS.cfg_dropped set; cleared by the next COMMIT write
