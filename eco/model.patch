@@ -1,6 +1,7 @@
---- a/model/yildun_model.sv	2026-12-25 02:02:12.329531588 +0000
-+++ b/model/yildun_model.sv	2026-12-25 02:02:17.884620870 +0000
-@@ -310,4 +310,57 @@
+diff -ruN a/model/yildun_model.sv b/model/yildun_model.sv
+--- a/model/yildun_model.sv	2026-12-25 09:59:16.491997921 +0000
++++ b/model/yildun_model.sv	2026-12-25 10:00:56.281272757 +0000
+@@ -310,4 +310,65 @@
  
    endclass
  
@@ -20,6 +21,14 @@
 +      next[8 * f +: 8] = 8'(value);
 +    end
 +    return next;
++  endfunction
++
++  // what one segment start raises, as {output_underrun, late_estimate}: a missing first estimate is late
++  // alone, and full buffer halves are an underrun alone even when the second estimate is not ready either
++  function automatic logic [1:0] segment_start_events(bit first_complete, bit second_ready, bit halves_full);
++    if (!first_complete) return 2'b01;
++    if (halves_full) return 2'b10;
++    return {1'b0, !second_ready};
 +  endfunction
 +
 +  class error_counter;
