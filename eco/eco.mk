@@ -22,6 +22,11 @@ eco-source: $(ECO_DIR)/design.json
 eco-bench: $(ECO_DIR)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage --out build/signoff_eco_bench
 
+# the long runs on the patched copy, schedule_error past 255 among them, kept out of sign-off for their length
+eco-bench-long: $(ECO_DIR)/design.json
+	cd $(ECO_SRC) && BENCH_RUNS=long tb/bench.sh
+.PHONY: eco-bench-long
+
 eco-mutants: $(ECO_DIR)/design.json
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco_mutants
 .PHONY: eco-mutants
