@@ -66,7 +66,7 @@ Bench time
 
    * - figure
      - before (e4f16a9)
-     - after
+     - after (9a1f478)
    * - error_count run, simulated
      - 5 ms
      - 7 ms
@@ -75,12 +75,15 @@ Bench time
      - 4.5 s
    * - rtl_simulation_s, twelve runs
      - 64.1 s
-     - 59.6 s
+     - 59.3 s
+   * - lines, branches
+     - 98.80%, 97.28%
+     - 98.80%, 97.28%
    * - schedule_error stretch (long run)
      - none
      - 37 ms, 35 to 42 s
 
-The figure before is from ``make eco-bench`` on commit e4f16a9 (the release 1.3 bench with the cases of b1c9a66), alone on the machine but for a layout run. The figure after is the bench check of the default draw below, on commit b1f471e, whose sign-off runs are those of the branch head. Wall times move by about a second from run to run with the machine's load, so the 2 ms that the error_count run now adds do not show in them. Both are above the 40 s at which sign-off notes that gate simulation and mutants slow down, as the release 1.3 run was (50.6 s).
+The figure before is from ``make eco-bench`` on commit e4f16a9 (the release 1.3 bench with the cases of b1c9a66), alone on the machine but for a layout run. Both come from ``make eco-bench``, the second on commit 9a1f478, alone on the machine but for a layout run. The default draw below gave 4.5 s and 59.6 s on commit b1f471e. Wall times move by about a second from run to run with the machine's load, so the 2 ms that the error_count run now adds do not show in them. Both are above the 40 s at which sign-off notes that gate simulation and mutants slow down, as the release 1.3 run was (50.6 s).
 
 Mutant draws
 ------------
