@@ -141,7 +141,7 @@ $(ECO_FLOW_DIR)/5_final.v: $(ECO_FLOW_DIR)/5_final.odb scripts/final_netlist.tcl
 # cycle on its final netlist against the patched synthesis, four-state reset, both latencies and the three lane
 # counts on the patched sources, and the clock tree, slew, utilization, current, layers and reach of its layout
 ECO_SIGNOFF_DIR = build/signoff/yildun-eco
-ECO_CHECKS = check-eco-held eco-leaves check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew \
+ECO_CHECKS = check-eco-held eco-leaves eco-bench-long check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew \
 	check-utilization-final check-em check-signal-layers check-wire-reach check-lanes
 eco-checks: $(ECO_DIR)/design.json $(ECO_FLOW_DIR)/5_final.v $(ECO_SYNTH_NETLIST)
 	$(MAKE) -k $(ECO_CHECKS) CHECKS_DIR=$(ECO_DIR)/checks SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
