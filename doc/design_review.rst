@@ -151,8 +151,8 @@ The ERROR_COUNT change, its specification and the ECO plan were read against the
    * - E1
      - The new flops cannot hang on the register file's clock leaves. The tree clusters 8 sinks a leaf and the kit's fanout limit of 8 binds clock nets, so 32 more flops on one leaf give it up to 40 loads: fanout fails in both modes at every corner, and the frozen register file flops' clock moves
      - serious
-     - four new leaf buffers of the register file leaves' own cell, 8 flops each, each hung from a tree net above a register file leaf with room under the limit, so the new leaves sit at the same depth; the new cells are listed under the frozen table's exceptions
-     - check-clock-tree on the ECO's layout passed (core_clk skew 0.344 ns at the slow corner, the new flops latest), and the ECO's sign-off had no fanout or capacitance miss; its clocks check failed on one new leaf's slew, 160.49 ps against 150 ps at the typical corner, which is listed (release run at 76ab377)
+     - four new leaf buffers, 8 flops each, each hung from a tree net above a register file leaf with room under the limit, so the new leaves sit at the same depth; the new cells are listed under the frozen table's exceptions. In release 1.3.1 each leaf serves one field's flops, placed as a group within the register file leaves' median spread, with the leaf cell sized by the tree builder's rule (E15 to E19)
+     - release 1.3 run at 76ab377: no fanout or capacitance miss, but one new leaf failed sign-off's clock slew bar, 160.49 ps against 150 ps at the typical corner. Release 1.3.1 run at 784dcf5: the ECO's clocks check passed 16 of 16 with no fanout or capacitance miss; the four new leaves reach 0.127 to 0.138 ns at the slow corner and 0.083 to 0.089 ns at typical (make eco-leaves), and check-clock-tree gives core_clk 2.763 ns of insertion and 0.265 ns of skew at slow
    * - E2
      - A clear by any write loses events. A read samples between the 8th and 15th spi_sck edge and the clearing write takes effect after its 40th edge and up to 8 core_clk cycles, at least 3.7 us later at 20 MHz, in which about 40 symbols can be lost and cleared unseen. A clear on read breaks the rule that a transaction cut short has no effect
      - serious
@@ -217,6 +217,48 @@ The ERROR_COUNT change, its specification and the ECO plan were read against the
      - A write-back loses events once the field saturates: a field read at 250 with ten losses before the write-back of 250 leaves 5
      - minor
      - the interface document limits the write-back promise to a field below 255 until the write, and says that 255 means 255 or more
-     - interface document; no bench case drives a write-back across saturation
+     - interface document, whose text since release 1.3.1 gives the outcome of a write-back across saturation (255 - 255 = 0, plus one for an event in the write's cycle); bench run error_count writes back across saturation on fifo_overflow, late_estimate and output_underrun, and the long run on schedule_error, each seen to fail on a change planted by hand
 
 Also read as sound: the counting rule, saturation and the subtract-first order agree with IRQ_STATUS's rule, since both take one event vector; rst_n reaches the counts and the soft resets do not; a read samples the four fields in one core_clk cycle; at the specified clocks losses are at least 11 core_clk cycles apart, so none merge in the toggle crossing; the new flops need no lockup latch, since their link joins two flops of the same clock and edge; the frozen table's keep list suits a functional change; no start cell but the listed ones is removed.
+
+Release 1.3.1 change
+--------------------
+
+The release 1.3.1 work order, which closes the ECO's new clock leaves at their cause, takes every ERROR_COUNT field to saturation and repeats the release run, was read against the requirements, the release 1.3 records and scripts and the sign-off command's help before work began. E15 to E19 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E15
+     - The fixed ECO would still fail sign-off. Its two clock-slew rows in the pending list are not faults of the check, and sign-off turns a listed row with nothing failing under it into a failure ("remove the row"). Removing them only after the release run's clocks check passed would need a second ECO sign-off of about 107 minutes
+     - serious
+     - the fixed layout was judged first with sign-off's clocks, electrical and slack checks under an output folder of its own, and the rows were removed in a commit before the release run
+     - ``signoff run signoff/yildun-eco.toml --only clocks,electrical,slack`` on the layout of 26901a5, whose clocks check failed only on "remove the row"; the rows went in 4d506bd, and the release 1.3.1 run signed the ECO off once: SIGNOFF OPEN yildun-eco, 28 passed, open only on routing and electrical, the faults of the check that release 1.2 carries
+   * - E16
+     - The saturation cases do not fit as first written. The ECO's design file already holds 12 bench runs, the most that sign-off takes, and late_estimate and output_underrun rise at most once per segment start, about 20 ms of simulation each to reach 255 at the full segment length. The interface did not say whether one segment start that meets both conditions counts both fields
+     - moderate
+     - the interface states that such a start raises output_underrun alone; late_estimate and output_underrun reach 255 on segments of 4 symbols inside the error_count run, and schedule_error, which the tracker's queue limits to one dropped sequence per group, reaches it in a stretch of 37 ms that runs with the long runs outside sign-off
+     - bench run error_count (7 ms, 4.5 s) and ``make eco-bench-long`` (its stretch 44.4 s), each case seen to fail on a change planted by hand; the long runs are part of ``make eco-checks`` in the release 1.3.1 run: the three long runs passed, the stretch in 33.9 s
+   * - E17
+     - The before column of the leaves' figures has no source. The release 1.3 record holds only the worst leaf at the typical corner, the run table holds no clock figure, and no routed database is kept
+     - moderate
+     - ``make eco-leaves`` reports every leaf's slew at each corner and its sinks' insertion; it was run on the ECO layout of the release 1.3 run at 76ab377, whose final DEF a second rebuild matched, with that run's sign-off parasitics
+     - the record of the grouped leaves, before and after, and ``make eco-checks`` in the release 1.3.1 run
+   * - E18
+     - A fresh default mutant draw repeats release 1.3's, since the draw is ranked from the design's text and the seed
+     - moderate
+     - every survivor of the default draw and of a second draw with seed 2 on the ECO's configuration is read, those in frozen logic against release 1.2's draws, and a survivor that the change made visible gets a test
+     - the saturation record: default draw 28 of 30 and 18 of 20, whose survivors are release 1.2's three in frozen logic and one in the new logic (schedule_error's saturated value), which only the long run's new case reaches; second draw 25 of 30, one short, whose six survivors are release 1.2's of that seed, none on an event path (listed); both draws again on the release commit: 28 of 30 and 18 of 20 in its ECO sign-off with the same four survivors, and 25 of 30 and 19 of 20 in the second draw with the same six
+   * - E19
+     - The timing repair legalizes and routes new cells again after the grouping, and in release 1.3 it resized flops on two leaf nets; nothing measured the leaves after it
+     - minor
+     - the grouped flops and leaves are held as start cells, locked and dont_touch with their clock nets, from the repair on; the timing repair checks every new leaf against 0.15 ns at the slow corner on sign-off's parasitics and stops above it
+     - the timing step stopped on the release 1.3 layout (four leaves at 0.152 to 0.225 ns); it passed in the release 1.3.1 run: every new leaf 0.121 to 0.133 ns at slow, and no clock net touched
+
+Also read as sound: an sg13g2_buf_2 meets 0.15 ns at the slow corner up to about 43 fF and an sg13g2_buf_4 up to about 84 fF; an earlier capture at the new flops costs core paths into the counts at most 0.114 ns; hold on the count-to-reply and scan-out paths stays on changed nets; chain 3 at 1,606 flops needs no lockup latch; the goals' bounds and the exceptions' names hold while the names stay; the subtract-and-floor rule defines a write-back across saturation; the frozen run ignores the ECO's pending rows.

@@ -3,61 +3,78 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
-Release 1.3
------------
+Release 1.3.1
+-------------
 
-Release 1.3 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes release 1.3's views from the ECO's layout, with the same ports. In the run of release 1.3 it wrote them from the ECO's layout and read back the sign-off slack within its 5 ps tolerance. The detailed read-back figures under Hand-off views are release 1.2's. Every figure of this document is release 1.2's unless it is marked as release 1.3's.
+Release 1.3.1 is release 1.2 with the ERROR_COUNT change, made as an ECO on release 1.2's final layout (Yildun-CE plan, section The ERROR_COUNT change). It adds one register, ERROR_COUNT at 0x0B, which counts the fifo_overflow, schedule_error, late_estimate and output_underrun events between a host's polls (interface document, section Error counts). Release 1.3 made the same change, and release 1.3.1 replaces it: the new flops sit in one group per field around their own clock leaf, which release 1.3's sign-off had failed on, and the specification now states what a segment start that is both late and underrun counts and what a write-back across saturation leaves. Every pin, pad, clock, port budget, latency and other register is unchanged, and so is the hand-off's form: ``make handoff`` writes the views from the ECO's layout, with the same ports. In the run of release 1.3.1 it wrote them and read back the sign-off slack within its 5 ps tolerance. The detailed read-back figures under Hand-off views are release 1.2's. Every figure of this document is release 1.2's unless it is marked as a later release's.
 
-For test, the 32 new flops are scan flops in chain 3, which grows from 1,574 to 1,606 flops. The other chains keep their lengths, so the longest chain is still chain 0 with 1,754 flops, and a tester program for release 1.2 must lengthen chain 3's load and unload by 32 cycles. Chain 3's order changes at the new flops, which sit between u_tx_port.g_half[1].u_give.src_toggle and u_tx_port.first_half.
+For test, the 32 new flops are scan flops in chain 3, which grows from 1,574 to 1,606 flops. The other chains keep their lengths, so the longest chain is still chain 0 with 1,754 flops, and a tester program for release 1.2 must lengthen chain 3's load and unload by 32 cycles. Chain 3's order changes at the new flops, which sit between u_tx_port.g_half[1].u_give.src_toggle and u_tx_port.first_half. Their order within that link differs between releases 1.3 and 1.3.1, since it follows their places.
 
 The change is an all-layer change on a frozen placement, not a metal-only one. Release 1.2's base has no spare cells, so the new gates take free sites and every mask from the front-end layers up is new, although no cell of release 1.2 moved or changed. A metal-only change would need spare cells in the base, and this one needs about 1,300 gates and 32 flops, far beyond any spare set that the 52% core can hold (plan, section Metal-only changes).
 
-The run of release 1.3 (commit 76ab377) gave these figures for the ECO's layout, beside release 1.2's. Its DRC check with the kit's whole deck found no marker, and its sign-off failed only the clock slew bar of 150 ps at the typical corner on one new leaf (160.49 ps), which is listed.
+The run of release 1.3.1 (commit 784dcf5) gave these figures for the ECO's layout, beside release 1.3's (commit 76ab377) and release 1.2's. Its sign-off ended with only the two faults of the check that release 1.2 carries, and its DRC check with the kit's whole deck found no marker.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
+     - release 1.3.1
      - release 1.3
      - release 1.2
    * - setup slack, func at the slow corner
+     - +0.244 ns
      - +0.138 ns
      - +0.713 ns
    * - setup slack over both modes
+     - +0.244 ns
      - +0.138 ns
      - +0.280 ns
    * - hold slack
      - +0.087 ns
      - +0.087 ns
+     - +0.087 ns
    * - core_clk insertion from the port, slow corner
+     - 2.763 ns
      - 2.842 ns, latest at a new ERROR_COUNT flop
      - 2.728 ns
    * - core_clk skew, slow corner
+     - 0.265 ns (scan_clk 0.390 ns)
      - 0.344 ns (scan_clk 0.389 ns)
      - 0.253 ns (scan_clk 0.260 ns)
+   * - clock slew at the register clock pins, typical corner
+     - 109.0 ps
+     - 160.49 ps
+     - 95.5 ps
    * - clock-path transition
      - 0.531 ns at the core_clk pad pin
+     - the same
      - the same
    * - data transition inside the pad ring
      - under 0.85 ns in both modes at every corner
      - the same
+     - the same
    * - longest wire reach
+     - 481 um
      - 481 um
      - 469 um
    * - final utilization of the core
+     - 53.18%
      - 53.17%
      - 52.91%
    * - workload power, typical corner
      - 26.4 mW
+     - 26.4 mW
      - 26.1 mW
    * - static IR drop
+     - 0.20% (2.45 mV)
      - 0.20% (2.45 mV)
      - 0.20%
    * - worst DC electromigration
      - 26.9% of the limit, a Metal1 rail
      - the same
+     - the same
 
-The ECO's insertion and skew come from ``make eco-checks``, which holds its new sinks to the same limits as every other sink. The new leaves hang one level below the tree nets that feed the register file's leaves, and the new flops are the latest sinks at every corner, 0.1 ns later than release 1.2's latest. Board timing, the pins' budgets and the integrator's constraints are unchanged.
+The ECO's insertion and skew come from ``make eco-checks``, which holds its new sinks to the same limits as every other sink. The new leaves hang one level below the tree nets that feed the register file's leaves, and their sinks arrive within the register file's own range. Some of the register file's sinks arrive up to 0.199 ns later than in release 1.2, and the latest core_clk sink 0.035 ns later, because the new logic's wires couple onto the upper tree nets of the south-east quadrant. Board timing, the pins' budgets and the integrator's constraints are unchanged.
 
 Supplies
 --------

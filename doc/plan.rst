@@ -448,7 +448,7 @@ The ECO has targets of its own, beside the specification's limits, which it meet
      - start cells are dont_touch, and repair fails on a start cell that changed its cell
    * - nets_rerouted
      - 3,652
-     - the changed and new nets (2,226) and the removed nets (706), which the change decides, and 720 for the nets that the router cannot hold: the held nets released after the first pass (556 in the release run, 584 in a development run), the nets that the cleanup and the timing repair route again (49 in a development run), and about a tenth in hand
+     - the changed and new nets (2,226) and the removed nets (706), which the change decides, and 720 for the nets that the router cannot hold: the held nets released after the first pass (556 in the release 1.3 run, 530 in release 1.3.1's, 584 in a development run), the nets that the cleanup and the timing repair route again (49 in a development run), and about a tenth in hand
 
 A start cell that the change must resize would be named under the frozen table's exceptions with its reason and counted by these bounds. None is.
 

@@ -93,7 +93,7 @@ Both draws ran on the ECO's configuration with the bench of commit b1f471e, whos
 * ``signoff run signoff/yildun-eco.toml -j 4 --only lock,design,bench,coverage,mutants --out build/mut_default``
 * ``signoff run signoff/yildun-eco.toml -j 6 --seed 2 --only lock,design,bench,coverage,mutants --out build/mut_seed2``
 
-The release commit does not exist yet. The release run will draw by default again.
+Both draws were made again on the release commit 784dcf5, whose sign-off runs are the same. Its ECO sign-off in the release run (``make signoff``) made the default draw, and ``signoff run signoff/yildun-eco.toml -j 4 --seed 2 --only lock,design,bench,coverage,mutants`` on a clean checkout of 784dcf5 the second (2,306 s for its mutants). The table gives both commits.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +122,14 @@ The release commit does not exist yet. The release run will draw by default agai
      - 25 of 30, fails
      - 19 of 20
      - 1 and 3 proved, 1 set aside
+   * - default, release 1.3.1 (784dcf5)
+     - 28 of 30
+     - 18 of 20
+     - 4 proved over all modules, 1 proved and 1 set aside in control logic
+   * - second, release 1.3.1 (784dcf5)
+     - 25 of 30, fails
+     - 19 of 20
+     - 1 proved over all modules, 1 set aside in control logic
 
 The draw follows the design's text and the seed, and the RTL patch is release 1.3's. The release run's list of mutants was not kept, so the two draws were not compared mutant by mutant. The default draw's survivors::
 
@@ -132,7 +140,7 @@ The draw follows the design's text and the seed, and the RTL patch is release 1.
 
 The three in frozen logic (12, 24 and 109) are the three survivors of release 1.2's default draw, and the mutant record gives why no run shows them. None of them lies on a path of the four events. The correlator's ``res_last`` not reset (1) and the PRELOAD case match stuck at 1 in the logic of ``token`` (106) were proved equivalent in this run. The sign-off check gives up on a proof after about a minute, so on a busier machine either can stay a survivor, as they did in development draws of the ECO.
 
-Survivor 101 is in the new logic, and the mutated netlist places it in the schedule_error field: the mux that it changes selects on bit 8 of the sum formed from wr_data[15:8]. It turns the 255 that a write with a byte of 0 leaves when it meets an event at 255 into 239. The case of commit b1c9a66 writes 0 at 255 in the cycle of a loss, so it answers only the fifo_overflow copy of that line. The sign-off runs cannot bring schedule_error to 255, so the long run's stretch now also aims three writes of 0 at 255 from a cycle before to a cycle after a dropped sequence's first schedule_error, placed by irq with only that bit enabled. With the same change planted by hand in schedule_error, that case fails (table above). The draw's own mutant was not run on the long run, and the sign-off draws will keep 101 as a survivor, because the long runs are not among the benches that they repeat. It is listed here with that reason. The default draw passes both bars with it.
+Survivor 101 is in the new logic, and the mutated netlist places it in the schedule_error field: the mux that it changes selects on bit 8 of the sum formed from wr_data[15:8]. It turns the 255 that a write with a byte of 0 leaves when it meets an event at 255 into 239. The case of commit b1c9a66 writes 0 at 255 in the cycle of a loss, so it answers only the fifo_overflow copy of that line. The sign-off runs cannot bring schedule_error to 255, so the long run's stretch now also aims three writes of 0 at 255 from a cycle before to a cycle after a dropped sequence's first schedule_error, placed by irq with only that bit enabled. With the same change planted by hand in schedule_error, that case fails (table above). The draw's own mutant was not run on the long run, and the sign-off draws will keep 101 as a survivor, because the long runs are not among the benches that they repeat. It is listed here with that reason. The default draw passes both bars with it. The release run's default draw on 784dcf5 left the same four survivors (12, 24, 101 and 109).
 
 The second draw fails its bar over all modules by one, as release 1.2's did::
 
@@ -144,7 +152,7 @@ The second draw fails its bar over all modules by one, as release 1.2's did::
     note: survivor 30 (all): rtl/corr_lane.sv:75: u_correlator.group[2].u_group.lane[0].u_lane.carry_i is never reset
     note: survivor 105 (control): rtl/cordic.sv:66: u_doppler.u_cordic.start stuck at 0 as the condition of 'if (start) begin', in the logic of u_doppler.u_cordic.iteration
 
-Every survivor lies in frozen logic and is one of the six of release 1.2's second draw (commit 73368f6), with the same number, and the mutant record gives why no run that follows the interface shows it. Survivor 28 sits in the register file, four lines lower than in release 1.2 because the patch adds lines above it, and writes FILTER only. None of them lies on a path of the four events, so the change made none of them visible and no test was added for them. The draw stays a listed miss (pending row mutants_seed_2), with the ECO's figure added. The lane group's ``digits_copy`` not reset (18), which survived a development draw of the ECO, was proved equivalent here, and so were three mutants in control logic.
+Every survivor lies in frozen logic and is one of the six of release 1.2's second draw (commit 73368f6), with the same number, and the mutant record gives why no run that follows the interface shows it. Survivor 28 sits in the register file, four lines lower than in release 1.2 because the patch adds lines above it, and writes FILTER only. None of them lies on a path of the four events, so the change made none of them visible and no test was added for them. The draw stays a listed miss (pending row mutants_seed_2), with the ECO's figure added. The lane group's ``digits_copy`` not reset (18), which survived a development draw of the ECO, was proved equivalent here, and so were three mutants in control logic. On the release commit the second draw left exactly the same six survivors, with the same numbers.
 
 The default draw took 2,463 s for its mutants and the second 1,420 s, each with its bench and coverage beside it (rtl_simulation_s 59.6 s and 56.4 s).
 
