@@ -4,7 +4,6 @@ CONFIG := signoff/yildun.toml
 
 include tools/tools.mk
 include tools/checks.mk
-include eco/eco.mk
 
 .PHONY: all test ci bench bench-long-gap mutants early signoff
 
@@ -30,55 +29,32 @@ ci: test
 # SIGNOFF_FLAGS=--record writes the whole run's figures to runs/signoff.csv, for a run that sets the record
 SIGNOFF_FLAGS ?=
 
-# the whole sign-off: the routed layout's parasitics for the flow's last repair, then every check on the release's
-# layout and GDS beside the ERROR_COUNT ECO, which is built on that layout and signed off on its own, then the
-# project's checks on both, which also run when a verdict is not a pass, each one even after another fails. The
-# release's run is compared with its recorded rows and never recorded; SIGNOFF_FLAGS go to the ECO's run.
-SIGNOFF_CORES ?= 7
-ECO_SIGNOFF_CORES ?= 8
+# the whole sign-off: the routed layout's parasitics for the flow's last repair, the final layout and its GDS, every
+# check of the sign-off command with SIGNOFF_FLAGS, then the project's checks, which also run when the verdict is
+# not a pass, each one even after another fails; build/signoff/times.txt holds the time of each part
+SIGNOFF_CORES ?= 8
 signoff:
 	mkdir -p build/signoff
 	date +%s > build/signoff/start.txt
-	echo "release layout started $$(date -u +%H:%M:%S)" > build/signoff/times.txt
+	echo "layout started $$(date -u +%H:%M:%S)" > build/signoff/times.txt
 	$(MAKE) route
 	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
-	echo "release layout from an empty build: $$(( $$(date +%s) - $$(cat build/signoff/start.txt) )) s" > build/signoff/layout_times.txt
-	echo "release layout ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
-	$(MAKE) signoff-release & $(MAKE) eco-signoff & wait
+	echo "layout from an empty build: $$(( $$(date +%s) - $$(cat build/signoff/start.txt) )) s" > build/signoff/layout_times.txt
+	echo "layout ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	echo "sign-off started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/yildun > build/signoff/yildun.log 2>&1; \
+		echo $$? > build/signoff/yildun.status
+	echo "sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	cat build/signoff/layout_times.txt
-	tail -n 3 build/signoff/yildun.log build/signoff/yildun-eco.log
+	tail -n 3 build/signoff/yildun.log
 	echo "checks started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
-	{ $(MAKE) -k checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status; } & \
-	{ $(MAKE) -k eco-checks > build/signoff/eco_checks.log 2>&1; echo $$? > build/signoff/eco_checks.status; } & \
-	wait
+	{ $(MAKE) -k checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status; }
 	echo "checks ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	cat build/signoff/times.txt
-	grep -h "^make.*Error" build/signoff/checks.log build/signoff/eco_checks.log || true
-	for part in yildun yildun-eco checks eco_checks; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
-	test "$$(cat build/signoff/yildun.status build/signoff/yildun-eco.status build/signoff/checks.status build/signoff/eco_checks.status | sort -u)" = 0
-
-# the release's sign-off on its rebuilt layout, compared with its recorded rows
-signoff-release:
-	mkdir -p build/signoff
-	echo "release sign-off started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/yildun > build/signoff/yildun.log 2>&1; echo $$? > build/signoff/yildun.status
-	echo "release sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
-
-# the ECO's layout from the release's final database, timed, and the ECO's own sign-off with SIGNOFF_FLAGS
-eco-signoff:
-	mkdir -p build/signoff
-	echo "ECO layout started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
-	start=$$(date +%s); \
-	if $(MAKE) eco-gds TOOL_THREADS=$(ECO_SIGNOFF_CORES) > build/signoff/eco_layout.log 2>&1; then \
-		echo "ECO layout from the release's final database: $$(( $$(date +%s) - start )) s" >> build/signoff/layout_times.txt; \
-		echo "ECO sign-off started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt; \
-		signoff run $(ECO_CONFIG) -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_DIR) > build/signoff/yildun-eco.log 2>&1; \
-		echo $$? > build/signoff/yildun-eco.status; \
-		echo "ECO sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt; \
-	else tail -n 20 build/signoff/eco_layout.log; echo 1 > build/signoff/yildun-eco.status; fi
-
-.PHONY: signoff-release eco-signoff
+	grep -h "^make.*Error" build/signoff/checks.log || true
+	for part in yildun checks; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
+	test "$$(cat build/signoff/yildun.status build/signoff/checks.status | sort -u)" = 0
 
 # project checks beside the sign-off command
 CHECKS_DIR ?= build/checks
@@ -113,7 +89,7 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
 .PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-lanes
-checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-signal-layers check-wire-reach check-lanes
+checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-signal-layers check-wire-reach check-lanes bench-long-gap
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -276,10 +252,9 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 		--current VDD=$(SIGNOFF_DIR)/ir/VDD.current.csv --current VSS=$(SIGNOFF_DIR)/ir/VSS.current.csv \
 		--report $(CHECKS_DIR)/electromigration.txt
 
-# the test command: the bench, coverage and mutants, and the ECO's bench and coverage on its patched copy, need only
-# the sources, so they run beside the flow's chain;
+# the test command: the bench, coverage and mutants need only the sources, so they run beside the flow's chain;
 # each target's output is printed when it ends, and every target must report a verdict
-TEST_LANES = mutants eco-bench "place check-floorplan flow-cases equivalence early"
+TEST_LANES = mutants "place check-floorplan flow-cases equivalence early"
 TEST_COUNT = $(words $(subst ",,$(TEST_LANES)))
 TEST_LOGS = build/test
 test:

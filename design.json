@@ -79,7 +79,8 @@
     "+test=late",
     "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
     "+test=overflow",
-    "+test=reuse"
+    "+test=reuse",
+    "+test=error_count +verilator+rand+reset+2 +verilator+seed+11"
   ]
  },
  "spec": "doc/plan.rst",

@@ -1,8 +1,8 @@
-# hand-off views of the final layout, release 1.3's ECO layout unless told, each read back once as a user would
+# hand-off views of the final layout, each read back once as a user would
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DEF ?= $(ECO_FLOW_DIR)/5_final.def
-HANDOFF_GDS ?= $(ECO_FLOW_DIR)/yildun.gds
-HANDOFF_SIGNOFF ?= $(ECO_SIGNOFF_DIR)
+HANDOFF_DEF ?= $(FLOW_DIR)/12_eco.def
+HANDOFF_GDS ?= $(FLOW_DIR)/yildun.gds
+HANDOFF_SIGNOFF ?= build/signoff/yildun
 HANDOFF_NETLIST ?= $(HANDOFF_SIGNOFF)/layout/final.v
 # the checkout whose commit built the layout and ran the sign-off
 HANDOFF_SOURCE ?= .

@@ -14,18 +14,3 @@ yildun,setup_slack_ns,0.280117
 yildun,synth_cells,37976
 yildun,timed_endpoints,41706
 yildun,wire_length_um,2.50043e+06
-yildun-eco,bench_estimate_latency_cycles,25399
-yildun-eco,cell_area_um2,804006
-yildun-eco,core_area_um2,3.41677e+06
-yildun-eco,die_area_um2,6.6049e+06
-yildun-eco,excepted_endpoints,2056
-yildun-eco,exceptions,22
-yildun-eco,hold_slack_ns,0.086699
-yildun-eco,max_delays_ns,8
-yildun-eco,multicycles,3
-yildun-eco,period_ns,8.447
-yildun-eco,power_mw,26.372
-yildun-eco,setup_slack_ns,0.244061
-yildun-eco,synth_cells,39500
-yildun-eco,timed_endpoints,41898
-yildun-eco,wire_length_um,2.65216e+06
