@@ -104,3 +104,8 @@ reason = "lockup latches where a scan chain changes clock domain or edge, transp
 [[retimed]]
 registers = ["u_doppler.queue_dropped*", "u_doppler.queue_group_last*", "u_doppler.job_dropped", "u_doppler.job_group_last"]
 reason = "synthesis re-encoded the flag bits of the tracker's descriptor queue; the equivalence check of the placed netlist against the RTL (make equivalence) proves them, and the random runs cover what they feed"
+
+# the power budget of release 2.0: 20% below release 1.3.1's 26.4 mW on the same workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 21.0
