@@ -2,6 +2,7 @@ module regfile (
   input  logic          core_clk,
   input  logic          rst_n,
   input  logic          test_mode,
+  input  logic          scan_en,
   input  logic          wr_valid,
   input  logic [6:0]    wr_addr,
   input  logic [31:0]   wr_data,
@@ -125,30 +126,85 @@ module regfile (
   assign write_pending = wr_valid & pending_index_ok & (wr_addr[6:3] >= GROUP_SEQ_POS) & (wr_addr[6:3] <= GROUP_RATIO);
   assign take_commit = group_start_pulse & commit;
 
-  // control
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // settings, each register clocked only by its own write
+  logic ctrl_clk;
+  logic irq_enable_clk;
+  logic out_delay_clk;
+  logic filter_clk;
+  logic table_data_clk;
+
+  clock_gate u_cg_ctrl (
+    .clk(core_clk),
+    .enable(write_ctrl),
+    .scan_enable(scan_en),
+    .gclk(ctrl_clk)
+  );
+
+  clock_gate u_cg_irq_enable (
+    .clk(core_clk),
+    .enable(write_irq_enable),
+    .scan_enable(scan_en),
+    .gclk(irq_enable_clk)
+  );
+
+  clock_gate u_cg_out_delay (
+    .clk(core_clk),
+    .enable(write_out_delay),
+    .scan_enable(scan_en),
+    .gclk(out_delay_clk)
+  );
+
+  clock_gate u_cg_filter (
+    .clk(core_clk),
+    .enable(write_filter),
+    .scan_enable(scan_en),
+    .gclk(filter_clk)
+  );
+
+  clock_gate u_cg_table_data (
+    .clk(core_clk),
+    .enable(write_table_lo),
+    .scan_enable(scan_en),
+    .gclk(table_data_clk)
+  );
+
+  always_ff @(posedge ctrl_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 4'hE;
+    end else begin
+      ctrl <= wr_data[3:0];
+    end
+  end
+
+  always_ff @(posedge irq_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
       irq_enable <= '0;
+    end else begin
+      irq_enable <= wr_data[5:0];
+    end
+  end
+
+  always_ff @(posedge out_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_delay_reg <= 10'd240;
+    end else begin
+      out_delay_reg <= wr_data[9:0];
+    end
+  end
+
+  always_ff @(posedge filter_clk or negedge rst_n) begin
+    if (!rst_n) begin
       filter <= 11'h340;
+    end else begin
+      filter <= wr_data[10:0];
+    end
+  end
+
+  always_ff @(posedge table_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
       table_data_lo <= '0;
     end else begin
-      if (write_ctrl) begin
-        ctrl <= wr_data[3:0];
-      end
-      if (write_irq_enable) begin
-        irq_enable <= wr_data[5:0];
-      end
-      if (write_out_delay) begin
-        out_delay_reg <= wr_data[9:0];
-      end
-      if (write_filter) begin
-        filter <= wr_data[10:0];
-      end
-      if (write_table_lo) begin
-        table_data_lo <= wr_data;
-      end
+      table_data_lo <= wr_data;
     end
   end
 
@@ -179,56 +235,143 @@ module regfile (
     end
   end
 
-  // pending set
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 6; k++) begin
+  // pending set, one gate for each written field
+  for (genvar k = 0; k < 6; k++) begin : g_pending
+    logic write_field;
+    logic position_clk;
+    logic w0_clk;
+    logic step_clk;
+    logic ratio_clk;
+
+    assign write_field = write_pending && !commit && wr_index == 3'(k);
+
+    clock_gate u_cg_position (
+      .clk(core_clk),
+      .enable(write_field && wr_addr[6:3] == GROUP_SEQ_POS),
+      .scan_enable(scan_en),
+      .gclk(position_clk)
+    );
+
+    clock_gate u_cg_w0 (
+      .clk(core_clk),
+      .enable(write_field && wr_addr[6:3] == GROUP_W0),
+      .scan_enable(scan_en),
+      .gclk(w0_clk)
+    );
+
+    clock_gate u_cg_step (
+      .clk(core_clk),
+      .enable(write_field && wr_addr[6:3] == GROUP_STEP),
+      .scan_enable(scan_en),
+      .gclk(step_clk)
+    );
+
+    clock_gate u_cg_ratio (
+      .clk(core_clk),
+      .enable(write_field && wr_addr[6:3] == GROUP_RATIO),
+      .scan_enable(scan_en),
+      .gclk(ratio_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+      if (!rst_n) begin
         pend_segment[k] <= '0;
         pend_symbol[k] <= '0;
+      end else begin
+        pend_segment[k] <= wr_data[7:0];
+        pend_symbol[k] <= wr_data[25:16];
+      end
+    end
+
+    always_ff @(posedge w0_clk or negedge rst_n) begin
+      if (!rst_n) begin
         pend_w0[k] <= '0;
+      end else begin
+        pend_w0[k] <= wr_data[16:0];
+      end
+    end
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+      if (!rst_n) begin
         pend_step[k] <= '0;
+      end else begin
+        pend_step[k] <= wr_data[15:0];
+      end
+    end
+
+    always_ff @(posedge ratio_clk or negedge rst_n) begin
+      if (!rst_n) begin
         pend_ratio[k] <= 16'h0400;
         pend_recip[k] <= 16'h8000;
-      end
-    end else if (write_pending && !commit) begin
-      for (int k = 0; k < 6; k++) begin
-        if (wr_index == 3'(k)) begin
-          if (wr_addr[6:3] == GROUP_SEQ_POS) begin
-            pend_segment[k] <= wr_data[7:0];
-            pend_symbol[k] <= wr_data[25:16];
-          end
-          if (wr_addr[6:3] == GROUP_W0) begin
-            pend_w0[k] <= wr_data[16:0];
-          end
-          if (wr_addr[6:3] == GROUP_STEP) begin
-            pend_step[k] <= wr_data[15:0];
-          end
-          if (wr_addr[6:3] == GROUP_RATIO) begin
-            pend_ratio[k] <= wr_data[15:0];
-            pend_recip[k] <= wr_data[31:16];
-          end
-        end
+      end else begin
+        pend_ratio[k] <= wr_data[15:0];
+        pend_recip[k] <= wr_data[31:16];
       end
     end
   end
 
-  // active set, taken at a group start
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  // active set, taken at a group start, in three gates so that each subtree stays near its flops
+  logic active_position_clk;
+  logic active_bracket_clk;
+  logic active_ratio_clk;
+
+  clock_gate u_cg_active_position (
+    .clk(core_clk),
+    .enable(take_commit),
+    .scan_enable(scan_en),
+    .gclk(active_position_clk)
+  );
+
+  clock_gate u_cg_active_bracket (
+    .clk(core_clk),
+    .enable(take_commit),
+    .scan_enable(scan_en),
+    .gclk(active_bracket_clk)
+  );
+
+  clock_gate u_cg_active_ratio (
+    .clk(core_clk),
+    .enable(take_commit),
+    .scan_enable(scan_en),
+    .gclk(active_ratio_clk)
+  );
+
+  always_ff @(posedge active_position_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 6; k++) begin
         act_segment_reg[k] <= '0;
         act_symbol_reg[k] <= '0;
-        act_w0_reg[k] <= '0;
-        act_step_reg[k] <= '0;
-        act_ratio_reg[k] <= 16'h0400;
-        act_recip_reg[k] <= 16'h8000;
       end
-    end else if (take_commit) begin
+    end else begin
       for (int k = 0; k < 6; k++) begin
         act_segment_reg[k] <= pend_segment[k];
         act_symbol_reg[k] <= pend_symbol[k];
+      end
+    end
+  end
+
+  always_ff @(posedge active_bracket_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        act_w0_reg[k] <= '0;
+        act_step_reg[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 6; k++) begin
         act_w0_reg[k] <= pend_w0[k];
         act_step_reg[k] <= pend_step[k];
+      end
+    end
+  end
+
+  always_ff @(posedge active_ratio_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 6; k++) begin
+        act_ratio_reg[k] <= 16'h0400;
+        act_recip_reg[k] <= 16'h8000;
+      end
+    end else begin
+      for (int k = 0; k < 6; k++) begin
         act_ratio_reg[k] <= pend_ratio[k];
         act_recip_reg[k] <= pend_recip[k];
       end
@@ -261,17 +404,36 @@ module regfile (
   end
 
   // status counters
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic estimate_count_clk;
+  logic field_count_clk;
+
+  clock_gate u_cg_estimate_count (
+    .clk(core_clk),
+    .enable(ev_estimate_done),
+    .scan_enable(scan_en),
+    .gclk(estimate_count_clk)
+  );
+
+  clock_gate u_cg_field_count (
+    .clk(core_clk),
+    .enable(ev_field_sync),
+    .scan_enable(scan_en),
+    .gclk(field_count_clk)
+  );
+
+  always_ff @(posedge estimate_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       estimate_count <= '0;
+    end else begin
+      estimate_count <= estimate_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge field_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       field_count <= '0;
     end else begin
-      if (ev_estimate_done) begin
-        estimate_count <= estimate_count + 8'd1;
-      end
-      if (ev_field_sync) begin
-        field_count <= field_count + 16'd1;
-      end
+      field_count <= field_count + 16'd1;
     end
   end
 
@@ -302,7 +464,16 @@ module regfile (
     end
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic error_count_clk;
+
+  clock_gate u_cg_error_count (
+    .clk(core_clk),
+    .enable(write_error_count || errors != 4'd0),
+    .scan_enable(scan_en),
+    .gclk(error_count_clk)
+  );
+
+  always_ff @(posedge error_count_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
         error_count[k] <= '0;
@@ -315,12 +486,27 @@ module regfile (
   end
 
   // table load, the request keeps its own word until the correlator takes it
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  logic table_clk;
+  logic table_word_clk;
+
+  clock_gate u_cg_table (
+    .clk(core_clk),
+    .enable(write_table_addr || write_table_hi || tt_wr_req),
+    .scan_enable(scan_en),
+    .gclk(table_clk)
+  );
+
+  clock_gate u_cg_table_word (
+    .clk(core_clk),
+    .enable(write_table_hi),
+    .scan_enable(scan_en),
+    .gclk(table_word_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_addr <= '0;
       tt_wr_req <= 1'b0;
-      tt_wr_addr <= '0;
-      tt_wr_data <= '0;
     end else begin
       if (write_table_addr) begin
         table_addr <= wr_data[8:0];
@@ -329,11 +515,19 @@ module regfile (
       end
       if (write_table_hi) begin
         tt_wr_req <= 1'b1;
-        tt_wr_addr <= table_addr;
-        tt_wr_data <= {wr_data, table_data_lo};
       end else if (tt_wr_ack) begin
         tt_wr_req <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge table_word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tt_wr_addr <= '0;
+      tt_wr_data <= '0;
+    end else begin
+      tt_wr_addr <= table_addr;
+      tt_wr_data <= {wr_data, table_data_lo};
     end
   end
 

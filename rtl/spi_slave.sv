@@ -7,6 +7,7 @@ module spi_slave (
   output logic        spi_miso,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   output logic        wr_valid,
   output logic [6:0]  wr_addr,
   output logic [31:0] wr_data,
@@ -128,15 +129,29 @@ module spi_slave (
     if (!core_rst_n) begin
       write_toggle_seen <= 1'b0;
       read_toggle_seen <= 1'b0;
-      reply_toggle <= 1'b0;
-      reply <= '0;
     end else begin
       write_toggle_seen <= write_toggle_core;
       read_toggle_seen <= read_toggle_core;
-      if (read_pulse) begin
-        reply_toggle <= ~reply_toggle;
-        reply <= rd_data;
-      end
+    end
+  end
+
+  // reply, clocked only by a read
+  logic reply_clk;
+
+  clock_gate u_cg_reply (
+    .clk(core_clk),
+    .enable(read_pulse),
+    .scan_enable(scan_en),
+    .gclk(reply_clk)
+  );
+
+  always_ff @(posedge reply_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reply_toggle <= 1'b0;
+      reply <= '0;
+    end else begin
+      reply_toggle <= ~reply_toggle;
+      reply <= rd_data;
     end
   end
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # the gate in front of one register file flop becomes its complement in the reference netlist, so that the
-# expected next state of that flop is inverted in every pattern and the capture check must name it
+# expected next state of that flop is inverted in every pattern and the capture check must name it. The flop is
+# one on the ungated clock, which every capture pattern clocks
 import re
 import sys
 
@@ -21,6 +22,8 @@ def uses(net):
 
 
 flops = re.findall(r"sg13g2_dfrbpq_\d+\s+(\\u_regfile\.\S+)\s*\(([^;]*)\);", text)
+gated = set(re.findall(r"sg13g2_slgcp_\d+\s+\S+\s*\([^;]*\.GCLK\(\s*(\S+)\s*\)", text))
+flops = [(flop, pins) for flop, pins in flops if re.search(r"\.CLK\(\s*(\S+)\s*\)", pins).group(1) not in gated]
 gates = {}
 for match in cell.finditer(text):
     output = re.search(r"\.[XY]\(\s*(\S+)\s*\)", match.group(7))
