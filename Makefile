@@ -5,7 +5,7 @@ CONFIG := signoff/yildun.toml
 include tools/tools.mk
 include tools/checks.mk
 
-.PHONY: all test ci bench bench-long-gap mutants early signoff
+.PHONY: all test ci bench bench-long-gap gate-plants mutants early signoff
 
 all: place
 
@@ -19,6 +19,10 @@ mutants:
 # the Doppler runs across a gap of 34 sequence spacings, kept out of the sign-off runs for their length
 bench-long-gap:
 	BENCH_RUNS=long tb/bench.sh
+
+# every clock gate in turn closed in one cycle in which its enable rises, which the bench's runs must catch
+gate-plants:
+	tests/gate_plants.sh
 
 # constraints and taps on the placed design, every mode and corner
 early: $(FLOW_DIR)/8_detail_place.def
