@@ -1,12 +1,12 @@
 module corr_lane (
   input  logic        clk,
+  input  logic        accumulator_clk,
+  input  logic        result_clk,
   input  logic        rst_n,
   input  logic [19:0] sample,
   input  logic [5:0]  digits,
-  input  logic        accumulate,
   input  logic        first,
   input  logic        result_load,
-  input  logic        result_shift,
   input  logic [47:0] result_in,
   output logic [47:0] result
 );
@@ -72,7 +72,8 @@ module corr_lane (
   assign high_sum_i = high_i + addend_i[23:12] + {11'd0, carry_i};
   assign high_sum_q = high_q + addend_q[23:12] + {11'd0, carry_q};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the accumulator clock runs only in accumulate cycles
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       low_i <= '0;
       low_q <= '0;
@@ -80,32 +81,30 @@ module corr_lane (
       high_q <= '0;
       carry_i <= 1'b0;
       carry_q <= 1'b0;
-    end else if (accumulate) begin
-      if (first) begin
-        low_i <= addend_i[11:0];
-        low_q <= addend_q[11:0];
-        high_i <= addend_i[23:12];
-        high_q <= addend_q[23:12];
-        carry_i <= 1'b0;
-        carry_q <= 1'b0;
-      end else begin
-        low_i <= low_sum_i[11:0];
-        low_q <= low_sum_q[11:0];
-        high_i <= high_sum_i;
-        high_q <= high_sum_q;
-        carry_i <= low_sum_i[12];
-        carry_q <= low_sum_q[12];
-      end
+    end else if (first) begin
+      low_i <= addend_i[11:0];
+      low_q <= addend_q[11:0];
+      high_i <= addend_i[23:12];
+      high_q <= addend_q[23:12];
+      carry_i <= 1'b0;
+      carry_q <= 1'b0;
+    end else begin
+      low_i <= low_sum_i[11:0];
+      low_q <= low_sum_q[11:0];
+      high_i <= high_sum_i;
+      high_q <= high_sum_q;
+      carry_i <= low_sum_i[12];
+      carry_q <= low_sum_q[12];
     end
   end
 
-  // result, part of the unload chain
-  always_ff @(posedge clk or negedge rst_n) begin
+  // result, part of the unload chain, clocked only to load or shift
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       result <= '0;
     end else if (result_load) begin
       result <= {high_q + {11'd0, carry_q}, low_q, high_i + {11'd0, carry_i}, low_i};
-    end else if (result_shift) begin
+    end else begin
       result <= result_in;
     end
   end

@@ -40,6 +40,10 @@ module correlator #(
 
   logic         corr_clk;
   logic         unit_enable;
+  logic         snapshot_clk;
+  logic         capture_clk;
+  logic         table_data_clk;
+  logic         station_clk;
   state_t       state;
   logic         start_pending;
   logic [10:0]  pending_base;
@@ -80,6 +84,7 @@ module correlator #(
   logic [8:0]   table_address;
   logic [63:0]  table_wdata;
   logic [63:0]  table_rdata;
+  logic         table_capture;
   logic [63:0]  table_captured;
   logic [3:0]   symbol;
   logic [5:0]   digits;
@@ -88,11 +93,13 @@ module correlator #(
   logic [19:0]  snapshot [LANES];
 
   logic [GROUPS-1:0] group_enable;
+  logic [GROUPS-1:0] group_accumulate;
   logic [47:0]  group_result [GROUPS+1];
 
   // unit clock gate
   assign unit_enable = (state != IDLE) || start_pending || corr_start || corr_done || (mac_stage != '0) || (load_stage != '0)
-                       || (reload_stage != '0) || !chain_empty || res_valid || tt_wr_req || table_enable || tt_wr_ack;
+                       || (reload_stage != '0) || chain_shift || (res_valid && res_ready) || tt_wr_req || table_enable
+                       || tt_wr_ack || table_capture;
 
   clock_gate u_cg (
     .clk(core_clk),
@@ -277,10 +284,17 @@ module correlator #(
   end
 
   // the host holds its data until the ack, so the data register follows the request
-  always_ff @(posedge corr_clk or negedge table_rst_n) begin
+  clock_gate u_cg_table_data (
+    .clk(core_clk),
+    .enable(tt_wr_req),
+    .scan_enable(scan_en),
+    .gclk(table_data_clk)
+  );
+
+  always_ff @(posedge table_data_clk or negedge table_rst_n) begin
     if (!table_rst_n) begin
       table_wdata <= '0;
-    end else if (tt_wr_req) begin
+    end else begin
       table_wdata <= tt_wr_data;
     end
   end
@@ -303,12 +317,34 @@ module correlator #(
   assign digits[4] = (symbol[3] && !symbol[2] && !symbol[1]) || (!symbol[3] && symbol[2] && symbol[1]);
   assign digits[5] = symbol[3];
 
+  // the capture bank is clocked only in the cycle after a read
   always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
+      table_capture <= 1'b0;
+    end else begin
+      table_capture <= table_enable && !table_write;
+    end
+  end
+
+  clock_gate u_cg_table_capture (
+    .clk(core_clk),
+    .enable(table_capture),
+    .scan_enable(scan_en),
+    .gclk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       table_captured <= '0;
-      symbol <= '0;
     end else begin
       table_captured <= table_rdata;
+    end
+  end
+
+  always_ff @(posedge corr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol <= '0;
+    end else begin
       symbol <= table_captured[4*select_stage[2] +: 4];
     end
   end
@@ -331,12 +367,19 @@ module correlator #(
     end
   end
 
-  always_ff @(posedge corr_clk or negedge rst_n) begin
+  clock_gate u_cg_snapshot (
+    .clk(core_clk),
+    .enable(snap_stage[4]),
+    .scan_enable(scan_en),
+    .gclk(snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int j = 0; j < LANES; j++) begin
         snapshot[j] <= '0;
       end
-    end else if (snap_stage[4]) begin
+    end else begin
       for (int j = 0; j < LANES; j++) begin
         snapshot[j] <= window[j];
       end
@@ -355,7 +398,8 @@ module correlator #(
     assign used_3 = !last_pass_stage[3] || (g < LAST_GROUPS);
     assign used_4 = !last_pass_stage[4] || (g < LAST_GROUPS);
     assign used_5 = !last_pass_stage[5] || (g < LAST_GROUPS);
-    assign group_enable[g] = (mac_stage[3] && used_3) || (mac_stage[4] && used_4) || (mac_stage[5] && used_5) || load_stage[5] || chain_shift;
+    assign group_enable[g] = (mac_stage[3] && used_3) || (mac_stage[4] && used_4);
+    assign group_accumulate[g] = mac_stage[5] && used_5;
 
     lane_group u_group (
       .core_clk(core_clk),
@@ -364,7 +408,7 @@ module correlator #(
       .clock_enable(group_enable[g]),
       .samples({window[4*g+3], window[4*g+2], window[4*g+1], window[4*g]}),
       .digits(digits),
-      .accumulate(mac_stage[5]),
+      .accumulate(group_accumulate[g]),
       .first(first_stage[5]),
       .result_load(load_stage[5]),
       .result_shift(chain_shift),
@@ -379,12 +423,7 @@ module correlator #(
   always_ff @(posedge corr_clk or negedge rst_n) begin
     if (!rst_n) begin
       chain_count <= '0;
-      tap <= '0;
       res_valid <= 1'b0;
-      res_tap <= '0;
-      res_i <= '0;
-      res_q <= '0;
-      res_last <= 1'b0;
     end else begin
       if (load_stage[5]) begin
         chain_count <= load_last_stage[5] ? 5'(LAST_RESULTS) : 5'(LANES);
@@ -392,15 +431,33 @@ module correlator #(
         chain_count <= chain_count - 5'd1;
       end
       if (chain_shift) begin
-        tap <= tap + 8'd1;
         res_valid <= 1'b1;
-        res_tap <= tap;
-        res_i <= group_result[0][23:0];
-        res_q <= group_result[0][47:24];
-        res_last <= (tap == 8'd255);
       end else if (res_ready) begin
         res_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_cg_station (
+    .clk(core_clk),
+    .enable(chain_shift),
+    .scan_enable(scan_en),
+    .gclk(station_clk)
+  );
+
+  always_ff @(posedge station_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap <= '0;
+      res_tap <= '0;
+      res_i <= '0;
+      res_q <= '0;
+      res_last <= 1'b0;
+    end else begin
+      tap <= tap + 8'd1;
+      res_tap <= tap;
+      res_i <= group_result[0][23:0];
+      res_q <= group_result[0][47:24];
+      res_last <= (tap == 8'd255);
     end
   end
 

@@ -14,14 +14,36 @@ module lane_group (
 );
 
   logic        group_clk;
+  logic        accumulator_clk;
+  logic        result_clk;
+  logic        result_enable;
   logic [5:0]  digits_copy;
   logic [47:0] result [5];
 
+  // broadcast register and products
   clock_gate u_cg (
     .clk(core_clk),
     .enable(clock_enable),
     .scan_enable(scan_en),
     .gclk(group_clk)
+  );
+
+  // accumulators
+  clock_gate u_cg_accumulator (
+    .clk(core_clk),
+    .enable(accumulate),
+    .scan_enable(scan_en),
+    .gclk(accumulator_clk)
+  );
+
+  // results and unload chain
+  assign result_enable = result_load || result_shift;
+
+  clock_gate u_cg_result (
+    .clk(core_clk),
+    .enable(result_enable),
+    .scan_enable(scan_en),
+    .gclk(result_clk)
   );
 
   // training symbol broadcast register of this group
@@ -38,13 +60,13 @@ module lane_group (
   for (genvar j = 0; j < 4; j++) begin : lane
     corr_lane u_lane (
       .clk(group_clk),
+      .accumulator_clk(accumulator_clk),
+      .result_clk(result_clk),
       .rst_n(rst_n),
       .sample(samples[20*j +: 20]),
       .digits(digits_copy),
-      .accumulate(accumulate),
       .first(first),
       .result_load(result_load),
-      .result_shift(result_shift),
       .result_in(result[j+1]),
       .result(result[j])
     );
