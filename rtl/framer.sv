@@ -1,6 +1,7 @@
 module framer (
   input  logic        core_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,
   input  logic        fifo_valid,
   input  logic [22:0] fifo_data,
@@ -28,6 +29,13 @@ module framer (
 
   localparam logic [10:0] LAST_WINDOW_INDEX = 11'd1246;
 
+  logic        fetch_clk;
+  logic        count_clk;
+  logic        segment_clk;
+  logic        sequence_clk;
+  logic        write_clk;
+  logic        control_clk;
+  logic        count_load;
   logic        running;
   logic        pop;
   logic        fetched_valid;
@@ -65,57 +73,116 @@ module framer (
 
   assign pop = fifo_valid && running;
   assign fifo_read = pop;
+  assign count_load = fetched_valid && (aligned || fetched_seg_sync);
+  assign segment_start = fetched_seg_sync || (symbol_count == 10'd831);
+
+  // clock gates
+  // each is open during reset, so a simulation that starts with the reset already low still clears the registers behind it
+  clock_gate u_cg_fetch (
+    .clk(core_clk),
+    .enable(!rst_n || pop),
+    .scan_enable(scan_en),
+    .gclk(fetch_clk)
+  );
+
+  clock_gate u_cg_count (
+    .clk(core_clk),
+    .enable(!rst_n || count_load),
+    .scan_enable(scan_en),
+    .gclk(count_clk)
+  );
+
+  clock_gate u_cg_segment (
+    .clk(core_clk),
+    .enable(!rst_n || (count_load && segment_start)),
+    .scan_enable(scan_en),
+    .gclk(segment_clk)
+  );
+
+  clock_gate u_cg_sequence (
+    .clk(core_clk),
+    .enable(!rst_n || hit),
+    .scan_enable(scan_en),
+    .gclk(sequence_clk)
+  );
+
+  clock_gate u_cg_write (
+    .clk(core_clk),
+    .enable(!rst_n || written),
+    .scan_enable(scan_en),
+    .gclk(write_clk)
+  );
+
+  // the pulses among these registers clear on the cycle after they are set, so each pulse keeps its own term
+  clock_gate u_cg_control (
+    .clk(core_clk),
+    .enable(!rst_n || pop || fetched_valid || counted_valid || seq_valid || sb_we || corr_done),
+    .scan_enable(scan_en),
+    .gclk(control_clk)
+  );
 
   // fetch
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetched_valid <= 1'b0;
       fetched_sample <= '0;
       fetched_seg_sync <= 1'b0;
       fetched_group_start <= 1'b0;
+    end else begin
+      fetched_sample <= fifo_data[19:0];
+      fetched_seg_sync <= fifo_data[20];
+      fetched_group_start <= fifo_data[22];
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetched_valid <= 1'b0;
       group_start_pulse <= 1'b0;
       field_sync_pulse <= 1'b0;
     end else begin
       fetched_valid <= pop;
       group_start_pulse <= pop && fifo_data[20] && fifo_data[22];
       field_sync_pulse <= pop && fifo_data[21];
-      if (pop) begin
-        fetched_sample <= fifo_data[19:0];
-        fetched_seg_sync <= fifo_data[20];
-        fetched_group_start <= fifo_data[22];
-      end
     end
   end
 
   // symbol, segment and group counts
-  assign segment_start = fetched_seg_sync || (symbol_count == 10'd831);
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
       counted_valid <= 1'b0;
-      counted_sample <= '0;
-      symbol_count <= '0;
-      segment_number <= 16'hffff;
-      group_segment <= 10'd1023;
       seg_tick <= 1'b0;
     end else begin
-      counted_valid <= fetched_valid && (aligned || fetched_seg_sync);
-      seg_tick <= fetched_valid && (aligned || fetched_seg_sync) && segment_start;
-      if (fetched_valid && (aligned || fetched_seg_sync)) begin
-        aligned <= 1'b1;
-        counted_sample <= fetched_sample;
-        if (segment_start) begin
-          symbol_count <= '0;
-          segment_number <= segment_number + 16'd1;
-          if (fetched_seg_sync && fetched_group_start) begin
-            group_segment <= '0;
-          end else if (group_segment != 10'd1023) begin
-            group_segment <= group_segment + 10'd1;
-          end
-        end else begin
-          symbol_count <= symbol_count + 10'd1;
-        end
+      counted_valid <= count_load;
+      seg_tick <= count_load && segment_start;
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      counted_sample <= '0;
+      symbol_count <= '0;
+    end else begin
+      aligned <= 1'b1;
+      counted_sample <= fetched_sample;
+      if (segment_start) begin
+        symbol_count <= '0;
+      end else begin
+        symbol_count <= symbol_count + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge segment_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_number <= 16'hffff;
+      group_segment <= 10'd1023;
+    end else begin
+      segment_number <= segment_number + 16'd1;
+      if (fetched_seg_sync && fetched_group_start) begin
+        group_segment <= '0;
+      end else if (group_segment != 10'd1023) begin
+        group_segment <= group_segment + 10'd1;
       end
     end
   end
@@ -139,39 +206,53 @@ module framer (
   assign written = counted_valid && !hold;
   assign dropped = hold || (written_run != 6'd32) || window_open;
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_valid <= 1'b0;
-      seq_index <= '0;
-      seq_seg_number <= '0;
-      seq_dropped <= 1'b0;
       schedule_error_pulse <= 1'b0;
     end else begin
       seq_valid <= hit;
       schedule_error_pulse <= hit && dropped;
-      if (hit) begin
-        seq_index <= hit_index;
-        seq_seg_number <= segment_number;
-        seq_dropped <= dropped;
+    end
+  end
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_index <= '0;
+      seq_seg_number <= '0;
+      seq_dropped <= 1'b0;
+      window_base <= '0;
+      window_seq <= '0;
+    end else begin
+      seq_index <= hit_index;
+      seq_seg_number <= segment_number;
+      seq_dropped <= dropped;
+      if (!dropped) begin
+        window_base <= write_address - 11'd32;
+        window_seq <= hit_index;
       end
     end
   end
 
   // sample buffer writes
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sb_we <= 1'b0;
       sb_waddr <= '0;
       sb_wdata <= '0;
       write_address <= '0;
+    end else begin
+      sb_waddr <= write_address;
+      sb_wdata <= counted_sample;
+      write_address <= write_address + 11'd1;
+    end
+  end
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sb_we <= 1'b0;
       written_run <= '0;
     end else begin
       sb_we <= written;
-      if (written) begin
-        sb_waddr <= write_address;
-        sb_wdata <= counted_sample;
-        write_address <= write_address + 11'd1;
-      end
       if (written && written_run != 6'd32) begin
         written_run <= written_run + 6'd1;
       end else if (counted_valid && hold) begin
@@ -181,12 +262,10 @@ module framer (
   end
 
   // open window and hold
-  always_ff @(posedge core_clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_open <= 1'b0;
       window_index <= '0;
-      window_base <= '0;
-      window_seq <= '0;
       hold <= 1'b0;
       corr_start <= 1'b0;
     end else begin
@@ -194,8 +273,6 @@ module framer (
       if (hit && !dropped) begin
         window_open <= 1'b1;
         window_index <= 11'd1;
-        window_base <= write_address - 11'd32;
-        window_seq <= hit_index;
       end else if (written && window_open) begin
         if (window_index == LAST_WINDOW_INDEX) begin
           window_open <= 1'b0;

@@ -575,6 +575,7 @@ module yildun #(
   framer u_framer (
     .core_clk(core_clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_en_in),
     .enable(ctrl_enable),
     .fifo_valid(fifo_valid),
     .fifo_data(fifo_data),
@@ -603,6 +604,7 @@ module yildun #(
   sample_buffer u_sample_buffer (
     .core_clk(core_clk_in),
     .rst_n(core_rst_n),
+    .scan_en(scan_en_in),
     .wr_en(sb_we),
     .wr_addr(sb_waddr),
     .wr_data(sb_wdata),
