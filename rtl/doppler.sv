@@ -60,6 +60,13 @@ module doppler (
 
   logic               unit_clk;
   logic               unit_enable;
+  logic               entry_clk;
+  logic [7:0]         queue_clk;
+  logic               job_clk;
+  logic               vector_clk;
+  logic               scale_clk;
+  logic               write_clk;
+  logic               tap_write;
 
   logic [2:0]         detect_slot;
   logic [15:0]        last_ratio;
@@ -199,6 +206,55 @@ module doppler (
     .gclk(unit_clk)
   );
 
+  // registers loaded once a sequence, job or tap, each behind a gate that opens only when they load
+  // these gates hang below the unit gate, whose enable covers every load, so their own clock pins stop with it
+  clock_gate u_cg_entry (
+    .clk(unit_clk),
+    .enable(!rst_n || seq_valid),
+    .scan_enable(scan_en),
+    .gclk(entry_clk)
+  );
+
+  for (genvar k = 0; k < 8; k++) begin : g_queue
+    clock_gate u_cg_queue (
+      .clk(unit_clk),
+      .enable(!rst_n || (queue_push && (queue_tail == 3'(k)))),
+      .scan_enable(scan_en),
+      .gclk(queue_clk[k])
+    );
+  end
+
+  clock_gate u_cg_job (
+    .clk(unit_clk),
+    .enable(!rst_n || job_start),
+    .scan_enable(scan_en),
+    .gclk(job_clk)
+  );
+
+  // advance is true at both steps, since a stall holds only ROTATE_LAST
+  clock_gate u_cg_vector (
+    .clk(unit_clk),
+    .enable(!rst_n || (step == VECTOR_START)),
+    .scan_enable(scan_en),
+    .gclk(vector_clk)
+  );
+
+  clock_gate u_cg_scale (
+    .clk(unit_clk),
+    .enable(!rst_n || (step == SCALE_DONE)),
+    .scan_enable(scan_en),
+    .gclk(scale_clk)
+  );
+
+  assign tap_write = (step == TAP_WRITE) && post_valid;
+
+  clock_gate u_cg_write (
+    .clk(unit_clk),
+    .enable(!rst_n || tap_write),
+    .scan_enable(scan_en),
+    .gclk(write_clk)
+  );
+
   // bracket settings of the detected sequence
   always_comb begin
     selected_ratio = '0;
@@ -219,6 +275,13 @@ module doppler (
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ent_new <= 1'b0;
+    end else begin
+      ent_new <= seq_valid;
+    end
+  end
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ent_slot <= '0;
       ent_seg_number <= '0;
       ent_w0 <= '0;
@@ -227,16 +290,13 @@ module doppler (
       last_ratio <= '0;
       last_recip <= '0;
     end else begin
-      ent_new <= seq_valid;
-      if (seq_valid) begin
-        ent_slot <= detect_slot;
-        ent_seg_number <= seq_seg_number;
-        ent_w0 <= selected_w0;
-        ent_step <= selected_step;
-        detect_slot <= detect_slot + 3'd1;
-        last_ratio <= selected_ratio;
-        last_recip <= selected_recip;
-      end
+      ent_slot <= detect_slot;
+      ent_seg_number <= seq_seg_number;
+      ent_w0 <= selected_w0;
+      ent_step <= selected_step;
+      detect_slot <= detect_slot + 3'd1;
+      last_ratio <= selected_ratio;
+      last_recip <= selected_recip;
     end
   end
 
@@ -245,25 +305,31 @@ module doppler (
   // a sequence that finds eight descriptors waiting is lost, and as its ring slot is still in use the interpolator raises schedule error
   assign queue_push = seq_valid && (queue_count != 4'd8);
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
+  for (genvar k = 0; k < 8; k++) begin : g_descriptor
+    always_ff @(posedge queue_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
         queue_dropped[k] <= 1'b0;
         queue_group_last[k] <= 1'b0;
         queue_slot[k] <= '0;
         queue_ratio[k] <= '0;
         queue_recip[k] <= '0;
+      end else begin
+        queue_dropped[k] <= seq_dropped;
+        queue_group_last[k] <= (seq_index == 3'd5);
+        queue_slot[k] <= detect_slot;
+        queue_ratio[k] <= last_ratio;
+        queue_recip[k] <= last_recip;
       end
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_head <= '0;
       queue_tail <= '0;
       queue_count <= '0;
     end else begin
       if (queue_push) begin
-        queue_dropped[queue_tail] <= seq_dropped;
-        queue_group_last[queue_tail] <= (seq_index == 3'd5);
-        queue_slot[queue_tail] <= detect_slot;
-        queue_ratio[queue_tail] <= last_ratio;
-        queue_recip[queue_tail] <= last_recip;
         queue_tail <= queue_tail + 3'd1;
       end
       if (job_start) begin
@@ -281,9 +347,8 @@ module doppler (
   assign job_start = !job_active && (queue_count != 4'd0);
   assign job_done = es_wr_req && es_wr_grant && es_last;
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
-      job_active <= 1'b0;
       job_dropped <= 1'b0;
       job_unprimed <= 1'b0;
       job_group_last <= 1'b0;
@@ -292,6 +357,21 @@ module doppler (
       job_recip <= '0;
       job_alpha <= '0;
       job_shift <= '0;
+    end else begin
+      job_dropped <= queue_dropped[queue_head];
+      job_unprimed <= !primed;
+      job_group_last <= queue_group_last[queue_head];
+      job_slot <= queue_slot[queue_head];
+      job_ratio <= queue_ratio[queue_head];
+      job_recip <= queue_recip[queue_head];
+      job_alpha <= filter_alpha;
+      job_shift <= filter_gain_shift;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_active <= 1'b0;
       primed <= 1'b0;
       ent_done <= 1'b0;
       ent_done_slot <= '0;
@@ -303,14 +383,6 @@ module doppler (
       ev_group_done <= job_done && job_group_last;
       if (job_start) begin
         job_active <= 1'b1;
-        job_dropped <= queue_dropped[queue_head];
-        job_unprimed <= !primed;
-        job_group_last <= queue_group_last[queue_head];
-        job_slot <= queue_slot[queue_head];
-        job_ratio <= queue_ratio[queue_head];
-        job_recip <= queue_recip[queue_head];
-        job_alpha <= filter_alpha;
-        job_shift <= filter_gain_shift;
       end else if (job_done) begin
         job_active <= 1'b0;
         primed <= primed || !job_dropped;
@@ -357,7 +429,6 @@ module doppler (
       state_en <= 1'b0;
       state_we <= 1'b0;
       state_addr <= '0;
-      state_wdata <= '0;
     end else if (advance) begin
       state_en <= 1'b0;
       state_we <= 1'b0;
@@ -368,7 +439,6 @@ module doppler (
         state_en <= 1'b1;
         state_we <= 1'b1;
         state_addr <= post_tap;
-        state_wdata <= {16'd0, post_phi, final_q, final_i};
       end
     end
   end
@@ -484,7 +554,7 @@ module doppler (
   // tap in the cordic
   assign correction = 16'($signed(shared_product) >>> (6'd15 + 6'(job_shift)));
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_last <= 1'b0;
@@ -495,19 +565,23 @@ module doppler (
       current_h_q <= '0;
       current_phi <= '0;
       current_pred <= '0;
+    end else begin
+      current_valid <= next_valid;
+      current_last <= next_last;
+      current_tap <= next_tap;
+      current_r_i <= next_r_i;
+      current_r_q <= next_r_q;
+      current_h_i <= state_h_i;
+      current_h_q <= state_h_q;
+      current_phi <= state_phi;
+      current_pred <= next_pred;
+    end
+  end
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_phi_new <= '0;
     end else if (advance) begin
-      if (step == VECTOR_START) begin
-        current_valid <= next_valid;
-        current_last <= next_last;
-        current_tap <= next_tap;
-        current_r_i <= next_r_i;
-        current_r_q <= next_r_q;
-        current_h_i <= state_h_i;
-        current_h_q <= state_h_q;
-        current_phi <= state_phi;
-        current_pred <= next_pred;
-      end
       if (step == PHASE_UPDATE) begin
         if (job_unprimed) begin
           current_phi_new <= '0;
@@ -615,7 +689,7 @@ module doppler (
     end
   end
 
-  always_ff @(posedge unit_clk or negedge rst_n) begin
+  always_ff @(posedge vector_clk or negedge rst_n) begin
     if (!rst_n) begin
       post_valid <= 1'b0;
       post_last <= 1'b0;
@@ -623,25 +697,27 @@ module doppler (
       post_r_i <= '0;
       post_r_q <= '0;
       post_phi <= '0;
+    end else begin
+      post_valid <= current_valid;
+      post_last <= current_last;
+      post_tap <= current_tap;
+      post_r_i <= current_r_i;
+      post_r_q <= current_r_q;
+      post_phi <= current_phi_new;
+    end
+  end
+
+  always_ff @(posedge scale_clk or negedge rst_n) begin
+    if (!rst_n) begin
       post_hr_i <= '0;
       post_hr_q <= '0;
       post_diff_i <= '0;
       post_diff_q <= '0;
-    end else if (advance) begin
-      if (step == VECTOR_START) begin
-        post_valid <= current_valid;
-        post_last <= current_last;
-        post_tap <= current_tap;
-        post_r_i <= current_r_i;
-        post_r_q <= current_r_q;
-        post_phi <= current_phi_new;
-      end
-      if (step == SCALE_DONE) begin
-        post_hr_i <= hr_i;
-        post_hr_q <= hr_q;
-        post_diff_i <= {post_r_i[15], post_r_i} - {hr_i[15], hr_i};
-        post_diff_q <= {post_r_q[15], post_r_q} - {hr_q[15], hr_q};
-      end
+    end else begin
+      post_hr_i <= hr_i;
+      post_hr_q <= hr_q;
+      post_diff_i <= {post_r_i[15], post_r_i} - {hr_i[15], hr_i};
+      post_diff_q <= {post_r_q[15], post_r_q} - {hr_q[15], hr_q};
     end
   end
 
@@ -649,22 +725,31 @@ module doppler (
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       es_wr_req <= 1'b0;
+    end else begin
+      if (tap_write) begin
+        es_wr_req <= 1'b1;
+      end else if (es_wr_grant) begin
+        es_wr_req <= 1'b0;
+      end
+    end
+  end
+
+  // tap state and estimate store write data
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_wdata <= '0;
       es_wr_bank <= 1'b0;
       es_wr_addr <= '0;
       es_wr_data <= '0;
       es_wr_mask <= '0;
       es_last <= 1'b0;
     end else begin
-      if (advance && (step == TAP_WRITE) && post_valid) begin
-        es_wr_req <= 1'b1;
-        es_wr_bank <= job_slot[0];
-        es_wr_addr <= {job_slot[2:1], post_tap[7:1]};
-        es_wr_data <= {final_q, final_i, final_q, final_i};
-        es_wr_mask <= post_tap[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-        es_last <= post_last;
-      end else if (es_wr_grant) begin
-        es_wr_req <= 1'b0;
-      end
+      state_wdata <= {16'd0, post_phi, final_q, final_i};
+      es_wr_bank <= job_slot[0];
+      es_wr_addr <= {job_slot[2:1], post_tap[7:1]};
+      es_wr_data <= {final_q, final_i, final_q, final_i};
+      es_wr_mask <= post_tap[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+      es_last <= post_last;
     end
   end
 

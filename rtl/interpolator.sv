@@ -42,6 +42,7 @@ module interpolator (
 
   logic         unit_clk;
   logic         unit_enable;
+  logic [7:0]   entry_clk;
   state_t       state;
 
   logic [15:0]  entry_segment [8];
@@ -126,6 +127,29 @@ module interpolator (
     .gclk(unit_clk)
   );
 
+  // each entry's settings are clocked only when a new estimate takes its slot
+  // the entry gates hang below the unit gate, whose enable covers ent_new, so their own clock pins stop with it
+  for (genvar k = 0; k < 8; k++) begin : g_entry
+    clock_gate u_cg_entry (
+      .clk(unit_clk),
+      .enable(!rst_n || (ent_new && (ent_slot == 3'(k)))),
+      .scan_enable(scan_en),
+      .gclk(entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_segment[k] <= '0;
+        entry_w0[k] <= '0;
+        entry_step[k] <= '0;
+      end else begin
+        entry_segment[k] <= ent_seg_number;
+        entry_w0[k] <= ent_w0;
+        entry_step[k] <= ent_step;
+      end
+    end
+  end
+
   // bracket search
   assign next = base + 3'd1;
   assign advance_base = (state == SEARCH) && entry_known[next] && !behind(out_segment, entry_segment[next]);
@@ -135,11 +159,6 @@ module interpolator (
   // entry table
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < 8; k++) begin
-        entry_segment[k] <= '0;
-        entry_w0[k] <= '0;
-        entry_step[k] <= '0;
-      end
       entry_known <= '0;
       entry_complete <= '0;
       ev_schedule_error <= 1'b0;
@@ -153,9 +172,6 @@ module interpolator (
         entry_complete[ent_done_slot] <= 1'b1;
       end
       if (ent_new) begin
-        entry_segment[ent_slot] <= ent_seg_number;
-        entry_w0[ent_slot] <= ent_w0;
-        entry_step[ent_slot] <= ent_step;
         entry_known[ent_slot] <= 1'b1;
         entry_complete[ent_slot] <= 1'b0;
       end
