@@ -81,6 +81,16 @@ dict for {name state} $before {
         }
     }
 }
+# a net that the router left open, which the extraction joins only in part, is routed again too
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set partial [lindex [regexp -inline {Found \d+ partially unannotated drivers\.\n((?: \S+\n?)*)} $annotation] 1]
+foreach pin $partial {
+    set net [get_nets -of_objects [get_pins $pin]]
+    dict set touched [get_full_name $net] 1
+    puts "eco: $pin drives a net that the extraction joins only in part"
+}
 puts "eco: [llength $changed] new or resized cells, $removed removed, [dict size $touched] nets to route again"
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
