@@ -37,12 +37,18 @@ SIGNOFF_FLAGS ?=
 # check of the sign-off command with SIGNOFF_FLAGS, then the project's checks, which also run when the verdict is
 # not a pass, each one even after another fails; build/signoff/times.txt holds the time of each part
 SIGNOFF_CORES ?= 8
+# the routed layout's extraction feeds the last repair even where it finds a net that the router left open, since
+# that repair routes such nets again and the sign-off run judges the final layout's own parasitics
+route_parasitics_written = for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	test -s build/signoff/route/parasitics/$$corner.spef || exit 1; done; \
+	grep -q "have no or partial parasitics" build/signoff/route/report.json
 signoff:
 	mkdir -p build/signoff
 	date +%s > build/signoff/start.txt
 	echo "layout started $$(date -u +%H:%M:%S)" > build/signoff/times.txt
 	$(MAKE) route
-	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route
+	signoff run $(CONFIG) -D layout=$(FLOW_DIR)/11_route --only parasitics --out build/signoff/route \
+		|| { $(route_parasitics_written) && echo "the last repair routes the open nets again"; }
 	ECO_PARASITICS=build/signoff/route/parasitics $(MAKE) eco gds
 	echo "layout from an empty build: $$(( $$(date +%s) - $$(cat build/signoff/start.txt) )) s" > build/signoff/layout_times.txt
 	echo "layout ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
