@@ -10,6 +10,39 @@ if {[file size $unconstrained] > 0} {
     error "unconstrained endpoints, see $unconstrained"
 }
 
+# a tie cell beside each constant pin of the logic
+# Registers that load on every gated edge can take a constant, and synthesis gives all such pins one tie cell. The
+# repair buffers no tie cell's net, so a shared constant could run further than the repeater length.
+set block [ord::get_db_block]
+set split_ties 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] isDoNotTouch]} {
+            continue
+        }
+        set loads [lmap iterm [[$output getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        foreach load [lrange $loads 1 end] {
+            set tie [odb::dbInst_create $block $master tie_split_$split_ties]
+            set net [odb::dbNet_create $block tie_split_${split_ties}_net]
+            [$tie findITerm [[$output getMTerm] getName]] connect $net
+            $load disconnect
+            $load connect $net
+            set box [[$load getInst] getBBox]
+            $tie setLocation [$box xMin] [$box yMin]
+            $tie setPlacementStatus PLACED
+            incr split_ties
+        }
+    }
+}
+puts "tie cells: $split_ties added beside constant pins of the logic"
+
 # slew, capacitance and fanout, which also gives scan_en and the resets their buffer trees
 estimate_parasitics -placement
 repair_design
