@@ -1,7 +1,9 @@
 #!/bin/bash
 # Each clock gate in turn stays closed in one cycle in which its enable rises, and the sign-off bench's runs must
-# catch it: a gate passes when one run fails. A rise can open the gate for a write that changes nothing (a write of
-# the reset value), so the first three rises are tried in turn. Writes build/gate_plants/plants.txt, a line a gate.
+# catch it: a gate passes when one run fails. An early rise can open the gate for a write that changes nothing (a
+# write of the reset value) or for a symbol that no training window holds, so rises from the first to the
+# 30000th, spread over the workload, are tried in turn. Arguments name the gates to plant, by the end of their path; with none, every gate is planted. Writes
+# build/gate_plants/plants.txt, a line a gate.
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 source "$root/tb/bench_files.sh"
@@ -21,10 +23,20 @@ cd "$root"
 grep '^BENCH PASS' "$out/list.log" > /dev/null || { echo "the unplanted workload run did not pass"; exit 1; }
 mapfile -t gates < <(sed -n 's/^GATE \(.*\)$/\1/p' "$out/list.log" | sort -u)
 [ "${#gates[@]}" -gt 0 ] || { echo "no clock gate listed"; exit 1; }
+if [ "$#" -gt 0 ]; then
+  chosen=()
+  for name in "$@"; do
+    for gate in "${gates[@]}"; do
+      [[ "$gate" == *"$name" ]] && chosen+=("$gate")
+    done
+  done
+  [ "${#chosen[@]}" -eq "$#" ] || { echo "not every named gate was found"; exit 1; }
+  gates=("${chosen[@]}")
+fi
 
 plant() {
   local gate=$1 rise index entry log
-  for rise in 1 2 3; do
+  for rise in 1 2 3 20 40 1000 10000 20000 30000; do
     index=0
     for entry in "${bench_runs[@]}"; do
       log=$out/${gate//[^A-Za-z0-9_]/_}.$rise.$index.log
@@ -32,7 +44,7 @@ plant() {
       index=$((index + 1))
       grep -q '^PLANT .*cycle dropped' "$log" || continue
       if ! grep -q '^BENCH PASS' "$log"; then
-        echo "$gate rise $rise caught by $entry: $(grep -m1 -i 'error\|fail\|mismatch' "$log" | cut -c1-160)"
+        echo "$gate rise $rise caught by $entry: $(grep -v '^PLANT' "$log" | grep -m1 -i 'error\|fail\|mismatch' | cut -c1-160)"
         return
       fi
     done
