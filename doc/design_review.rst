@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice before design work, against the requirements and the plan alone, and the ERROR_COUNT change of release 1.3 once more before its layout work. Each finding has a failing case worked through the plan, and the fix now in the specification. The last column names the test or run that covers it; where that test does not exist yet or does not pass, the row says so.
+The plan was reviewed twice before design work, against the requirements and the plan alone, the ERROR_COUNT change of release 1.3 once more before its layout work, and the work orders of releases 1.3.1 and 2.0 before their work began. Each finding has a failing case worked through the plan, and the fix now in the specification. The last column names the test or run that covers it; where that test does not exist yet or does not pass, the row says so.
 
 First review
 ------------
@@ -262,3 +262,60 @@ The release 1.3.1 work order, which closes the ECO's new clock leaves at their c
      - the timing step stopped on the release 1.3 layout (four leaves at 0.152 to 0.225 ns); it passed in the release 1.3.1 run: every new leaf 0.121 to 0.133 ns at slow, and no clock net touched
 
 Also read as sound: an sg13g2_buf_2 meets 0.15 ns at the slow corner up to about 43 fF and an sg13g2_buf_4 up to about 84 fF; an earlier capture at the new flops costs core paths into the counts at most 0.114 ns; hold on the count-to-reply and scan-out paths stays on changed nets; chain 3 at 1,606 flops needs no lockup latch; the goals' bounds and the exceptions' names hold while the names stay; the subtract-and-floor rule defines a write-back across saturation; the frozen run ignores the ECO's pending rows.
+
+Release 2.0 change
+------------------
+
+The release 2.0 work order, which folds the ERROR_COUNT change into the RTL on a new base, locks the testbench and recovers power at its causes, was read against the requirements, the plan, release 1.3.1's RTL, records and make targets, the kit's Liberty and the sign-off command's help before work began. E20 to E27 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E20
+     - The new base misses placed utilization before any gate is added. Release 1.2 placed at 51.82%, about 6,150 um2 under the 52.0% of the 3,416,770 um2 core, and the ERROR_COUNT logic that the ECO placed in free sites now counts at placement
+     - serious
+     - the base's placed utilization is recorded first; registers behind a gate that opens only when they load lose their hold multiplexers, and the area is recorded beside the power
+     - the power baseline: the base placed at 52.08% and failed ``make check-utilization``; the release 2.0 run at cb4c463 placed at 50.28% and holds 51.53% final, both passing, with 31,154 cells at synthesis against 39,525
+   * - E21
+     - A budget of 20.0 mW rested on a wrong reading of where the power goes. About 4,600 of the 6,768 flops already sat behind gates, and the ungated core flops' clock pins could return about 4 mW at most
+     - serious
+     - the budget is 21.0 mW, 20% below release 1.3.1's 26.4 mW, with its basis in a table of the base's own run that adds up to its total and splits clock-pin from data power; a miss after three attempts is listed
+     - the power baseline (14.6 of 26.1 mW on register clock pins, 7.3 mW in the register file) and the goal on power_mw in the sign-off configuration, which the release 2.0 run passed at 14.131 mW
+   * - E22
+     - Removing the event pulses' own terms from the interpolator's and the tracker's enables would leave a pulse high until the gate next opens, up to 9,152 cycles, and ERROR_COUNT would count it on every cycle
+     - moderate
+     - only synchronizer stages and registers that take a pulse, toggle or pointer from another domain stay ungated; a register that must return to a value on its own keeps its own term in its gate's enable
+     - the unit gates of the tracker and the interpolator keep their event terms; the error_count bench run counts each event once
+   * - E23
+     - The capture check's failing case would stop failing. It complements the gate ahead of the first register file flop, and behind a gate that a random capture pattern rarely opens all four patterns miss that flop
+     - moderate
+     - the case takes the first register file flop on the ungated clock, which every capture pattern clocks
+     - ``make check-scan-capture`` in the release 2.0 run: the complemented gate ahead of u_regfile.cfg_dropped failed at that flop, and the real capture passed with 25,692 bits compared
+   * - E24
+     - ``make signoff`` would stop running the long bench runs, which it ran through the ECO's checks, and they hold the only case that takes schedule_error to 255
+     - moderate
+     - ``make checks`` runs ``make bench-long-gap``
+     - ``make checks`` in the release 2.0 run ran the three long runs, which passed
+   * - E25
+     - The locked testbench was not in place when the work order was read
+     - moderate
+     - release 1.3.1's testbench is the project's tb/, with the lock's copy compared by sign-off
+     - sign-off lock 3 of 3 and bench 18 of 18 on the base, commit f4657ec
+   * - E26
+     - The rx port's core side holds only synchronizer stages and the FIFO read pointer, whose exact enable depends on the synchronized write pointer, and the SPI slave's core-side reply registers (33 flops that change only on a read) had no gate
+     - minor
+     - the rx port's core side stays ungated, with its reason in the plan; the reply registers get a gate opened by the read
+     - the plan, section Clock gates; ``make gate-plants`` drops one cycle of the reply gate and the workload run fails at the first read after reset
+   * - E27
+     - ``--record`` would reach no run: the Makefile passed SIGNOFF_FLAGS only to the ECO's run, so once the ECO left, the record check would compare the new base with release 1.2's rows
+     - minor
+     - the release run takes SIGNOFF_FLAGS, and release 2.0 is run with ``--record``
+     - the release 2.0 run wrote 15 figures to runs/signoff.csv under ``yildun``
+
+Also read as sound: 38,269 = (3,329 + 150) x 11 and 22,528 = 22 passes of 1,024 cycles at 12 lanes; the workload is 61 segments, about 4.73 ms; a gate at a subtree root sees its clock about 0.8 ns before its flops, which leaves about 6 ns for a short enable cone, and its enable's hold holds by construction; an SPI-domain address in a write-strobe enable is covered by the 8 ns maximum delay through the write toggle's synchronizer; in the last pass at 12 lanes only lane group 0 is used; in shift, scan_en on each gate's test pin opens every gate without a glitch; sg13g2_slgcp_1 meets 0.15 ns at typical only up to about 33 fF, so each gate needs the buffers that the builder's aim gives it.

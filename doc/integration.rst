@@ -3,6 +3,60 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
+Release 2.0
+-----------
+
+Release 2.0 is laid out from RTL on a new base that holds release 1.3.1's function, ERROR_COUNT included, in the RTL itself. It keeps the frozen outline, die, pads, pin order, floorplan, limits and the constraints of both modes, so every pin, pad, clock, port budget, latency and register of release 1.3.1 is unchanged. What changed is power: registers that need not see every clock edge now sit behind clock gates, one or more per unit and lane group (Yildun-CE plan, section Clock gates), and the chip draws 14.131 mW on the sustained workload at the typical corner, against 26.4 mW in release 1.3.1. 
+
+For test, every clock gate opens while scan_en is 1, so shift is unchanged in form. The chains are stitched again from the new placement, so their order and lengths differ from release 1.3.1's: 1,764, 1,731, 1,693 and 1,581 flops, with one more shift cycle in chain 2 for its falling-edge flop, so the longest load takes 1,764 cycles. A tester program must be regenerated from the release's stitched netlist. In a capture cycle (scan_en at 0) a gated register takes a new value only if its gate's enable is true in the loaded state, as the functional logic would.
+
+The run of release 2.0 (commit cb4c463) gave these figures, beside release 1.3.1's (commit 784dcf5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0
+     - release 1.3.1
+   * - setup slack, func at the slow corner
+     - +0.480 ns
+     - +0.244 ns
+   * - setup slack over both modes
+     - +0.269 ns
+     - +0.244 ns
+   * - hold slack
+     - +0.103 ns
+     - +0.087 ns
+   * - core_clk insertion from the port, slow corner
+     - 3.044 ns
+     - 2.763 ns
+   * - core_clk skew, slow corner
+     - 0.390 ns (scan_clk 0.482 ns)
+     - 0.265 ns (scan_clk 0.390 ns)
+   * - clock slew at the register clock pins, typical corner
+     - 99.9 ps
+     - 109.0 ps
+   * - clock-path transition
+     - 0.531 ns at the core_clk pad pin
+     - the same
+   * - longest wire reach
+     - 480 um
+     - 481 um
+   * - final utilization of the core
+     - 51.53%
+     - 53.18%
+   * - workload power, typical corner
+     - 14.131 mW
+     - 26.4 mW
+   * - static IR drop
+     - 0.11% (1.29 mV)
+     - 0.20% (2.45 mV)
+   * - worst DC electromigration
+     - 10.4% of the limit, a Metal1 rail
+     - 26.9% of the limit, a Metal1 rail
+
+A board that needs the clock's phase at the registers must allow for 3.044 ns at the slow corner, 0.28 ns more than in release 1.3.1, which the gated subtrees add. Of the 14.131 mW, the pads draw 1.70 mW.
+
 Release 1.3.1
 -------------
 
@@ -310,7 +364,7 @@ rst_n stays high from the first load edge to the last unload, because any reset 
 
 The nine SRAMs are in no chain. Their clocks run during shift, straight from core_clk or through clock gates that scan_en holds open, and their enables come from flops of the chains, so shifting can write them and their read data are unknown to a pattern. The flops that take an SRAM's read data within one clock capture an unknown value, and a pattern masks them. There are 346 of them in release 1.2, behind the read ports of the sample buffer, the estimate store, the training table, the tap state and the output buffer.
 
-``make check-scan-capture`` writes the netlist of the final layout from the ECO database, traces its chains and works out, in half clock periods through every flop and lockup latch, which load bit each flop holds at the capture and which flop each unload cycle shows. It then simulates four patterns of random bits by this procedure, with scan_en and the inputs driven 5 ns after each rising edge and the outputs strobed 2 ns before the next one. Before each capture it compares every flop with the load bit worked out for it, and loads the same state into the synthesized netlist before scan, which sees the same pins. Each unloaded bit is compared with that netlist's state after the capture edges, or with the load bit that it carries, and the flops fed by SRAM reads are masked and counted. The check fails on a flop loaded with another bit, on any bit that differs, on a reference bit left unknown outside the mask, and when no bit is compared. It runs first on a reference in which the gate in front of one register file flop is turned into its complement, and must fail at that flop.
+``make check-scan-capture`` writes the netlist of the final layout from its database, traces its chains and works out, in half clock periods through every flop and lockup latch, which load bit each flop holds at the capture and which flop each unload cycle shows. It then simulates four patterns of random bits by this procedure, with scan_en and the inputs driven 5 ns after each rising edge and the outputs strobed 2 ns before the next one. Before each capture it compares every flop with the load bit worked out for it, and loads the same state into the synthesized netlist before scan, which sees the same pins. Each unloaded bit is compared with that netlist's state after the capture edges, or with the load bit that it carries, and the flops fed by SRAM reads are masked and counted. The check fails on a flop loaded with another bit, on any bit that differs, on a reference bit left unknown outside the mask, and when no bit is compared. It runs first on a reference in which the gate in front of one register file flop is turned into its complement, and must fail at that flop.
 
 The check ran in the whole run of release 1.2 (commit 76bdcbd), on that run's final layout and synthesized netlist:
 
@@ -372,7 +426,7 @@ The activity comes from a simulation without cell delays, so glitch power is lef
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of the final layout into build/handoff/ and reads each back once as a user would. None of them is kept in the repository. It reads the ECO database's DEF and the GDS that ``make signoff`` builds, and the netlist and parasitics of that sign-off run. HANDOFF_DEF, HANDOFF_GDS and HANDOFF_SIGNOFF point it at another finished run, and HANDOFF_SOURCE at the checkout that built it, whose commit the manifest records.
+``make handoff`` gathers the views of the final layout into build/handoff/ and reads each back once as a user would. None of them is kept in the repository. It reads the final layout's DEF and the GDS that ``make signoff`` builds, and the netlist and parasitics of that sign-off run. HANDOFF_DEF, HANDOFF_GDS and HANDOFF_SIGNOFF point it at another finished run, and HANDOFF_SOURCE at the checkout that built it, whose commit the manifest records.
 
 .. list-table::
    :header-rows: 1

@@ -342,9 +342,255 @@ The whole run of release 1.2 gives:
      - 1.291 ns, skew 0.107 ns
      - 0.862 ns, skew 0.059 ns
 
+In release 2.0 the tree serves 90 clock gates, each at the root of its own subtree, and the gated subtrees are balanced against the free sinks. Its whole run gives core_clk 3.044 ns of insertion with 0.390 ns of skew at the slow corner (1.927 ns and 0.268 ns typical, 1.279 ns and 0.192 ns fast), and scan_clk 0.482 ns of skew at the slow corner. The insertion grew by about 0.3 ns against release 1.2 with the gates and the second-level gates below the tracker's and the interpolator's unit gates.
+
 About 0.5 ns of the insertion lies in the port and the input pad, 1.0 ns in the trunk, bar and quadrant tap, and the rest in the six to seven levels below each tap. The pad's edge is set by the board driver of the constraints and the pad's own input capacitance, so moving the first trunk buffer against the pad gains little.
 
 The sign-off command records a figure of its own, clock_skew_ns, and judges no limit on it. It counts the level's registers and latches, not the SRAM pins, and takes each sink's latency on the edge that the sink acts on. In release 1.1 it read 0.735 ns, and in release 1.2 0.769 ns, both from scan_clk in ``shift`` at the slow corner, between the falling-edge flop u_spi_slave.spi_miso (3.082 ns) and a rising-edge register (u_framer.corr_start, 2.313 ns, in release 1.1 u_rx_port.u_overflow_sync.dst_toggle_last). On those two pins and the rising edge, check-clock-tree reads 2.554 and 2.475 ns, 0.079 ns apart. The rest is the input pad. At the slow corner sg13g2_IOPadIn takes 0.186 ns to pass a rising edge from its pad pin to p2c and 0.886 ns to pass a falling one, so every sink's falling-edge latency stands about 0.67 ns after its rising-edge latency. That delay is common to the whole tree and lengthens the high phase, and shortens the low phase, at every sink alike. It is not a spread between sinks, and the timing of the half-cycle paths through spi_miso and the lockup latches includes it. The command's latencies stand about 6.5% below check-clock-tree's on both pins.
+
+Clock gates
+~~~~~~~~~~~
+
+A register that need not see every edge of its clock sits behind a clock gate, the kit's scan-enabled gate sg13g2_slgcp_1 inside the wrapper clock_gate, with scan_en on its test pin so that shift opens every gate. A unit has one gate for each set of registers that loads at its own rate. An enable is true only in cycles in which its registers load or must see an edge, and it comes from flops or a short cone, since the gate's latch must meet its own setup at the gate's clock pin. The unit gates of the tracker and the interpolator keep the terms of their event pulses (ev_estimate_done and ev_group_done, and ev_late_estimate, ev_output_underrun and ev_schedule_error), so that each pulse clears in the cycle after it is raised and ERROR_COUNT and IRQ_STATUS count it once. Asynchronous resets reach every flop with its gate closed. A register behind a gate that opens only when it loads takes its new value on every gated edge and has no hold multiplexer.
+
+These stay on their domain's clock without a gate: every synchronizer stage and reset synchronizer, the register that takes a pulse, toggle or pointer from another domain, the rx port's core side (its synchronizer stages and the FIFO read pointer, whose exact enable depends on the synchronized write pointer), the SPI slave's toggle edge flops, the framer's running flag, and the register file's IRQ_STATUS, irq, commit and cfg_dropped flops, which take events or strobes in any cycle. The four sample-buffer banks also stay on core_clk, because an SRAM draws no clock power in a cycle in which it is not enabled, and a gate would only add delay to the read cycle. The training table's clock pin is behind the correlator's unit gate, which opens for every table read and write.
+
+The tracker's and the interpolator's gates for registers that load once a sequence, job, tap or estimate hang below their unit gate, since the unit gate is closed most of the time, and the tree builder balances the second gate's delay like any other.
+
+The gates of release 2.0, with the share of core_clk cycles (tx_clk cycles for the tx port) in which each opens on the sustained workload, from the power check of the release 2.0 run (``scripts/power_by_unit.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gates
+     - enable
+     - registers
+     - flops
+     - SRAM clock pins
+     - clocked on the workload
+   * - regfile
+     - u_cg_ctrl, u_cg_irq_enable, u_cg_out_delay, u_cg_filter, u_cg_table_data
+     - the register's own write
+     - CTRL, IRQ_ENABLE, OUT_DELAY, FILTER and TABLE_DATA_LO
+     - 4, 6, 10, 11 and 32
+     - none
+     - 0.0 to 0.1%
+   * - regfile
+     - g_pending[0] to [5]: u_cg_position, u_cg_w0, u_cg_step, u_cg_ratio (24 gates)
+     - a write of that field while no commit is pending
+     - the pending set
+     - 18, 17, 16 and 32 for each sequence, 498 in all
+     - none
+     - 0.0%
+   * - regfile
+     - u_cg_active_position, u_cg_active_bracket, u_cg_active_ratio
+     - a pending commit taken at a group start
+     - the active set
+     - 108, 198 and 192
+     - none
+     - 0.0%
+   * - regfile
+     - u_cg_estimate_count, u_cg_field_count
+     - ev_estimate_done, the field-sync pulse
+     - the STATUS counts
+     - 8 and 16
+     - none
+     - 0.0%
+   * - regfile
+     - u_cg_error_count
+     - an ERROR_COUNT write or an error event
+     - ERROR_COUNT
+     - 32
+     - none
+     - 0.0%
+   * - regfile
+     - u_cg_table
+     - a TABLE_ADDR or TABLE_DATA_HI write, or a table request still waiting
+     - the table address and request
+     - 10
+     - none
+     - 0.2%
+   * - regfile
+     - u_cg_table_word
+     - a TABLE_DATA_HI write
+     - the table write's address and word
+     - 73
+     - none
+     - 0.1%
+   * - spi_slave
+     - u_cg_reply
+     - a read request taken from the SPI side
+     - the reply and its toggle
+     - 33
+     - none
+     - 0.0%
+   * - framer
+     - u_cg_fetch
+     - a FIFO read
+     - the fetched symbol and flags
+     - 22
+     - none
+     - 9.0%
+   * - framer
+     - u_cg_count
+     - a symbol counted
+     - the symbol count and counted sample
+     - 31
+     - none
+     - 9.0%
+   * - framer
+     - u_cg_segment, u_cg_sequence
+     - a segment start, a schedule hit
+     - segment and slot numbers, the sequence and its window
+     - 26 and 34
+     - none
+     - 0.1%
+   * - framer
+     - u_cg_write
+     - a sample-buffer write
+     - write address and data
+     - 42
+     - none
+     - 4.7%
+   * - framer
+     - u_cg_control
+     - from a FIFO read to the cycle after the write, and the correlator's done
+     - pulses, valid flags and window state
+     - 28
+     - none
+     - 31.5%
+   * - sample_buffer
+     - u_cg_address, u_cg_control
+     - a read or write request, and the pipeline's valid flags
+     - row, write data, bank and valid stages
+     - 31 and 13
+     - none
+     - 52.9% and 57.5%
+   * - sample_buffer
+     - u_cg_capture0 to u_cg_capture3
+     - the cycle after a read of that bank
+     - that bank's capture flops
+     - 20 each
+     - none
+     - 11.8 to 12.6%
+   * - sample_buffer
+     - u_cg_output
+     - captured data valid
+     - the bank multiplexer register
+     - 20
+     - none
+     - 48.4%
+   * - correlator
+     - u_cg
+     - the sequencer's passes, window loads, table reads and writes, and unload handshakes
+     - sequencer, window, table control, training symbol
+     - 368
+     - u_tt
+     - 48.4%
+   * - correlator
+     - u_cg_snapshot
+     - the snapshot stage of a pass
+     - the window snapshot
+     - 240
+     - none
+     - 0.05%
+   * - correlator
+     - u_cg_table_capture
+     - a table read's capture cycle
+     - the table capture bank
+     - 64
+     - none
+     - 3.0%
+   * - correlator
+     - u_cg_table_data
+     - a table write waiting
+     - the table write data
+     - 64
+     - none
+     - 0.1%
+   * - correlator
+     - u_cg_station
+     - a shift of the result chain
+     - the result station
+     - 51
+     - none
+     - 0.5%
+   * - lane group, each of three
+     - u_cg
+     - the product stages of a used lane
+     - training digits and products
+     - 118
+     - none
+     - 46.1 to 48.3%
+   * - lane group, each of three
+     - u_cg_accumulator
+     - the accumulate stage of a used lane
+     - accumulators
+     - 200 to 201
+     - none
+     - 46.1 to 48.3%
+   * - lane group, each of three
+     - u_cg_result
+     - a result load or a chain shift
+     - the lanes' result registers
+     - 136 to 137
+     - none
+     - 0.6%
+   * - doppler
+     - u_cg
+     - the tracker's job steps, its queue and write requests, and its event pulses
+     - control, CORDIC and filter
+     - 656
+     - u_ts
+     - 23.9%
+   * - doppler, below u_cg
+     - u_cg_entry, g_queue[0] to [7].u_cg_queue, u_cg_job
+     - a detected sequence, a push into that slot, a job start
+     - interpolator entry, descriptor slots, job settings
+     - 87, 37 each, 49
+     - none
+     - 0.1%
+   * - doppler, below u_cg
+     - u_cg_vector, u_cg_scale, u_cg_write
+     - the CORDIC's vectoring start, the scale result, a tap write
+     - the current tap, the post stations, the write data
+     - 164, 66 and 203
+     - none
+     - 0.7%
+   * - estimate_store
+     - u_cg
+     - a read, a write, a waiting write and the capture cycle
+     - addresses and capture banks
+     - 129
+     - u_es0, u_es1
+     - 2.7%
+   * - interpolator
+     - u_cg
+     - a segment's work, the hand-over and its event pulses
+     - control and datapath
+     - 515
+     - none
+     - 2.4%
+   * - interpolator, below u_cg
+     - g_entry[0] to [7].u_cg_entry
+     - a new estimate taking that slot
+     - the slot's segment, weight and step
+     - 49 each
+     - none
+     - 0.1%
+   * - tx_port (tx_clk)
+     - u_cg
+     - a segment's send and the hand-over pulses
+     - the send state and data
+     - 80
+     - u_ob port B
+     - 4.0%
+
+Power
+~~~~~
+
+The specification's power budget is 21.0 mW on the sustained workload at the typical corner, 20% below release 1.3.1's 26.4 mW. It is a goal on power_mw in the sign-off configuration. Its basis is the base's own run (run record "Power baseline of release 2.0"): of 26.08 mW, 14.6 mW was the clock-pin power of registers, and 1.8 mW their data, and the ungated register file alone drew 7.3 mW with its leaf buffers, for registers that change in at most 2.9% of cycles. Gating the register file reaches the budget by itself, and the rest of the gates give the margin.
 
 Power grid
 ~~~~~~~~~~
@@ -395,6 +641,8 @@ Chain 2 holds the one falling-edge flop, spi_miso, so it takes one shift cycle m
 
 The ERROR_COUNT change
 ----------------------
+
+Since release 2.0 the ERROR_COUNT register is part of the register file's RTL and of the reference model, and the chip is laid out from RTL with it, so the ECO's patches, scripts and sign-off configuration are no longer on main. This section describes the ECO as releases 1.3 and 1.3.1 made it, and each of those releases rebuilds at its own commit.
 
 Release 1.3 adds the ERROR_COUNT register of the interface document to release 1.2 as an ECO on release 1.2's final database. The sources, constraints and flow scripts of release 1.2 stay as they are, so ``make`` still rebuilds that database. The change itself is held in eco/ as patches to the register file, the reference model and the testbench, which make applies to a copy under build/eco.
 

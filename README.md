@@ -4,71 +4,65 @@ Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbol
 
 <img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey" width="400">
 
-The picture is drawn from the GDS of the release 1.2 run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey. The layout of release 1.3.1 differs from it only inside the core, beside the register file.
+The picture is drawn from the GDS of the release 2.0 run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey.
 
 ## Status
 
-The chip is **not signed off**. Release 1.3.1 is release 1.2 with the ERROR_COUNT register, made as an ECO on release 1.2's final database. Its commit is `784dcf5`, and the commits after it on main change documents and run records only. It finishes release 1.3's ECO (commit `76ab377`): each field's flops now sit as one group around their own clock leaf, and the bench takes every field to saturation. Release 1.2 (commit `76bdcbd`) is the frozen design: its sources, constraints and flow scripts are unchanged, and the ECO lives in `eco/` as patches and scripts ([doc/plan.rst](doc/plan.rst), section The ERROR_COUNT change).
+The chip is **not signed off**. Release 2.0 is commit `cb4c463`, and the commits after it on main change documents, run records and the gate-plant test script only. It is laid out from RTL on a new base that holds release 1.3.1's function, the ERROR_COUNT register included, with the frozen outline, pads, floorplan, limits and constraints, and recovers power with clock gates at the causes that the power baseline named ([runs/power-baseline.rst](runs/power-baseline.rst), [runs/power-recovery.rst](runs/power-recovery.rst)). The testbench is release 1.3.1's and locked.
 
-The release run built both designs from a clean checkout with an empty build folder, in one `make signoff` ([runs/release-784dcf5.rst](runs/release-784dcf5.rst)):
+The release run built the chip from a clean checkout with an empty build folder with `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The command ran twice in that checkout: the first built the layout and stopped at its sign-off step, whose folder a stray process of a stopped earlier attempt had written into, and the second found the layout up to date and ran the sign-off and the checks.
 
-- The frozen rebuild of release 1.2 ended **SIGNOFF OPEN yildun: 28 passed; open: routing, electrical**, and its record check passed 17 of 17 against release 1.2's rows, so the rebuild equals release 1.2. Its layout DEF is identical to release 1.2's.
-- The ECO's own sign-off ended **SIGNOFF OPEN yildun-eco: 28 passed; open: routing, electrical**, the same two faults of the check that release 1.2 carries, and recorded its rows in `runs/signoff.csv`. Among the passes are clocks (16 of 16; release 1.3 failed it on one new leaf), frozen (9 of 9), goals (7 of 7: 1,513 cells added, 706 removed, none moved or resized, 3,394 nets rerouted), equiv, rtl, slack (36 of 36), drc with the kit's whole deck (0 markers), lvs, gatesim, bench, coverage and mutants.
-- The project's checks ran on both layouts (`make checks`, `make eco-checks`), and each check's own failing case failed as required. Every check passed except check-utilization-final, which is listed. The ECO's checks include every new leaf's clock slew against the tree's aim (`make eco-leaves`: 0.127 to 0.138 ns at the slow corner), the long bench runs with schedule_error taken past 255, scan shift with chain 3 at 1,606 flops, the capture cycle against the patched synthesis (25,688 bits compared), the comparison of every held net's wires, and the bench at 16, 20 and 24 lanes on the patched sources.
+- The sign-off ended **SIGNOFF OPEN yildun: 27 passed; open: routing, electrical**, and recorded its rows in `runs/signoff.csv`. The open items are the two faults of the check that release 1.3.1 carries, tried again and found as before. Among the passes are goals (power 14.131 mW against 21.0), drc with the kit's whole deck (0 markers), lvs (27 of 27), clocks (16 of 16), slack (36 of 36), equiv, rtl, gatesim (24 of 24), bench (18 of 18), coverage and mutants (27 of 30, 17 of 20).
+- The project's checks ran on the final layout (`make checks`), and each check's own failing case failed as required. Every check passed, check-utilization-final among them, which release 1.3.1 failed: the final layout holds 51.53% of the core, and the placed design 50.28%. The checks also ran the long bench runs, with schedule_error taken past 255, and the bench at 16, 20 and 24 lanes.
+- `make handoff` wrote the views of the final layout, read them back with the sign-off slack within its 5 ps tolerance, and passed its pad table and bonding checks ([doc/integration.rst](doc/integration.rst)).
 
-`make handoff` on the same build then wrote the views of the ECO's layout, read them back with the sign-off slack within its 5 ps tolerance, and passed its pad table and bonding checks ([doc/integration.rst](doc/integration.rst)). The figures below are from that run unless their row names another.
+Power on the workload at the typical corner is **14.131 mW** against the specification's budget of 21.0 mW, a sign-off goal that passed, and 26.4 mW in release 1.3.1: 6.92 mW in registers, 3.08 mW in the clock network, 2.01 mW in combinational logic, 0.42 mW in the SRAMs and 1.70 mW in the pads. The registers' clock pins draw 5.05 mW, against 14.61 mW before the gates.
 
-Open items, each in `signoff/pending`, for both designs unless noted:
+Open items, each in `signoff/pending`:
 
 - `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
 - `electrical:slew/MODE/CORNER`, six items, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
-- `utilization_final`: the final layout holds 53.18% of the frozen square core in release 1.3.1 (53.17% in release 1.3) and 52.91% in release 1.2, over the 52.0% that `make check-utilization-final` holds it to. The placed design of release 1.2 holds 51.82% and passes `make check-utilization` ([runs/area-recovery.rst](runs/area-recovery.rst)).
-- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, with release 1.2's RTL and bench and with the ECO's, on the same six survivors in frozen logic, the ECO's draw made on `784dcf5` beside the release run ([runs/mutants.rst](runs/mutants.rst), [runs/eco-error-count-saturation.rst](runs/eco-error-count-saturation.rst)). The default draw passes.
+- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, and 19 of 20 in control logic, on the release's RTL. Its five survivors are of the kinds that release 1.2's second draw left: the resets of registers that are written before they are read (the rx FIFO's entries, a lane group's training digits, the hand-over's handed bits, spi_slave write_toggle_seen) and the FILTER write strobe fired early inside the interface's 8 cycles ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The default draw passes.
 
-Weaknesses listed, not failing any check: the ECO's new wires couple onto the south-east quadrant's upper tree nets, so the register file's own sinks arrive up to 0.199 ns later than in release 1.2, inside the skew limit ([runs/eco-clock-leaves.rst](runs/eco-clock-leaves.rst)); schedule_error reaches 255 only in the long runs, outside sign-off, so the sign-off draws keep the mutant of its saturated value as a survivor; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case.
+Weaknesses listed, not failing any check: the register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; schedule_error reaches 255 only in the long runs, outside sign-off, so the sign-off draws keep the mutant of its saturated value as a survivor; the correlator's unit gate is caught only by enables planted by hand, since every cycle that `make gate-plants` drops from it falls on a request that waits; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case; the bench runs at about 1.7 times its former time in the simulator, since every gated clock is a clock of its own there.
 
 Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for some compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
-The ECO is an all-layer change on a frozen placement: no cell of release 1.2 moved or changed its cell, 706 gates of the old read path were removed, and every new gate took free sites, so every mask is new. A metal-only change would need spare cells in the base (plan, section Metal-only changes). Its path from release 1.2's final database to GDS took 1,304 s in the release run (1,617 s in release 1.3's second rebuild, with its synthesis on a loaded machine), against 896 s for the whole layout of release 1.2 from an empty build, because every held-net routing pass routes in a session of its own.
-
-Release 1.3 is commit `76ab377`, release 1.1 commit `82ad5d8` and release 1.0 commit `ff32a1e`. All releases were made with their open items, not signed off. RTL was frozen at commit `fa6505a`; four RTL changes followed before release 1.1, each with the failing check that asked for it, and the ERROR_COUNT change is the only one since, as a patch.
+Release 1.3.1 is commit `784dcf5`, the ERROR_COUNT change made as an ECO on release 1.2's final database; release 1.3 is `76ab377`, release 1.2 `76bdcbd`, release 1.1 `82ad5d8` and release 1.0 `ff32a1e`. Each rebuilds at its own commit, and all were made with their open items, not signed off. The ECO's scripts and configuration left main with release 2.0, and the plan's section The ERROR_COUNT change describes them as they were.
 
 ## Targets and results
 
-Figures are from the release 1.3.1 run at commit `784dcf5`: the ECO's sign-off, recorded in `runs/signoff.csv` under `yildun-eco`, and the frozen rebuild beside it, whose figures equal release 1.2's (`76bdcbd`, recorded under `yildun`). Release 1.3's come from its run at `76ab377`. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release 2.0 run at commit `cb4c463`, recorded in `runs/signoff.csv`, and from release 1.3.1's run at `784dcf5`. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
-| target | limit | release 1.3.1 (ECO) | release 1.3 (ECO) | release 1.2 | from |
-|---|---|---|---|---|---|
-| core clock, func | 8.447 ns | setup slack +0.244 ns (slow), hold +0.087 ns (fast) | +0.138 ns, +0.087 ns | +0.713 ns, +0.087 ns | sign-off slack |
-| shift and capture, 25 MHz | 40 ns | setup slack +0.287 ns (fast), hold +0.087 ns | +0.298 ns, +0.087 ns | +0.280 ns, +0.087 ns | sign-off slack |
-| writes from the SPI side into the core | 8.0 ns | met | met | met | sign-off slack |
-| estimate latency | 27,456 cycles | 25,399 cycles | same | same | bench `+test=workload` |
-| sample-buffer read address to lane window | 4 cycles | 4 on every sample, RTL and final netlist | same | same | `make check-latency`, `make check-latency-netlist` |
-| estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap, RTL and final netlist | same | same | same |
-| core_clk insertion from the port | 3.5 ns | 2.763 ns slow, 1.750 typical, 1.174 fast | 2.842 ns slow | 2.728 ns slow | `make check-clock-tree` on the run's parasitics |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.265 ns slow (scan_clk 0.390) | 0.344 ns (scan_clk 0.389) | 0.253 ns (scan_clk 0.260) | same |
-| clock-path transition | 0.55 ns | 0.531 ns at the core_clk pad pin | same | same | same |
-| clock slew at the sinks, sign-off's bar | 150 ps | 109.0 ps at typical | 160.49 ps, failed | 95.5 ps | sign-off clocks |
-| new clock leaves against the tree's aim at slow | 0.15 ns | 0.127 to 0.138 ns | 0.154 to 0.264 ns | not applicable | `make eco-leaves` |
-| data transition inside the pad ring | 0.85 ns | met in both modes at every corner | same | same | `make check-data-slew` |
-| wire reach from a driver to a sink | 500 um | 481 um | 481 um | 469 um | `make check-wire-reach` |
-| DC electromigration | technology LEF | worst 26.9% of its limit, a Metal1 rail | same | same | `make check-em` |
-| square core at 52%, fixed at RTL freeze | 52% | 53.18% final | 53.17% final | 51.82% placed, 52.91% final | `make check-utilization-final` |
-| ECO: start cells moved, resized | 0 | 0 moved, 0 resized | same | not applicable | sign-off frozen, goals |
-| ECO: cells added, removed | 1,978, 706 | 1,513 added, 706 removed | 1,492, 706 | not applicable | same |
-| ECO: nets rerouted | 3,652 | 3,394 | 3,377 | not applicable | same |
-| DRC | none | none with the kit's whole deck | same | same | sign-off drc |
-| LVS | clean | clean, 27 of 27 | same | same | sign-off lvs |
-| equivalence and register mapping | proved | passed; 6,676 of 6,771 register next states proved, the other 95 rest on 64 random runs | passed, 95 of 22,393 compare points on random runs | passed, 96 of 22,297 | sign-off equiv, rtl |
-| gate-level simulation | passes | 24 of 24 | same | 22 of 22 | sign-off gatesim |
-| coverage | 90% lines and branches | 98.8% lines, 97.3% branches | passed | 98.8%, 97.2% | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | 26 of 30, 18 of 20 | 28 of 30, 19 of 20 | sign-off mutants |
-| scan shift through four chains | every bit out after the chain's length | 1,754, 1,724, 1,685 and 1,606 shift cycles | same | 1,754, 1,724, 1,685 and 1,574 | `make check-scan` |
-| capture cycle in test mode | every captured bit as the netlist before scan | 25,688 bits compared, 1,384 masked | same | 25,560, 1,384 | `make check-scan-capture` |
-| no control output unknown after reset | none | none in four states | same | same | `make check-xstate` |
-| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | same | same | `make check-lanes` |
-
-Power on the workload at the typical corner is 26.4 mW with the ECO and 26.1 mW in release 1.2; static IR drop is 0.20% in both (2.45 and 2.43 mV).
+| target | limit | release 2.0 | release 1.3.1 (ECO) | from |
+|---|---|---|---|---|
+| core clock, func | 8.447 ns | setup slack +0.480 ns (slow), hold +0.103 ns (fast) | +0.244 ns, +0.087 ns | sign-off slack |
+| shift and capture, 25 MHz | 40 ns | setup slack +0.269 ns (fast), hold +0.103 ns | +0.287 ns, +0.087 ns | sign-off slack |
+| writes from the SPI side into the core | 8.0 ns | met | met | sign-off slack |
+| power on the workload, typical corner | 21.0 mW | 14.131 mW | 26.372 mW | sign-off power, goals |
+| static IR drop | 3% | 0.11% (1.29 mV) | 0.20% (2.45 mV) | sign-off ir |
+| estimate latency | 27,456 cycles | 25,399 cycles | same | bench `+test=workload` |
+| sample-buffer read address to lane window | 4 cycles | 4 on every sample, RTL and final netlist | same | `make check-latency`, `make check-latency-netlist` |
+| estimate-store read to output-buffer write | 8 cycles | 8 on every even and odd tap, RTL and final netlist | same | same |
+| core_clk insertion from the port | 3.5 ns | 3.044 ns slow, 1.927 typical, 1.279 fast | 2.763 ns slow | `make check-clock-tree` on the run's parasitics |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.390 ns slow (scan_clk 0.482) | 0.265 ns (scan_clk 0.390) | same |
+| clock-path transition | 0.55 ns | 0.531 ns at the core_clk pad pin | same | same |
+| clock slew at the sinks, sign-off's bar | 150 ps | 99.9 ps at typical | 109.0 ps | sign-off clocks |
+| data transition inside the pad ring | 0.85 ns | met in both modes at every corner | same | `make check-data-slew` |
+| wire reach from a driver to a sink | 500 um | 480 um | 481 um | `make check-wire-reach` |
+| DC electromigration | technology LEF | worst 10.4% of its limit, a Metal1 rail | 26.9% | `make check-em` |
+| square core at 52%, fixed at RTL freeze | 52% | 50.28% placed, 51.53% final | 53.18% final | `make check-utilization`, `make check-utilization-final` |
+| DRC | none | none with the kit's whole deck | same | sign-off drc |
+| LVS | clean | clean, 27 of 27 | same | sign-off lvs |
+| equivalence and register mapping | proved | passed; 6,675 of 6,772 register next states proved, the other 97 rest on 64 random runs | passed, 95 on random runs | sign-off equiv, rtl |
+| gate-level simulation | passes | 24 of 24 | same | sign-off gatesim |
+| coverage | 90% lines and branches | 98.9% lines, 97.4% branches | 98.8%, 97.3% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off mutants |
+| scan shift through four chains | longest at most release 1.2's 1,754 and 32 | 1,764, 1,731, 1,694 and 1,581 shift cycles | 1,754, 1,724, 1,685 and 1,606 | `make check-scan` |
+| capture cycle in test mode | every captured bit as the netlist before scan | 25,692 bits compared, 1,384 masked | 25,688, 1,384 | `make check-scan-capture` |
+| no control output unknown after reset | none | none in four states | same | `make check-xstate` |
+| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | same | `make check-lanes` |
+| a narrow gate enable loses data | every gate caught | 89 of 90 by one dropped cycle, the correlator's unit gate by planted enables | not applicable | `make gate-plants` |
 
 
 ## Building
@@ -77,20 +71,20 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, the ECO's bench and coverage on its patched copy, beside synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
+| `make test` | the landing checks, as CI runs them: the bench with coverage and mutants, beside synthesis and the flow to detailed placement, the floorplan check, the flow's bad inputs, equivalence of the placed netlist with the RTL, and the early sign-off of the placed design |
 | `make bench` | the bench runs on the RTL |
-| `make eco-source`, `make eco-bench`, `make eco-bench-long`, `make eco-layout` | the patched copy of the sources, its bench and coverage, its long bench runs (schedule_error past 255 among them), and the ECO's layout from release 1.2's final database |
-| `make eco-leaves` | every new clock leaf's slew at each corner and its sinks' insertion beside the register file's leaves, on the ECO sign-off's parasitics; fails on a new leaf over 0.15 ns at the slow corner |
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
-| `make signoff` | release 1.2's layout rebuilt with its routed parasitics for the flow's last repair, the ECO's layout built on it, and both sign-off runs side by side, release 1.2's compared with its recorded rows and the ECO's recorded with `SIGNOFF_FLAGS=--record`; then the project's checks on both; fails if any of them fails. `make signoff-release` and `make eco-signoff` run one side |
-| `make checks`, `make eco-checks` | the project's own checks on release 1.2's layout and on the ECO's, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization, electromigration, signal layers, wire reach, the bench at 16 to 24 lanes; the ECO's also compare every held net's wires, report the new clock leaves and run the long bench runs |
-| `make handoff` | the hand-off views of the ECO's final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
+| `make signoff` | the layout from an empty build, with its routed parasitics for the flow's last repair, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), then the project's checks; fails if either fails, and writes the time of each part to `build/signoff/times.txt` |
+| `make checks` | the project's own checks on the final layout, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization, electromigration, signal layers, wire reach, the bench at 16 to 24 lanes, and the long bench runs |
+| `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
 | `make hold-by-sink` | hold buffers of the final layout by the pin where each chain of them ends |
 | `make bus-plan`, `make density-windows`, `make layout-image` | the bus plan's figures, the metal coverage of every density window, and the picture above, from the final layout |
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
-| `make bench-long-gap` | the bench's run across a gap of 34 sequence spacings, outside the sign-off bench for run time |
+| `make bench-long-gap` | the bench's long runs, outside the sign-off bench for run time: across a gap of 34 sequence spacings, and schedule_error taken past 255 |
+| `make gate-plants` | every clock gate in turn closed in one cycle in which its enable rises; the bench's runs must catch each |
+| `python3 scripts/power_by_unit.py RUN` | power of a sign-off run by unit, lane group and clock gate, with each gate's clocked share |
 
 ## Documents
 
