@@ -440,6 +440,7 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - none left
      - 0 (the whole deck)
      - 0.748 (50.28% placed, 51.53% final)
+
 route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
 
 signoff-78a5db5 is ``make signoff`` on commit 78a5db5 (`record <baseline-78a5db5.rst>`__). eco-12-merged is the layout of commit eaaa807, with the interface fixes, the capture timing and the bus plan's placement together, timed by ``signoff run --only slack,clocks,electrical,crossings,equiv,rtl,structure``, which passed. eco-12-tracker is the layout of commit 516714a, with the tracker's rotation after a gap; the same checks with bench, coverage and mutants passed, the mutants at 28 of 30 and 19 of 20 in control logic.
