@@ -17,6 +17,7 @@
   "rtl/pulse_sync.sv",
   "rtl/regfile.sv",
   "rtl/reset_sync.sv",
+  "rtl/revision.sv",
   "rtl/rx_fifo.sv",
   "rtl/rx_port.sv",
   "rtl/sample_buffer.sv",

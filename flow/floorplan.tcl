@@ -13,6 +13,19 @@ if {[file size $unconstrained] > 0} {
     error "unconstrained endpoints, see $unconstrained"
 }
 
+# revision ties
+# Both cells of each pair stay through every repair, so that a metal change can flip a bit of the ID.
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_regfile\.u_revision\.g_bit\[[0-7]\]\.u_(high|low)$} [string map {\\ ""} [$inst getName]]]} {
+        $inst setDoNotTouch 1
+        incr revision_ties
+    }
+}
+if {$revision_ties != 16} {
+    error "$revision_ties revision tie cells, not 16"
+}
+
 initialize_floorplan -die_area $die_area -core_area $core_area -site $site
 
 # tracks in step with the cells' pins and the rows

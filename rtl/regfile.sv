@@ -38,7 +38,7 @@ module regfile (
   output logic          irq
 );
 
-  localparam logic [31:0] CHIP_ID = 32'h5943_4501;
+  localparam logic [23:0] CHIP_ID = 24'h59_4345;
 
   localparam logic [6:0] ADDR_ID = 7'h00;
   localparam logic [6:0] ADDR_CTRL = 7'h01;
@@ -532,12 +532,18 @@ module regfile (
   end
 
   // read mux
+  logic [7:0] revision_value;
+
+  revision u_revision (
+    .value(revision_value)
+  );
+
   assign rd_index = rd_addr[2:0];
 
   always_comb begin
     rd_data = '0;
     case (rd_addr)
-      ADDR_ID: rd_data = CHIP_ID;
+      ADDR_ID: rd_data = {CHIP_ID, revision_value};
       ADDR_CTRL: rd_data = {28'd0, ctrl};
       ADDR_STATUS: rd_data = status;
       ADDR_IRQ_STATUS: rd_data = {26'd0, irq_status};
