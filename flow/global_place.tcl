@@ -189,5 +189,31 @@ puts [format "strip blockage: (%.1f, %.1f) to (%.1f, %.1f)" {*}$strip_box]
 set_max_transition $cell_slew_limit [current_design]
 global_placement -timing_driven -density $place_density
 
+# revision ties in pairs
+# The open cell of each pair has no net to pull it, so it is set beside its twin for a metal change to reach.
+set pairs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_regfile\.u_revision\.g_bit\[([0-7])\]\.u_(high|low)$} [string map {\\ ""} [$inst getName]] -> bit kind]} {
+        dict set pairs $bit $kind $inst
+    }
+}
+if {[dict size $pairs] != 8} {
+    error "[dict size $pairs] revision tie pairs, not 8"
+}
+dict for {bit pair} $pairs {
+    set loaded {}
+    foreach inst [dict values $pair] {
+        set net [[lindex [$inst getITerms] [lsearch -exact [lmap iterm [$inst getITerms] {$iterm isOutputSignal}] 1]] getNet]
+        lappend loaded [expr {$net ne "NULL" && [llength [$net getITerms]] > 1}]
+    }
+    if {[lsort $loaded] ne {0 1}} {
+        error "revision bit $bit: not one cell of its pair connected"
+    }
+    lassign [expr {[lindex $loaded 0] ? [dict values $pair] : [lreverse [dict values $pair]]}] connected open
+    set box [$connected getBBox]
+    $open setLocation [$box xMax] [$box yMin]
+    $open setPlacementStatus PLACED
+}
+
 save_stage 6_global_place
 write_verilog $flow_dir/6_global_place.v
