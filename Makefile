@@ -4,6 +4,7 @@ CONFIG := signoff/yildun.toml
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/metal.mk
 
 .PHONY: all test ci bench bench-long-gap gate-plants mutants early signoff
 
@@ -346,3 +347,4 @@ check-wire-reach: scripts/wire_reach.py scripts/bus_plan.py tests/cases/wire_rea
 
 # hand-off views
 include handoff.mk
+include metal.mk

@@ -149,6 +149,10 @@ set tie_high {sg13g2_tiehi L_HI}
 set scan_head_domain {*u_rx_clk_mux* 0}
 set sync_first_stage {*sync[./]stage1*}
 
+# metal-only change
+# Its nets route below Metal5, so that the grid's top layers and Metal5 with Via4 keep their masks.
+set metal_eco_layers Metal1-Metal4
+
 # a case of the flow's own tests replaces settings here
 if {[info exists ::env(FLOW_CASE)]} {
     source $::env(FLOW_CASE)
