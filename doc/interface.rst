@@ -188,8 +188,8 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
    * - 0x00
      - ID
      - RO
-     - 0x59434501
-     - chip identifier
+     - 0x59434502
+     - chip identifier, 0x59434501 in release 2.1 and before
    * - 0x01
      - CTRL
      - RW
@@ -204,12 +204,12 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
      - IRQ_STATUS
      - RW1C
      - 0
-     - 0 estimate_done, 1 group_done, 2 fifo_overflow, 3 schedule_error, 4 late_estimate, 5 output_underrun
+     - 0 estimate_done, 1 group_done, 2 fifo_overflow, 3 schedule_error, 4 late_estimate, 5 output_underrun, 6 queue_overflow (release 2.1.1)
    * - 0x04
      - IRQ_ENABLE
      - RW
      - 0
-     - one enable per IRQ_STATUS bit
+     - one enable per IRQ_STATUS bit, 6:0
    * - 0x05
      - COMMIT
      - RW
@@ -292,6 +292,8 @@ An event sets its IRQ_STATUS bit. irq is 1 while any bit of IRQ_STATUS AND IRQ_E
      - an output segment started before its later estimate was complete
    * - output_underrun
      - an output segment was not produced because both buffer halves were still with the tx port
+   * - queue_overflow
+     - a detected sequence found eight estimate jobs waiting in the tracker and was lost
 
 Error counts
 ------------
@@ -333,6 +335,21 @@ Subtracting writes
 ^^^^^^^^^^^^^^^^^^
 
 A write to ERROR_COUNT crosses from spi_sck to core_clk as every write does, and takes effect within 8 core_clk cycles of its 40th rising edge, in the same cycle as a write to any other register with the same timing. The soft resets leave the crossing alone, so a write during a soft reset subtracts once. A soft reset begins and ends with writes of its own to CTRL, so it can meet a subtracting write only by being held across it. rst_n clears both sides of the crossing, including the address and data that the SPI side holds, so a write still in its crossing when rst_n asserts is lost. The fields read 0 after rst_n whether or not the write took effect, and no write is taken after rst_n ends without a new transaction.
+
+Queue overflow
+--------------
+
+Release 2.1.1 adds bit 6 of IRQ_STATUS and IRQ_ENABLE, queue_overflow, and ID reads 0x59434502. Release 2.1 has no such bit: it reads 0 at bit 6 of both registers and ignores writes there, and its ID reads 0x59434501. Every other address, reset value, port, latency and interrupt is the same in both releases, and ERROR_COUNT has no field for the new event.
+
+The tracker works on one estimate at a time and keeps the jobs of the sequences detected after it waiting in a queue of eight, in the order of detection. A job starts when the one before it ends, or at its sequence's detection when the tracker is idle. A measured estimate's job ends when its last tap is written, after its correlation, and a dropped sequence's job takes at least 9,984 core_clk cycles (256 taps of 39 cycles). Sequences at least the least distance apart are never dropped and never fill the queue. It fills when dropped sequences queue faster than their jobs end.
+
+A sequence detected while eight jobs wait is lost: the tracker makes no estimate for it. It still takes its estimate number e and a slot of the estimate ring, so later estimates keep their numbers. queue_overflow is raised in each core_clk cycle in which a detected sequence is lost. In the cycle in which a job raises estimate_done the next job has not yet left the queue, so a sequence detected in that cycle is lost if eight wait, and one detected in the cycle after is queued.
+
+A lost sequence raises schedule_error only under that bit's own rule: when the framer drops it, or when it is the sequence of estimate e + 8 and the output still needs estimate e. A sequence that the framer keeps can be lost while the output has released its ring slot, so that it raises no schedule_error. This can occur shortly after a correlation ends, when eight jobs wait as the sample buffer writes again. queue_overflow is therefore the sure sign of a lost sequence.
+
+After a lost sequence, estimates and output segments have no specified value until a core reset or rst_n, because the tracker's state has missed the lost estimate. A lost sequence that the framer kept also leaves its correlation without a job, and the sample buffer then holds its writes, and drops every later sequence, until a core reset. The host resets the core with CTRL.core_reset when it sees queue_overflow.
+
+Bit 6 clears by writing 1 to it, and an event in the cycle of the clearing write sets it again, as for every bit of IRQ_STATUS. rst_n clears bit 6 of both registers as it clears the other bits, and the soft resets leave them. core_reset empties the tracker's queue.
 
 Resets
 ------
@@ -389,6 +406,9 @@ Where requests meet
    * - IRQ_STATUS
      - event and clearing write in one cycle
      - the bit stays set
+   * - tracker job queue (release 2.1.1)
+     - a sequence detected with eight jobs waiting, in the cycle in which the running job raises estimate_done
+     - the sequence is lost and raises queue_overflow, and one detected in the cycle after is queued
    * - ERROR_COUNT (release 1.3)
      - event and subtracting write in one cycle
      - the write subtracts first and the event then counts, so a field at 0 written with 1 reads 1
