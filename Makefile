@@ -4,6 +4,7 @@ CONFIG := signoff/yildun.toml
 
 include tools/tools.mk
 include tools/checks.mk
+include eco/eco.mk
 
 .PHONY: all test ci bench bench-long-gap gate-plants mutants early signoff
 
