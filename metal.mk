@@ -53,3 +53,34 @@ metal-masks: $(METAL_BASE_GDS) $(METAL_GDS) scripts/mask_diff.py eco/masks.txt t
 		--report $(HANDOFF_DIR)/masks_case/masks.txt > /dev/null
 	grep -q "^FAIL Activ changed with no reason given" $(HANDOFF_DIR)/masks_case/masks.txt
 	$(PYTHON_EXE) scripts/mask_diff.py $(METAL_BASE_GDS) $(METAL_GDS) --reasons eco/masks.txt --report $(HANDOFF_DIR)/masks.txt
+
+# the patched copy, synthesized with the release's script, which equivalence holds the metal change to
+ECO_SYNTH_NETLIST = $(ECO_DIR)/synth/yildun.v
+$(call stamp,eco_synth): $(RTL_FILES) $(ECO_PATCHES) tools/synth.tcl constraints/yildun_func.sdc
+$(ECO_SYNTH_NETLIST): $(call stamp,eco_synth) | $(ECO_SRC)/design.json
+	$(call copy_synthesis,$@,$(addprefix $(ECO_SRC)/,$(RTL_FILES)))
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the metal level's sign-off on the change's layout, then its own checks, each even after another fails
+.PHONY: signoff-metal metal-checks
+signoff-metal:
+	mkdir -p build/signoff
+	echo "metal change started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	$(MAKE) eco-synth metal-eco metal-gds
+	echo "metal change ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_DIR) > build/signoff/yildun-metal.log 2>&1; \
+		echo $$? > build/signoff/yildun-metal.status
+	echo "metal sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	tail -n 3 build/signoff/yildun-metal.log
+	{ $(MAKE) -k metal-checks > build/signoff/metal-checks.log 2>&1; echo $$? > build/signoff/metal-checks.status; }
+	echo "metal checks ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	grep -h "^make.*Error" build/signoff/metal-checks.log || true
+	for part in yildun-metal metal-checks; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
+	test "$$(cat build/signoff/yildun-metal.status build/signoff/metal-checks.status | sort -u)" = 0
+
+# the project's checks that read a layout, on the change's: its spares, nets and masks, the clock tree, data slew,
+# final utilization, electromigration and wire reach
+metal-checks: metal-report metal-masks
+	$(MAKE) spares check-clock-tree check-data-slew check-utilization-final check-em check-signal-layers check-wire-reach \
+		SIGNOFF_DEF=$(METAL_DEF) LAYOUT_DB=$(METAL_DEF) SIGNOFF_DIR=$(METAL_SIGNOFF_DIR) CHECKS_DIR=build/checks_metal

@@ -5,8 +5,21 @@ design = "build/eco/src/design.json"
 # the kit's whole deck, extra rules included, takes about 90 minutes on this die
 patience = 8
 
-# [files] of the metal-only layout and the patched copy's synthesis, the [frozen] table against release 2.1's final
-# layout and the change's own goals go here with the ECO layout
+# the metal change's layout, and the whole patched copy synthesized, against which equivalence proves the change
+[vars]
+layout = "build/flow/13_metal_eco"
+
+[files]
+synth = "build/eco/synth/yildun.v"
+def = "$layout.def"
+gds = "build/flow/yildun-metal.gds"
+
+# release 2.1's final layout as make rebuilds it: the change remakes only metal and via masks below Metal5
+[frozen]
+start = "build/flow/12_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "a metal-only change connects spare cells and revision ties and routes its nets on Metal1 to Metal4, so cells, their places, the pins, the clock tree and the grid's top layers stay as release 2.1 has them; Metal5 and Via4 lose the run of the irq register's old next-state net, which the change moves to a new gate"
 
 [[mode]]
 name = "func"
@@ -105,3 +118,20 @@ reason = "synthesis re-encoded the flag bits of the tracker's descriptor queue; 
 [[goal]]
 figure = "power_mw"
 max = 21.0
+
+# the metal change's own goals: no cell added, removed, moved or resized, and the nets that its delta changes
+[[goal]]
+figure = "cells_added"
+max = 0
+[[goal]]
+figure = "cells_removed"
+max = 0
+[[goal]]
+figure = "cells_moved"
+max = 0
+[[goal]]
+figure = "cells_resized"
+max = 0
+[[goal]]
+figure = "nets_rerouted"
+max = 60
