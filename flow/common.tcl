@@ -67,3 +67,29 @@ proc microns {dbu} {
 proc dbu {microns} {
     expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}
 }
+
+# every spare keeps the cell, place and orientation that the spares stage gave it
+set def_orients {R0 N MX FS MY FN R180 S}
+proc check_spares {} {
+    set stream [open $::flow_dir/spares.txt]
+    set listed [split [string trim [read $stream]] \n]
+    close $stream
+    set changed {}
+    foreach line $listed {
+        lassign $line name master x y orient
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} {
+            lappend changed "$name is removed"
+            continue
+        }
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] ne $master || [$box xMin] != [dbu $x] || [$box yMin] != [dbu $y]
+            || [dict get $::def_orients [$inst getOrient]] ne $orient || [$inst getPlacementStatus] ne "FIRM"} {
+            lappend changed "$name is now [[$inst getMaster] getName] at [microns [$box xMin]] [microns [$box yMin]]"
+        }
+    }
+    if {[llength $changed]} {
+        error "[llength $changed] of [llength $listed] spares changed since placement: [lindex $changed 0]"
+    }
+    puts "spares: [llength $listed] cells as placed"
+}

@@ -312,4 +312,5 @@ report_clocks cts
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/9_cts.drv.txt
 report_design_area
 
+check_spares
 save_stage 9_cts

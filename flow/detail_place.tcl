@@ -89,5 +89,6 @@ foreach mode {flow func} {
     report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 3 > $reports.$mode.paths.txt
 }
 
+check_spares
 save_stage 8_detail_place
 write_verilog $flow_dir/8_detail_place.v

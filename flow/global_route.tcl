@@ -29,4 +29,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 report_design_area
 
 write_guides $flow_dir/10_global_route.guide
+check_spares
 save_stage 10_global_route

@@ -19,6 +19,7 @@ check_antennas -report_file $flow_dir/11_route.antenna.rpt
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 connect_supplies
 check_placement -verbose
+check_spares
 
 # saved before extraction, which drops the router's patches
 save_stage 11_route

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
-open_stage 6_global_place
+open_stage 6_1_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -189,4 +189,5 @@ foreach chain $chains scan_in $scan_in_pads scan_out $scan_out_muxes {
 close $report
 
 connect_supplies
+check_spares
 save_stage 7_scan_stitch

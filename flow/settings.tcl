@@ -131,6 +131,21 @@ set place_recover_margin 0.3
 # longest reach from a driver to a sink on any signal wire
 set repeater_length 500
 
+# spare cells
+# One cluster in three rows, bottom first, each low tie ahead of the gates that it holds. It is 19.2 um wide to fit
+# the 20 um gaps between SRAMs. Its 25 tied inputs need four tie cells under the constraints' fanout limit of 8.
+set spare_cluster {
+    {sg13g2_tiehi sg13g2_sdfrbpq_1}
+    {sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+     sg13g2_tielo sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
+    {sg13g2_tielo sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
+}
+set spare_tie_fanout 8
+set spare_pitch 240
+set spare_area_limit 10000
+# spare flops hang on the core clock where these ungated registers take it
+set spare_clock_registers {u_regfile.irq_status*}
+
 # scan
 set scan_chains 4
 set scan_in_pads {u_pad_rx_data_0 u_pad_rx_data_1 u_pad_rx_data_2 u_pad_rx_data_3}
@@ -145,6 +160,7 @@ set scan_gate sg13g2_slgcp_1
 set scan_lockup sg13g2_dllrq_1
 set scan_out_mux sg13g2_mux2_*
 set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
 # the rx port registers the scan input pads in functional mode
 set scan_head_domain {*u_rx_clk_mux* 0}
 set sync_first_stage {*sync[./]stage1*}
