@@ -55,7 +55,11 @@ $(FLOW_DIR)/5_power_grid.odb: $(call stamp,power_grid)
 $(call stamp,global_place): $(FLOW_DIR)/5_power_grid.odb $(FLOW_COMMON) flow/global_place.tcl
 $(FLOW_DIR)/6_global_place.odb: $(call stamp,global_place)
 	$(call run_stage,global_place)
-$(call stamp,scan_stitch): $(FLOW_DIR)/6_global_place.odb $(FLOW_COMMON) flow/scan_stitch.tcl
+$(call stamp,spares): $(FLOW_DIR)/6_global_place.odb $(FLOW_COMMON) flow/spares.tcl
+$(FLOW_DIR)/6_1_spares.odb: $(call stamp,spares)
+	$(call run_stage,spares)
+$(FLOW_DIR)/spares.txt: $(FLOW_DIR)/6_1_spares.odb ;
+$(call stamp,scan_stitch): $(FLOW_DIR)/6_1_spares.odb $(FLOW_COMMON) flow/scan_stitch.tcl
 $(FLOW_DIR)/7_scan_stitch.odb: $(call stamp,scan_stitch)
 	$(call run_stage,scan_stitch)
 $(call stamp,detail_place): $(FLOW_DIR)/7_scan_stitch.odb $(FLOW_COMMON) flow/detail_place.tcl
