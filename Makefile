@@ -99,7 +99,7 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
 .PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-lanes
-checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-signal-layers check-wire-reach check-lanes bench-long-gap
+checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-signal-layers check-wire-reach spares check-lanes bench-long-gap
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -343,6 +343,32 @@ check-wire-reach: scripts/wire_reach.py scripts/bus_plan.py tests/cases/wire_rea
 		&& grep -q "^FAIL .* from $$moved to .*over 500 um\|^FAIL .* to $$moved, over 500 um" $(CHECKS_DIR)/wire_reach_case.log
 	python3 scripts/wire_reach.py --def $(SIGNOFF_DEF) --lef $(TECH_LEF) $(MACRO_LEFS)
 .PHONY: check-wire-reach
+
+# spare clusters of the latest layout against the list that the flow wrote when it placed them: every cluster with
+# its place and cells, the spare area, and the route from the logic to the nearest free spare of each kind; once
+# without spares, once with a cluster tie net split and once with spares moved, resized and removed, which must fail
+SPARES_DEF ?= $(LAYOUT_DB)
+SPARES_DIR = $(CHECKS_DIR)/spares
+spares_check = python3 scripts/spares.py --lef $(TECH_LEF) $(MACRO_LEFS) --list $(FLOW_DIR)/spares.txt \
+	--halo $$(sed -n 's/^set macro_halo {\(.*\)}$$/\1/p' flow/settings.tcl)
+spares: $(SPARES_DEF) $(FLOW_DIR)/spares.txt scripts/spares.py tests/cases/spares_removed.py tests/cases/spares_split_tie.py \
+		tests/cases/spares_changed.py
+	mkdir -p $(SPARES_DIR)
+	python3 tests/cases/spares_removed.py $(SPARES_DEF) $(SPARES_DIR)/removed.def > /dev/null
+	! $(spares_check) --def $(SPARES_DIR)/removed.def > $(SPARES_DIR)/removed.log
+	grep -q "^FAIL no spare cell in the layout" $(SPARES_DIR)/removed.log
+	pin=$$(python3 tests/cases/spares_split_tie.py $(SPARES_DEF) $(SPARES_DIR)/split_tie.def) \
+		&& ! $(spares_check) --def $(SPARES_DIR)/split_tie.def > $(SPARES_DIR)/split_tie.log \
+		&& grep -q "^FAIL $$pin is tied by spare_case_tie, not by a tie cell of spare[0-9]*: a split cluster tie net" \
+			$(SPARES_DIR)/split_tie.log
+	names=($$(python3 tests/cases/spares_changed.py $(SPARES_DEF) $(SPARES_DIR)/changed.def)) \
+		&& ! $(spares_check) --def $(SPARES_DIR)/changed.def > $(SPARES_DIR)/changed.log \
+		&& grep -q "^FAIL $${names[0]} moved from" $(SPARES_DIR)/changed.log \
+		&& grep -q "^FAIL $${names[1]} is resized from sg13g2_buf_4 to sg13g2_buf_8" $(SPARES_DIR)/changed.log \
+		&& grep -q "^FAIL $${names[2]} is removed" $(SPARES_DIR)/changed.log
+	$(spares_check) --def $(SPARES_DEF) > $(SPARES_DIR)/spares.txt || { grep -v "^  spare" $(SPARES_DIR)/spares.txt; exit 1; }
+	cat $(SPARES_DIR)/spares.txt
+.PHONY: spares
 
 # hand-off views
 include handoff.mk
