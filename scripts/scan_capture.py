@@ -173,6 +173,15 @@ def trace(netlist, mux, pad):
     return elements, output_inverted
 
 
+def tied(netlist, net):
+    """The value of a net that a tie cell drives, else None."""
+    if net is None or net not in netlist.drivers:
+        return None
+    instance, _ = netlist.drivers[net]
+    kind = TIE.match(netlist.instances[instance][0])
+    return None if kind is None else int(kind.group(1) == "hi")
+
+
 def flip(label, inverted):
     return (label[0], label[1], label[2] ^ inverted) if inverted and label[0] != "x" else label
 
@@ -272,8 +281,16 @@ def main():
         failures.append("a flop stands in two chains")
     if set(chained) != scan_flops:
         failures.append(f"{len(scan_flops - set(chained))} scan flops are in no chain")
-    if set(chained) != reference_flops:
-        missing = sorted(set(chained) - reference_flops)
+
+    # a flop that the layout added with its D and reset on tie cells, a spare, captures its D
+    constants = {}
+    for name in set(chained) - reference_flops:
+        pins = netlist.instances[name][1]
+        value = tied(netlist, pins.get("D"))
+        if value is not None and tied(netlist, pins.get("RESET_B")) == 1:
+            constants[name] = value
+    if set(chained) - set(constants) != reference_flops:
+        missing = sorted(set(chained) - set(constants) - reference_flops)
         extra = sorted(reference_flops - set(chained))
         failures.append(f"the chains and the reference differ in their flops: {len(missing)} not in the reference"
                         f"{' (' + missing[0] + ')' if missing else ''}, {len(extra)} of the reference in no chain"
@@ -321,9 +338,10 @@ def main():
                             f"the first {unseen[0]}")
         falling = sum(1 for element in elements if element[0] == "flop" and element[2])
         fed = sum(1 for position in flops if elements[position][1] in masked)
+        spare = sum(1 for position in flops if elements[position][1] in constants)
         latches = len(elements) - len(flops)
-        lines.append(f"chain {number}: {len(flops)} flops ({falling} falling-edge), {latches} lockup latches; "
-                     f"unloaded in {cycles} cycles, {shifted} loaded bits shifted out again; "
+        lines.append(f"chain {number}: {len(flops)} flops ({falling} falling-edge, {spare} with D and reset tied), "
+                     f"{latches} lockup latches; unloaded in {cycles} cycles, {shifted} loaded bits shifted out again; "
                      f"{fed} flops fed by SRAM reads")
     unload = max((cycle for _, cycle, _, _, _ in unloads), default=-1) + 1
     for failure in failures:
@@ -349,11 +367,15 @@ def main():
         stream.write(f"localparam int FLOPS = {len(chained)};\n\n")
         stream.write("task automatic load_reference(input bit state[FLOPS]);\n")
         for number, name in enumerate(chained):
-            stream.write(f"  reference.\\{name} .IQ = state[{number}];\n")
-            stream.write(f"  reference.\\{name} .IQN = ~state[{number}];\n")
+            if name not in constants:
+                stream.write(f"  reference.\\{name} .IQ = state[{number}];\n")
+                stream.write(f"  reference.\\{name} .IQN = ~state[{number}];\n")
         stream.write("endtask\n\ntask automatic read_reference(output logic state[FLOPS]);\n")
         for number, name in enumerate(chained):
-            stream.write(f"  state[{number}] = reference.\\{name} .Q;\n")
+            if name in constants:
+                stream.write(f"  state[{number}] = 1'b{constants[name]};\n")
+            else:
+                stream.write(f"  state[{number}] = reference.\\{name} .Q;\n")
         stream.write("endtask\n\ntask automatic read_final(output logic state[FLOPS]);\n")
         for number, name in enumerate(chained):
             stream.write(f"  state[{number}] = dut.\\{name} .Q;\n")
@@ -366,7 +388,8 @@ def main():
             stream.write(f"flop {name} {chain} {cycle} {inverted} {int(name in masked)}\n")
         for chain, cycle, kind, source, inverted in unloads:
             stream.write(f"{kind} {chain} {cycle} {source} {inverted}\n")
-    print(f"{len(chained)} flops, {len(masked)} fed by SRAM reads; load {length} cycles, unload {unload}")
+    print(f"{len(chained)} flops, {len(masked)} fed by SRAM reads, {len(constants)} with D and reset tied; "
+          f"load {length} cycles, unload {unload}")
 
 
 if __name__ == "__main__":
