@@ -1,5 +1,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 
+# options of the last hold repair that the layout tool adds, if any
+if {![info exists ::hold_repair_options]} {
+    set hold_repair_options {}
+}
+
 proc read_libraries {} {
     foreach file $::lef_files {
         read_lef $file

@@ -37,7 +37,10 @@ global_route -start_incremental
 # the last split of long wires, after every stage that moves cells, with 5% in hand for legalizing the new repeaters
 repair_design -max_wire_length [expr {0.95 * $repeater_length}]
 repair_timing -setup -setup_margin 0.0 -skip_last_gasp
-repair_timing -hold -hold_margin 0.05
+# Only the ends under the hold margin are repaired, with the tool's own option for it (hold_repair_options). Padding
+# the ends that met the margin as well took 928 hold buffers (6,800 um2, 0.2% of the core) for five ends under it on
+# the layout with spare cells, and put the final layout over 52%.
+repair_timing -hold -hold_margin 0.05 {*}$hold_repair_options
 
 # only new and resized cells move while the rest stay locked
 set changed {}
