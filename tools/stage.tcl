@@ -6,4 +6,6 @@ if {$stage eq "detail_place"} {
 } else {
     check_run {}
 }
+# laypnr's hold repair keeps slack in hand at ends that already meet the margin unless told not to
+set hold_repair_options -hold_missed_only
 source flow/$stage.tcl
