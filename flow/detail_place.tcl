@@ -12,36 +12,47 @@ if {[file size $unconstrained] > 0} {
 
 # a tie cell beside each constant pin of the logic
 # Registers that load on every gated edge can take a constant, and synthesis gives all such pins one tie cell. The
-# repair buffers no tie cell's net, so a shared constant could run further than the repeater length.
+# repair buffers no tie cell's net, so a shared constant could run further than the repeater length. The load
+# nearest the tie cell keeps it, and every other load gets a new one beside it.
 set block [ord::get_db_block]
 set split_ties 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]]} {
-        continue
-    }
-    foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] isDoNotTouch]} {
+proc split_ties {} {
+    set added 0
+    foreach inst [$::block getInsts] {
+        set master [$inst getMaster]
+        if {![string match sg13g2_tie* [$master getName]]} {
             continue
         }
-        set loads [lmap iterm [[$output getNet] getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set iterm
-        }]
-        foreach load [lrange $loads 1 end] {
-            set tie [odb::dbInst_create $block $master tie_split_$split_ties]
-            set net [odb::dbNet_create $block tie_split_${split_ties}_net]
-            [$tie findITerm [[$output getMTerm] getName]] connect $net
-            $load disconnect
-            $load connect $net
-            set box [[$load getInst] getBBox]
-            $tie setLocation [$box xMin] [$box yMin]
-            $tie setPlacementStatus PLACED
-            incr split_ties
+        set tie_box [$inst getBBox]
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL" || [[$output getNet] isDoNotTouch]} {
+                continue
+            }
+            set loads {}
+            foreach iterm [[$output getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set box [[$iterm getInst] getBBox]
+                    lappend loads [list [expr {abs([$box xMin] - [$tie_box xMin]) + abs([$box yMin] - [$tie_box yMin])}] $iterm]
+                }
+            }
+            foreach entry [lrange [lsort -integer -index 0 $loads] 1 end] {
+                set load [lindex $entry 1]
+                set tie [odb::dbInst_create $::block $master tie_split_$::split_ties]
+                set net [odb::dbNet_create $::block tie_split_${::split_ties}_net]
+                [$tie findITerm [[$output getMTerm] getName]] connect $net
+                $load disconnect
+                $load connect $net
+                set box [[$load getInst] getBBox]
+                $tie setLocation [$box xMin] [$box yMin]
+                $tie setPlacementStatus PLACED
+                incr ::split_ties
+                incr added
+            }
         }
     }
+    return $added
 }
-puts "tie cells: $split_ties added beside constant pins of the logic"
+puts "tie cells: [split_ties] added beside constant pins of the logic"
 
 # slew, capacitance and fanout, which also gives scan_en and the resets their buffer trees
 estimate_parasitics -placement
@@ -51,6 +62,10 @@ repair_timing -setup -setup_margin $place_setup_margin
 # cells off the critical paths down to the size that their slack needs, keeping the margin that the tree and
 # the routes took from the placed slack of the release layout
 repair_timing -recover_power 100 -setup_margin $place_recover_margin
+
+# Timing-driven placement can buffer a tie cell's net, and the repair takes such buffers out again, which leaves
+# the tie cell shared by the loads behind them, so the split runs once more.
+puts "tie cells: [split_ties] added after the repair"
 
 # repeaters, so that no driver reaches further than 500 um on its wire
 # Timing repair removes buffers that it does not need for slack, these among them, so they are kept from it.
