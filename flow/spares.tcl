@@ -31,13 +31,16 @@ foreach blockage [$block getBlockages] {
 puts "spares: [llength $sram_keepouts] SRAMs, $fixed fixed cells, [expr {[llength $keepouts] - $fixed}] regions and blockages"
 set keepouts [concat $sram_keepouts $keepouts]
 
-# the cluster, a few rows of cells abutted from the left, bottom row first
+# the cluster, a few rows of cells from the left, bottom row first
+# A free site follows each cell, because a metal change puts neighbouring pins on different nets and the router
+# found no legal Metal1 access between two abutted spare gates once one of them was connected.
 set shape $spare_cluster
+set gap [[[lindex [$block getRows] 0] getSite] getWidth]
 set width 0
 foreach line $shape {
     set length 0
     foreach cell $line {
-        incr length [[$db findMaster $cell] getWidth]
+        incr length [expr {[[$db findMaster $cell] getWidth] + $gap}]
     }
     set width [expr {max($width, $length)}]
 }
@@ -162,7 +165,7 @@ set clock [lindex [dict keys $clock_nets] 0]
 set scan_enable [[[find_instance $scan_enable_pad sg13g2_IOPad*] findITerm p2c] getNet]
 puts "spares: clock [$clock getName], scan enable [$scan_enable getName]"
 
-# one cluster: cells abutted from the left, every input tied to the cluster's own tie cells but the flop's
+# one cluster: cells from the left, every input tied to the cluster's own tie cells but the flop's
 # clock, scan enable and scan input, which its own Q holds until the chains are stitched
 set clusters {}
 set listing {}
@@ -182,7 +185,7 @@ proc add_cluster {first left} {
             $inst setOrient $orient
             $inst setLocation $x $bottom
             $inst setPlacementStatus FIRM
-            incr x [$master getWidth]
+            incr x [expr {[$master getWidth] + $::gap}]
             lappend members $inst
             lappend ::listing [format "%s %s %.3f %.3f %s" [$inst getName] $cell \
                 [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] yMin]] [dict get $::def_orients $orient]]
