@@ -3,7 +3,7 @@ METAL_DB = $(FLOW_DIR)/13_metal_eco.odb
 METAL_DEF = $(FLOW_DIR)/13_metal_eco.def
 METAL_GDS = $(FLOW_DIR)/yildun-metal.gds
 METAL_LIBERTY = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-METAL_HELD = Metal5
+METAL_HELD = TopMetal1 TopMetal2
 # the ECO level's sign-off folder, and the base's GDS that its masks are compared with
 METAL_SIGNOFF_DIR ?= build/signoff/yildun-metal
 METAL_BASE_GDS ?= $(FLOW_DIR)/yildun.gds
@@ -20,11 +20,23 @@ $(FLOW_DIR)/13_metal_connect.odb: $(call stamp,metal_connect)
 	$(call run_back_stage,metal_eco)
 $(FLOW_DIR)/13_metal_connect.def: $(FLOW_DIR)/13_metal_connect.odb ;
 
-# the changed nets alone, below the held layers, with every other net's wires held as fixed metal
+# the changed nets alone, below the held layers, with every other net's wires held as fixed metal. Where the router
+# leaves a marker against a held net, that net is released and routed too in a second pass
 $(call stamp,metal_route): $(FLOW_DIR)/13_metal_connect.def flow/route_held.tcl scripts/splice_nets.py $(BACK_COMMON)
 $(FLOW_DIR)/13_metal_route.def: $(call stamp,metal_route)
-	ECO_DEF_IN=$(FLOW_DIR)/13_metal_connect.def ECO_NETS=$(FLOW_DIR)/13_metal_eco.nets.txt ECO_DEF_OUT=$@ \
-		ECO_WORK=$(FLOW_DIR)/metal_route $(call metal_step,flow/route_held.tcl,metal_route)
+	cp $(FLOW_DIR)/13_metal_eco.nets.txt $(FLOW_DIR)/13_metal_route.nets.txt
+	rm -f $(FLOW_DIR)/13_metal_route.released.txt; touch $(FLOW_DIR)/13_metal_route.released.txt
+	for pass in 1 2; do \
+		if ECO_DEF_IN=$(FLOW_DIR)/13_metal_connect.def ECO_NETS=$(FLOW_DIR)/13_metal_route.nets.txt ECO_DEF_OUT=$@ \
+			ECO_WORK=$(FLOW_DIR)/metal_route_$$pass $(call metal_session,flow/route_held.tcl,metal_route_$$pass); then exit 0; fi; \
+		grep "^eco:\|^Error" $(FLOW_DIR)/metal_route_$$pass.log; \
+		test -s $(FLOW_DIR)/metal_route_$$pass/detailed_route.drc.rpt || exit 1; \
+		sed -n 's/^\s*srcs: //p' $(FLOW_DIR)/metal_route_$$pass/detailed_route.drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' \
+			| sort -u | comm -23 - <(sort -u $(FLOW_DIR)/13_metal_route.nets.txt) >> $(FLOW_DIR)/13_metal_route.released.txt; \
+		echo "pass $$pass: $$(wc -l < $(FLOW_DIR)/13_metal_route.released.txt) held nets released"; \
+		cat $(FLOW_DIR)/13_metal_route.released.txt >> $(FLOW_DIR)/13_metal_route.nets.txt; \
+		sort -u -o $(FLOW_DIR)/13_metal_route.nets.txt $(FLOW_DIR)/13_metal_route.nets.txt; \
+	done; exit 1
 
 $(call stamp,metal_final): $(FLOW_DIR)/13_metal_route.def flow/metal_final.tcl $(BACK_COMMON)
 $(METAL_DB): $(call stamp,metal_final)
