@@ -169,3 +169,73 @@ Each of these was read against the RTL from rst_n, and none can change a pad, so
      - it only forms ``wr_valid``, which only the register file uses. The register file, ``write_toggle_core`` and the held address are all cleared as rst_n falls, and the register file is released two core_clk edges after rst_n rises. If the flop samples during reset, it is 0 from the first edge, while the register file is still held. If it holds, the one extra ``wr_valid`` after the release writes data 0 to ID, which is read-only, because no SPI write can end within three core_clk cycles of the release
    * - 30, lane ``carry_i``
      - ``carry_i`` is read only by an accumulate without ``first`` and by a result load. After a core reset the correlator's stages are cleared and the sequencer goes through PRELOAD to token 0 of pass 0, whose accumulate carries ``first`` and clears the carry. Loads are issued only at token 0 of later passes and in FLUSH, so the carry is always written before it is read
+
+Release 2.1 draws
+-----------------
+
+Release 2.1 keeps release 2.0's RTL apart from the revision ties, and with the bench no longer locked, each survivor of release 2.0's default draw was read against the RTL again. The exact change of each is that of a ``make mutants`` run on commit 06d009c (``build/signoff_mutants/mutants/mutants.csv``). One of them can reach an output, and the error_count run gained a test for it. The other five change no output, and each keeps its written reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - outcome
+   * - 1
+     - ``u_doppler.queue_group_last`` is never reset (``doppler.sv``)
+     - No output can show it. Slot k is written on every push into it, and the job reads only the head slot at job start. A core reset clears head, tail and count together, so each slot read after a reset was written after it.
+   * - 12
+     - ``u_doppler.u_cordic.x`` is never reset (``cordic.sv``)
+     - No output can show it. x is loaded at every start, and the tracker starts the CORDIC at ROTATE_START and VECTOR_START of every tap slot. Its products reach the tap state and the estimate store only for a tap marked valid at VECTOR_START, and the first rotation after a reset, before any VECTOR_START, is for a tap that the reset left invalid.
+   * - 14
+     - the clock inverted at pin CLK of the gate of pending field 1's BRACKET_STEP (``u_regfile.g_pending[1].u_cg_step``)
+     - No output can show it in zero-delay simulation. The field then loads at the falling core_clk edge of its write cycle instead of the next rising edge, from write data that is held for many cycles. Nothing samples the field in that half cycle: its readers are clocked on rising edges, a SPI read of it is served cycles later, and a write to a pending field is refused while a commit waits, which is the only time a group start copies the field. Only timing would see the early load.
+   * - 101
+     - bit 4 of the saturated value inverted in ``error_next[k] = 8'hFF`` (``regfile.sv:460``), the case of a write in the cycle of an event with the field at 255
+     - Test (commit 4233bbf). The error_count run takes schedule_error to 255 with 260 group starts 4 symbols apart, where every sequence after the first falls inside the first one's window or correlation and is dropped. It then aims writes of 0 at the cycles of six single drops, placed by irq, and reads each back. Planted by hand in a copy of the RTL for schedule_error's field, the run fails: ``ERROR: write of 0 at schedule_error 255, 0 core_clk cycles from a drop: ERROR_COUNT schedule_error reads 239, expected 255 to 255``. The draw's mutant is caught by the same run.
+   * - 105
+     - the case match for ``PRELOAD`` stuck at 1 in the logic of ``u_correlator.token`` (``correlator.sv:194``)
+     - No output can show it. Outside PASS the token then takes PRELOAD's next value, ``preload == LANES - 1 ? 0 : token``. preload equals LANES - 1 only in the last cycle of PRELOAD, since a start clears it and PRELOAD leaves it at LANES, so the token holds as before. The check sets this mutant aside by rule on this branch's draws.
+   * - 108
+     - ``u_doppler.u_cordic.busy`` is never reset (``cordic.sv``)
+     - No output can show it. After a core reset in mid-rotation busy stays set with x, y, z and the iteration cleared, and the CORDIC steps on from zeros, which moves only z, until its last iteration or the next start. That z is read only at the first ROTATE_START after the reset, for a tap that the reset left invalid. Every later rotation takes the angle of the vectoring started at VECTOR_START of the slot before.
+
+Both draws were run on commit 6daca38, each alone on four cores (so with ``-j 4``): ``make mutants``, and ``signoff run signoff/yildun.toml --only lock,design,bench,coverage,mutants --seed 2 --out build/signoff_mutants_seed2``. The figures before are release 2.0's (cb4c463) and those of ``make mutants`` on commit 06d009c, the base of this branch. The second draw was not run on 06d009c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (cb4c463)
+     - before (06d009c)
+     - after (6daca38)
+   * - default draw, all modules
+     - 27 of 30
+     - 27 of 30
+     - 27 of 30
+   * - default draw, control logic
+     - 17 of 20
+     - 18 of 20
+     - 19 of 20
+   * - second draw, all modules
+     - 25 of 30
+     - not run
+     - 25 of 30
+   * - second draw, control logic
+     - 19 of 20
+     - not run
+     - 19 of 20
+   * - lines, branches
+     - 98.9%, 97.4%
+     - 98.88%, 97.39%
+     - 98.88%, 97.39%
+
+On 06d009c the check set survivor 105 aside by rule, so the default draw's control logic had 18 of 20 before any change. After the change the default draw's survivors are 1, 12 and 14 over all modules and 108 in control logic, the four above that no output can show::
+
+    PASS  mutants      2 of 2 items passed, 1236 s
+        note: survivor 1 (all): rtl/doppler.sv:309: u_doppler.queue_group_last is never reset
+        note: survivor 12 (all): rtl/cordic.sv:58: u_doppler.u_cordic.x is never reset
+        note: survivor 14 (all): rtl/clock_gate.sv:8: u_correlator.group[0].u_group.u_cg.clk inverted at pin CLK of u_regfile.g_pending[1].u_cg_step.u_icg
+        note: survivor 108 (control): rtl/cordic.sv:58: u_doppler.u_cordic.busy is never reset
+
+The second draw still fails by one, with the five survivors over all modules that release 1.3.1 and release 2.0 left (the tx port's ``handed``, the rx FIFO's entries, ``write_toggle_seen``, a lane group's ``digits_copy`` and the early FILTER write strobe, each read above) and the CORDIC's ``start`` stuck at 0 in the logic of ``iteration`` in control logic. Its pending row is unchanged. The new test reaches only schedule_error's field: the same constant for late_estimate and output_underrun is still reached only with a write in the cycle of a segment start's event at 255, which no run makes.
