@@ -1,8 +1,7 @@
-diff --git a/tb/yildun_scoreboard.sv b/tb/yildun_scoreboard.sv
-index 15cd53a..b4fc608 100644
+diff -ruN a/tb/yildun_scoreboard.sv b/tb/yildun_scoreboard.sv
 --- a/tb/yildun_scoreboard.sv
 +++ b/tb/yildun_scoreboard.sv
-@@ -358,7 +358,7 @@ package yildun_scoreboard;
+@@ -358,7 +358,7 @@
        k = int'(address[2:0]);
        case (address) inside
          CTRL: ctrl = data;
@@ -11,57 +10,54 @@ index 15cd53a..b4fc608 100644
          TABLE_ADDR: table_address = int'(data[8:0]);
          TABLE_DATA_LO: table_low = data;
          TABLE_DATA_HI: begin
-diff --git a/tb/yildun_tb.sv b/tb/yildun_tb.sv
-index dbbafda..0cd4cf0 100644
+diff -ruN a/tb/yildun_tb.sv b/tb/yildun_tb.sv
 --- a/tb/yildun_tb.sv
 +++ b/tb/yildun_tb.sv
-@@ -512,7 +512,7 @@ module yildun_tb;
-     for (int i = 0; i < 4; i++) begin
-       if (id[i] < 0) continue;
-       spi_wait(id[i], value);
--      if ((i == 1 || i == 3) && value !== 32'h59434501) begin
-+      if ((i == 1 || i == 3) && value !== 32'h59434502) begin
-         $display("ERROR: ID reads %h %s a soft reset at %0.1f ns", value, (i == 1) ? "during" : "as the first access after", $realtime);
-         sb.errors++;
+@@ -543,7 +543,7 @@
+       for (int i = 0; i < 4; i++) begin
+         if (id[i] < 0) continue;
+         spi_wait(id[i], value);
+-        if ((i == 1 || i == 3) && value !== 32'h59434501) begin
++        if ((i == 1 || i == 3) && value !== 32'h59434502) begin
+           $display("ERROR: ID reads %h %s a soft reset at %0.1f ns", value, (i == 1) ? "during" : "as the first access after", $realtime);
+           sb.errors++;
+         end
+@@ -595,7 +595,7 @@
+ 
+     task automatic startup(bit check_reset_values);
+       logic [31:0] value;
+-      spi_expect(ID, 32'hFFFFFFFF, 32'h59434501, "first access after rst_n");
++      spi_expect(ID, 32'hFFFFFFFF, 32'h59434502, "first access after rst_n");
+       if (check_reset_values) expect_reset_values("");
+       spi_write(CTRL, 32'h1);
+     endtask
+@@ -896,6 +896,7 @@
        end
-@@ -564,7 +564,7 @@ module yildun_tb;
+       sb.expect_irq(IRQ_OUTPUT_UNDERRUN, 0, 0, "schedule: output_underrun");
+       check_epoch_counts(1, 0, 0, "schedule");
++      queue_overflow_stretch();
+     endtask
  
-   task automatic startup(bit check_reset_values);
-     logic [31:0] value;
--    spi_expect(ID, 32'hFFFFFFFF, 32'h59434501, "first access after rst_n");
-+    spi_expect(ID, 32'hFFFFFFFF, 32'h59434502, "first access after rst_n");
-     if (check_reset_values) expect_reset_values("");
-     spi_write(CTRL, 32'h1);
-   endtask
-@@ -867,6 +867,7 @@ module yildun_tb;
-     end
-     sb.expect_irq(IRQ_OUTPUT_UNDERRUN, 0, 0, "schedule: output_underrun");
-     check_epoch_counts(1, 0, 0, "schedule");
-+    queue_overflow_stretch();
-   endtask
- 
-   // time of the next tx_seg_start and of the last word of the segment before, from the last two seen
-@@ -1396,7 +1397,7 @@ module yildun_tb;
-         sb.errors++;
+     function automatic realtime predicted_start(int s);
+@@ -1409,7 +1410,7 @@
+           sb.errors++;
+         end
        end
-     end
--    spi_expect(ID, 32'hFFFFFFFF, 32'h59434501, "first access after a core reset");
-+    spi_expect(ID, 32'hFFFFFFFF, 32'h59434502, "first access after a core reset");
-     g = int'(($realtime - sb.rx_phase) / (2.0 * sb.rx_period * SEGMENT_SYMBOLS)) + 2;
-     sb.plan_group[g] = 1'b1;
+-      spi_expect(ID, 32'hFFFFFFFF, 32'h59434501, "first access after a core reset");
++      spi_expect(ID, 32'hFFFFFFFF, 32'h59434502, "first access after a core reset");
+       g = int'(($realtime - sb.rx_phase) / (2.0 * sb.rx_period * SEGMENT_SYMBOLS)) + 2;
+       sb.plan_group[g] = 1'b1;
  
-@@ -1639,6 +1640,7 @@ module yildun_tb;
+@@ -1652,6 +1653,7 @@
  
-   `include "yildun_tests_events.svh"
-   `include "yildun_tests_error_count.svh"
-+  `include "yildun_tests_overflow.svh"
+     `include "yildun_tests_events.svh"
+     `include "yildun_tests_error_count.svh"
++    `include "yildun_tests_overflow.svh"
  
-   // settings and the run
+   endclass
  
-diff --git a/tb/yildun_tests_overflow.svh b/tb/yildun_tests_overflow.svh
-new file mode 100644
-index 0000000..5b33834
---- /dev/null
+diff -ruN a/tb/yildun_tests_overflow.svh b/tb/yildun_tests_overflow.svh
+--- a/tb/yildun_tests_overflow.svh
 +++ b/tb/yildun_tests_overflow.svh
 @@ -0,0 +1,374 @@
 +  // queue overflow, release 2.1.1
