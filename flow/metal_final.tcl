@@ -41,7 +41,7 @@ report_clocks metal_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/13_metal_eco.drv.txt
 
 # every path through a changed net, at each corner and mode
-set names [split [string trim [read [open $flow_dir/13_metal_eco.nets.txt]]] \n]
+set names [split [string trim [read [open $flow_dir/13_metal_route.nets.txt]]] \n]
 set report [open $flow_dir/13_metal_eco.paths.txt w]
 foreach scene $scenes {
     set_scene $scene

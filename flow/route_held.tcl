@@ -129,19 +129,30 @@ proc antenna_nets {routed} {
     return $found
 }
 
-# a routed net that breaks an antenna rule gets a metal bridge, and the router then clears what the bridge broke
+# a routed net that breaks an antenna rule gets a metal bridge, which adds no cell, and the router then clears
+# what the bridge broke
 file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas
 set markers [markers $drc_report]
 set antenna_nets [antenna_nets $routed]
 puts "eco: $markers DRC markers after detailed routing, [llength $antenna_nets] nets with antenna violations"
 if {[llength $antenna_nets] > 0} {
     repair_antennas -jumper_only
     file delete $drc_report
-    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -bridge_antennas
     set markers [markers $drc_report]
     set antenna_nets [antenna_nets $routed]
     puts "eco: $markers DRC markers after bridges and routing again, [llength $antenna_nets] nets with antenna violations"
+}
+
+# markers that the router leaves between changed nets in a cluster's pins are mended once more, and checked again
+if {$markers > 0} {
+    set left [finish_route]
+    file delete $drc_report
+    drt::check_drc -output_file $drc_report
+    set markers [markers $drc_report]
+    set antenna_nets [antenna_nets $routed]
+    puts "eco: $left markers left by the mending, $markers found by the rule check, [llength $antenna_nets] nets with antenna violations"
 }
 
 # held metal and cells as before, every listed net wired

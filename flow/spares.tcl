@@ -32,10 +32,10 @@ puts "spares: [llength $sram_keepouts] SRAMs, $fixed fixed cells, [expr {[llengt
 set keepouts [concat $sram_keepouts $keepouts]
 
 # the cluster, a few rows of cells from the left, bottom row first
-# A free site follows each cell, because a metal change puts neighbouring pins on different nets and the router
-# found no legal Metal1 access between two abutted spare gates once one of them was connected.
+# Two free sites follow each cell, because a metal change puts neighbouring pins on different nets, and the router
+# found no legal Metal1 access to a tied pin beside a connected one with one site between the cells, or none.
 set shape $spare_cluster
-set gap [[[lindex [$block getRows] 0] getSite] getWidth]
+set gap [expr {2 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
 set width 0
 foreach line $shape {
     set length 0
