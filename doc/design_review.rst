@@ -319,3 +319,53 @@ The release 2.0 work order, which folds the ERROR_COUNT change into the RTL on a
      - the release 2.0 run wrote 15 figures to runs/signoff.csv under ``yildun``
 
 Also read as sound: 38,269 = (3,329 + 150) x 11 and 22,528 = 22 passes of 1,024 cycles at 12 lanes; the workload is 61 segments, about 4.73 ms; a gate at a subtree root sees its clock about 0.8 ns before its flops, which leaves about 6 ns for a short enable cone, and its enable's hold holds by construction; an SPI-domain address in a write-strobe enable is covered by the 8 ns maximum delay through the write toggle's synchronizer; in the last pass at 12 lanes only lane group 0 is used; in shift, scan_en on each gate's test pin opens every gate without a glitch; sg13g2_slgcp_1 meets 0.15 ns at typical only up to about 33 fF, so each gate needs the buffers that the builder's aim gives it.
+
+Release 2.1 and 2.1.1 change
+----------------------------
+
+The work order for release 2.1 (spare cells and a metal-programmable revision on a new base) and release 2.1.1 (a metal-only change on its final database) was read against the requirements, the plan, release 2.0's RTL, flow, make targets and records, the kit's LEF and the sign-off command's help before work began. E28 to E34 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E28
+     - The spares break their area cap: the tie split at detailed placement gives each tied pin after the first a tie cell of its own, about 23 more a cluster and 14,660 um2 over 40 clusters against the 10,000 um2 cap
+     - serious
+     - the clusters' tie nets are dont_touch, which the tie split skips, and the spare area counts the tie cells
+     - ``make spares`` reports SPARE_AREA and fails on a cluster tie net that hangs on another tie cell (case split_tie)
+   * - E29
+     - A synthesized cone of the patched RTL cannot be the metal delta: its gate names are new and it uses a22oi, nand4 and a read multiplexer of 30 sources, which no cluster holds
+     - serious
+     - the delta is written by hand in the spare kinds on nets that release 2.1 already has (eco/metal_delta.tcl), and the exact lost-sequence condition is used
+     - the metal level's equiv check against the whole synthesized patched RTL
+   * - E30
+     - A lost sequence does not always raise schedule_error: at 12 and 16 lanes it can be lost with its ring slot released and the buffer writing
+     - moderate
+     - the interface says that bit 6 is the sure sign of a lost sequence and schedule_error follows the slot rule alone, and the model applies that rule
+     - the patched bench's schedule run, whose second part at 12 lanes loses a sequence with no schedule_error
+   * - E31
+     - A simulation-only clock-gate model would cut CI time but needs an ifdef on a tool in the RTL and would synthesize to a latch
+     - moderate
+     - the bench's time is cut in its own runs and build, with no check, mutant or lane dropped, and the patched copy's lane is timed apart
+     - runs/bench-time.rst and the CI times of the release records
+   * - E32
+     - The model cannot place a job's end to the cycle, so a sequence detected in the cycle after a job's end is lost and one a cycle later is queued
+     - moderate
+     - every detection of the stretch is kept more than 300 cycles from any job's end, and the bench asserts that margin
+     - the plan's section Release 2.1.1, table of margins at 12 to 24 lanes
+   * - E33
+     - A plain 240 um grid misses the enclosed channels: a capture-bank cell at (50, 236) lies 478 um in a straight line and about 828 um by route from the nearest cluster
+     - moderate
+     - clusters go along each channel and gap first, found by query, and the grid fills the rest
+     - ``make spares`` measures the route around the SRAM keep-outs from every cell to the nearest free spare of each kind
+   * - E34
+     - The frozen table's nets_rerouted bound has no basis, and about 600 spare cells and 8 open revision ties serve no function of release 2.1
+     - minor
+     - the plan derives the bound from the delta, and gives the spares' reason and leaves them out of the cell counts that size the design
+     - the plan's sections Spare cells and The metal change

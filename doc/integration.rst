@@ -3,6 +3,15 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
+Releases 2.1 and 2.1.1
+----------------------
+
+Release 2.1 is release 2.0's function laid out again from RTL with the same outline, die, pads, pin order, floorplan, limits and constraints, so every pin, clock, port budget, latency and register is unchanged. It adds two things that only a later metal change uses. The layout holds 45 clusters of spare cells (Yildun-CE plan, section Spare cells), and the low byte of ID comes from eight pairs of tie cells, one of each pair connected, so that a metal change can flip any bit of it. ID reads 0x59434501 in release 2.1.
+
+Release 2.1.1 is a metal-only change on release 2.1's final layout: it remakes only metal and via masks, and every cell, place and base layer of release 2.1 stays. It adds bit 6, queue_overflow, to IRQ_STATUS and IRQ_ENABLE, and ID reads 0x59434502 (interface document, section Registers). For the host, bit 6 is the sure sign that the schedule outruns the tracker: schedule_error still follows its own rule and can stay quiet for a lost sequence at 12 and 16 lanes. Software that masks IRQ_ENABLE with 0x3F keeps release 2.1's behaviour. A host that needs to tell the two releases apart reads the revision byte, the low byte of ID.
+
+A later metal change uses the spares in the same way (Yildun-CE plan, section The metal change): each gate takes the nearest free spare of its kind, an input leaves its cluster's tie net, and new wires route on Metal1 to Metal4 with every other net held. Each cluster holds one scan flop with reset, already a sink of the ungated core_clk tree and a link of a scan chain, two each of nand2, nor2 and inv, one each of a21oi, o21ai, mux2 and xor2, a buf_4 for a long wire and a dlygate4sd3 for hold. Every place in the rows lies within 240 um of a free spare of every kind by a route around the SRAMs (``make spares``). A change that adds a register leaves the chains' lengths as they are, since the spare flops are already links of the chains, but a tester program must be regenerated from the changed netlist, because a used spare flop captures its new logic in test mode.
+
 Release 2.0
 -----------
 
