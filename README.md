@@ -24,7 +24,7 @@ Open items, each in `signoff/pending`:
 - `electrical:slew/MODE/CORNER`, six items, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
 - `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, and 19 of 20 in control logic, on the release's RTL. Its five survivors are of the kinds that release 1.2's second draw left: the resets of registers that are written before they are read (the rx FIFO's entries, a lane group's training digits, the hand-over's handed bits, spi_slave write_toggle_seen) and the FILTER write strobe fired early inside the interface's 8 cycles ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The default draw passes.
 
-Weaknesses listed, not failing any check: the register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; schedule_error reaches 255 only in the long runs, outside sign-off, so the sign-off draws keep the mutant of its saturated value as a survivor; the correlator's unit gate is caught only by enables planted by hand, since every cycle that `make gate-plants` drops from it falls on a request that waits; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case; the bench runs at about 1.7 times its former time in the simulator, since every gated clock is a clock of its own there, so CI's mutant lane took 14 and 23 minutes on clean clones of `cb4c463` and `7f13396`, around its 20-minute aim.
+Weaknesses listed, not failing any check: the register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand, since every cycle that `make gate-plants` drops from it falls on a request that waits; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case; no run writes ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255, as the error_count run now does for fifo_overflow and schedule_error, so a mutant of the saturated value in those two fields would survive; the bench's twelve runs take 83 to 113 s together in the simulator against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own there. CI's mutant lane took 14 and 23 minutes on clean clones of `cb4c463` and `7f13396`; with the bench built once a step instead of as one inlined coroutine, `make mutants` took 18 to 21 minutes on four cores of a shared machine against 45 before ([runs/bench-time.rst](runs/bench-time.rst)).
 
 Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for some compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
