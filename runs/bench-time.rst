@@ -28,7 +28,7 @@ Changes
      - The tests' steps are methods of one class declared inside the bench module, and the clocks, pad monitors and the SPI host stay module processes. The simulator compiles a class method as a function of its own and never inlines it, so each step is compiled once.
      - The largest file of the build is 11,190 lines. A build takes 18 to 50 s instead of 7.6 minutes, and every run printed the same lines and the same core_clk counts as before.
    * - 4233bbf
-     - The error_count run takes schedule_error to 255 and writes 0 in the cycle of a drop (the mutant record, section "Release 2.1 draws").
+     - The error_count run takes schedule_error to 255 and writes 0 in the cycle of a drop (run record "Mutants after the bench's event and level checks", section "Release 2.1 draws").
      - One survivor fewer: the mutant of schedule_error's saturated value no longer runs all twelve runs.
    * - b8de22c
      - The overflow run ends once the output has passed the next group's first sequence. Its eight core_clk stops all fall in the first group, and the second group repeated the workload's stream.
@@ -184,7 +184,7 @@ The lane was timed with ``make mutants`` alone on four cores, so with ``-j 4``, 
      - 83.4 s
      - 104.6 s
 
-The second draw on 6daca38 (``--seed 2``, its own output folder) took 1,190 s. The draws and coverage are unchanged but for the survivor caught (mutant record, section "Release 2.1 draws").
+The second draw on 6daca38 (``--seed 2``, its own output folder) took 1,190 s. The draws and coverage are unchanged but for the survivor caught (run record "Mutants after the bench's event and level checks", section "Release 2.1 draws").
 
 What was not met or not checked
 -------------------------------
