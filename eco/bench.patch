@@ -60,10 +60,10 @@ index dbbafda..0cd4cf0 100644
  
 diff --git a/tb/yildun_tests_overflow.svh b/tb/yildun_tests_overflow.svh
 new file mode 100644
-index 0000000..5b33834
+index 0000000..1a78f35
 --- /dev/null
 +++ b/tb/yildun_tests_overflow.svh
-@@ -0,0 +1,374 @@
+@@ -0,0 +1,377 @@
 +  // queue overflow, release 2.1.1
 +
 +  // every sequence of a group in the group's first segment, OVERFLOW_STEP symbols apart, so that the reads
@@ -325,7 +325,7 @@ index 0000000..5b33834
 +      if (lost && losses == 0) begin
 +        overflow_first_loss(what, detected, rise_before);
 +      end else begin
-+        spi_write(IRQ_STATUS, 32'h7F);
++        spi_write(IRQ_STATUS, status & 32'h7F);
 +      end
 +      rise_before = sb.irq_rise_time;
 +      losses += lost;
@@ -404,7 +404,7 @@ index 0000000..5b33834
 +        $display("BENCH ERROR: %s found the queue full, so the first job had not ended and the kept sequence is not lost", what);
 +        sb.errors++;
 +      end
-+      spi_write(IRQ_STATUS, 32'h7F);
++      spi_write(IRQ_STATUS, status & 32'h7F);
 +      if (j == 0) spi_write(COMMIT, 1);
 +      losses += lost;
 +    end
@@ -418,7 +418,10 @@ index 0000000..5b33834
 +  task automatic queue_overflow_stretch();
 +    realtime start;
 +    spi_expect(ID, 32'hFFFFFFFF, 32'h59434502, "ID of release 2.1.1");
++
++    // bit 6 holds through a write to another register with bit 6 at 0
 +    spi_write(IRQ_ENABLE, 32'h40);
++    spi_write(OUT_DELAY, OVERFLOW_DELAY);
 +    spi_expect(IRQ_ENABLE, 32'hFFFFFFFF, 32'h40, "IRQ_ENABLE with queue_overflow alone");
 +    spi_write(IRQ_ENABLE, 32'h3F);
 +    spi_expect(IRQ_ENABLE, 32'hFFFFFFFF, 32'h3F, "IRQ_ENABLE after queue_overflow was written with 0");
