@@ -709,3 +709,69 @@ Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
 This is an all-layer change on a frozen placement. The base has no spare cells, so every new gate takes free sites and every mask changes. A change made in metal alone needs spare cells placed in the base, with their inputs tied, and this one needs about 1,300 gates and 32 flops, far beyond any spare set that the core can hold: a spare set of 1% of the cells (about 450 gates and flops at 12 to 16 um2 each) takes about 6,000 um2, 0.2% of the core, and the final layout already holds 52.91% against the 52.0% target.
+
+Release 2.1.1
+-------------
+
+Release 2.1.1 adds queue_overflow, bit 6 of IRQ_STATUS and IRQ_ENABLE in the interface document, as a metal-only change on release 2.1's final layout. Release 2.1's sources stay as they are, so ``make`` still rebuilds release 2.1, and the change is held in eco/ as patches to the RTL, the reference model and the testbench. ``make eco-source`` applies them to a copy in build/eco/src, with a design file that names the copy's sources. ``make eco-bench`` runs the sign-off bench on the copy under signoff/yildun-metal.toml, and ``make eco-mutants`` adds coverage and mutants.
+
+RTL of the change
+~~~~~~~~~~~~~~~~~
+
+The tracker gives queue_overflow as seq_valid and not queue_push, the exact condition under which a detected sequence is lost. The top bit of the count would differ from it in states that equivalence must still cover, since the check of the metal change against the synthesized RTL starts from any state. The register file takes the event as a seventh beside the other six, and irq_status[6] is set, cleared and reset as they are, on the ungated core_clk. Bit 6 of IRQ_ENABLE is a register of its own on the ungated core_clk, held through a multiplexer that the IRQ_ENABLE write strobe selects, and not a seventh bit behind u_cg_irq_enable. The metal change builds it from a spare flop that is already a sink of the ungated tree, and joining the gated clock would change the tree. irq ORs seven terms, and the read multiplexer gives bit 6 of both registers. The revision byte in rtl/revision.sv becomes 0x02.
+
+Queue overflow stretch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The schedule run of the patched bench ends with a stretch that outruns the tracker. It has two parts, each after a core reset that empties the tracker's queue and the estimate ring, with OUT_DELAY at 4 and queue_overflow alone enabled. After each detection the bench reads ERROR_COUNT and IRQ_STATUS, then clears IRQ_STATUS, and compares the rise of the schedule_error field and bits 3 and 6 with the reference model's queue and ring, and irq with bit 6.
+
+The model counts no cycles, and it cannot place a job's end in them. With eight jobs waiting and the running job's last tap write granted in cycle t, the next job starts at t + 1, so a sequence detected at t + 1 is lost and one detected at t + 2 is queued. The grant moves by up to 256 cycles behind interpolator reads. The bench therefore keeps each detection more than 300 cycles from any job's end, on bounds that it computes and asserts, and gives the model detections and job ends in that order.
+
+In the first part two group starts one segment apart each put six sequences into the group's first segment, at symbols 100 to 740. They are 128 symbols apart so that the reads and the clear after one detection end before the next. The first sequence is kept and its job starts at its detection. The other eleven fall into its window or its correlation, so the framer drops them and each queues a job. The first job cannot end before its window and passes are done, 1,246 symbol times (13,706 cycles) and ceil(256 / LANES) times 1,024 cycles after the first detection, and the twelfth detection comes 1,472 symbols (16,192 cycles) after the first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - earliest end of the first job, cycles after the first detection
+     - margin after the twelfth detection, cycles
+   * - 12
+     - 36,234
+     - 20,042
+   * - 16
+     - 30,090
+     - 13,898
+   * - 20
+     - 27,018
+     - 10,826
+   * - 24
+     - 24,970
+     - 8,778
+
+No job ends during the twelve detections, so the queue follows from counting alone. The first detection starts the job, the next eight wait and the last three are lost. These three are dropped by the framer as well, and the ninth to twelfth detections take the ring slots of the first four while the output still needs them, so each also raises schedule_error by the slot rule. The rise of irq after the first loss places the event's cycle, and the fall of irq after the clear that follows gives the cycle in which a write takes effect. The second loss then meets a clear of bit 6 in its own cycle, and the bit must stay set.
+
+The second part, at 12 lanes, loses a sequence that the framer keeps while its ring slot is free, so that only bit 6 shows the loss. Nine detections as above, six and then three a segment later, fill the queue behind the first job. That job ends after its earliest end (36,234 cycles) and before the estimate deadline, 27,456 cycles after its sequence's last symbol, which is 38,709 cycles after the first detection. A dropped sequence at 3,320 symbols (36,520 cycles) refills the queue once the job has ended, and the kept sequence at 3,828 symbols (42,108 cycles) is lost. It comes 3,399 cycles after the first job's latest end and 4,110 cycles before the earliest end of the second job, which takes at least 9,984 cycles (256 taps of 39 cycles). By then the segment starts have moved the output past the brackets whose slots the two sequences take, so neither raises schedule_error by the slot rule.
+
+The dropped sequence is the one detection that the margin cannot cover. The framer drops sequences during the 32 symbols (352 cycles) after a correlation ends, and the first job ends within them. In a simulation of the patched schedule run that also printed the tracker's job ends and the framer's written count, which the bench itself cannot see, the job ended 189 cycles after the correlation, and the dropped sequence came 82 cycles after the job's end and 76 cycles before the framer kept sequences again. The tracker's tail after a correlation is not in the specification, so the bench checks bit 6 after the dropped sequence and fails, naming the case, when the bit shows that the job had not yet ended. At 16, 20 and 24 lanes the stretch runs the first part alone.
+
+The stretch adds 732 us of simulated time to the schedule run, which ends at 4.08 ms instead of 3.34 ms, and no other run changes. The wall-clock figures below come from a machine shared with other work, four cores for each sign-off run and one core for each single run, so they vary by more than the stretch. For release 2.1 the sign-off runs are two runs of lock, design and bench on its sources as at 06d009c, one of them ``make bench``. For the patched copy they are ``make eco-bench`` and the bench of ``make eco-mutants``, both at 6e9e3b9. The single runs paired the two sign-off builds side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.1
+     - release 2.1.1, patched copy
+   * - schedule run, simulated time
+     - 3.34 ms
+     - 4.08 ms
+   * - schedule run alone on one core, four paired runs
+     - 5.5 to 6.5 s
+     - 6.3 to 8.0 s
+   * - the twelve runs together, from the sign-off note
+     - 103 s and 108 s
+     - 85 s and 110 s
+
+Both stand above the 40 s that the sign-off command asks of the runs together, as release 2.1's bench already did.
+
+The sign-off check of the patched copy with coverage and mutants (``make eco-mutants`` at 6e9e3b9) passed: lines 98.9% (1,329 of 1,344) and branches 97.4% (526 of 540), mutants 27 of 30 and 18 of 20 in control logic. No mutant was drawn in the changed lines. The survivors are those of release 2.0's draw (1, 12, 14, 101 and 108), and release 2.0's survivor 105 was proved equivalent here.

@@ -84,6 +84,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 | `make bench-long-gap` | the bench's long runs, outside the sign-off bench for run time: across a gap of 34 sequence spacings, and schedule_error taken past 255 |
 | `make gate-plants` | every clock gate in turn closed in one cycle in which its enable rises; the bench's runs must catch each |
+| `make eco-source`, `make eco-bench`, `make eco-mutants` | release 2.1.1's patches in `eco/` applied to a copy of the sources in `build/eco/src`, and the sign-off bench, then also coverage and mutants, on that copy under `signoff/yildun-metal.toml` |
 | `python3 scripts/power_by_unit.py RUN` | power of a sign-off run by unit, lane group and clock gate, with each gate's clocked share |
 
 ## Documents
