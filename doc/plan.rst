@@ -775,3 +775,50 @@ The stretch adds 732 us of simulated time to the schedule run, which ends at 4.0
 Both stand above the 40 s that the sign-off command asks of the runs together, as release 2.1's bench already did.
 
 The sign-off check of the patched copy with coverage and mutants (``make eco-mutants`` at 6e9e3b9) passed: lines 98.9% (1,329 of 1,344) and branches 97.4% (526 of 540), mutants 27 of 30 and 18 of 20 in control logic. No mutant was drawn in the changed lines. The survivors are those of release 2.0's draw (1, 12, 14, 101 and 108), and release 2.0's survivor 105 was proved equivalent here.
+
+The metal change
+~~~~~~~~~~~~~~~~
+
+Release 2.1.1 is made on release 2.1's final database by ``make metal-eco``, which remakes no base layer. Every cell stays where it stands with its master, and the change only connects spare cells and revision ties. The RTL, model and testbench changes are patches in eco/, applied to a copy, and equivalence proves the layout against the whole synthesized patched RTL.
+
+A synthesized cone of the patched RTL cannot be used as the delta. Its gate names are new, and it maps the seven irq terms to a22oi and nand4 cells and read data bit 6 to a multiplexer of 30 sources, which no cluster holds. The delta (eco/metal_delta.tcl) is therefore written by hand in the spare kinds, on nets that release 2.1 already has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - nets read
+   * - lost sequence, ``seq_valid & ~queue_push``
+     - nand2
+     - seq_valid, and the complement of queue_push
+   * - IRQ_STATUS bit 6, ``(status & ~(write & wr_data[6])) | lost``
+     - inv, o21ai, nand2, flop
+     - the complement of the IRQ_STATUS write strobe, wr_data[6]
+   * - IRQ_ENABLE bit 6, held by a multiplexer on the ungated clock
+     - mux2, flop
+     - the write strobe that opens u_cg_irq_enable, wr_data[6]
+   * - irq, the old next state or both bit 6 terms
+     - a21oi, inv
+     - the irq register's old next state
+   * - read data bit 6: status at address 3, enable at 4
+     - mux2, 2 xor2, nor2, nand2, 2 inv, a21oi
+     - read address bits 0 to 2, the complement of "bits 3 to 6 are zero", the reply register's old next state
+   * - ID 0x59434502
+     - revision ties of bits 0 and 1
+     - their loads
+
+Addresses 3 and 4 are the only ones below 8 whose two low bits are equal and differ from bit 2, and bit 0 then selects between them, which costs two xor2 and a mux2 where two full decodes would take about ten gates. The lost-sequence term is the exact condition, not the top bit of the queue's count, since equivalence compares next states from any state. That gives 15 gates and 2 flops. The two flops take the reset of the other IRQ bits by metal (the RESET_B net of irq_status[0]).
+
+The nets that the change reads are found in the final netlist by their function, not by name, because synthesis and repair name internal nets freely (eco/metal_anchors.txt). Each is searched in the fan-in of the registers that use it today and is proved by evaluating its cone over every value of the registers that it reads (at most 9 bits). A net found only in the other polarity would take a spare inverter. Each gate of the delta then takes the nearest free spare of its kind to the mean place of what it connects to, within the 500 um wire reach, and the script stops where a needed kind has none. A new load that lies further than 500 um from its net's driver takes a spare buf_4 placed to halve the reach, and a register that the change feeds with less than 0.05 ns of hold slack on the placement's wire estimate takes a spare dlygate4sd3 before its input.
+
+Only the changed nets are routed. A net is changed when its pins differ from the base's: the new nets, the nets that gain or lose a load (among them the cluster tie nets that the used inputs leave) and the revision nets. In a session of its own every other net's wires become fixed special wiring, the changed nets lose their wires and are routed on Metal1 to Metal4, and their wires are then spliced into a copy of the base's DEF, in which every other line stays as it was (``splice_nets.py`` compares the two). A changed net that breaks an antenna rule takes a metal bridge and the router clears what the bridge broke, since a metal change adds no diode. The east-west runs below Metal5 lie on Metal3, whose cumulative antenna ratio of 200 a run of about 330 um into one gate input exceeds.
+
+The frozen table of the metal level keeps ports, pins, pin order, outline, base layers and the clock tree, and holds TopMetal1, TopMetal2 and their vias. Metal5 and Via4 are not held: the irq register's old next-state net ran 192 um on Metal5, and once the register's input moves to the new gate that net is routed again below Metal5, so its run there goes. No new wire is drawn on Metal5.
+
+The reroute bound of the frozen goals comes from the delta. Its 15 gates and one repeater drive 16 new nets. Nets that gain or lose a pin are the two flops' outputs, which are scan links, the nine nets that the delta reads (seq_valid, the complement of queue_push, wr_data[6], the two write strobes, read address bits 0 to 2 and the complement of "bits 3 to 6 are zero"), the reset net, the two old next-state nets, the four revision nets and the tie nets of the clusters whose inputs the delta takes (about 11 in three or four clusters). That makes about 45, the count of the development run, where the held routing's second pass released one held net whose wire the router could not pass. The bound of 60 leaves room for three more repeaters or delay cells and a few released nets.
+
+Revision byte
+~~~~~~~~~~~~~
+
+The low byte of ID comes from rtl/revision.sv: eight pairs of tie cells, sg13g2_tiehi and sg13g2_tielo, of which the RTL connects one cell of each pair to the read multiplexer. Synthesis keeps both cells (keep on each instance), and the floorplan marks all sixteen dont_touch, so no repair removes or resizes them. After global placement the open cell of each pair is set beside its connected twin, since nothing pulls it and it had landed up to 550 um away, out of a metal change's reach. A metal change flips a bit by moving the bit's one load to the other cell of its pair. Release 2.1.1 flips bits 0 and 1.
