@@ -141,7 +141,7 @@ set spare_cluster {
     {sg13g2_tielo sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
 }
 set spare_tie_fanout 8
-set spare_pitch 240
+set spare_pitch 300
 set spare_area_limit 10000
 # spare flops hang on the core clock where these ungated registers take it
 set spare_clock_registers {u_regfile.irq_status*}
