@@ -4,6 +4,8 @@ CONFIG := signoff/yildun.toml
 
 include tools/tools.mk
 include tools/checks.mk
+include tools/metal.mk
+include eco/eco.mk
 
 .PHONY: all test ci bench bench-long-gap gate-plants mutants early signoff
 
@@ -372,3 +374,4 @@ spares: $(SPARES_DEF) $(FLOW_DIR)/spares.txt scripts/spares.py tests/cases/spare
 
 # hand-off views
 include handoff.mk
+include metal.mk
