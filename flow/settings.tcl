@@ -132,17 +132,16 @@ set place_recover_margin 0.3
 set repeater_length 500
 
 # spare cells
-# One cluster in four rows, bottom first, each low tie ahead of the gates that it holds. With a free site after each
-# cell it is 19.68 um wide, so that it fits the 20 um gaps between SRAMs. Its 25 tied inputs need four tie cells
-# under the constraints' fanout limit of 8.
+# One cluster in three rows, bottom first, each low tie ahead of the gates that it holds. It is 19.2 um wide to fit
+# the 20 um gaps between SRAMs. Its 25 tied inputs need four tie cells under the constraints' fanout limit of 8.
 set spare_cluster {
     {sg13g2_tiehi sg13g2_sdfrbpq_1}
-    {sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1}
-    {sg13g2_tielo sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_xor2_1}
-    {sg13g2_tielo sg13g2_mux2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
+    {sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+     sg13g2_tielo sg13g2_inv_1 sg13g2_inv_1 sg13g2_a21oi_1 sg13g2_o21ai_1}
+    {sg13g2_tielo sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 sg13g2_dlygate4sd3_1}
 }
 set spare_tie_fanout 8
-set spare_pitch 300
+set spare_pitch 240
 set spare_area_limit 10000
 # spare flops hang on the core clock where these ungated registers take it
 set spare_clock_registers {u_regfile.irq_status*}
