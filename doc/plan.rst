@@ -639,6 +639,128 @@ The whole run of release 1.2 stitched these chains, and ``make check-scan`` shif
 
 Chain 2 holds the one falling-edge flop, spi_miso, so it takes one shift cycle more than it has flops.
 
+Spare cells
+-----------
+
+The layout holds 45 clusters of spare cells, so that a change after tape-out can be made in the metal and via masks alone. A metal-only change can connect only cells that already stand in the base, and it must be able to reach any logic, so the clusters are spread over every part of the core that holds rows. The spares serve no function of the chip, while every other cell serves the function. The cell counts and areas that size the core (sections Sizing and Floorplan) leave the spares out, and the spares take their area from the margin below 52%.
+
+Cluster
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in each cluster
+     - use in a change
+   * - sg13g2_sdfrbpq_1
+     - 1
+     - a register with reset, already on the scan chains
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_inv_1
+     - 2 each
+     - logic
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1, sg13g2_mux2_1, sg13g2_xor2_1
+     - 1 each
+     - logic
+   * - sg13g2_buf_4
+     - 1
+     - a repeater on a long change wire
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - hold delay
+   * - sg13g2_tiehi
+     - 1
+     - the flop's reset
+   * - sg13g2_tielo
+     - 3
+     - the gate inputs and the flop's D
+
+A cluster stands in three rows with a free site after each cell, because a change puts neighbouring pins on different nets, and two abutted spare gates left a Metal1 spacing fault in a routing trial once one of them was connected. Its widest row is 24.0 um. It holds 214.1 um2 of cells on 64.8 um of row. Each low tie cell stands just ahead of the gates that it holds.
+
+Every gate input and the flop's D are tied low, and the flop's RESET_B is tied high, to the cluster's own tie cells. The 24 low pins need three tie cells under the constraints' fanout limit of 8. Gate outputs are left open. The gates, the tie cells and the tie nets are dont_touch. The tie split at detailed placement gives every constant pin of the logic a tie cell of its own but passes dont_touch nets by, so it adds no tie cell to a cluster. Without that it would add 21 to each cluster (6,900 um2 over the 45). A change that uses a gate takes its inputs off the tie net and connects its output.
+
+The spare flop is a sink of the ungated core_clk tree and a link of a scan chain. Its clock pin is joined to the core clock net of the register file's irq_status flops and its SCE to scan_en, and the scan stitch takes it into a chain by its place like any other core_clk flop. It is not dont_touch, because the tree builder must hang it on a leaf. Its reset is tied inactive, since a register that a change adds must take the reset of the register group that it joins, which metal connects. While its D stays tied it captures 0 in test mode, and the capture check expects that value.
+
+Placement
+~~~~~~~~~
+
+The spares stage (flow/spares.tcl) runs after global placement and before the scan stitch. It finds its keep-outs by query: each SRAM with its halo, the tap select region, the soft blockage in the strip under u_es0 and every fixed cell. Every cluster stands on legal sites with the orientation of its rows and is FIXED. The clusters are placed in three passes with a pitch of 240 um. Distances are routes along x and y around the SRAM keep-outs, as a wire on Metal1 to Metal4 runs, on a grid of 8 um.
+
+1. Along the enclosed channels. A channel is the rows between two SRAM keep-outs that face each other less than a pitch apart, and channels in line that only a gap between SRAMs separates count as one. Clusters stand on each channel's middle line, at most a pitch apart. A plain grid misses these channels, because its points there fall on the SRAMs around them.
+2. On a checkerboard grid, every other point of a square grid of the pitch, so that every place lies within a pitch of a point along x and y. On this core the points are 231 um apart (eight steps across the core). A point whose nearest free spot lies more than half a pitch away, inside an SRAM, or within half a pitch of a cluster already placed is left out.
+3. At the place in the rows furthest from every cluster, as long as that route is longer than a pitch and the spare area stays within 10,000 um2. Without this pass 40 clusters left places up to 360 um away, at the closed ends of the 20 um gaps between SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - where
+     - clusters
+   * - channels
+     - the sample-buffer channel
+     - 4
+   * - channels
+     - the estimate channel under u_es0, and under u_es1
+     - 4, 3
+   * - grid
+     - the rest of the core
+     - 29
+   * - furthest places
+     - two at the open ends of the gaps beside u_sb1, two below u_ts, one above u_tt
+     - 5
+
+The gaps between u_sb0 and u_sb1, between u_sb2 and u_sb3 and between u_sb1 and u_tt are found as channels too, but at 20 um they are narrower than a cluster, so they hold none. The third pass puts a cluster at the open end of two of them, and every place in the gaps then lies within the pitch of a cluster.
+
+At placement every place in the rows lies within 240 um of a cluster. On the final layout every cell of the logic lies within 240 um of a free spare of each kind (``make spares``), about half the 500 um wire reach. The distance is counted along x and y, as wires run, and in a straight line the furthest place lies about 170 um from a cluster.
+
+Cost
+~~~~
+
+These figures are from the layout at 995f310 and its sign-off run of parasitics, power, IR drop, slack, clocks, electrical rules, placement and structure, beside release 2.0's whole run at cb4c463.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - with spares
+     - release 2.0
+     - basis
+   * - spare cells
+     - 45 clusters, 765 cells, 9,635 um2
+     - none
+     - 214.1 um2 a cluster, at most 10,000 um2 (0.29% of the 3,416,770 um2 core)
+   * - placed utilization
+     - 50.70%
+     - 50.28%
+     - at most 52.0%
+   * - final utilization
+     - 51.96%
+     - 51.53%
+     - at most 52.0%
+   * - spare flops' clock pins
+     - 0.232 mW
+     - none
+     - typical corner, on the workload
+   * - leaf buffers that clock only spare flops
+     - 20 buffers, 0.256 mW
+     - none
+     - the same run
+   * - workload power
+     - 15.171 mW
+     - 14.131 mW
+     - at most 21.0 mW
+   * - scan chains (flops)
+     - 1,773, 1,743, 1,704 and 1,594
+     - 1,764, 1,731, 1,693 and 1,581
+     - 45 spare flops among them
+
+The spares take 0.28% of the core, and the final layout keeps 0.04% below 52%. That margin is smaller than the spread of the final utilization from one placement to the next. Six development layouts with the same last repair, with 38 to 46 clusters in different shapes and places, ended between 51.95% and 52.21%, and in the two that were broken down most of the difference lay in hold buffers. The spare count alone therefore does not decide whether a layout stays below 52%, and any later change of the placement may push the final layout over it. The last repair mends hold only at the ends under its margin, since padding the ends that already met it took 928 hold buffers (6,800 um2) in the first of these layouts.
+
+Holding the spares in place
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No repair may move, resize or remove a spare. Every spare is FIXED, and every gate and tie cell is dont_touch. The spares stage lists each spare with its cell, place and orientation (build/flow/spares.txt), and every later stage stops when a spare differs from that list. ``make spares`` holds the latest layout to the same list, fails where a cluster's tied input hangs on a tie cell that is not the cluster's own, and reports each cluster with its place and cells, the spare area with its tie cells, and the longest route from the logic to the nearest free spare of each kind (a gate is free while its output is open, a flop while its D is tied). It must fail on three damaged copies of the layout: one without spares, one with a cluster tie net split, and one with spares moved, resized and removed.
+
 The ERROR_COUNT change
 ----------------------
 
