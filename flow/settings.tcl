@@ -132,8 +132,8 @@ set place_recover_margin 0.3
 set repeater_length 500
 
 # spare cells
-# One cluster in three rows, bottom first, each low tie ahead of the gates that it holds. It is 19.2 um wide to fit
-# the 20 um gaps between SRAMs. Its 25 tied inputs need four tie cells under the constraints' fanout limit of 8.
+# One cluster in three rows, bottom first, each low tie ahead of the gates that it holds. Its 25 tied inputs need
+# four tie cells under the constraints' fanout limit of 8.
 set spare_cluster {
     {sg13g2_tiehi sg13g2_sdfrbpq_1}
     {sg13g2_tielo sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
