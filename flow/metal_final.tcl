@@ -44,11 +44,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir
 set names [split [string trim [read [open $flow_dir/13_metal_route.nets.txt]]] \n]
 set report [open $flow_dir/13_metal_eco.paths.txt w]
 foreach scene $scenes {
-    set_scene $scene
     foreach delay {max min} {
         foreach name $names {
             sta::redirect_string_begin
-            report_checks -path_delay $delay -through [get_nets $name] -format end -digits 3
+            report_checks -path_delay $delay -through [get_nets $name] -scene $scene -format end -digits 3
             puts $report "== $scene $delay $name\n[sta::redirect_string_end]"
         }
     }
