@@ -675,7 +675,7 @@ Cluster
      - 3
      - the gate inputs and the flop's D
 
-A cluster stands in three rows with a free site after each cell, because a change puts neighbouring pins on different nets, and two abutted spare gates left a Metal1 spacing fault in a routing trial once one of them was connected. Its widest row is 24.0 um. It holds 214.1 um2 of cells on 64.8 um of row. Each low tie cell stands just ahead of the gates that it holds.
+A cluster stands in three rows with two free sites after each cell, because a change puts neighbouring pins on different nets, and in routing trials the router left a Metal1 spacing fault beside a tied pin next to a connected one with the cells abutted or one site apart (run record "The queue_overflow change in metal"). Its widest row is 28.8 um. It holds 214.1 um2 of cells on 86.4 um of row. Each low tie cell stands just ahead of the gates that it holds.
 
 Every gate input and the flop's D are tied low, and the flop's RESET_B is tied high, to the cluster's own tie cells. The 24 low pins need three tie cells under the constraints' fanout limit of 8. Gate outputs are left open. The gates, the tie cells and the tie nets are dont_touch. The tie split at detailed placement gives every constant pin of the logic a tie cell of its own but passes dont_touch nets by, so it adds no tie cell to a cluster. Without that it would add 21 to each cluster (6,900 um2 over the 45). A change that uses a gate takes its inputs off the tie net and connects its output.
 

@@ -1,0 +1,70 @@
+The queue_overflow change in metal
+==================================
+
+Release 2.1.1 adds IRQ_STATUS and IRQ_ENABLE bit 6 (queue_overflow) and sets ID's revision byte to 0x02 as a metal-only change on release 2.1's final database, made by ``make metal-eco`` (flow/metal_eco.tcl, flow/route_held.tcl, flow/metal_final.tcl). The delta is eco/metal_delta.tcl, derived in the plan's section The metal change. Every figure below is from the release run at commit 929c93a unless another run is named.
+
+Nets read
+---------
+
+``scripts/eco_anchors.py`` found each net that the delta reads by its function in release 2.1's final netlist and proved it over every value of the registers that its cone reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net of the delta
+     - function
+     - found
+   * - irq_status_write_n
+     - not (write valid and write address 3)
+     - _24195_, the complement, 7 loads
+   * - irq_enable_write
+     - write valid and write address 4, the enable of u_cg_irq_enable
+     - _01805_
+   * - queue_push_n
+     - not (seq_valid and a count other than 8)
+     - _00985_, the complement
+   * - read_high_zero_n
+     - read address bits 3 to 6 not all zero
+     - _22540_
+
+No anchor was found only in the other polarity, so no inverter was added for one. The register outputs (seq_valid, wr_data[6], read address bits 0 to 2), the old next states of irq and of reply bit 6, and the reset of irq_status[0] are taken by name.
+
+Spares used
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spares
+     - cluster
+   * - lost sequence, IRQ_STATUS bit 6, irq's OR
+     - nand2 x2, inv, o21ai, a21oi, mux2, flop
+     - spare21, at (1,505, 1,053)
+   * - IRQ_ENABLE bit 6 and most of the read term
+     - mux2, xor2, nor2, nand2, inv x2, a21oi, flop
+     - spare17, at (1,740, 822)
+   * - irq's inverter and one xor2 of the read term
+     - inv, xor2
+     - spare22, at (1,977, 1,054)
+   * - repeater on queue_push_n
+     - buf_4
+     - spare25, at (1,285, 1,287)
+
+Each gate took the nearest free spare of its kind to the mean place of what it connects to, from 127 to 273 um away. queue_push_n's driver in the tracker lies 568 um from the lost-sequence gate, so the script put the spare buf_4 of cluster spare25 between them, 454 um from the driver and under 500 um from the gate. No register that the change feeds had less than 0.05 ns of hold slack on the placement's estimate (0.266 ns at the least, at the IRQ_STATUS bit 6 flop), so no delay cell was used. The revision bits 0 and 1 moved their loads to the other tie cell of their pairs.
+
+Nets and routing
+----------------
+
+The change altered 45 nets: 16 new ones, the nets that gain or lose a pin (the two flops' scan links, the nets read, the reset, the two old next states, the four revision nets) and 13 cluster tie nets. The held routing's first pass left two markers in cluster spare17, a Metal1 spacing between the enable flop's output and wr_data[6] and a short against the held net u_regfile.pend_symbol[2][1], which passes over the flop's output pin on Metal2. The second pass released that net and routed 46 nets with no marker and no antenna violation. Every other line of the base's DEF stayed as it was (``splice_nets.py``). ``make metal-report`` lists each changed net with its length by layer before and after, and finds no cell added, removed, moved or resized and no wire on TopMetal1 or TopMetal2 changed. The changed nets carry 7,085 um of wire after the change. The longest are the new east-west runs between clusters spare21, spare17 and spare22, about 460 um on Metal3 and Metal4, and the old irq next-state net (net8191), which loses its 192 um run on Metal5 and routes on Metal2 to Metal4.
+
+What was tried and did not route
+--------------------------------
+
+- Abutted spare gates. On a development layout whose clusters abutted their cells, the router left a Metal1 spacing marker between a connected nand2 pin and the tied pins of its neighbour in every trial (seeds 0 and 7, wires off the tracks, the router's mending step). One free site after each cell moved the marker beside a tied o21ai. Two free sites removed it, and the base was laid out so.
+- Metal3 alone for the long east-west runs. A 460 um run into one inverter input broke the cumulative antenna ratio of 200 on Metal3 (279). The router's metal bridges cured it without a cell.
+
+Timing
+------
+
+TIMING_PLACEHOLDER
