@@ -297,8 +297,8 @@ gds: $(FLOW_DIR)/yildun.gds
 .PHONY: gds
 
 # the README's picture and the bus plan's figures, from the finished layout
-layout-image: $(FLOW_DIR)/yildun.gds scripts/layout_image.py
-	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png
+layout-image: $(FLOW_DIR)/yildun.gds $(FLOW_DIR)/spares.txt scripts/layout_image.py
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png $(FLOW_DIR)/spares.txt
 # metal coverage in every 800 um density window of the finished GDS
 density-windows: $(FLOW_DIR)/yildun.gds scripts/density_windows.py
 	mkdir -p $(CHECKS_DIR)
