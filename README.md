@@ -8,13 +8,14 @@ The picture is drawn from the GDS of the release 2.0 run: SRAMs in blue, standar
 
 ## Status
 
-The chip is **not signed off**. Release 2.0 is commit `cb4c463`, and the commits after it on main change documents, run records and the gate-plant test script only. It is laid out from RTL on a new base that holds release 1.3.1's function, the ERROR_COUNT register included, with the frozen outline, pads, floorplan, limits and constraints, and recovers power with clock gates at the causes that the power baseline named ([runs/power-baseline.rst](runs/power-baseline.rst), [runs/power-recovery.rst](runs/power-recovery.rst)). The testbench is release 1.3.1's and locked.
+The chip is **not signed off**. Releases 2.1 and 2.1.1 are made from commit `929c93a`, and the commits after it on main change documents, run records, the metal change's path report and the layout picture only. Release 2.0 (`cb4c463`) stays as recorded below.
 
-The release run built the chip from a clean checkout with an empty build folder with `make signoff SIGNOFF_FLAGS=--record`, then `make handoff` ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The command ran twice in that checkout: the first built the layout and stopped at its sign-off step, whose folder a stray process of a stopped earlier attempt had written into, and the second found the layout up to date and ran the sign-off and the checks.
+- **Release 2.1** is release 2.0's function laid out again from RTL with the frozen outline, pads, floorplan, limits and constraints, and two additions for a later metal-only change: 45 clusters of spare cells (9,635 um2, each a scan flop with reset, two nand2, nor2 and inv, an a21oi, o21ai, mux2, xor2, buf_4 and dlygate4sd3 and their own tie cells), placed along the enclosed channels first and then on a 240 um grid, and an ID whose revision byte comes from eight pairs of tie cells (plan, sections Spare cells and Revision byte). ID reads 0x59434501.
+- **Release 2.1.1** is a metal-only change on release 2.1's final database: IRQ_STATUS and IRQ_ENABLE bit 6, queue_overflow, and ID 0x59434502 (interface document). The RTL, model and bench changes are patches in `eco/` applied to a copy. `make metal-eco` writes the change by hand in 15 spare gates, 2 spare flops and one spare repeater over four clusters, finds the nets that it reads by their function in the final netlist, and routes only the 46 changed nets on Metal1 to Metal4 with every other net held ([runs/metal-eco.rst](runs/metal-eco.rst)). Its own sign-off level, `yildun-metal`, proves the layout equal to the whole synthesized patched RTL and checks a frozen table against release 2.1's final layout: no cell added, removed, moved or resized, and ports, pins, pin order, outline, base layers, clock tree and the top metals unchanged.
 
-- The sign-off ended **SIGNOFF OPEN yildun: 27 passed; open: routing, electrical**, and recorded its rows in `runs/signoff.csv`. The open items are the two faults of the check that release 1.3.1 carries, tried again and found as before. Among the passes are goals (power 14.131 mW against 21.0), drc with the kit's whole deck (0 markers), lvs (27 of 27), clocks (16 of 16), slack (36 of 36), equiv, rtl, gatesim (24 of 24), bench (18 of 18), coverage and mutants (27 of 30, 17 of 20).
-- The project's checks ran on the final layout (`make checks`), and each check's own failing case failed as required. Every check passed, check-utilization-final among them, which release 1.3.1 failed: the final layout holds 51.53% of the core, and the placed design 50.28%. The checks also ran the long bench runs, with schedule_error taken past 255, and the bench at 16, 20 and 24 lanes.
-- `make handoff` wrote the views of the final layout, read them back with the sign-off slack within its 5 ps tolerance, and passed its pad table and bonding checks ([doc/integration.rst](doc/integration.rst)).
+The release run is one `make signoff SIGNOFF_FLAGS=--record` at `929c93a` from a clean checkout, which builds release 2.1's layout and then signs off both levels side by side, each followed by its own checks. Its record is written when the run ends ([runs/runs.rst](runs/runs.rst)).
+
+Results of development runs of the same sources, before that record: on release 2.1's layout the sign-off's placement, parasitics, power, IR, slack, clocks, structure, equiv and rtl checks passed, with electrical open on the known tool rows only; power 15.171 mW against the 21.0 mW goal (release 2.0: 14.131 mW, of which the spare flops' clock pins take 0.232 mW and the leaf buffers that clock only spares 0.256 mW); setup +0.293 ns and hold +0.051 ns; placed utilization 50.70%. The final utilization of such layouts lay between 51.95% and 52.21% over seven layouts with spares, against the 52.0% limit, and the development layout of the release's sources holds 52.05%. This miss stands in `signoff/pending` as `utilization_final`. On release 2.1.1, a partial sign-off of the metal level passed equiv against the synthesized patched RTL.
 
 Power on the workload at the typical corner is **14.131 mW** against the specification's budget of 21.0 mW, a sign-off goal that passed, and 26.4 mW in release 1.3.1: 6.92 mW in registers, 3.08 mW in the clock network, 2.01 mW in combinational logic, 0.42 mW in the SRAMs and 1.70 mW in the pads. The registers' clock pins draw 5.05 mW, against 14.61 mW before the gates.
 
