@@ -67,4 +67,9 @@ What was tried and did not route
 Timing
 ------
 
-TIMING_PLACEHOLDER
+The metal level's sign-off timed the change's layout at the slow, typical and fast corners in both modes on its own extraction and passed all 36 slack items: worst setup slack +0.332 ns and worst hold slack +0.049 ns, against +0.332 ns and +0.051 ns on release 2.1. Neither worst path runs through a changed net. The change's own report of every path through a changed net (build/flow/13_metal_eco.paths.txt) named no scene in this run, so it gives the first scene's figures alone: setup slack 2.483 ns at the least (into reply bit 6) and hold slack 0.157 ns (from the IRQ_STATUS bit 6 flop). The report names each scene from commit 79d48d3 on, after the run.
+
+Masks
+-----
+
+``make metal-masks`` compared release 2.1's GDS with release 2.1.1's layer by layer and found 9 masks changed, each with its reason in eco/masks.txt: Metal1 to Metal4 and Via1 to Via3 for the new wires, vias and the fill where they run, and Metal5 and Via4, where the old irq next-state net lost its 192 um run and its two vias. Activ, GatPoly, Cont, the wells and implants, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged. A copy of the change's GDS with one inverter moved by one site failed the comparison on Activ, as required.
