@@ -2,9 +2,9 @@
 
 Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbols from the demodulator, correlates the six training sequences of each M/H group with the known training symbols, tracks each tap's Doppler rotation between sequences, and sends one interpolated 256-tap channel estimate per data segment to the equalizer. It is one flat chip, `yildun`, in IHP SG13G2 at 118.38 MHz, with twelve correlator lanes, nine SRAMs and a 54-pad ring, taken to a sealed and filled GDS.
 
-<img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey" width="400">
+<img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey, spare clusters in red" width="400">
 
-The picture is drawn from the GDS of the release 2.0 run: SRAMs in blue, standard-cell rows in green, the pad ring in orange and the top power straps in grey.
+The picture is drawn from the GDS of release 2.1.1 in the run at `929c93a`: SRAMs in blue, standard-cell rows in green, the pad ring in orange, the top power straps in grey and the 45 spare clusters as red squares, each drawn larger than the cluster.
 
 ## Status
 
