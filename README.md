@@ -16,7 +16,7 @@ The chip is **not signed off**. Releases 2.1 and 2.1.1 are made from commit `929
 The release run was one `make signoff SIGNOFF_FLAGS=--record` at `929c93a` from a clean checkout with an empty build folder, which built release 2.1's layout and then signed off both levels side by side, each followed by its own checks ([runs/release-929c93a.rst](runs/release-929c93a.rst)). Release 2.1 was therefore not run alone, as its work order asked, and its recorded rows were written by the same run.
 
 - Release 2.1 ended **SIGNOFF OPEN yildun: 27 passed; open: routing, electrical**, the two faults of the check that release 2.0 carries, and recorded its rows in `runs/signoff.csv`. Among the passes are goals (power 15.146 mW against 21.0), drc with the kit's whole deck (0 markers), lvs (27 of 27), equiv, rtl, slack (36 of 36), clocks, gatesim (24 of 24), coverage and mutants (27 of 30, 19 of 20). Setup slack is +0.332 ns and hold +0.051 ns.
-- Release 2.1.1 ended **SIGNOFF FAIL yildun-metal: 28 passed; failed: routing, electrical**: the same two tool items, which the run counted as failures because it read `signoff/pending` before the metal level's rows were copied into its checkout. Among its passes are equiv against the whole synthesized patched RTL, frozen (no cell added, removed, moved or resized; 46 nets rerouted), its goals, drc (0 markers) and lvs.
+- Release 2.1.1 ended **SIGNOFF FAIL yildun-metal: 28 passed; failed: routing, electrical**. Routing is the base's tool item. Electrical holds the base's tool item and, at the slow corner, a real miss of the metal change: 5 pins of two of its nets over the 0.85 ns slew limit (1.20 ns on the irq next-state net, which runs 460 um from a size-1 spare gate, and 1.01 ns on the IRQ_ENABLE write strobe with its new branch). The run also read `signoff/pending` before the metal level's rows were copied into its checkout, so even the tool items counted as failures. Among its passes are equiv against the whole synthesized patched RTL, frozen (no cell added, removed, moved or resized; 46 nets rerouted), its goals, drc (0 markers) and lvs.
 - `make checks` on release 2.1 passed every check but one: the final layout holds **52.05%** of the core against the 52.0% limit (placed 50.66%). The 45 spare clusters take 0.28 points, and layouts with spares varied between 51.95% and 52.21% from one placement to the next ([runs/spare-cells.rst](runs/spare-cells.rst)). The metal level's checks found no cell changed, no held layer's wire changed, and 9 masks changed, each with its reason (Metal1 to Metal5 and Via1 to Via4; the base layers and the top metals are unchanged).
 
 Power on the workload at the typical corner is **15.146 mW** in release 2.1 and 15.148 mW in release 2.1.1, against the specification's budget of 21.0 mW, a sign-off goal that passed: 7.13 mW in registers, 3.72 mW in the clock network, 2.17 mW in combinational logic, 0.42 mW in the SRAMs and 1.70 mW in the pads. Release 2.0 drew 14.131 mW; the spare flops' clock pins and the leaf buffers that clock only spares take about half of the rise.
@@ -25,7 +25,7 @@ Open items, each in `signoff/pending`:
 
 - `utilization_final`: the final layout of release 2.1 holds 52.05% of the core against 52.0% (`make check-utilization-final`), with the cause and the options not tried in [runs/spare-cells.rst](runs/spare-cells.rst). The metal level keeps every cell, so release 2.1.1 holds the same.
 - `routing:top_layer` (both levels) is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
-- `electrical:slew/MODE/CORNER`, six items at each level, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
+- `electrical:slew/MODE/CORNER`, six items at each level, are a fault of the check, but for the metal level's two slow-corner items, which also hold the 5 pins of the metal change above, a miss of the change. The change's script now buffers such loads with spare buf_4 cells; that fix has a development run only, not a sign-off. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
 - `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, and 19 of 20 in control logic, on release 2.1's RTL and bench (commit 6daca38). Its five survivors are of the kinds that release 1.2's second draw left: the resets of registers that are written before they are read (the rx FIFO's entries, a lane group's training digits, the hand-over's handed bits, spi_slave write_toggle_seen) and the FILTER write strobe fired early inside the interface's 8 cycles ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The default draw passes.
 
 Weaknesses listed, not failing any check: the register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand, since every cycle that `make gate-plants` drops from it falls on a request that waits; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case, though release 2.1.1 now raises IRQ_STATUS bit 6 for it; the patched bench's case at 12 lanes in which a lost sequence raises no schedule_error keeps one detection about 80 cycles from a job's end, not the 300 that the other detections keep, and fails loudly if that timing moves; no run writes ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255, as the error_count run now does for fifo_overflow and schedule_error, so a mutant of the saturated value in those two fields would survive; the bench's twelve runs take 83 to 113 s together in the simulator against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own there. CI's mutant lane took 14 and 23 minutes on clean clones of `cb4c463` and `7f13396`; with the bench built once a step instead of as one inlined coroutine, `make mutants` took 18 to 21 minutes on four cores of a shared machine against 45 before ([runs/bench-time.rst](runs/bench-time.rst)), and CI with the patched copy's bench as a lane of its own took 732 s on a clean clone of `16f6056`.
