@@ -76,7 +76,7 @@ Release 2.1.1
     FAIL  electrical   slew of the 16 output bond pads, 2.812 ns at slow
     FAIL  routing      top_layer: the 38 signal ports on TopMetal2 bond pads
 
-The routing failure is the base's 'tool:' item. The electrical failure holds the base's 'tool:' item and, at the slow corner in both modes, 5 pins of the metal change over the 0.85 ns limit, a real miss: spare22_inv_1_0/A and spare21_a21oi_1_0/Y at 1.20 ns, on the irq next-state net, which a size-1 a21oi drives 460 um along Metal3, and spare17_mux2_1_0/S, u_regfile.u_cg_irq_enable.u_icg/GATE and its driver at 1.01 ns, on the IRQ_ENABLE write strobe with its new branch. ``make check-data-slew`` on the metal layout fails on the same 5 pins. The run read signoff/pending as it started, before the rows under ``yildun-metal:`` were copied in, so they count as failures here. METAL_PENDING_PLACEHOLDER
+The routing failure is the base's 'tool:' item. The electrical failure holds the base's 'tool:' item and, at the slow corner in both modes, 5 pins of the metal change over the 0.85 ns limit, a real miss: spare22_inv_1_0/A and spare21_a21oi_1_0/Y at 1.20 ns, on the irq next-state net, which a size-1 a21oi drives 460 um along Metal3, and spare17_mux2_1_0/S, u_regfile.u_cg_irq_enable.u_icg/GATE and its driver at 1.01 ns, on the IRQ_ENABLE write strobe with its new branch. ``make check-data-slew`` on the metal layout fails on the same 5 pins. The run read signoff/pending as it started, before the rows under ``yildun-metal:`` were copied in, so they count as failures here. After the run, ``signoff run signoff/yildun-metal.toml --only routing,electrical`` in the same checkout, with the rows in place, ended "SIGNOFF PARTIAL yildun-metal: open: routing, electrical", so both are carried as open by their rows, the slow-corner rows naming the change's own 5 pins as a miss.
 
 The equiv check proves the metal layout equal to the whole synthesized patched RTL (31,112 cells), so the hand-written delta does what the RTL patch says from any state. The frozen check finds every cell, place, pin, the clock tree and the base layers as release 2.1 has them, and the top metals with their vias unchanged. Setup slack is +0.332 ns and hold +0.049 ns, over both modes and every corner. Power on the workload is 15.148 mW. Coverage and mutants ran on the patched copy's bench; its survivors are those of release 2.1.
 
