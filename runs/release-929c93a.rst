@@ -83,3 +83,8 @@ The equiv check proves the metal layout equal to the whole synthesized patched R
 ``make metal-checks`` ran on the metal layout. It passed ``make metal-report`` (no cell changed, no wire on TopMetal1 or TopMetal2 changed, 46 nets changed), ``make metal-masks`` (9 masks changed, each with its reason, and the copy with a moved cell failed as required), ``make spares`` (with the used spares taken, a cell of the register file now lies up to 460 um by route from the nearest free a21oi, mux2, sdfrbpq_1 and o21ai, and 452 um from a free nand2, xor2 and buf_4, inside the 500 um reach but over the 240 um of release 2.1, so a further change in that corner reaches further), the clock tree, electromigration, signal layers and wire reach. It failed check-data-slew on the 5 pins above, and check-utilization-final at 52.05%, as release 2.1 does, since the change adds no cell.
 
 ``make signoff`` ended with exit 2 after 8,769 s, for the failed checks of both levels and the metal level's verdict.
+
+Hand-off
+--------
+
+``make handoff`` ran on release 2.1's layout and, with HANDOFF_DEF, HANDOFF_GDS, HANDOFF_SIGNOFF and HANDOFF_DIR pointed at the metal level's layout, GDS, sign-off folder and build/handoff_metal, on release 2.1.1's. Both passed: READBACK PASS within 5 ps of the sign-off slack, PADS PASS with 54 pads and BONDING PASS with 54 wires, and each damaged copy failed as required. The metal level's mask comparison (build/handoff/masks.txt) belongs to its hand-off.
