@@ -273,35 +273,53 @@ proc reach {from to} {
     lassign [centre $to] to_x to_y
     microns [expr {abs($from_x - $to_x) + abs($from_y - $to_y)}]
 }
+# a spare buffer between a net's driver and one of its new loads, placed to halve the reach
 set repeaters {}
-foreach load $new_loads {
-    lassign $load net iterm
-    if {[$iterm getNet] ne $net || [$net getSigType] in {RESET POWER GROUND}} {
-        continue
-    }
+proc repeat_load {net iterm} {
     set driver [[$net getFirstOutput] getInst]
-    if {[reach $driver [$iterm getInst]] <= $repeater_length} {
-        continue
-    }
     set best ""
-    foreach inst [dict get $free sg13g2_buf_4] {
+    foreach inst [dict get $::free sg13g2_buf_4] {
         set cost [expr {max([reach $driver $inst], [reach $inst [$iterm getInst]])}]
         if {$best eq "" || $cost < $best_cost} {
             set best $inst
             set best_cost $cost
         }
     }
-    if {$best eq "" || [reach $driver $best] > $repeater_length || [reach $best [$iterm getInst]] > $repeater_length} {
-        error "no free sg13g2_buf_4 within $repeater_length um of both [$driver getName] and [[$iterm getInst] getName]"
+    if {$best eq "" || [reach $driver $best] > $::repeater_length || [reach $best [$iterm getInst]] > $::repeater_length} {
+        error "no free sg13g2_buf_4 within $::repeater_length um of both [$driver getName] and [[$iterm getInst] getName]"
     }
-    dict set free sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $free sg13g2_buf_4] $best]
-    set output [odb::dbNet_create $block eco_repeat_[llength $repeaters]]
+    dict set ::free sg13g2_buf_4 [lsearch -all -inline -not -exact [dict get $::free sg13g2_buf_4] $best]
+    set output [odb::dbNet_create $::block eco_repeat_[llength $::repeaters]]
     $best setDoNotTouch 0
     [$best findITerm X] connect $output
     $best setDoNotTouch 1
     attach [$best findITerm A] $net
     attach $iterm $output
-    lappend repeaters [list [$output getName] $best [reach $driver $best] [reach $best [$iterm getInst]]]
+    lappend ::repeaters [list [$output getName] $best [reach $driver $best] [reach $best [$iterm getInst]]]
+}
+foreach load $new_loads {
+    lassign $load net iterm
+    if {[$iterm getNet] ne $net || [$net getSigType] in {RESET POWER GROUND}} {
+        continue
+    }
+    if {[reach [[$net getFirstOutput] getInst] [$iterm getInst]] > $repeater_length} {
+        repeat_load $net $iterm
+    }
+}
+
+# a new load whose slew on the placement's wire estimate exceeds the change's own bar also takes a spare buffer
+estimate_parasitics -placement
+foreach load $new_loads {
+    lassign $load net iterm
+    if {[$iterm getNet] ne $net || [$net getSigType] in {RESET POWER GROUND}} {
+        continue
+    }
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $metal_eco_slew} {
+        puts [format "metal eco: %.3f ns at %s/%s on the estimate, a spare buffer before it" $slew \
+            [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        repeat_load $net $iterm
+    }
 }
 
 # hold at each register that the change feeds, on the placement's wire estimate, with a spare delay cell before

@@ -170,6 +170,9 @@ set sync_first_stage {*sync[./]stage1*}
 # metal-only change
 # Its nets route below Metal5, so that the grid's top layers and Metal5 with Via4 keep their masks.
 set metal_eco_layers Metal1-Metal4
+# slew bar of the change's new loads on the placement's estimate, ns: release 2.1.1's estimate read 1.08 and 0.82 ns
+# where sign-off's extraction read 1.20 and 1.01 ns against the 0.85 ns limit
+set metal_eco_slew 0.65
 
 # a case of the flow's own tests replaces settings here
 if {[info exists ::env(FLOW_CASE)]} {
