@@ -275,11 +275,14 @@ proc reach {from to} {
 }
 # a spare buffer between a net's driver and one of its new loads, placed to halve the reach
 set repeaters {}
-proc repeat_load {net iterm} {
+proc repeat_load {net iterm {near_driver 0}} {
     set driver [[$net getFirstOutput] getInst]
     set best ""
     foreach inst [dict get $::free sg13g2_buf_4] {
         set cost [expr {max([reach $driver $inst], [reach $inst [$iterm getInst]])}]
+        if {$near_driver && [reach $inst [$iterm getInst]] <= $::repeater_length} {
+            set cost [reach $driver $inst]
+        }
         if {$best eq "" || $cost < $best_cost} {
             set best $inst
             set best_cost $cost
@@ -318,7 +321,7 @@ foreach load $new_loads {
     if {$slew > $metal_eco_slew} {
         puts [format "metal eco: %.3f ns at %s/%s on the estimate, a spare buffer before it" $slew \
             [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        repeat_load $net $iterm
+        repeat_load $net $iterm 1
     }
 }
 
