@@ -310,8 +310,10 @@ foreach load $new_loads {
     }
 }
 
-# a new load whose slew on the placement's wire estimate exceeds the change's own bar also takes a spare buffer
+# a new load whose slew on the placement's estimate exceeds the change's own bar takes the free spare buffer nearest
+# its driver, so that the buffer drives the long wire; one beside the load left the weak driver on it
 estimate_parasitics -placement
+set slow_loads {}
 foreach load $new_loads {
     lassign $load net iterm
     if {[$iterm getNet] ne $net || [$net getSigType] in {RESET POWER GROUND}} {
@@ -319,10 +321,15 @@ foreach load $new_loads {
     }
     set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
     if {$slew > $metal_eco_slew} {
-        puts [format "metal eco: %.3f ns at %s/%s on the estimate, a spare buffer before it" $slew \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-        repeat_load $net $iterm 1
+        lappend slow_loads [list $slew $net $iterm]
     }
+}
+# the slowest first, so that it takes the buffer nearest its driver
+foreach load [lsort -real -decreasing -index 0 $slow_loads] {
+    lassign $load slew net iterm
+    puts [format "metal eco: %.3f ns at %s/%s on the estimate, a spare buffer before it" $slew \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    repeat_load $net $iterm 1
 }
 
 # hold at each register that the change feeds, on the placement's wire estimate, with a spare delay cell before

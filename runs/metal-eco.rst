@@ -79,6 +79,6 @@ After the release: the slew miss
 
 The release run found 5 pins of the change over the 0.85 ns data slew limit at the slow corner: spare21_a21oi_1_0/Y and spare22_inv_1_0/A at 1.20 ns, where a size-1 a21oi drives the irq next-state net 460 um along Metal3, and the IRQ_ENABLE write strobe's driver, u_cg_irq_enable's GATE pin and spare17_mux2_1_0/S at 1.01 ns, once the strobe gained its 240 um branch. The script's only guard had been the 500 um wire reach. On the placement's estimate the same pins read 1.08 and 0.82 ns.
 
-Commit 95eb77f puts a spare buf_4 before each new load whose slew on that estimate exceeds 0.65 ns. A development run on release 2.1's final database (the release run's, copied) buffered 5 loads and routed 53 nets in two passes with no marker. ``signoff run --only parasitics,electrical,equiv,frozen,slack`` on it passed equiv, frozen (53 nets rerouted, no cell changed) and slack (+0.332 ns, hold +0.049 ns), but still found 21 pins over at the slow corner: the buffer that halved the reach stood in the cluster beside the load, so the weak driver still drove the long wire (spare22_buf_4_0/A at 1.22 ns, spare17_buf_4_0/A at 1.06 ns). The script now takes the free buffer nearest the driver instead (3f96708).
+Commit 95eb77f puts a spare buf_4 before each new load whose slew on that estimate exceeds 0.65 ns. A development run on release 2.1's final database (the release run's, copied) buffered 5 loads and routed 53 nets in two passes with no marker. ``signoff run --only parasitics,electrical,equiv,frozen,slack`` on it passed equiv, frozen (53 nets rerouted, no cell changed) and slack (+0.332 ns, hold +0.049 ns), but still found 21 pins over at the slow corner: the buffer that halved the reach stood in the cluster beside the load, so the weak driver still drove the long wire (spare22_buf_4_0/A at 1.22 ns, spare17_buf_4_0/A at 1.06 ns). The script then took the free buffer nearest the driver (3f96708), and finally the slowest load first, so that it gets the nearest one.
 
-The trial of that choice had not ended when this record was written, so the slew miss stays open with its pending rows.
+The same partial sign-off on a development run of that last form (53 nets, two routing passes, no marker) passed equiv, frozen and slack (+0.332 ns, hold +0.049 ns) and found 19 pins over at the slow corner, 3 of them the change's. The irq next-state net is cured: its buffer stands in the driver's own cluster. The IRQ_ENABLE write strobe is not (spare17_buf_4_0/A, u_cg_irq_enable's GATE and its driver _26751_ at 1.06 ns), because no cluster holds a free buffer nearer its driver than the 240 um branch's far end. It needs the strobe taken from a stronger point, or a second buffer, and it stays open with its pending rows. None of these runs is a whole sign-off.

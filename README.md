@@ -25,7 +25,7 @@ Open items, each in `signoff/pending`:
 
 - `utilization_final`: the final layout of release 2.1 holds 52.05% of the core against 52.0% (`make check-utilization-final`), with the cause and the options not tried in [runs/spare-cells.rst](runs/spare-cells.rst). The metal level keeps every cell, so release 2.1.1 holds the same.
 - `routing:top_layer` (both levels) is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
-- `electrical:slew/MODE/CORNER`, six items at each level, are a fault of the check, but for the metal level's two slow-corner items, which also hold the 5 pins of the metal change above, a miss of the change. After the release the change's script gained a spare buf_4 before such loads. Its first form left 21 pins over in a development run with a partial sign-off, since the buffers stood beside the loads, and its second form, a buffer beside the driver, has no sign-off yet ([runs/metal-eco.rst](runs/metal-eco.rst)). The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
+- `electrical:slew/MODE/CORNER`, six items at each level, are a fault of the check, but for the metal level's two slow-corner items, which also hold the 5 pins of the metal change above, a miss of the change. After the release the change's script gained a spare buf_4 before such loads. Its first form left 21 pins over in a development run with a partial sign-off, since the buffers stood beside the loads, and its last form, the slowest load first with the buffer nearest the driver, cured the irq next-state net but left the IRQ_ENABLE strobe's 3 pins at 1.06 ns in a development run; no whole sign-off ran on it ([runs/metal-eco.rst](runs/metal-eco.rst)). The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
 - `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, and 19 of 20 in control logic, on release 2.1's RTL and bench (commit 6daca38). Its five survivors are of the kinds that release 1.2's second draw left: the resets of registers that are written before they are read (the rx FIFO's entries, a lane group's training digits, the hand-over's handed bits, spi_slave write_toggle_seen) and the FILTER write strobe fired early inside the interface's 8 cycles ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The default draw passes.
 
 Weaknesses listed, not failing any check: the register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand, since every cycle that `make gate-plants` drops from it falls on a request that waits; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case, though release 2.1.1 now raises IRQ_STATUS bit 6 for it; the patched bench's case at 12 lanes in which a lost sequence raises no schedule_error keeps one detection about 80 cycles from a job's end, not the 300 that the other detections keep, and fails loudly if that timing moves; no run writes ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255, as the error_count run now does for fifo_overflow and schedule_error, so a mutant of the saturated value in those two fields would survive; the bench's twelve runs take 83 to 113 s together in the simulator against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own there. CI's mutant lane took 14 and 23 minutes on clean clones of `cb4c463` and `7f13396`; with the bench built once a step instead of as one inlined coroutine, `make mutants` took 18 to 21 minutes on four cores of a shared machine against 45 before ([runs/bench-time.rst](runs/bench-time.rst)), and CI with the patched copy's bench as a lane of its own took 732 s on a clean clone of `16f6056`.
