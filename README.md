@@ -8,7 +8,7 @@ The picture is drawn from the GDS of release 2.1.1 in the run at `929c93a`: SRAM
 
 ## Status
 
-The chip is **not signed off**. Releases 2.1 and 2.1.1 are made from commit `929c93a`, and the commits after it on main change documents, run records, the metal change's path report and the layout picture only. Release 2.0 (`cb4c463`) stays as recorded below.
+The chip is **not signed off**. Releases 2.1 and 2.1.1 are made from commit `929c93a`, and the commits after it on main change documents, run records, pending rows, the layout picture, the metal change's path report and its buffering of slow new loads (flow/metal_eco.tcl and one setting), which only the metal level reads. Release 2.0 (`cb4c463`) stays as recorded below.
 
 - **Release 2.1** is release 2.0's function laid out again from RTL with the frozen outline, pads, floorplan, limits and constraints, and two additions for a later metal-only change: 45 clusters of spare cells (9,635 um2, each a scan flop with reset, two nand2, nor2 and inv, an a21oi, o21ai, mux2, xor2, buf_4 and dlygate4sd3 and their own tie cells), placed along the enclosed channels first and then on a 240 um grid, and an ID whose revision byte comes from eight pairs of tie cells (plan, sections Spare cells and Revision byte). ID reads 0x59434501.
 - **Release 2.1.1** is a metal-only change on release 2.1's final database: IRQ_STATUS and IRQ_ENABLE bit 6, queue_overflow, and ID 0x59434502 (interface document). The RTL, model and bench changes are patches in `eco/` applied to a copy. `make metal-eco` writes the change by hand in 15 spare gates, 2 spare flops and one spare repeater over four clusters, finds the nets that it reads by their function in the final netlist, and routes only the 46 changed nets on Metal1 to Metal4 with every other net held ([runs/metal-eco.rst](runs/metal-eco.rst)). Its own sign-off level, `yildun-metal`, proves the layout equal to the whole synthesized patched RTL and checks a frozen table against release 2.1's final layout: no cell added, removed, moved or resized, and ports, pins, pin order, outline, base layers, clock tree and the top metals unchanged.
