@@ -33,6 +33,7 @@ module doppler (
   output logic [2:0]       ent_done_slot,
   output logic             ev_estimate_done,
   output logic             ev_group_done,
+  output logic             queue_overflow,
   output logic             st_primed
 );
 
@@ -302,8 +303,9 @@ module doppler (
 
   // descriptor queue
   // an estimate is filtered with the ratio and reciprocal of the bracket that ends at it, so each descriptor takes those of the sequence before
-  // a sequence that finds eight descriptors waiting is lost, and as its ring slot is still in use the interpolator raises schedule error
+  // a sequence that finds eight descriptors waiting is lost, and raises queue overflow
   assign queue_push = seq_valid && (queue_count != 4'd8);
+  assign queue_overflow = seq_valid && !queue_push;
 
   for (genvar k = 0; k < 8; k++) begin : g_descriptor
     always_ff @(posedge queue_clk[k] or negedge rst_n) begin

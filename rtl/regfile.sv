@@ -32,6 +32,7 @@ module regfile (
   input  logic          ev_schedule_error,
   input  logic          ev_late_estimate,
   input  logic          ev_output_underrun,
+  input  logic          ev_queue_overflow,
   input  logic          ev_field_sync,
   input  logic          st_primed,
   input  logic          st_buffer_hold,
@@ -60,8 +61,9 @@ module regfile (
   localparam logic [3:0] GROUP_RATIO = 4'h5;
 
   logic [3:0]  ctrl;
-  logic [5:0]  irq_status;
+  logic [6:0]  irq_status;
   logic [5:0]  irq_enable;
+  logic        queue_overflow_enable;
   logic        commit;
   logic        cfg_dropped;
   logic [9:0]  out_delay_reg;
@@ -99,8 +101,8 @@ module regfile (
   logic        write_pending;
   logic        pending_index_ok;
   logic        take_commit;
-  logic [5:0]  events;
-  logic [5:0]  irq_clear;
+  logic [6:0]  events;
+  logic [6:0]  irq_clear;
   logic [3:0]  errors;
   logic [8:0]  error_difference [4];
   logic [8:0]  error_step [4];
@@ -390,8 +392,8 @@ module regfile (
   end
 
   // interrupts
-  assign events = {ev_output_underrun, ev_late_estimate, ev_schedule_error, ev_fifo_overflow, ev_group_done, ev_estimate_done};
-  assign irq_clear = write_irq_status ? wr_data[5:0] : 6'd0;
+  assign events = {ev_queue_overflow, ev_output_underrun, ev_late_estimate, ev_schedule_error, ev_fifo_overflow, ev_group_done, ev_estimate_done};
+  assign irq_clear = write_irq_status ? wr_data[6:0] : 7'd0;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,7 +401,17 @@ module regfile (
       irq <= 1'b0;
     end else begin
       irq_status <= (irq_status & ~irq_clear) | events;
-      irq <= |(irq_status & irq_enable);
+      irq <= |(irq_status & {queue_overflow_enable, irq_enable});
+    end
+  end
+
+  // bit 6 of IRQ_ENABLE stays off the gated clock of the other five and holds through a multiplexer, because
+  // the metal change builds it from a spare flop on the ungated tree
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_overflow_enable <= 1'b0;
+    end else if (write_irq_enable) begin
+      queue_overflow_enable <= wr_data[6];
     end
   end
 
@@ -546,8 +558,8 @@ module regfile (
       ADDR_ID: rd_data = {CHIP_ID, revision_value};
       ADDR_CTRL: rd_data = {28'd0, ctrl};
       ADDR_STATUS: rd_data = status;
-      ADDR_IRQ_STATUS: rd_data = {26'd0, irq_status};
-      ADDR_IRQ_ENABLE: rd_data = {26'd0, irq_enable};
+      ADDR_IRQ_STATUS: rd_data = {25'd0, irq_status};
+      ADDR_IRQ_ENABLE: rd_data = {25'd0, queue_overflow_enable, irq_enable};
       ADDR_COMMIT: rd_data = {31'd0, commit};
       ADDR_OUT_DELAY: rd_data = {22'd0, out_delay_reg};
       ADDR_FILTER: rd_data = {21'd0, filter};

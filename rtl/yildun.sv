@@ -90,6 +90,7 @@ module yildun #(
   logic        ev_schedule_error;
   logic        ev_late_estimate;
   logic        ev_output_underrun;
+  logic        ev_queue_overflow;
   logic        st_primed;
 
   logic        fifo_valid;
@@ -552,6 +553,7 @@ module yildun #(
     .ev_schedule_error(ev_schedule_error),
     .ev_late_estimate(ev_late_estimate),
     .ev_output_underrun(ev_output_underrun),
+    .ev_queue_overflow(ev_queue_overflow),
     .ev_field_sync(field_sync_pulse),
     .st_primed(st_primed),
     .st_buffer_hold(buffer_hold),
@@ -679,6 +681,7 @@ module yildun #(
     .ent_done_slot(ent_done_slot),
     .ev_estimate_done(ev_estimate_done),
     .ev_group_done(ev_group_done),
+    .queue_overflow(ev_queue_overflow),
     .st_primed(st_primed)
   );
 
