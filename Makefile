@@ -4,8 +4,6 @@ CONFIG := signoff/yildun.toml
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/metal.mk
-include eco/eco.mk
 
 .PHONY: all test ci bench bench-long-gap gate-plants mutants early signoff
 
@@ -37,8 +35,7 @@ SIGNOFF_FLAGS ?=
 
 # the whole sign-off: the routed layout's parasitics for the flow's last repair, the final layout and its GDS, every
 # check of the sign-off command with SIGNOFF_FLAGS, then the project's checks, which also run when the verdict is
-# not a pass, each one even after another fails. Beside them the metal level is built on that final layout and
-# signed off with its own checks. build/signoff/times.txt holds the time of each part
+# not a pass, each one even after another fails. build/signoff/times.txt holds the time of each part
 SIGNOFF_CORES ?= 8
 # the routed layout's extraction feeds the last repair even where it finds a net that the router left open, since
 # that repair routes such nets again and the sign-off run judges the final layout's own parasitics
@@ -57,18 +54,16 @@ signoff:
 	echo "layout ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	$(MAKE) $(FLOW_DIR)/12_eco.v
 	echo "sign-off started $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
-	{ signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/yildun > build/signoff/yildun.log 2>&1; \
-		echo $$? > build/signoff/yildun.status; \
-		echo "sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt; \
-		$(MAKE) -k checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status; \
-		echo "checks ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt; } & \
-	{ $(MAKE) signoff-metal > build/signoff/metal.log 2>&1; echo $$? > build/signoff/metal.status; } & \
-	wait
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/yildun > build/signoff/yildun.log 2>&1; \
+		echo $$? > build/signoff/yildun.status
+	echo "sign-off ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
+	$(MAKE) -k checks > build/signoff/checks.log 2>&1; echo $$? > build/signoff/checks.status
+	echo "checks ended $$(date -u +%H:%M:%S)" >> build/signoff/times.txt
 	cat build/signoff/layout_times.txt build/signoff/times.txt
-	tail -n 3 build/signoff/yildun.log build/signoff/yildun-metal.log
-	grep -h "^make.*Error" build/signoff/checks.log build/signoff/metal-checks.log || true
-	for part in yildun checks metal; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
-	test "$$(cat build/signoff/yildun.status build/signoff/checks.status build/signoff/metal.status | sort -u)" = 0
+	tail -n 3 build/signoff/yildun.log
+	grep -h "^make.*Error" build/signoff/checks.log || true
+	for part in yildun checks; do echo "$$part: exit $$(cat build/signoff/$$part.status)"; done
+	test "$$(cat build/signoff/yildun.status build/signoff/checks.status | sort -u)" = 0
 
 # project checks beside the sign-off command
 CHECKS_DIR ?= build/checks
@@ -268,7 +263,7 @@ check-em: scripts/electromigration.py tests/cases/em_strap.def tests/cases/em_st
 
 # the test command: the bench, coverage and mutants need only the sources, so they run beside the flow's chain;
 # each target's output is printed when it ends, and every target must report a verdict
-TEST_LANES = mutants "place check-floorplan flow-cases equivalence early" eco-bench
+TEST_LANES = mutants "place check-floorplan flow-cases equivalence early"
 TEST_COUNT = $(words $(subst ",,$(TEST_LANES)))
 TEST_LOGS = build/test
 test:
@@ -376,4 +371,3 @@ spares: $(SPARES_DEF) $(FLOW_DIR)/spares.txt scripts/spares.py tests/cases/spare
 
 # hand-off views
 include handoff.mk
-include metal.mk

@@ -3,7 +3,7 @@
 ECO_DIR ?= build/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = eco/rtl.patch eco/model.patch eco/bench.patch
-ECO_CONFIG = signoff/yildun-metal.toml
+ECO_CONFIG = eco/yildun-metal.toml
 ECO_CORES ?= 4
 
 # the copy, patched, and a design file that names the copy's sources
