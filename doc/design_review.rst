@@ -88,8 +88,8 @@ First review
    * - R15
      - the planned size of 60,000 cells lets synthesis reach 90,000
      - minor
-     - none: the planned size is twice the estimate because synthesis settings alone move the count by half; LANES sets the real size
-     - the first synthesis's cell count in the run table
+     - the planned size is the requirements' estimate of 30,000 cells, so the size check fails above 45,000
+     - sign-off size check on every layout
 
 Second review
 -------------
