@@ -127,7 +127,7 @@ The active configuration gives six sequence positions SEQ_POS[k], k = 0 to 5, ea
 
 Estimates are numbered e = 0, 1, 2 and on after a core reset, one for each scheduled sequence, including dropped ones. The estimate's segment number t(e) is the segment number of its sequence's first symbol.
 
-While the correlator works on a window, the sample buffer does not write. Symbols that arrive then are counted but not stored. A sequence whose window begins before the buffer writes again, or before the previous window is complete, is dropped: it raises schedule error, and its estimate is the previous one's prediction (see the plan, section Doppler tracker). The least distance between the first symbols of two sequences is 3,329 symbols (the plan derives it). Sequences 16 segments apart (13,312 symbols) meet it with a wide margin.
+While the correlator works on a window, the sample buffer does not write. Symbols that arrive then are counted but not stored. A sequence whose window begins before the buffer writes again, or before the previous window is complete, is dropped: it raises schedule error, and its estimate is the previous one's prediction (see the plan, section Doppler tracker). The least distance between the first symbols of two sequences is 3,329 symbols at the chip's 12 lanes, and 2,771, 2,492 and 2,312 symbols at 16, 20 and 24 lanes (the plan derives them). Sequences 16 segments apart (13,312 symbols) meet it with a wide margin.
 
 Configuration is double-buffered. The host writes the pending set (SEQ_POS, BRACKET_W0, BRACKET_STEP, BRACKET_RATIO), then writes COMMIT. At the next group start the pending set becomes active, and COMMIT clears. A write to a pending register while COMMIT is 1 is ignored, and sets STATUS.cfg_dropped, so a group never runs on a half-written set. A group start with COMMIT at 0 keeps the active set.
 

@@ -147,7 +147,7 @@ Measured::
     h_i   = sat(hr_i + (((r_i - hr_i) * A) >>> 8), 16)
     h_q   = sat(hr_q + (((r_q - hr_q) * A) >>> 8), 16)
 
-phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. A dropped sequence that arrives before the tracker is primed gives an estimate of zero taps with phi = 0, and leaves the tracker unprimed, so the next measured estimate is taken raw. FILTER is read once per estimate, when its first tap starts.
+phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. A dropped sequence that arrives before the tracker is primed gives an estimate of zero taps with phi = 0, and leaves the tracker unprimed, so the next measured estimate is taken raw. FILTER is read once per estimate, when its tracker job starts (interface document, section Queue overflow).
 
 The new h and phi are written to the tap state, and h to the estimate store as tap t of estimate e. The tracker is primed once every tap of its first estimate is written. Scaling the residual by Q keeps the filter in units of one sequence spacing, so an error that grew over a long gap between groups does not enter the filter magnified.
 
@@ -246,7 +246,45 @@ Between passes the window reloads in parallel from a snapshot taken LANES sample
 Least spacing of sequences
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A window is complete 1,246 symbols after its sequence's first symbol. The passes then take ceil(256 / LANES) times 1,024 cycles, during which the buffer does not write, 2,048 symbol times at 12 lanes (1,489.5 at 16). The next window needs 32 symbols written before its first symbol. With two symbol times of margin for the pipeline and the FIFO, the least distance between the first symbols of two sequences is 1,247 + 2,048 + 2 + 32 = 3,329 symbols at 12 lanes, and 2,770 at 16.
+A window is complete 1,246 symbols after its sequence's first symbol. The passes then take ceil(256 / LANES) times 1,024 cycles and the waits W at their ends, during which the buffer does not write. The next window needs 32 symbols written before its first symbol. With two symbol times of margin for the pipeline and the FIFO, the least distance between the first symbols of two sequences, rounded up to a whole symbol, is::
+
+    1,247 + (ceil(256 / LANES) * 1,024 + W) / 11 + 2 + 32
+
+A pass other than the last ends only once the unload chain has passed the previous pass's LANES results to the tracker, which takes one every 39 cycles, so the chain is empty 8 + (LANES - 2) * 39 cycles into the pass. A tracker write waits up to 256 cycles for an interpolator burst, and the tracker stops at the next tap's rotation until the write is done, which delays the chain by up to 225 cycles. Only at 24 lanes is that more than the rest of the pass, and the pass then waits for up to 68 cycles. Bursts come once a segment (9,152 cycles). The writes that can delay a pass end at 24 lanes, in passes 1 to 9, lie within about 9,000 cycles, so one correlation waits at most once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - passes
+     - chain empty, cycle of the pass
+     - W, cycles
+     - passes and W, symbol times
+     - least distance, symbols
+   * - 12
+     - 22
+     - 398
+     - 0
+     - 2,048
+     - 3,329
+   * - 16
+     - 16
+     - 554
+     - 0
+     - 1,489.5
+     - 2,771
+   * - 20
+     - 13
+     - 710
+     - 0
+     - 1,210.2
+     - 2,492
+   * - 24
+     - 11
+     - 866
+     - 68
+     - 1,030.2
+     - 2,312
 
 Estimate latency
 ~~~~~~~~~~~~~~~~
