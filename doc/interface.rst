@@ -121,13 +121,13 @@ Lost symbols are not counted, so the rest of their segment is numbered short by 
 Framing and the slot schedule
 -----------------------------
 
-The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping, 0 for the first segment after a core reset, one step for each segment start that the core receives, so segments lost while the rx port is in reset are not counted), and segments since the last group start (0 to 1023, held at 1023, and 1023 until the first group start). A group start sets the group segment count to 0 on that segment, and the schedule of a newly committed set already applies to that segment's first symbol. Where two entries of SEQ_POS name the same symbol, the lower k is taken.
+The core counts symbols within a segment (0 to 831), a free-running segment number (16 bits, wrapping, 0 for the first segment after a core reset, one step for each segment start that the core receives, so segments lost while the rx port is in reset are not counted), and segments since the last group start (0 to 1023, held at 1023, and 1023 until the first group start). After core_reset or rst_n the framer takes symbols from the next rx_seg_sync, which begins segment 0. A group start sets the group segment count to 0 on that segment, and the schedule of a newly committed set already applies to that segment's first symbol. Where two entries of SEQ_POS name the same symbol, the lower k is taken.
 
 The active configuration gives six sequence positions SEQ_POS[k], k = 0 to 5, each a segment offset from the group start and a symbol index in that segment. Sequence k begins on the symbol where the group segment count and the symbol index equal SEQ_POS[k]. It is 1,024 symbols long. Its window runs from 32 symbols before its first symbol to 223 symbols after its last, 1,279 symbols in all, and its estimate has 256 taps, tap t for delay t - 32 symbols.
 
 Estimates are numbered e = 0, 1, 2 and on after a core reset, one for each scheduled sequence, including dropped ones. The estimate's segment number t(e) is the segment number of its sequence's first symbol.
 
-While the correlator works on a window, the sample buffer does not write. Symbols that arrive then are counted but not stored. A sequence whose window begins before the buffer writes again, or before the previous window is complete, is dropped: it raises schedule error, and its estimate is the previous one's prediction (see the plan, section Doppler tracker). The least distance between the first symbols of two sequences is 3,329 symbols at the chip's 12 lanes, and 2,771, 2,492 and 2,312 symbols at 16, 20 and 24 lanes (the plan derives them). Sequences 16 segments apart (13,312 symbols) meet it with a wide margin.
+While the correlator works on a window, the sample buffer does not write. Symbols that arrive then are counted but not stored. A sequence whose window begins before the buffer writes again, before the previous window is complete, or before 32 symbols have been written since the core left reset, is dropped: it raises schedule error, and its estimate is the previous one's prediction (see the plan, section Doppler tracker). The buffer holds until the correlator's last pass ends, and every earlier pass ends only once the tracker has taken the results of the pass before it, so a job waiting ahead in the tracker's queue lengthens the hold. The least distance between the first symbols of two sequences is 3,329 symbols at the chip's 12 lanes, and 2,771, 2,492 and 2,312 symbols at 16, 20 and 24 lanes (the plan derives them). Sequences 16 segments apart (13,312 symbols) meet it with a wide margin.
 
 Configuration is double-buffered. The host writes the pending set (SEQ_POS, BRACKET_W0, BRACKET_STEP, BRACKET_RATIO), then writes COMMIT. At the next group start the pending set becomes active, and COMMIT clears. A write to a pending register while COMMIT is 1 is ignored, and sets STATUS.cfg_dropped, so a group never runs on a half-written set. A group start with COMMIT at 0 keeps the active set.
 
@@ -141,7 +141,7 @@ Output
 
 Output segment m is the interpolated estimate for segment number m. It leaves during the segment whose number is m + OUT_DELAY. The host sets OUT_DELAY to at least the longest bracket plus 6 segments, and to at most the span of any seven consecutive brackets. The 6 segments are the estimate latency of 3 segments, counted from the sequence's last symbol, which can lie in the third segment after its first, and one segment for the interpolator to start. A write to OUT_DELAY takes effect at the next segment start. Inside these bounds every output segment uses the two estimates that bracket it, and the output does not depend on when an estimate was computed.
 
-Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with tx_valid at 1 for all 512: tap 0 I, tap 0 Q, tap 1 I, and on to tap 255 Q. tx_seg_start is 1 with the first word only. Each word is the 16-bit tap value rounded to 12 bits: (v + 8) >> 4 (arithmetic), saturated to -2048 to 2047. Between segments tx_valid is 0 and tx_data is 0. A segment is sent once it is complete in the output buffer and the tx port has finished the previous one, so the output runs at the segment rate with idle words between segments.
+Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with tx_valid at 1 for all 512: tap 0 I, tap 0 Q, tap 1 I, and on to tap 255 Q. tx_seg_start is 1 with the first word only. Each word is the 16-bit tap value rounded to 12 bits: (v + 8) >> 4 (arithmetic), saturated to -2048 to 2047. Between segments tx_valid is 0 and tx_data is 0. A segment is sent once it is complete in the output buffer and the tx port has finished the previous one, so the output runs at the segment rate with idle words between segments. At least one idle word separates two segments, also when tx_clk restarts after a stop with both halves waiting.
 
 No output segment is produced for m before the first estimate's segment number after a core reset. Until a second estimate exists, both ends of the bracket are the first estimate.
 
@@ -165,7 +165,7 @@ SPI mode 0: the host changes spi_mosi on the falling edge of spi_sck, and the ch
      - command: bit 7 = 1, bits 6:0 = address
    * - 8 to 39
      - data 31:0; the write takes effect after bit 39
-     - bits 8 to 15 dummy (spi_miso 0), bits 16 to 47 read data 31:0 on spi_miso
+     - bits 8 to 15 dummy, bits 16 to 47 read data 31:0 on spi_miso, which is 0 in every other bit
    * - total
      - 40 clocks
      - 48 clocks
@@ -175,7 +175,7 @@ A write takes effect after its 40th rising edge, within 8 core_clk cycles. A tra
 Registers
 ---------
 
-Addresses are word addresses in the command. Unlisted addresses read 0 and ignore writes. RW registers read back what was written. Reset values apply after rst_n.
+Addresses are word addresses in the command. Unlisted addresses read 0 and ignore writes. Bits outside a register's fields read 0 and ignore writes. RW registers read back what was written. Reset values apply after rst_n.
 
 .. list-table::
    :header-rows: 1
@@ -229,7 +229,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
      - TABLE_ADDR
      - RW
      - 0
-     - 8:0 training table word address, 0 to 383
+     - 8:0 training table word address, 0 to 383. It counts on past 383 and wraps after 511, and words 384 to 511 hold no training symbol
    * - 0x09
      - TABLE_DATA_LO
      - RW
@@ -239,7 +239,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
      - TABLE_DATA_HI
      - WO
      - n/a
-     - bits 63:32; the write stores the 64-bit word at TABLE_ADDR and increments TABLE_ADDR
+     - bits 63:32; the write stores the 64-bit word at TABLE_ADDR and increments TABLE_ADDR. Reads 0
    * - 0x0B
      - ERROR_COUNT (release 1.3)
      - RO, write subtracts
@@ -268,7 +268,7 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
 
 Reads of pending registers return the pending value. The active set is not readable. CTRL resets with all three domain resets held, so after rst_n the host releases them by writing CTRL (for example 0x00000001).
 
-The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. The correlator multiplies by any 4-bit value as written, the even values -8 to 6 included. A table write waits for a cycle in which the correlator does not read the table. The correlator reads one table word in 16 cycles, so the wait is at most 16 cycles, far shorter than the next SPI write (about 2 us), and no write is lost. Table writes are served while the core domain is in reset. A host that writes the table while a correlation runs changes the result of that correlation in an order that is not specified.
+The training table holds six sequences of 1,024 symbols, 16 symbols to a 64-bit word. Symbol n of sequence k is bits 4(n mod 16) + 3 to 4(n mod 16) of word 64k + n / 16, a 4-bit two's complement level of -7, -5, -3, -1, 1, 3, 5 or 7. The correlator multiplies by any 4-bit value as written, the even values -8 to 6 included. A table write waits for a cycle in which the correlator does not read the table. The correlator reads one table word in 16 cycles, so the wait is at most 16 cycles, far shorter than the next SPI write (about 2 us), and no write is lost. Table writes are served while the core domain is in reset. A host that writes a word of the sequence being correlated changes the result of that correlation in an order that is not specified. Writes to other words leave it exact.
 
 Interrupts
 ----------
@@ -287,7 +287,7 @@ An event sets its IRQ_STATUS bit. irq is 1 while any bit of IRQ_STATUS AND IRQ_E
    * - fifo_overflow
      - a symbol found the rx FIFO full
    * - schedule_error
-     - a sequence was dropped, or the sequence of estimate e + 8 was detected while output still needed estimate e
+     - a sequence was dropped, or the sequence of estimate e + 8 was detected while output still needed estimate e. A detection with both causes raises it in two cycles, so ERROR_COUNT counts 2
    * - late_estimate
      - an output segment started before its later estimate was complete
    * - output_underrun
@@ -341,7 +341,7 @@ Queue overflow
 
 Release 2.1.1 adds bit 6 of IRQ_STATUS and IRQ_ENABLE, queue_overflow, and ID reads 0x59434502. Release 2.1 has no such bit: it reads 0 at bit 6 of both registers and ignores writes there, and its ID reads 0x59434501. Every other address, reset value, port, latency and interrupt is the same in both releases, and ERROR_COUNT has no field for the new event.
 
-The tracker works on one estimate at a time and keeps the jobs of the sequences detected after it waiting in a queue of eight, in the order of detection. A job starts when the one before it ends, or at its sequence's detection when the tracker is idle. A measured estimate's job ends when its last tap is written, after its correlation, and a dropped sequence's job takes at least 9,984 core_clk cycles (256 taps of 39 cycles). Sequences at least the least distance apart are never dropped and never fill the queue. It fills when dropped sequences queue faster than their jobs end.
+The tracker works on one estimate at a time and keeps the jobs of the sequences detected after it waiting in a queue of eight, in the order of detection. A job starts when the one before it ends, or at its sequence's detection when the tracker is idle. A measured estimate's job ends when its last tap is written, after its correlation, and a dropped sequence's job takes at least 9,984 core_clk cycles (256 taps of 39 cycles) and at most 10,503. The pipeline adds up to 38 cycles, and the job's writes can meet two interpolator bursts, which lengthen it by up to 225 cycles at one tap and by up to 256 at its last write. Sequences at least the least distance apart (see Framing and the slot schedule) are never dropped and never fill the queue. It fills when dropped sequences queue faster than their jobs end.
 
 A sequence detected while eight jobs wait is lost: the tracker makes no estimate for it. It still takes its estimate number e and a slot of the estimate ring, so later estimates keep their numbers. queue_overflow is raised in each core_clk cycle in which a detected sequence is lost. In the cycle in which a job raises estimate_done the next job has not yet left the queue, so a sequence detected in that cycle is lost if eight wait, and one detected in the cycle after is queued.
 
@@ -354,7 +354,7 @@ Bit 6 clears by writing 1 to it, and an event in the cycle of the clearing write
 Resets
 ------
 
-rst_n asserts every domain at once, asynchronously. Each domain (rx_clk, core_clk, tx_clk) releases on its own clock through a two-stage synchronizer. The SPI slave is cleared while rst_n is low or spi_cs_n is high, and needs no release on spi_sck. rst_n must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers 4 periods of the slowest clock. With rx_clk or tx_clk stopped, that domain leaves reset at its second edge after rst_n rises.
+rst_n asserts every domain at once, asynchronously. Each domain (rx_clk, core_clk, tx_clk) releases on its own clock through a two-stage synchronizer. The SPI slave is cleared while rst_n is low or spi_cs_n is high, and needs no release on spi_sck. rst_n must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers 4 periods of the slowest clock. With rx_clk or tx_clk stopped, that domain leaves reset at its second edge after rst_n rises, and takes or sends no word at that edge.
 
 rst_n does not clear the SRAMs: the training table keeps its words, and the tap state and estimate store are treated as empty through the primed flag and the estimate table. CTRL.rx_reset, core_reset and tx_reset hold their domains in reset while they are 1. They reset the datapath only: the registers, the training table and the SPI slave keep their contents. The least length of a soft reset is 200 ns, which any CTRL write sequence exceeds (a write takes 2 us at 20 MHz).
 
@@ -368,8 +368,8 @@ rst_n does not clear the SRAMs: the training table keeps its words, and the tap 
      - rx port, and the FIFO on both sides: write side in rx_clk, read side in core_clk. Symbols at the pads are ignored
      - framer counts hold; correlations and output continue on stored data
    * - core_reset
-     - framer, sample buffer control, correlator, tracker (primed flag cleared), estimate table, interpolator, and the FIFO and output-buffer hand-over on both sides
-     - registers, training table, IRQ_STATUS
+     - framer, sample buffer control, correlator, tracker (primed flag cleared), estimate table, interpolator, the FIFO and output-buffer hand-over on both sides, and the tx port, so a segment being sent is cut and tx_valid is 0
+     - registers with the active set and a pending commit, training table, IRQ_STATUS
    * - tx_reset
      - tx port and the output-buffer hand-over on both sides. tx_valid is 0
      - the interpolator; a segment finished during the reset is not produced and raises output_underrun
@@ -423,7 +423,7 @@ Where requests meet
      - output_underrun alone when estimate e is complete, with no late_estimate raised or counted
    * - pending registers
      - write while COMMIT is 1
-     - ignored, STATUS.cfg_dropped set; cleared by the next COMMIT write
+     - ignored, STATUS.cfg_dropped set; cleared by the next write of 1 to COMMIT
    * - COMMIT
      - host write and group start in one cycle
      - the group start takes the set committed before that cycle; the new commit waits for the next group start

@@ -147,7 +147,7 @@ Measured::
     h_i   = sat(hr_i + (((r_i - hr_i) * A) >>> 8), 16)
     h_q   = sat(hr_q + (((r_q - hr_q) * A) >>> 8), 16)
 
-phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. A dropped sequence that arrives before the tracker is primed gives an estimate of zero taps with phi = 0, and leaves the tracker unprimed, so the next measured estimate is taken raw. FILTER is read once per estimate, when its tracker job starts (interface document, section Queue overflow).
+phi * R uses the signed phi and unsigned R; err * Q the signed err and unsigned Q. A dropped sequence whose tracker job starts before the tracker is primed gives an estimate of zero taps with phi = 0, and leaves the tracker unprimed, so the next measured estimate is taken raw. FILTER is read once per estimate, when its tracker job starts (interface document, section Queue overflow).
 
 The new h and phi are written to the tap state, and h to the estimate store as tap t of estimate e. The tracker is primed once every tap of its first estimate is written. Scaling the residual by Q keeps the filter in units of one sequence spacing, so an error that grew over a long gap between groups does not enter the filter magnified.
 
@@ -289,7 +289,7 @@ A pass other than the last ends only once the unload chain has passed the previo
 Estimate latency
 ~~~~~~~~~~~~~~~~
 
-From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles), the first window load 15 cycles, the passes 22,528 cycles at 12 lanes, and the tracker's tail at most 40 cycles a tap for the last pass's taps plus the pipeline, about 500 cycles. That is about 25,500 cycles at 12 lanes (19,600 at 16), against the limit of 27,456 cycles (three segments). A tracker write that waits for an interpolator burst adds up to 256 cycles.
+From a sequence's last symbol, the window needs 223 more symbols (2,453 cycles), the first window load 15 cycles, the passes 22,528 cycles at 12 lanes, and the tracker's tail at most 40 cycles a tap for the last pass's taps plus the pipeline, about 500 cycles. That is about 25,500 cycles at 12 lanes (19,600 at 16), against the limit of 27,456 cycles (three segments). A tracker write that waits for an interpolator burst adds up to 256 cycles. The limit holds when no job waits ahead in the tracker's queue. Each job that waits ahead adds its own time.
 
 Floorplan
 ---------
