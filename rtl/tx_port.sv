@@ -1,6 +1,7 @@
 module tx_port (
   input  logic        tx_clk,
   input  logic        tx_rst_n,
+  input  logic        out_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -173,12 +174,14 @@ module tx_port (
   assign tap_value = tag_odd[3] ? captured[31:16] : captured[15:0];
   assign rounded = 13'(($signed(tap_value) + 17'sd8) >>> 4);
 
-  always_ff @(posedge port_clk or negedge tx_rst_n) begin
-    if (!tx_rst_n) begin
+  // output registers
+  // only rst_n clears them directly. a soft reset clears the stage before them, and they follow it at the
+  // next edge, so the pads never change between tx_clk edges
+  always_ff @(posedge port_clk or negedge out_rst_n) begin
+    if (!out_rst_n) begin
       tx_data <= '0;
       tx_valid <= 1'b0;
       tx_seg_start <= 1'b0;
-      finished <= 2'b00;
     end else begin
       tx_valid <= tag_valid[3];
       tx_seg_start <= tag_valid[3] && tag_first[3];
@@ -191,6 +194,14 @@ module tx_port (
       end else begin
         tx_data <= rounded[11:0];
       end
+    end
+  end
+
+  // halves sent
+  always_ff @(posedge port_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      finished <= 2'b00;
+    end else begin
       finished <= 2'b00;
       if (tag_valid[3] && tag_last[3]) begin
         finished[tag_half[3]] <= 1'b1;

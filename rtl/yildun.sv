@@ -56,6 +56,7 @@ module yildun #(
   logic        rx_rst_n;
   logic        handover_rst_n;
   logic        tx_rst_n;
+  logic        tx_out_rst_n;
 
   (* keep *)
   logic [3:0]  scan_in;
@@ -458,6 +459,14 @@ module yildun #(
     .rst_n_out(tx_rst_n)
   );
 
+  // the tx output registers take rst_n alone, so that a soft reset reaches the pads at a tx_clk edge
+  reset_sync u_tx_out_reset_sync (
+    .clk(tx_clock),
+    .rst_n_in(rst_n_in),
+    .test_mode(test_mode_in),
+    .rst_n_out(tx_out_rst_n)
+  );
+
   // scan ports, the layout flow stitches the chains between them
   assign scan_in = rx_data_in[3:0];
   assign scan_out = 4'd0;
@@ -758,6 +767,7 @@ module yildun #(
   tx_port u_tx_port (
     .tx_clk(tx_clock),
     .tx_rst_n(tx_rst_n),
+    .out_rst_n(tx_out_rst_n),
     .core_clk(core_clk_in),
     .core_rst_n(handover_rst_n),
     .scan_en(scan_en_in),
