@@ -16,6 +16,8 @@ module spi_slave (
 );
 
   logic        clear_n;
+  logic        select_high;
+  logic        armed;
   logic [5:0]  bit_count;
   logic [30:0] shift_in;
   logic [7:0]  command;
@@ -39,10 +41,28 @@ module spi_slave (
   logic        reply_toggle;
   logic [31:0] reply;
 
-  // transaction state clears while the host deselects, but never during scan. The select
-  // term waits for the core reset release, so the clear falls once after every reset and
-  // reaches these flops even where spi_cs_n has been high since power-up.
-  assign clear_n = rst_n & (~(spi_cs_n & core_rst_n) | test_mode);
+  // spi_cs_n seen high since rst_n
+  sync_2ff u_select_sync (
+    .clk(core_clk),
+    .rst_n(rst_n),
+    .d(spi_cs_n),
+    .q(select_high)
+  );
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (select_high) begin
+      armed <= 1'b1;
+    end
+  end
+
+  // transaction state clears while the host deselects, and never during scan. after rst_n it stays clear
+  // until armed, so the rest of a transaction cut by rst_n is ignored and the clear lifts only as spi_cs_n
+  // falls. with spi_cs_n high before armed sets, the clear lifts while spi_sck idles and falls again, which
+  // simulation needs to clear these flops where spi_cs_n stays high from power-up. armed sets within three
+  // core_clk cycles, inside the 50 ns that spi_cs_n stays high, so the xor inputs never move together.
+  assign clear_n = rst_n & ((spi_cs_n ^ armed) | test_mode);
 
   assign command_next = {shift_in[6:0], spi_mosi};
   assign data_next = {shift_in[30:0], spi_mosi};
