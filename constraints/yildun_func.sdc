@@ -50,9 +50,14 @@ set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
 # the removal check stays at the falling edge before that one
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sck]
+# spi_cs_n also enters core_clk through the slave's select synchronizer, so its wire gets the crossings' 8 ns
+# after the host's 40 ns
+set_max_delay 48.0 -ignore_clock_latency -from [get_ports spi_cs_n] -to [get_clocks core_clk]
 
 # reset
-# rst_n asserts at any time and each domain releases it through its own synchronizer, so its wires only get a bound
+# rst_n asserts at any time and each domain releases it through its own synchronizer. the spi slave's flops that
+# take it directly are a synchronizer's first stage or hold their reset values across the release, so its wires
+# only get a bound
 set_max_delay 8.0 -from [get_ports rst_n]
 # no hold relation exists between rst_n and any clock
 set_false_path -hold -from [get_ports rst_n]
@@ -84,7 +89,8 @@ set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks core_clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks spi_sck] -to [get_clocks core_clk]
 # spi_sck and core_clk are asynchronous
 set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks core_clk]
-# read data is held in the core while the spi slave shifts it out
+# read data is held in the core while the spi slave shifts it out, and the slave's armed flag, which reaches the
+# clear of its spi_sck flops, changes only while spi_cs_n is high or rst_n is low
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sck]
 # core_clk and spi_sck are asynchronous
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sck]

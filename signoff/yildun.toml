@@ -58,11 +58,17 @@ netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.sp
 
 # crossings, by interface
 [[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_spi_slave.u_select_sync.*"]
+reason = "spi_cs_n reaches core_clk through the SPI slave's two-stage select synchronizer, which sets armed"
+
+[[crossing]]
 scheme = "other"
-from = ["rst_n", "u_reg_reset_sync.stage2"]
+from = ["rst_n", "spi_cs_n", "u_spi_slave.armed"]
 to = ["u_spi_slave.*"]
 modes = ["func"]
-reason = "the SPI slave is cleared asynchronously while the chip is in reset or spi_cs_n is high, and needs no release on the idle spi_sck: its first rising edge comes at least 10 ns after spi_cs_n falls"
+reason = "rst_n clears the SPI slave asynchronously, and the counter and shifters stay clear while spi_cs_n is high and after rst_n until armed, a core_clk flag set through the select synchronizer, shows spi_cs_n high. Their clear therefore lifts only while spi_sck idles: as spi_cs_n falls once armed is set, at least 10 ns before the first rising spi_sck, or with spi_cs_n high before armed sets, after which the clear falls again. armed sets only while spi_cs_n is high and clears only with rst_n. The request flops and the reply synchronizer on rst_n alone hold their reset values across its release, since the counter stays clear"
 
 [[crossing]]
 scheme = "reset"
@@ -74,7 +80,7 @@ reason = "rst_n asserts asynchronously everywhere and each domain releases it th
 scheme = "reset"
 from = ["u_regfile.ctrl"]
 modes = ["func"]
-reason = "the soft-reset bits of CTRL assert the rx, core and tx resets asynchronously, and each domain releases them through its own synchronizer"
+reason = "the soft-reset bits of CTRL assert the rx, core and tx resets asynchronously, and each domain releases them through its own synchronizer. The tx output registers take rst_n alone through their own synchronizer, so a soft reset reaches the tx pads only at a rising tx_clk edge, when they load the idle value of the cleared stage before them"
 
 [[crossing]]
 scheme = "synchroniser"
