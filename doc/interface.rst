@@ -170,7 +170,7 @@ SPI mode 0: the host changes spi_mosi on the falling edge of spi_sck, and the ch
      - 40 clocks
      - 48 clocks
 
-A write takes effect after its 40th rising edge, within 8 core_clk cycles. A transaction cut short by spi_cs_n rising has no effect. A read samples the register during the dummy clocks, after the 8th rising edge and before the 15th. Extra clocks after the last bit are ignored. Consecutive transactions need spi_cs_n high for at least 50 ns between them.
+A write takes effect after its 40th rising edge, within 8 core_clk cycles. A transaction cut short by spi_cs_n rising has no effect. A read samples the register during the dummy clocks, after the 8th rising edge and before the 15th. Extra clocks after the last bit are ignored. Consecutive transactions need spi_cs_n high for at least 50 ns between them, and the first transaction after rst_n needs spi_cs_n high for at least 50 ns after rst_n rises.
 
 Registers
 ---------
@@ -354,9 +354,9 @@ Bit 6 clears by writing 1 to it, and an event in the cycle of the clearing write
 Resets
 ------
 
-rst_n asserts every domain at once, asynchronously. Each domain (rx_clk, core_clk, tx_clk) releases on its own clock through a two-stage synchronizer. The SPI slave is cleared while rst_n is low or spi_cs_n is high, and needs no release on spi_sck. rst_n must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers 4 periods of the slowest clock. With rx_clk or tx_clk stopped, that domain leaves reset at its second edge after rst_n rises.
+rst_n asserts every domain at once, asynchronously. Each domain (rx_clk, core_clk, tx_clk) releases on its own clock through a two-stage synchronizer. The SPI slave is cleared while rst_n is low or spi_cs_n is high. After rst_n it stays cleared until the core has seen spi_cs_n high through a two-stage synchronizer on core_clk, so the rest of a transaction that rst_n interrupts is ignored, and the slave is released only while spi_sck idles, as spi_cs_n falls. rst_n must stay low for at least 200 ns with core_clk, rx_clk and tx_clk running, which covers 4 periods of the slowest clock. With rx_clk or tx_clk stopped, that domain leaves reset at its second edge after rst_n rises.
 
-rst_n does not clear the SRAMs: the training table keeps its words, and the tap state and estimate store are treated as empty through the primed flag and the estimate table. CTRL.rx_reset, core_reset and tx_reset hold their domains in reset while they are 1. They reset the datapath only: the registers, the training table and the SPI slave keep their contents. The least length of a soft reset is 200 ns, which any CTRL write sequence exceeds (a write takes 2 us at 20 MHz).
+rst_n does not clear the SRAMs: the training table keeps its words, and the tap state and estimate store are treated as empty through the primed flag and the estimate table. CTRL.rx_reset, core_reset and tx_reset hold their domains in reset while they are 1. They reset the datapath only: the registers, the training table and the SPI slave keep their contents. The soft resets assert asynchronously inside each domain, but tx_data, tx_valid and tx_seg_start are reset by rst_n alone and go to 0 at the first rising edge of tx_clk after tx_reset or core_reset asserts. The least length of a soft reset is 200 ns, which any CTRL write sequence exceeds (a write takes 2 us at 20 MHz).
 
 .. list-table::
    :header-rows: 1
