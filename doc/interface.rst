@@ -188,8 +188,8 @@ Addresses are word addresses in the command. Unlisted addresses read 0 and ignor
    * - 0x00
      - ID
      - RO
-     - 0x59434502
-     - chip identifier, 0x59434501 in release 2.1 and before
+     - 0x59434503
+     - chip identifier, 0x59434502 in release 2.1.1 and 0x59434501 in release 2.1 and before
    * - 0x01
      - CTRL
      - RW

@@ -2,7 +2,7 @@ module revision (
   output logic [7:0] value
 );
 
-  localparam logic [7:0] REVISION = 8'h02;
+  localparam logic [7:0] REVISION = 8'h03;
 
   // one tie cell of each pair is connected, so a metal change can flip any bit
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit

@@ -351,7 +351,7 @@
 
   task automatic queue_overflow_stretch();
     realtime start;
-    spi_expect(ID, 32'hFFFFFFFF, 32'h59434502, "ID of release 2.1.1");
+    spi_expect(ID, 32'hFFFFFFFF, 32'h59434503, "ID");
 
     // bit 6 holds through a write to another register with bit 6 at 0
     spi_write(IRQ_ENABLE, 32'h40);

@@ -214,7 +214,7 @@ module xstate_tb;
 
     // spi_miso shifts a register out
     spi_read(7'h00, value);
-    if (value !== 32'h5943_4501) begin
+    if (value !== 32'h5943_4503) begin
       $display("ERROR: ID reads %h", value);
       unknown++;
     end
