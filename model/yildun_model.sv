@@ -216,6 +216,15 @@ package yildun_model;
 
   // interpolation and output
 
+  // the bracket e of output segment m, t(e) <= m < t(e + 1), from the segment numbers t of the estimates
+  // detected so far, of which the latest brackets every later m. -1 before t(0)
+  function automatic int bracket_of(int m, int t [$]);
+    for (int e = 0; e < t.size(); e++) begin
+      if (t[e] <= m && (e + 1 == t.size() || m < t[e + 1])) return e;
+    end
+    return -1;
+  endfunction
+
   function automatic int unsigned weight(int unsigned w0, int unsigned step, int segments);
     longint w;
     w = longint'(w0) + longint'(segments) * longint'(step);
@@ -283,16 +292,6 @@ package yildun_model;
       if (!dropped) primed = 1;
       count = count + 1;
       return e;
-    endfunction
-
-    // bracket of output segment m among the estimates known so far, or -1 before the first
-    function int bracket_of(int m);
-      int found;
-      found = -1;
-      for (int e = 0; e < count; e++) begin
-        if (estimates[e].segment <= m) found = e;
-      end
-      return found;
     endfunction
 
     function void output_segment(int m, int e, bit late, output int words[OUTPUT_WORDS]);
@@ -412,14 +411,15 @@ package yildun_model;
 
   endclass
 
-  // ring slots of the estimates, one per detected sequence, lost ones included. a slot stays in use until the
-  // output has passed the estimate's bracket, which the interpolator finds at each segment start
+  // ring slots of the estimates, one per detected sequence, lost ones included. a slot holds its estimate e
+  // until the sequence of e + 8 takes it, and the output still needs e while the output segment of the latest
+  // segment start lies before t(e + 1)
   class estimate_ring;
 
     bit known [ESTIMATE_SLOTS];
     int segment [ESTIMATE_SLOTS];
-    int base;
     int next_slot;
+    int output_segment;
 
     function new();
       reset();
@@ -427,24 +427,20 @@ package yildun_model;
 
     function void reset();
       foreach (known[i]) known[i] = 0;
-      base = 0;
       next_slot = 0;
+      output_segment = 0;
     endfunction
 
-    function void segment_start(int out_segment);
-      int next;
-      next = (base + 1) % ESTIMATE_SLOTS;
-      while (known[next] && out_segment >= segment[next]) begin
-        known[base] = 0;
-        base = next;
-        next = (base + 1) % ESTIMATE_SLOTS;
-      end
+    function void segment_start(int m);
+      output_segment = m;
     endfunction
 
     // 1 when the slot that the sequence takes still holds an estimate that the output needs
     function bit detect(int number);
+      int after;
       bit in_use;
-      in_use = known[next_slot];
+      after = (next_slot + 1) % ESTIMATE_SLOTS;
+      in_use = known[next_slot] && !(known[after] && output_segment >= segment[after]);
       known[next_slot] = 1;
       segment[next_slot] = number;
       next_slot = (next_slot + 1) % ESTIMATE_SLOTS;
@@ -454,7 +450,7 @@ package yildun_model;
   endclass
 
   // schedule_error events of one detected sequence, each in a cycle of its own: the framer's when it drops the
-  // sequence, and the interpolator's when its slot is still in use. losing it in the queue adds none
+  // sequence, and the interpolator's when the output still needs its slot. losing it in the queue adds none
   function automatic int schedule_error_events(bit dropped, bit slot_in_use);
     return int'(dropped) + int'(slot_in_use);
   endfunction

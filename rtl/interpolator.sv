@@ -32,6 +32,7 @@ module interpolator (
 
   typedef enum logic [2:0] {
     IDLE,
+    FIND,
     SEARCH,
     WEIGHT,
     RUN,
@@ -52,12 +53,13 @@ module interpolator (
   logic [7:0]   entry_complete;
 
   logic [15:0]  out_segment;
-  logic [2:0]   base;
+  logic [7:0]   reached;
+  logic [7:0]   bracket;
+  logic [2:0]   bracket_slot;
+  logic [2:0]   latest_slot;
   logic [2:0]   next;
-  logic         started;
-  logic         advance_base;
-  logic         before_first;
-  logic         release_entry;
+  logic         first_ready;
+  logic         second_ready;
 
   logic [1:0]   held;
   logic         handover_up;
@@ -151,23 +153,42 @@ module interpolator (
   end
 
   // bracket search
-  assign next = base + 3'd1;
-  assign advance_base = (state == SEARCH) && entry_known[next] && !behind(out_segment, entry_segment[next]);
-  assign before_first = !started && (!entry_known[base] || behind(out_segment, entry_segment[base]));
-  assign release_entry = advance_base;
+  // the slots run from the oldest estimate, in the slot after the latest, to the latest, and the entries that m
+  // has reached are a run from the oldest on. the bracket is the last entry of that run
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      reached[k] = entry_known[k] && !behind(out_segment, entry_segment[k]);
+    end
+    bracket_slot = '0;
+    for (int k = 0; k < 8; k++) begin
+      bracket_slot = bracket_slot | (bracket[k] ? 3'(k) : 3'd0);
+    end
+  end
+
+  assign next = bracket_slot + 3'd1;
+  assign first_ready = (bracket & entry_complete) != '0;
+  assign second_ready = !bracket[latest_slot] && ((bracket & {entry_complete[0], entry_complete[7:1]}) != '0);
+
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bracket <= '0;
+    end else if (state == FIND) begin
+      for (int k = 0; k < 8; k++) begin
+        bracket[k] <= reached[k] && ((k == int'(latest_slot)) || !reached[(k + 1) % 8]);
+      end
+    end
+  end
 
   // entry table
+  // an entry stays until the sequence eight later takes its slot, and the output still needs its estimate
+  // while m has not reached the entry after it
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_known <= '0;
       entry_complete <= '0;
       ev_schedule_error <= 1'b0;
     end else begin
-      ev_schedule_error <= ent_new && entry_known[ent_slot] && !(release_entry && (base == ent_slot));
-      if (release_entry) begin
-        entry_known[base] <= 1'b0;
-        entry_complete[base] <= 1'b0;
-      end
+      ev_schedule_error <= ent_new && entry_known[ent_slot] && !reached[ent_slot + 3'd1];
       if (ent_done) begin
         entry_complete[ent_done_slot] <= 1'b1;
       end
@@ -211,8 +232,7 @@ module interpolator (
     if (!rst_n) begin
       state <= IDLE;
       out_segment <= '0;
-      base <= '0;
-      started <= 1'b0;
+      latest_slot <= '0;
       write_half <= 1'b0;
       two_ended <= 1'b0;
       slot0 <= '0;
@@ -229,16 +249,20 @@ module interpolator (
         // a segment tick that arrives while a segment is still produced is ignored
         IDLE: begin
           if (seg_tick) begin
+            // ent_slot is taken with m, so a detection during FIND leaves the search on the ring as it was
             out_segment <= seg_number - {6'd0, out_delay};
-            state <= SEARCH;
+            latest_slot <= ent_slot;
+            state <= FIND;
           end
         end
+        FIND: begin
+          state <= SEARCH;
+        end
         SEARCH: begin
-          if (advance_base) begin
-            base <= next;
-          end else if (before_first) begin
+          if (bracket == '0) begin
+            // m lies before every estimate in the ring, before t(0) while it still holds estimate 0
             state <= IDLE;
-          end else if (!entry_complete[base]) begin
+          end else if (!first_ready) begin
             // the bracket's first estimate is missing too, so the segment is not produced
             ev_late_estimate <= 1'b1;
             state <= IDLE;
@@ -248,12 +272,11 @@ module interpolator (
             ev_output_underrun <= 1'b1;
             state <= IDLE;
           end else begin
-            started <= 1'b1;
             // half m mod 2, or the other one while only that one is back from the tx port
             write_half <= half_free ? out_segment[0] : !out_segment[0];
-            two_ended <= entry_known[next] && entry_complete[next];
-            ev_late_estimate <= !(entry_known[next] && entry_complete[next]);
-            slot0 <= base;
+            two_ended <= second_ready;
+            ev_late_estimate <= !second_ready;
+            slot0 <= bracket_slot;
             row1 <= next[2:1];
             count <= '0;
             weight_sum <= '0;

@@ -83,7 +83,7 @@
     overflow_tick = s - 1;
   endtask
 
-  // segment starts up to segment s, at each of which the interpolator releases the brackets that the output has passed
+  // segment starts up to segment s, each of which gives the ring the output's segment number
   function automatic void overflow_ticks(int s);
     while (overflow_tick < s) begin
       overflow_tick++;
@@ -273,10 +273,10 @@
     end
   endtask
 
-  // a sequence that the framer keeps, lost with its ring slot free, so that bit 6 alone shows it. eight
-  // descriptors wait behind the first job, which ends within the 32 symbols after its correlation in which the
-  // framer still drops sequences. one dropped after the job's end refills the queue, and the next kept
-  // sequence is lost. the model does not place the job's end in those symbols, so the dropped sequence stands
+  // a sequence that the framer keeps, lost while the output no longer needs its ring slot, so that bit 6 alone
+  // shows it. eight descriptors wait behind the first job, which ends within the 32 symbols after its
+  // correlation in which the framer still drops sequences. one dropped after the job's end refills the queue,
+  // and the next kept sequence is lost. the model does not place the job's end in those symbols, so the dropped sequence stands
   // where simulation finds the job ended, and the bench fails if bit 6 shows that it had not
   task automatic overflow_kept();
     int segment [6];
