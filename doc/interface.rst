@@ -145,6 +145,8 @@ Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with
 
 No output segment is produced for m before the first estimate's segment number after a core reset. Until a second estimate exists, both ends of the bracket are the first estimate.
 
+Estimate e is kept until the sequence of estimate e + 8 takes its slot of the ring. The output still needs estimate e while the output segment of the latest segment start lies before t(e + 1). A sequence of estimate e + 8 detected while the output still needs estimate e raises schedule error.
+
 If estimate e + 1 is not complete, or its sequence has not yet been detected, when output segment m of bracket e starts, the segment uses estimate e at both ends and raises late estimate. If estimate e itself is not complete, the segment is not produced and late estimate is raised. The interpolator writes a segment into half m mod 2 of the output buffer, or into the other half when only that one is free, and the tx port sends the halves in the order they were written. If the interpolator must start a segment while the tx port still holds both buffer halves, the segment is not produced and output underrun is raised.
 
 A segment start raises at most one of these two events. When estimate e is complete and the start meets both other conditions (estimate e + 1 not ready and both halves with the tx port), the segment is not produced and raises output underrun alone, without late estimate, so only the output_underrun field of ERROR_COUNT counts it. When estimate e itself is not complete, the start raises late estimate alone, whether or not the tx port holds both halves.
@@ -345,7 +347,7 @@ The tracker works on one estimate at a time and keeps the jobs of the sequences 
 
 A sequence detected while eight jobs wait is lost: the tracker makes no estimate for it. It still takes its estimate number e and a slot of the estimate ring, so later estimates keep their numbers. queue_overflow is raised in each core_clk cycle in which a detected sequence is lost. In the cycle in which a job raises estimate_done the next job has not yet left the queue, so a sequence detected in that cycle is lost if eight wait, and one detected in the cycle after is queued.
 
-A lost sequence raises schedule_error only under that bit's own rule: when the framer drops it, or when it is the sequence of estimate e + 8 and the output still needs estimate e. A sequence that the framer keeps can be lost while the output has released its ring slot, so that it raises no schedule_error. This can occur shortly after a correlation ends, when eight jobs wait as the sample buffer writes again. queue_overflow is therefore the sure sign of a lost sequence.
+A lost sequence raises schedule_error only under that bit's own rule: when the framer drops it, or when it is the sequence of estimate e + 8 and the output still needs estimate e. A sequence that the framer keeps can be lost when the output no longer needs the estimate whose ring slot it takes, so that it raises no schedule_error. This can occur shortly after a correlation ends, when eight jobs wait as the sample buffer writes again. queue_overflow is therefore the sure sign of a lost sequence.
 
 After a lost sequence, estimates and output segments have no specified value until a core reset or rst_n, because the tracker's state has missed the lost estimate. A lost sequence that the framer kept also leaves its correlation without a job, and the sample buffer then holds its writes, and drops every later sequence, until a core reset. The host resets the core with CTRL.core_reset when it sees queue_overflow.
 

@@ -167,6 +167,8 @@ With h0 from estimate e and h1 from estimate e + 1 (or h1 = h0, as the interface
 
 for I and Q alike. The tx port sends sat((out + 8) >>> 4, 12).
 
+At each segment start the interpolator compares m with the segment numbers of all eight entries of its table, in a registered step, and takes the last entry that m has reached as bracket e, so the bracket follows m wherever a write to OUT_DELAY moves it. An entry stays in the table until the sequence eight later takes its slot. A segment whose m lies before every entry is not produced.
+
 Units and pipeline
 ------------------
 
@@ -872,7 +874,7 @@ In the first part two group starts one segment apart each put six sequences into
 
 No job ends during the twelve detections, so the queue follows from counting alone. The first detection starts the job, the next eight wait and the last three are lost. These three are dropped by the framer as well, and the ninth to twelfth detections take the ring slots of the first four while the output still needs them, so each also raises schedule_error by the slot rule. The rise of irq after the first loss places the event's cycle, and the fall of irq after the clear that follows gives the cycle in which a write takes effect. The second loss then meets a clear of bit 6 in its own cycle, and the bit must stay set.
 
-The second part, at 12 lanes, loses a sequence that the framer keeps while its ring slot is free, so that only bit 6 shows the loss. Nine detections as above, six and then three a segment later, fill the queue behind the first job. That job ends after its earliest end (36,234 cycles) and before the estimate deadline, 27,456 cycles after its sequence's last symbol, which is 38,709 cycles after the first detection. A dropped sequence at 3,320 symbols (36,520 cycles) refills the queue once the job has ended, and the kept sequence at 3,828 symbols (42,108 cycles) is lost. It comes 3,399 cycles after the first job's latest end and 4,110 cycles before the earliest end of the second job, which takes at least 9,984 cycles (256 taps of 39 cycles). By then the segment starts have moved the output past the brackets whose slots the two sequences take, so neither raises schedule_error by the slot rule.
+The second part, at 12 lanes, loses a sequence that the framer keeps while the output no longer needs its ring slot, so that only bit 6 shows the loss. Nine detections as above, six and then three a segment later, fill the queue behind the first job. That job ends after its earliest end (36,234 cycles) and before the estimate deadline, 27,456 cycles after its sequence's last symbol, which is 38,709 cycles after the first detection. A dropped sequence at 3,320 symbols (36,520 cycles) refills the queue once the job has ended, and the kept sequence at 3,828 symbols (42,108 cycles) is lost. It comes 3,399 cycles after the first job's latest end and 4,110 cycles before the earliest end of the second job, which takes at least 9,984 cycles (256 taps of 39 cycles). By then the segment starts have moved the output past the brackets whose slots the two sequences take, so neither raises schedule_error by the slot rule.
 
 The dropped sequence is the one detection that the margin cannot cover. The framer drops sequences during the 32 symbols (352 cycles) after a correlation ends, and the first job ends within them. In a simulation of the patched schedule run that also printed the tracker's job ends and the framer's written count, which the bench itself cannot see, the job ended 189 cycles after the correlation, and the dropped sequence came 82 cycles after the job's end and 76 cycles before the framer kept sequences again. The tracker's tail after a correlation is not in the specification, so the bench checks bit 6 after the dropped sequence and fails, naming the case, when the bit shows that the job had not yet ended. At 16, 20 and 24 lanes the stretch runs the first part alone.
 
