@@ -345,10 +345,10 @@ The work order for release 2.1 (spare cells and a metal-programmable revision on
      - the delta is written by hand in the spare kinds on nets that release 2.1 already has (eco/metal_delta.tcl), and the exact lost-sequence condition is used
      - the metal level's equiv check against the whole synthesized patched RTL
    * - E30
-     - A lost sequence does not always raise schedule_error: at 12 and 16 lanes it can be lost with its ring slot released and the buffer writing
+     - A lost sequence does not always raise schedule_error: at 12 and 16 lanes it can be lost while the output no longer needs the estimate whose ring slot it takes, with the buffer writing
      - moderate
      - the interface says that bit 6 is the sure sign of a lost sequence and schedule_error follows the slot rule alone, and the model applies that rule
-     - the patched bench's schedule run, whose second part at 12 lanes loses a sequence with no schedule_error
+     - the bench's schedule run, whose second part at 12 lanes loses a sequence with no schedule_error
    * - E31
      - A simulation-only clock-gate model would cut CI time but needs an ifdef on a tool in the RTL and would synthesize to a latch
      - moderate
