@@ -341,7 +341,7 @@ A write to ERROR_COUNT crosses from spi_sck to core_clk as every write does, and
 Queue overflow
 --------------
 
-Release 2.1.1 adds bit 6 of IRQ_STATUS and IRQ_ENABLE, queue_overflow, and ID reads 0x59434502. Release 2.1 has no such bit: it reads 0 at bit 6 of both registers and ignores writes there, and its ID reads 0x59434501. Every other address, reset value, port, latency and interrupt is the same in both releases, and ERROR_COUNT has no field for the new event.
+Release 2.1.1 adds bit 6 of IRQ_STATUS and IRQ_ENABLE, queue_overflow, with ID 0x59434502, and release 2.2 keeps it. Release 2.1 has no such bit: it reads 0 at bit 6 of both registers and ignores writes there, and its ID reads 0x59434501. Every other address, reset value, port, latency and interrupt is the same in both releases, and ERROR_COUNT has no field for the new event.
 
 The tracker works on one estimate at a time and keeps the jobs of the sequences detected after it waiting in a queue of eight, in the order of detection. A job starts when the one before it ends, or at its sequence's detection when the tracker is idle. A measured estimate's job ends when its last tap is written, after its correlation, and a dropped sequence's job takes at least 9,984 core_clk cycles (256 taps of 39 cycles) and at most 10,503. The pipeline adds up to 38 cycles, and the job's writes can meet two interpolator bursts, which lengthen it by up to 225 cycles at one tap and by up to 256 at its last write. Sequences at least the least distance apart (see Framing and the slot schedule) are never dropped and never fill the queue. It fills when dropped sequences queue faster than their jobs end.
 

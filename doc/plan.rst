@@ -875,7 +875,9 @@ This is an all-layer change on a frozen placement. The base has no spare cells, 
 Release 2.1.1
 -------------
 
-Release 2.1.1 adds queue_overflow, bit 6 of IRQ_STATUS and IRQ_ENABLE in the interface document, as a metal-only change on release 2.1's final layout. Release 2.1's sources stay as they are, so ``make`` still rebuilds release 2.1, and the change is held in eco/ as patches to the RTL, the reference model and the testbench. ``make eco-source`` applies them to a copy in build/eco/src, with a design file that names the copy's sources. ``make eco-bench`` runs the sign-off bench on the copy under signoff/yildun-metal.toml, and ``make eco-mutants`` adds coverage and mutants.
+Since release 2.2 queue_overflow is part of the RTL, the reference model and the testbench, and the chip is laid out from RTL with it. The metal change's patches, scripts and configuration stay in the tree (eco/, metal.mk, tools/metal.mk, flow/metal_eco.tcl, flow/route_held.tcl, flow/metal_final.tcl), outside the build and the landing checks, and run at commit d7181a2, where release 2.1's sources still rebuild release 2.1. This section describes the change as release 2.1.1 made it.
+
+Release 2.1.1 adds queue_overflow, bit 6 of IRQ_STATUS and IRQ_ENABLE in the interface document, as a metal-only change on release 2.1's final layout. The change is held in eco/ as patches to release 2.1's RTL, reference model and testbench. ``make eco-source`` applies them to a copy in build/eco/src, with a design file that names the copy's sources. ``make eco-bench`` runs the sign-off bench on the copy under the metal level's configuration, and ``make eco-mutants`` adds coverage and mutants.
 
 RTL of the change
 ~~~~~~~~~~~~~~~~~
@@ -983,4 +985,4 @@ The reroute bound of the frozen goals comes from the delta. Its 15 gates and one
 Revision byte
 ~~~~~~~~~~~~~
 
-The low byte of ID comes from rtl/revision.sv: eight pairs of tie cells, sg13g2_tiehi and sg13g2_tielo, of which the RTL connects one cell of each pair to the read multiplexer. Synthesis keeps both cells (keep on each instance), and the floorplan marks all sixteen dont_touch, so no repair removes or resizes them. After global placement the open cell of each pair is set beside its connected twin, since nothing pulls it and it had landed up to 550 um away, out of a metal change's reach. A metal change flips a bit by moving the bit's one load to the other cell of its pair. Release 2.1.1 flips bits 0 and 1.
+The low byte of ID comes from rtl/revision.sv: eight pairs of tie cells, sg13g2_tiehi and sg13g2_tielo, of which the RTL connects one cell of each pair to the read multiplexer. Synthesis keeps both cells (keep on each instance), and the floorplan marks all sixteen dont_touch, so no repair removes or resizes them. After global placement the open cell of each pair is set beside its connected twin, since nothing pulls it and it had landed up to 550 um away, out of a metal change's reach. A metal change flips a bit by moving the bit's one load to the other cell of its pair. Release 2.1.1 flips bits 0 and 1. Release 2.2 sets 0x03 in the RTL.
