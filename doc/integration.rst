@@ -3,6 +3,29 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
+Release 2.2
+-----------
+
+Release 2.2 is laid out from RTL with the same outline, die, pads, pin order, floorplan and spare clusters as release 2.1, and its limits and constraints but for the planned size and a bound on spi_cs_n into core_clk. It holds queue_overflow, bit 6 of IRQ_STATUS and IRQ_ENABLE, in the RTL itself, and three mends of behaviour that the interface document already specified. ID reads 0x59434503.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - release 2.1.1 and before
+     - release 2.2
+   * - output segments after OUT_DELAY is raised, or brought back inside its bounds
+     - segments of an earlier bracket go out as the later estimate alone, and segments before t(0) can go out
+     - every segment uses the bracket t(e) <= m < t(e + 1) from the estimates that the ring still holds, and schedule_error counts only detections whose estimate e the output still needs
+   * - tx outputs under CTRL.tx_reset or core_reset
+     - go to 0 as soon as the reset is written, between tx_clk edges
+     - go to 0 at the next rising edge of tx_clk
+   * - SPI clocks after rst_n rises inside a transaction
+     - the rest of the transaction can write a register
+     - ignored until spi_cs_n has been high, so the first transaction after rst_n needs spi_cs_n high for at least 50 ns after rst_n rises
+
+A host that wrote the first transaction after rst_n with spi_cs_n already low, or within 50 ns of the release, must raise spi_cs_n first. Scan chains are stitched again from the new placement, 1,779, 1,747, 1,707 and 1,595 flops, with one more shift cycle in chain 2, so a tester program must be regenerated from the release's stitched netlist. In the release run (commit 4261b00) core_clk reaches the registers 2.938 ns after its port at the slow corner with 0.498 ns of skew, and the chip draws 15.116 mW on the workload at the typical corner.
+
 Releases 2.1 and 2.1.1
 ----------------------
 
@@ -569,7 +592,9 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The whole run of release 1.2 (commit 76bdcbd) ends "SIGNOFF OPEN yildun (not signed off): 27 passed; open: routing, electrical". Release 1.1 passed 28 checks with routing open alone, and the electrical items came with the design rules. The first four items stand in signoff/pending, and the rest are not delivered or not analysed:
+The chip is not signed off. The release run of release 2.2 (commit 4261b00) ends "SIGNOFF OPEN yildun (not signed off): 26 passed; open: routing, electrical, sdc", and every open item is a fault of the check. The routing and electrical items are those below. The sdc item holds the bound of spi_cs_n into the SPI slave's core_clk synchronizer at 48 ns from the port, which counts the host's 40 ns input delay, against the 8 ns that the check allows any set_max_delay. Its slack is +6.128 ns at the slow corner. ``make checks`` passed every check in that run, the final utilization at 51.84% among them. The list below is release 1.2's, as its whole run found it.
+
+The whole run of release 1.2 (commit 76bdcbd) ends "SIGNOFF OPEN yildun (not signed off): 27 passed; open: routing, electrical". Release 1.1 passed 28 checks with routing open alone, and the electrical items came with the design rules. The first four items stand in signoff/pending, and the rest are not delivered or not analysed:
 
 - routing:top_layer. The sign-off's top-layer check counts the 38 signal pins on the bond pads in TopMetal2 as signal routing above Metal5, although every pad of the kit's ring needs its port there. No routed signal wire lies above Metal5 (``make check-signal-layers``, 46,917 routed signal nets), so the item is a fault of the check.
 - electrical:slew, six items, one for each mode and corner. The check holds the 16 bond pads of the outputs to the data limit of 0.85 ns, and finds them at 2.812 ns at the slow corner, 1.834 ns typical and 1.298 ns fast. Each bond pad shares its net with a pad pin that faces the 10 pF board load. That pin is listed in the sign-off configuration as facing the board and its slew is not judged, but the list takes only macro and pad pins, so the bond pads cannot join it. The items are a fault of the check, and no pin inside the pad ring is over the limit (``make check-data-slew``).

@@ -4,70 +4,78 @@ Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbol
 
 <img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey, spare clusters in red" width="400">
 
-The picture is drawn from the GDS of release 2.1.1 in the run at `929c93a`: SRAMs in blue, standard-cell rows in green, the pad ring in orange, the top power straps in grey and the 45 spare clusters as red squares, each drawn larger than the cluster.
+The picture is drawn from the GDS of release 2.2 in the run at `4261b00`: SRAMs in blue, standard-cell rows in green, the pad ring in orange, the top power straps in grey and the 45 spare clusters as red squares, each drawn larger than the cluster.
 
 ## Status
 
-The chip is **not signed off**. Releases 2.1 and 2.1.1 are made from commit `929c93a`, and the commits after it on main change documents, run records, pending rows, the layout picture, the metal change's path report and its buffering of slow new loads (flow/metal_eco.tcl and one setting), which only the metal level reads. Release 2.0 (`cb4c463`) stays as recorded below.
+The chip is **not signed off**: the sign-off verdict is OPEN, and every open item is a fault of the check ('tool:' rows in `signoff/pending`). Release 2.2 is made from commit `4261b00` in one run ([runs/release-4261b00.rst](runs/release-4261b00.rst)), and the commits after it on main change documents, pending rows, the run record, the recorded figures and the layout picture.
 
-- **Release 2.1** is release 2.0's function laid out again from RTL with the frozen outline, pads, floorplan, limits and constraints, and two additions for a later metal-only change: 45 clusters of spare cells (9,635 um2, each a scan flop with reset, two nand2, nor2 and inv, an a21oi, o21ai, mux2, xor2, buf_4 and dlygate4sd3 and their own tie cells), placed along the enclosed channels first and then on a 240 um grid, and an ID whose revision byte comes from eight pairs of tie cells (plan, sections Spare cells and Revision byte). ID reads 0x59434501.
-- **Release 2.1.1** is a metal-only change on release 2.1's final database: IRQ_STATUS and IRQ_ENABLE bit 6, queue_overflow, and ID 0x59434502 (interface document). The RTL, model and bench changes are patches in `eco/` applied to a copy. `make metal-eco` writes the change by hand in 15 spare gates, 2 spare flops and one spare repeater over four clusters, finds the nets that it reads by their function in the final netlist, and routes only the 46 changed nets on Metal1 to Metal4 with every other net held ([runs/metal-eco.rst](runs/metal-eco.rst)). Its own sign-off level, `yildun-metal`, proves the layout equal to the whole synthesized patched RTL and checks a frozen table against release 2.1's final layout: no cell added, removed, moved or resized, and ports, pins, pin order, outline, base layers, clock tree and the top metals unchanged.
+Release 2.2 is laid out from RTL with release 2.1's outline, die, pads, pin order, floorplan, spare clusters and limits, but for the planned size, now the requirements' 30,000 cells, which holds synthesis to 45,000. Its sources hold release 2.1.1's queue_overflow change, bit 6 of IRQ_STATUS and IRQ_ENABLE, and three mends of behaviour that the interface document specifies:
 
-The release run was one `make signoff SIGNOFF_FLAGS=--record` at `929c93a` from a clean checkout with an empty build folder, which built release 2.1's layout and then signed off both levels side by side, each followed by its own checks ([runs/release-929c93a.rst](runs/release-929c93a.rst)). Release 2.1 was therefore not run alone, as its work order asked, and its recorded rows were written by the same run.
+- Output segments take the bracket t(e) <= m < t(e + 1) from the segment numbers of all eight estimates that the ring holds, so OUT_DELAY can be raised or brought back inside its bounds, and schedule_error counts a detection of e + 8 only while the output still needs estimate e (plan, section Interpolation).
+- tx_data, tx_valid and tx_seg_start take rst_n alone, so CTRL.tx_reset and core_reset reach them at a rising edge of tx_clk.
+- After rst_n the SPI slave stays clear until the core has seen spi_cs_n high, so the rest of a transaction that rst_n cuts writes nothing, and the slave leaves its clear only while spi_sck idles. The first transaction after rst_n needs spi_cs_n high for 50 ns (interface document, section Resets).
 
-- Release 2.1 ended **SIGNOFF OPEN yildun: 27 passed; open: routing, electrical**, the two faults of the check that release 2.0 carries, and recorded its rows in `runs/signoff.csv`. Among the passes are goals (power 15.146 mW against 21.0), drc with the kit's whole deck (0 markers), lvs (27 of 27), equiv, rtl, slack (36 of 36), clocks, gatesim (24 of 24), coverage and mutants (27 of 30, 19 of 20). Setup slack is +0.332 ns and hold +0.051 ns.
-- Release 2.1.1 ended **SIGNOFF FAIL yildun-metal: 28 passed; failed: routing, electrical**. Routing is the base's tool item. Electrical holds the base's tool item and, at the slow corner, a real miss of the metal change: 5 pins of two of its nets over the 0.85 ns slew limit (1.20 ns on the irq next-state net, which runs 460 um from a size-1 spare gate, and 1.01 ns on the IRQ_ENABLE write strobe with its new branch). The run also read `signoff/pending` before the metal level's rows were copied into its checkout, so even the tool items counted as failures. Among its passes are equiv against the whole synthesized patched RTL, frozen (no cell added, removed, moved or resized; 46 nets rerouted), its goals, drc (0 markers) and lvs.
-- `make checks` on release 2.1 passed every check but one: the final layout holds **52.05%** of the core against the 52.0% limit (placed 50.66%). The 45 spare clusters take 0.28 points, and layouts with spares varied between 51.95% and 52.21% from one placement to the next ([runs/spare-cells.rst](runs/spare-cells.rst)). The metal level's checks found no cell changed, no held layer's wire changed, and 9 masks changed, each with its reason (Metal1 to Metal5 and Via1 to Via4; the base layers and the top metals are unchanged).
+ID reads 0x59434503. Each mend has a bench test that failed on release 2.1.1's RTL and passes now.
 
-Power on the workload at the typical corner is **15.146 mW** in release 2.1 and 15.148 mW in release 2.1.1, against the specification's budget of 21.0 mW, a sign-off goal that passed: 7.13 mW in registers, 3.72 mW in the clock network, 2.17 mW in combinational logic, 0.42 mW in the SRAMs and 1.70 mW in the pads. Release 2.0 drew 14.131 mW; the spare flops' clock pins and the leaf buffers that clock only spares take about half of the rise.
+The release run was one `make signoff SIGNOFF_FLAGS=--record` at `4261b00` from a clean checkout with an empty build folder. It ended **SIGNOFF OPEN yildun: 26 passed; open: routing, electrical, sdc**. Among the passes are goals (power 15.116 mW against 21.0), drc with the kit's whole deck (0 markers), lvs (27 of 27), equiv, rtl, size (31,054 cells against 45,000), crossings, slack (36 of 36), clocks, gatesim (24 of 24), coverage and mutants (27 of 30, 19 of 20). Setup slack is +0.168 ns and hold +0.063 ns. `make checks` then passed every project check, the final utilization at 51.84% among them, and `make handoff` passed.
 
 Open items, each in `signoff/pending`:
 
-- `utilization_final`: the final layout of release 2.1 holds 52.05% of the core against 52.0% (`make check-utilization-final`), with the cause and the options not tried in [runs/spare-cells.rst](runs/spare-cells.rst). The metal level keeps every cell, so release 2.1.1 holds the same.
-- `routing:top_layer` (both levels) is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
-- `electrical:slew/MODE/CORNER`, six items at each level, are a fault of the check, but for the metal level's two slow-corner items, which also hold the 5 pins of the metal change above, a miss of the change. After the release the change's script gained a spare buf_4 before such loads. Its first form left 21 pins over in a development run with a partial sign-off, since the buffers stood beside the loads, and its last form, the slowest load first with the buffer nearest the driver, cured the irq next-state net but left the IRQ_ENABLE strobe's 3 pins at 1.06 ns in a development run; no whole sign-off ran on it ([runs/metal-eco.rst](runs/metal-eco.rst)). The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
-- `mutants_seed_2`: the second draw of mutants (`--seed 2`) catches 25 of 30, one short of the bar, and 19 of 20 in control logic, on release 2.1's RTL and bench (commit 6daca38). Its five survivors are of the kinds that release 1.2's second draw left: the resets of registers that are written before they are read (the rx FIFO's entries, a lane group's training digits, the hand-over's handed bits, spi_slave write_toggle_seen) and the FILTER write strobe fired early inside the interface's 8 cycles ([runs/release-cb4c463.rst](runs/release-cb4c463.rst)). The default draw passes.
+- `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
+- `electrical:slew/MODE/CORNER`, six items, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
+- `sdc:limits/func` (with its row for the early run) is a fault of the check. spi_cs_n is timed against spi_sck with the host's 40 ns input delay and also enters core_clk through the SPI slave's select synchronizer. The constrained check asks for a bound on that path, the timer counts the 40 ns in it, and the sdc check holds every set_max_delay to 8 ns. The constraints bound it at 48 ns, 8 ns inside the chip, and the slack check passes it with +6.128 ns at the slow corner. A form with a second input delay against core_clk failed the constrained check.
 
-Weaknesses listed, not failing any check: the register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand, since every cycle that `make gate-plants` drops from it falls on a request that waits; a sequence found while the tracker's queue of 8 is full is never estimated, and the interface gives no least spacing for that case, though release 2.1.1 now raises IRQ_STATUS bit 6 for it; the patched bench's case at 12 lanes in which a lost sequence raises no schedule_error keeps one detection about 80 cycles from a job's end, not the 300 that the other detections keep, and fails loudly if that timing moves; no run writes ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255, as the error_count run now does for fifo_overflow and schedule_error, so a mutant of the saturated value in those two fields would survive; the bench's twelve runs take 83 to 113 s together in the simulator against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own there. CI's mutant lane took 14 and 23 minutes on clean clones of `cb4c463` and `7f13396`; with the bench built once a step instead of as one inlined coroutine, `make mutants` took 18 to 21 minutes on four cores of a shared machine against 45 before ([runs/bench-time.rst](runs/bench-time.rst)), and CI with the patched copy's bench as a lane of its own took 732 s on a clean clone of `16f6056`.
+Weaknesses listed, not failing any check:
 
-Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for some compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells (Pad.fR on Metal2 to TopMetal2) lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
+- The tx output registers load a stage that a soft reset clears asynchronously. A soft reset that lands in a tx_clk edge's setup window can leave an output register metastable for that edge, and the last word of the cut segment can then mix the word and the idle value. With tx_clk stopped, a soft reset leaves the tx outputs as they were until the clock restarts.
+- The SPI slave's clear is the XOR of spi_cs_n and the armed flag. It is free of glitches because armed sets two to three core_clk cycles after spi_cs_n rises, inside the 50 ns that spi_cs_n must stay high, and never changes while spi_cs_n is low; no check proves it. A transaction that starts within about 34 ns of rst_n rising can be taken misaligned, which the interface's 50 ns rule excludes.
+- The interpolator's segment numbers are 16 bits, so if no estimate arrives for 32,768 segments, output stops until the next one. A sequence detected in the cycle of the bracket compare is handled by reasoning alone, since no run reaches it. The e + 8 decision uses the m of the last segment start that the interpolator took, so a start ignored while it was busy leaves it one segment old, on the side that raises schedule_error.
+- The bench's model of the least spacing leaves out the waits at pass ends, so it gives 2,305 symbols at 24 lanes where the plan derives 2,312; no run spaces sequences between the two. The interface's core_reset row names the rx FIFO but not the rest of the rx port, which core_reset also resets. The bench's monitor of a segment's end misses a segment cut after an odd number of words, which the new tx test checks another way.
+- Output port B of the output buffer changes its enable and address off a tx_clk edge under a soft reset, and the read is discarded.
+- The register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand; the long runs do not write ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255.
+- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) catches 26 of 30 and 18 of 20 in control logic on the sources of `4261b00`, so it now meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 90, which inverts the interpolator's state match in the logic of two_ended, the flag that a segment's later estimate is complete, so that the flag follows the ring outside the bracket search. No run of the release's bench catches survivor 90.
+- The final utilization of 51.84% rests on this placement: seven earlier layouts with spares ended between 51.95% and 52.21%, and release 2.1's at 52.05%.
+- The bench's twelve runs took 57 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator. CI took 343 s on a clean clone of `5341fe9`, beside the release run.
 
-Release 1.3.1 is commit `784dcf5`, the ERROR_COUNT change made as an ECO on release 1.2's final database; release 1.3 is `76ab377`, release 1.2 `76bdcbd`, release 1.1 `82ad5d8` and release 1.0 `ff32a1e`. Each rebuilds at its own commit, and all were made with their open items, not signed off. The ECO's scripts and configuration left main with release 2.0, and the plan's section The ERROR_COUNT change describes them as they were.
+Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 95 compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
+
+Earlier releases each rebuild at their own commit, and all were made with their open items, not signed off: release 2.1 and 2.1.1 at `929c93a` (the metal change's scripts as last changed at `d7181a2`), release 2.0 at `cb4c463`, release 1.3.1 at `784dcf5`, release 1.3 at `76ab377`, release 1.2 at `76bdcbd`, release 1.1 at `82ad5d8` and release 1.0 at `ff32a1e`. The metal change of release 2.1.1 (`eco/`, `metal.mk`, `tools/metal.mk`, `flow/metal_eco.tcl`, `flow/route_held.tcl`, `flow/metal_final.tcl` and its configuration `eco/yildun-metal.toml`) stays in the tree outside the build and CI, and runs at `d7181a2`; the plan's section Release 2.1.1 describes it.
 
 ## Targets and results
 
-Figures are from the release run of releases 2.1 and 2.1.1 at commit `929c93a` and from release 2.0's run at `cb4c463`, both recorded in `runs/signoff.csv`. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release run of release 2.2 at commit `4261b00` and from release 2.1's run at `929c93a`, both recorded in `runs/signoff.csv` in their time. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
-| target | limit | release 2.1 (929c93a) | release 2.0 | from |
+| target | limit | release 2.2 (4261b00) | release 2.1 (929c93a) | from |
 |---|---|---|---|---|
-| core clock, func | 8.447 ns | +0.332 ns (slow), hold +0.051 ns (fast); 2.1.1 +0.332 ns, +0.049 ns | setup slack +0.480 ns (slow), hold +0.103 ns (fast) | sign-off slack |
-| shift and capture, 25 MHz | 40 ns | +0.420 ns (fast), hold +0.051 ns | setup slack +0.269 ns (fast), hold +0.103 ns | sign-off slack |
-| writes from the SPI side into the core | 8.0 ns | met | met | sign-off slack |
-| power on the workload, typical corner | 21.0 mW | 15.146 mW; 2.1.1 15.148 mW | 14.131 mW | sign-off power, goals |
-| static IR drop | 3% | 0.12% (1.40 mV) | 0.11% (1.29 mV) | sign-off ir |
-| estimate latency | 27,456 cycles | 25,399 cycles | 25,399 cycles | bench `+test=workload` |
-| sample-buffer read address to lane window | 4 cycles | 4, RTL and final netlist | 4 on every sample, RTL and final netlist | `make check-latency`, `make check-latency-netlist` |
-| estimate-store read to output-buffer write | 8 cycles | 8, RTL and final netlist | 8 on every even and odd tap, RTL and final netlist | same |
-| core_clk insertion from the port | 3.5 ns | 3.261 ns slow, 2.044 typical, 1.350 fast | 3.044 ns slow, 1.927 typical, 1.279 fast | `make check-clock-tree` on the run's parasitics |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.448 ns slow | 0.390 ns slow (scan_clk 0.482) | same |
-| clock-path transition | 0.55 ns | 0.531 ns | 0.531 ns at the core_clk pad pin | same |
-| clock slew at the sinks, sign-off's bar | 150 ps | 96.4 ps | 99.9 ps at typical | sign-off clocks |
-| data transition inside the pad ring | 0.85 ns | met | met in both modes at every corner | `make check-data-slew` |
-| wire reach from a driver to a sink | 500 um | 480 um | 480 um | `make check-wire-reach` |
-| DC electromigration | technology LEF | worst 10.6% of its limit | worst 10.4% of its limit, a Metal1 rail | `make check-em` |
-| square core at 52%, fixed at RTL freeze | 52% | 50.66% placed, **52.05% final, failed** | 50.28% placed, 51.53% final | `make check-utilization`, `make check-utilization-final` |
-| DRC | none | none at either level | none with the kit's whole deck | sign-off drc |
-| LVS | clean | 27 of 27 at either level | clean, 27 of 27 | sign-off lvs |
-| equivalence and register mapping | proved | passed at both levels, 96 points on random runs | passed; 6,675 of 6,772 register next states proved, the other 97 rest on 64 random runs | sign-off equiv, rtl |
-| gate-level simulation | passes | 24 of 24 at both levels | 24 of 24 | sign-off gatesim |
-| coverage | 90% lines and branches | 98.9%, 97.4% | 98.9% lines, 97.4% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 at both levels | 27 of 30, 17 of 20 | sign-off mutants |
-| scan shift through four chains | longest at most release 1.2's 1,754 and 32 | 1,773, 1,743, 1,705 and 1,594 | 1,764, 1,731, 1,694 and 1,581 shift cycles | `make check-scan` |
-| capture cycle in test mode | every captured bit as the netlist before scan | 25,872 bits compared, 1,384 masked | 25,692 bits compared, 1,384 masked | `make check-scan-capture` |
-| no control output unknown after reset | none | none | none in four states | `make check-xstate` |
-| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | passes at 16, 20 and 24 lanes | `make check-lanes` |
-| a narrow gate enable loses data | every gate caught | 89 of 90 (`make gate-plants` on the release 2.1 bench) | 89 of 90 by one dropped cycle, the correlator's unit gate by planted enables | `make gate-plants` |
-
+| core clock, func | 8.447 ns | +0.168 ns (slow), hold +0.063 ns (fast) | +0.332 ns, hold +0.051 ns | sign-off slack |
+| shift and capture, 25 MHz | 40 ns | +0.283 ns (fast), hold +0.063 ns | +0.420 ns, hold +0.051 ns | sign-off slack |
+| writes from the SPI side into the core, spi_cs_n into its synchronizer | 8.0 ns | met; spi_cs_n +6.128 ns against 48 ns from the port (the sdc row) | met | sign-off slack |
+| power on the workload, typical corner | 21.0 mW | 15.116 mW | 15.146 mW | sign-off power, goals |
+| static IR drop | 3% | 0.12% (1.39 mV) | 0.12% (1.40 mV) | sign-off ir |
+| size | 45,000 cells (1.5 times 30,000) | 31,054 | 31,852 | sign-off size |
+| estimate latency | 27,456 cycles | 25,400 cycles | 25,399 cycles | bench `+test=workload` |
+| sample-buffer read address to lane window | 4 cycles | 4, RTL and final netlist | 4 | `make check-latency`, `make check-latency-netlist` |
+| estimate-store read to output-buffer write | 8 cycles | 8, RTL and final netlist | 8 | same |
+| core_clk insertion from the port | 3.5 ns | 2.938 ns slow, 1.860 typical, 1.240 fast | 3.261 ns slow, 2.044 typical, 1.350 fast | `make check-clock-tree` on the run's parasitics |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.498 ns slow | 0.448 ns slow | same |
+| clock-path transition | 0.55 ns | 0.531 ns | 0.531 ns | same |
+| clock slew at the sinks, sign-off's bar | 150 ps | 94.5 ps | 96.4 ps | sign-off clocks |
+| data transition inside the pad ring | 0.85 ns | met | met | `make check-data-slew` |
+| wire reach from a driver to a sink | 500 um | 471 um | 480 um | `make check-wire-reach` |
+| DC electromigration | technology LEF | worst 8.8% of its limit | worst 10.6% | `make check-em` |
+| square core at 52%, fixed at RTL freeze | 52% | 50.54% placed, 51.84% final | 50.66% placed, **52.05% final, failed** | `make check-utilization`, `make check-utilization-final` |
+| DRC | none | none with the kit's whole deck | none | sign-off drc |
+| LVS | clean | 27 of 27 | 27 of 27 | sign-off lvs |
+| equivalence and register mapping | proved | passed, 95 points on random runs | passed, 96 points on random runs | sign-off equiv, rtl |
+| crossings | each with its scheme | 12 of 12 | passed | sign-off crossings |
+| gate-level simulation | passes | 24 of 24 | 24 of 24 | sign-off gatesim |
+| coverage | 90% lines and branches | 98.9%, 97.4% | 98.9%, 97.4% | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
+| scan shift through four chains | longest at most release 1.2's 1,754 and 32 | 1,779, 1,747, 1,707 and 1,595 flops | 1,773, 1,743, 1,705 and 1,594 | `make check-scan` |
+| capture cycle in test mode | every captured bit as the netlist before scan | 25,928 bits compared, 1,384 masked | 25,872 compared, 1,384 masked | `make check-scan-capture` |
+| no control output unknown after reset | none | none | none | `make check-xstate` |
+| every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | passes | `make check-lanes` |
 
 ## Building
 
@@ -79,7 +87,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make bench` | the bench runs on the RTL |
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
-| `make signoff` | the layout from an empty build, with its routed parasitics for the flow's last repair, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), then the project's checks, and beside them the metal level (`make signoff-metal`); fails if any part fails, and writes the time of each part to `build/signoff/times.txt` |
+| `make signoff` | the layout from an empty build, with its routed parasitics for the flow's last repair, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), then the project's checks; fails if any part fails, and writes the time of each part to `build/signoff/times.txt` |
 | `make checks` | the project's own checks on the final layout, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization, electromigration, signal layers, wire reach, the bench at 16 to 24 lanes, and the long bench runs |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
@@ -88,9 +96,6 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 | `make bench-long-gap` | the bench's long runs, outside the sign-off bench for run time: across a gap of 34 sequence spacings, and schedule_error taken past 255 |
 | `make gate-plants` | every clock gate in turn closed in one cycle in which its enable rises; the bench's runs must catch each |
-| `make eco-source`, `make eco-bench`, `make eco-mutants` | release 2.1.1's patches in `eco/` applied to a copy of the sources in `build/eco/src`, and the sign-off bench, then also coverage and mutants, on that copy under `signoff/yildun-metal.toml` |
-| `make metal-eco`, `make metal-gds` | release 2.1.1's metal change on release 2.1's final database: nets found by function, spares connected, the changed nets routed with every other net held, and its GDS |
-| `make signoff-metal` | the metal level alone: the patched copy's synthesis, the metal change, `signoff run signoff/yildun-metal.toml` and its checks (`make metal-checks`: spares used and nets changed by layer, masks changed with their reasons, spares, clock tree, data slew, final utilization, electromigration, signal layers and wire reach on the metal layout) |
 | `make spares` | every spare cluster with its place and cells, the spare area, and the reach from the logic to a free spare of each kind around the SRAMs |
 | `python3 scripts/power_by_unit.py RUN` | power of a sign-off run by unit, lane group and clock gate, with each gate's clocked share |
 
