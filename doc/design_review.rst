@@ -369,3 +369,18 @@ The work order for release 2.1 (spare cells and a metal-programmable revision on
      - minor
      - the plan derives the bound from the delta, and gives the spares' reason and leaves them out of the cell counts that size the design
      - the plan's sections Spare cells and The metal change
+   * - E35
+     - The interpolator walks a base pointer forward and releases each entry as it leaves it, so after OUT_DELAY is raised, or brought back inside its bounds, segments take the wrong bracket or leave before t(0), and schedule_error reads the released entries
+     - serious
+     - the bracket is found among all eight entries by their segment numbers at each segment start, entries stay until their slot is written again, and schedule_error asks whether m has reached estimate e + 1
+     - the late run's OUT_DELAY steps, word for word against the model, whose own bracket choice follows t(e) <= m < t(e + 1)
+   * - E36
+     - The soft resets reach tx_data, tx_valid and tx_seg_start through the tx domain's asynchronous reset, so the pads change between tx_clk edges
+     - serious
+     - the three output registers take rst_n alone and load the cleared stage before them at the next tx_clk edge
+     - the bench's pad monitor, with soft resets written inside a segment in the tx_reset and core_reset runs
+   * - E37
+     - After rst_n inside an SPI transaction the slave's clear lifts with spi_cs_n still low, so the counter restarts against a running spi_sck and the host's remaining bits write a register
+     - serious
+     - the slave stays clear until armed, set through a core_clk synchronizer of spi_cs_n, shows spi_cs_n high
+     - the resets run's twelve trials at 20, 10 and 6.7 MHz, and the sign-off crossing entry that states the mechanism
