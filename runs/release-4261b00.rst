@@ -123,3 +123,8 @@ Hand-off
 --------
 
 ``make handoff`` ran on the release's layout after the run, in 46 s: READBACK PASS within 5 ps of the sign-off slack, PADS PASS with 54 pads and BONDING PASS with 54 wires, and each damaged copy failed as required. Its manifest names 4261b00 with local changes, which are the rows that the run recorded in runs/signoff.csv.
+
+After the run
+-------------
+
+The second mutant draw (``--seed 2``) on the release's sources and bench caught 26 of 30 and 18 of 20 in control logic, which meets the bar. Its control survivor 90 inverted the interpolator's state match in the logic of two_ended, so that the flag took the later estimate's state in every cycle of WEIGHT, RUN and DRAIN. It shows only when a later estimate completes during a late segment, and the scoreboard left such segments unchecked, since the completion time was in doubt. Commit fddcdf1 compares such a segment with both of the model's word sets, one of which it must match throughout, and ends the late run with a group whose estimate 1 completes about 1.5 us into a segment of bracket 0. With the mutant the run fails ("output m = 6 (stream segment 118) mixes its estimates: 178 of 512 words differ from estimate e at both ends, 228 from estimates e and e + 1"). On that bench the second draw caught 26 of 30 and 19 of 20 and the default draw 27 of 30 and 19 of 20, with the runs together at 57 s. The layout is unchanged.
