@@ -34,7 +34,7 @@ Weaknesses listed, not failing any check:
 - The bench's model of the least spacing leaves out the waits at pass ends, so it gives 2,305 symbols at 24 lanes where the plan derives 2,312; no run spaces sequences between the two. The interface's core_reset row names the rx FIFO but not the rest of the rx port, which core_reset also resets. The bench's monitor of a segment's end misses a segment cut after an odd number of words, which the new tx test checks another way.
 - Output port B of the output buffer changes its enable and address off a tx_clk edge under a soft reset, and the read is discarded.
 - The register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand; the long runs do not write ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255.
-- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) catches 26 of 30 and 18 of 20 in control logic on the sources of `4261b00`, so it now meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 90, which inverts the interpolator's state match in the logic of two_ended, the flag that a segment's later estimate is complete, so that the flag follows the ring outside the bracket search. No run of the release's bench caught survivor 90. A step added to the late run after the release (`fddcdf1`) completes a later estimate inside a late segment and compares that segment with the model's words at both ends and with both estimates, and catches it. On that bench the second draw catches 26 of 30 and 19 of 20, and the default draw 27 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at `fddcdf1`. The step's placement of the later estimate rests on a latency formula fitted at 12 and 24 lanes.
+- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) catches 26 of 30 and 18 of 20 in control logic on the sources of `4261b00`, so it now meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 90, which inverts the interpolator's state match in the logic of two_ended, the flag that a segment's later estimate is complete, so that the flag follows the ring outside the bracket search. No run of the release's bench caught survivor 90. A step added to the late run after the release (`fddcdf1`) completes a later estimate inside a late segment and compares that segment with the model's words at both ends and with both estimates, and catches it. On that bench the second draw catches 26 of 30 and 19 of 20, and the default draw 27 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at `fddcdf1`. The step's placement of the later estimate rests on a latency formula fitted at 12 and 24 lanes, and `make check-lanes` passed it at 16, 20 and 24 lanes at `0b974db`. CI took 291 s on a clean clone of `0b974db`.
 - The final utilization of 51.84% rests on this placement: seven earlier layouts with spares ended between 51.95% and 52.21%, and release 2.1's at 52.05%.
 - The bench's twelve runs took 57 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator. CI took 343 s on a clean clone of `5341fe9`, beside the release run.
 
