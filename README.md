@@ -38,7 +38,7 @@ Weaknesses listed, not failing any check:
 - The final utilization of 51.84% rests on this placement: seven earlier layouts with spares ended between 51.95% and 52.21%, and release 2.1's at 52.05%.
 - The bench's twelve runs took 57 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator. CI took 343 s on a clean clone of `5341fe9`, beside the release run.
 
-Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 95 compare points, which rest on random cycles. `make gate-plants` ran only on the interpolator's 9 clock gates with release 2.2's bench, and caught each. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
+Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 95 compare points, which rest on random cycles. `tests/gate_plants.sh` ran only on the interpolator's 9 clock gates, with the bench of the interpolator's change before the reset mends joined it, and each was caught. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
 Earlier releases each rebuild at their own commit, and all were made with their open items, not signed off: release 2.1 and 2.1.1 at `929c93a` (the metal change's scripts as last changed at `d7181a2`), release 2.0 at `cb4c463`, release 1.3.1 at `784dcf5`, release 1.3 at `76ab377`, release 1.2 at `76bdcbd`, release 1.1 at `82ad5d8` and release 1.0 at `ff32a1e`. The metal change of release 2.1.1 (`eco/`, `metal.mk`, `tools/metal.mk`, `flow/metal_eco.tcl`, `flow/route_held.tcl`, `flow/metal_final.tcl` and its configuration `eco/yildun-metal.toml`) stays in the tree outside the build and CI, and runs at `d7181a2`; the plan's section Release 2.1.1 describes it.
 
