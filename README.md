@@ -33,12 +33,13 @@ Weaknesses listed, not failing any check:
 - The interpolator's segment numbers are 16 bits, so if no estimate arrives for 32,768 segments, output stops until the next one. A sequence detected in the cycle of the bracket compare is handled by reasoning alone, since no run reaches it. The e + 8 decision uses the m of the last segment start that the interpolator took, so a start ignored while it was busy leaves it one segment old, on the side that raises schedule_error.
 - The bench's model of the least spacing leaves out the waits at pass ends, so it gives 2,305 symbols at 24 lanes where the plan derives 2,312; no run spaces sequences between the two. The interface's core_reset row names the rx FIFO but not the rest of the rx port, which core_reset also resets. The bench's monitor of a segment's end misses a segment cut after an odd number of words, which the new tx test checks another way.
 - Output port B of the output buffer changes its enable and address off a tx_clk edge under a soft reset, and the read is discarded.
-- The register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the correlator's unit gate is caught only by enables planted by hand; the long runs do not write ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255.
-- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) catches 26 of 30 and 18 of 20 in control logic on the sources of `4261b00`, so it now meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 90, which inverts the interpolator's state match in the logic of two_ended, the flag that a segment's later estimate is complete, so that the flag follows the ring outside the bracket search. No run of the release's bench caught survivor 90. A step added to the late run after the release (`fddcdf1`) completes a later estimate inside a late segment and compares that segment with the model's words at both ends and with both estimates, and catches it. On that bench the second draw catches 26 of 30 and 19 of 20, and the default draw 27 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at `fddcdf1`. The step's placement of the later estimate rests on a latency formula fitted at 12 and 24 lanes, and `make check-lanes` passed it at 16, 20 and 24 lanes at `0b974db`. CI took 291 s on a clean clone of `0b974db`.
+- `make gate-plants` at `91cc826` (release 2.2's sources, with the late-run step) caught 89 of 90 clock gates by one dropped cycle, in 25 minutes on four cores. The correlator's unit gate is not caught, since every cycle that it drops falls on a request that waits, and is caught only by enables planted by hand.
+- The register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the long runs do not write ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255.
+- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) catches 26 of 30 and 18 of 20 in control logic on the sources of `4261b00`, so it now meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 90, which inverts the interpolator's state match in the logic of two_ended, the flag that a segment's later estimate is complete, so that the flag follows the ring outside the bracket search. No run of the release's bench caught survivor 90. A step added to the late run after the release (`fddcdf1`) completes a later estimate inside a late segment and compares that segment with the model's words at both ends and with both estimates, and catches it. On that bench the second draw catches 26 of 30 and 19 of 20, and the default draw 27 of 30 and 19 of 20, in runs of `signoff run --only lock,design,bench,coverage,mutants` at `fddcdf1`. The step's placement of the later estimate rests on a latency formula fitted at 12 and 24 lanes, and `make check-lanes` passed it at 16, 20 and 24 lanes at `0b974db`. CI took 291 s on a clean clone of `0b974db` and 321 s on one of `91cc826`, each with every lane passed.
 - The final utilization of 51.84% rests on this placement: seven earlier layouts with spares ended between 51.95% and 52.21%, and release 2.1's at 52.05%.
 - The bench's twelve runs took 57 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator. CI took 343 s on a clean clone of `5341fe9`, beside the release run.
 
-Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 95 compare points, which rest on random cycles. `tests/gate_plants.sh` ran only on the interpolator's 9 clock gates, with the bench of the interpolator's change before the reset mends joined it, and each was caught. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
+Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 95 compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
 Earlier releases each rebuild at their own commit, and all were made with their open items, not signed off: release 2.1 and 2.1.1 at `929c93a` (the metal change's scripts as last changed at `d7181a2`), release 2.0 at `cb4c463`, release 1.3.1 at `784dcf5`, release 1.3 at `76ab377`, release 1.2 at `76bdcbd`, release 1.1 at `82ad5d8` and release 1.0 at `ff32a1e`. The metal change of release 2.1.1 (`eco/`, `metal.mk`, `tools/metal.mk`, `flow/metal_eco.tcl`, `flow/route_held.tcl`, `flow/metal_final.tcl` and its configuration `eco/yildun-metal.toml`) stays in the tree outside the build and CI, and runs at `d7181a2`; the plan's section Release 2.1.1 describes it.
 
@@ -76,6 +77,7 @@ Figures are from the release run of release 2.2 at commit `4261b00` and from rel
 | capture cycle in test mode | every captured bit as the netlist before scan | 25,928 bits compared, 1,384 masked | 25,872 compared, 1,384 masked | `make check-scan-capture` |
 | no control output unknown after reset | none | none | none | `make check-xstate` |
 | every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | passes | `make check-lanes` |
+| a narrow gate enable loses data | every gate caught | 89 of 90 (`make gate-plants` at `91cc826`) | 89 of 90 | `make gate-plants` |
 
 ## Building
 
