@@ -16,7 +16,8 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_mutants
 
-# the Doppler runs across a gap of 34 sequence spacings, kept out of the sign-off runs for their length
+# the runs kept out of the sign-off runs for their length: the Doppler runs across a gap of 34 sequence spacings,
+# schedule_error taken past 255, and the stretches of over 32,768 and 65,536 segments without an estimate
 bench-long-gap:
 	BENCH_RUNS=long tb/bench.sh
 
