@@ -143,7 +143,7 @@ Output segment m is the interpolated estimate for segment number m. It leaves du
 
 Each output segment is 512 words on tx_data, one per rising edge of tx_clk, with tx_valid at 1 for all 512: tap 0 I, tap 0 Q, tap 1 I, and on to tap 255 Q. tx_seg_start is 1 with the first word only. Each word is the 16-bit tap value rounded to 12 bits: (v + 8) >> 4 (arithmetic), saturated to -2048 to 2047. Between segments tx_valid is 0 and tx_data is 0. A segment is sent once it is complete in the output buffer and the tx port has finished the previous one, so the output runs at the segment rate with idle words between segments. At least one idle word separates two segments, also when tx_clk restarts after a stop with both halves waiting.
 
-No output segment is produced for m before the first estimate's segment number after a core reset, nor for m before every estimate that the ring holds. Until a second estimate exists, both ends of the bracket are the first estimate.
+No output segment is produced for m before the first estimate's segment number after a core reset, nor for m before every estimate that the ring holds. Until a second estimate exists, both ends of the bracket are the first estimate. Brackets, the weight and the rule below on the estimates that the output still needs take the whole distance from t(e) to m, however many segments pass without an estimate, although the segment number wraps.
 
 Estimate e is kept until the sequence of estimate e + 8 takes its slot of the ring. The output still needs estimate e while the output segment of the latest segment start lies before t(e + 1). A sequence of estimate e + 8 detected while the output still needs estimate e raises schedule error.
 

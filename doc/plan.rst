@@ -167,7 +167,7 @@ With h0 from estimate e and h1 from estimate e + 1 (or h1 = h0, as the interface
 
 for I and Q alike. The tx port sends sat((out + 8) >>> 4, 12).
 
-At each segment start the interpolator compares m with the segment numbers of all eight entries of its table, in a registered step, and takes the last entry that m has reached as bracket e, so the bracket follows m wherever a write to OUT_DELAY moves it. An entry stays in the table until the sequence eight later takes its slot. A segment whose m lies before every entry is not produced.
+At each segment start the interpolator compares m with the segment numbers of all eight entries of its table, in a registered step, and takes the last entry that m has reached as bracket e, so the bracket follows m wherever a write to OUT_DELAY moves it. An entry stays in the table until the sequence eight later takes its slot. A segment whose m lies before every entry is not produced. Segment numbers wrap at 65,536, so each entry also records in a two-bit count when m has passed it by 32,768, 65,536 and 98,304 segments. The order of m and t(e), and m - t(e) in the weight, then hold however long no estimate comes: from 65,536 segments on the weight is 65,536, or W0 where STEP is 0.
 
 Units and pipeline
 ------------------
@@ -224,7 +224,7 @@ Units and pipeline
      - core_clk
      - registers, pending and active configuration, commit, interrupts, table load
 
-Estimates are kept in a ring of 8 slots: estimate e lies in bank e mod 2, slot (e >> 1) mod 4, words 128 slot + t / 2, with tap t in bits 31:0 (t even) or 63:32 (t odd) as {Q, I}. The two estimates of a bracket are then in different banks and are read in one cycle. The interpolator's entry table holds, for each of the 8 slots, the estimate's segment number, whether it is complete, and its bracket's W0, STEP, R and Q.
+Estimates are kept in a ring of 8 slots: estimate e lies in bank e mod 2, slot (e >> 1) mod 4, words 128 slot + t / 2, with tap t in bits 31:0 (t even) or 63:32 (t odd) as {Q, I}. The two estimates of a bracket are then in different banks and are read in one cycle. The interpolator's entry table holds, for each of the 8 slots, the estimate's segment number, the count of how far m has passed it, whether it is complete, and its bracket's W0, STEP, R and Q.
 
 Two fixed latencies are counted in core_clk cycles and are measured in the top-level simulation:
 

@@ -51,8 +51,11 @@ module interpolator (
   logic [15:0]  entry_step [8];
   logic [7:0]   entry_known;
   logic [7:0]   entry_complete;
+  logic [1:0]   entry_lap [8];
 
   logic [15:0]  out_segment;
+  logic [15:0]  entry_distance [8];
+  logic [7:0]   entry_far;
   logic [7:0]   reached;
   logic [7:0]   bracket;
   logic [2:0]   bracket_slot;
@@ -72,6 +75,7 @@ module interpolator (
   logic [1:0]   row1;
   logic [7:0]   count;
   logic [15:0]  distance;
+  logic         distance_far;
   logic [31:0]  weight_sum;
   logic [32:0]  weight_total;
   logic [16:0]  weight;
@@ -101,13 +105,6 @@ module interpolator (
   logic [15:0]  out_i;
   logic [15:0]  out_q;
   logic         pipeline_busy;
-
-  // segment numbers wrap, so order is the sign of the difference
-  function automatic logic behind(input logic [15:0] segment, input logic [15:0] reference);
-    logic [15:0] difference;
-    difference = segment - reference;
-    return difference >= 16'h8000;
-  endfunction
 
   function automatic logic [15:0] clamp16(input logic signed [18:0] value);
     if (value > 19'sd32767) begin
@@ -152,13 +149,58 @@ module interpolator (
     end
   end
 
+  // distance from each entry to m
+  // segment numbers wrap at 65,536. no entry lies more than OUT_DELAY (at most 1,023) segments after m, but m can
+  // pass an entry by any number of segments. so m - t(e) is read from the 16-bit difference d by quarters, with a
+  // lap count per entry, stepped at the compare after each segment start: lap 1 once d lies in the third quarter
+  // (m - t(e) from 32,768), lap 2 once d then lies in the first (from 65,536), lap 3 once d lies in the third
+  // again (from 98,304). between two compares m moves forward by the segment starts skipped while a segment is
+  // produced plus a lowered OUT_DELAY, and back by a raised OUT_DELAY, each far less than a quarter, so no step is
+  // missed
+  //   lap 0: d in the first three quarters is m - t(e), reached; in the fourth the entry lies after m
+  //   lap 1: m - t(e) is d, or d + 65,536 in the first quarter
+  //   lap 2: m - t(e) is d in the fourth quarter, after a step back, and d + 65,536 below it
+  //   lap 3: m - t(e) is 98,304 or more, less a step back
+  // far marks m - t(e) of 65,536 or more, whose weight is W0 with a STEP of 0 and 65,536 with any other
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      entry_distance[k] = out_segment - entry_segment[k];
+      reached[k] = entry_known[k] && ((entry_lap[k] != 2'd0) || (entry_distance[k][15:14] != 2'b11));
+      case (entry_lap[k])
+        2'd0: entry_far[k] = 1'b0;
+        2'd1: entry_far[k] = entry_distance[k][15:14] == 2'b00;
+        2'd2: entry_far[k] = entry_distance[k][15:14] != 2'b11;
+        default: entry_far[k] = 1'b1;
+      endcase
+    end
+  end
+
+  // the lap counts step in the compare cycle after each segment start, and a new estimate starts its slot at lap 0
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 8; k++) begin
+        entry_lap[k] <= 2'd0;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (ent_new && (ent_slot == 3'(k))) begin
+          entry_lap[k] <= 2'd0;
+        end else if (state == FIND) begin
+          case (entry_lap[k])
+            2'd0: if (entry_distance[k][15:14] == 2'b10) entry_lap[k] <= 2'd1;
+            2'd1: if (entry_distance[k][15:14] == 2'b00) entry_lap[k] <= 2'd2;
+            2'd2: if (entry_distance[k][15:14] == 2'b10) entry_lap[k] <= 2'd3;
+            default: ;
+          endcase
+        end
+      end
+    end
+  end
+
   // bracket search
   // the slots run from the oldest estimate, in the slot after the latest, to the latest, and the entries that m
   // has reached are a run from the oldest on. the bracket is the last entry of that run
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      reached[k] = entry_known[k] && !behind(out_segment, entry_segment[k]);
-    end
     bracket_slot = '0;
     for (int k = 0; k < 8; k++) begin
       bracket_slot = bracket_slot | (bracket[k] ? 3'(k) : 3'd0);
@@ -225,7 +267,7 @@ module interpolator (
   end
 
   // segment sequencer
-  assign distance = out_segment - entry_segment[slot0];
+  assign distance = entry_distance[slot0];
   assign weight_total = {16'd0, entry_w0[slot0]} + {1'b0, weight_sum};
 
   always_ff @(posedge unit_clk or negedge rst_n) begin
@@ -236,6 +278,7 @@ module interpolator (
       write_half <= 1'b0;
       two_ended <= 1'b0;
       slot0 <= '0;
+      distance_far <= 1'b0;
       row1 <= '0;
       count <= '0;
       weight_sum <= '0;
@@ -277,6 +320,7 @@ module interpolator (
             two_ended <= second_ready;
             ev_late_estimate <= !second_ready;
             slot0 <= bracket_slot;
+            distance_far <= entry_far[bracket_slot];
             row1 <= next[2:1];
             count <= '0;
             weight_sum <= '0;
@@ -287,7 +331,8 @@ module interpolator (
           // shift and add, most significant distance bit first
           count <= count + 8'd1;
           if (count == 8'd16) begin
-            weight <= (weight_total > {16'd0, WEIGHT_ONE}) ? WEIGHT_ONE : weight_total[16:0];
+            // m - t(e) of 65,536 or more reaches 1.0 with any STEP but 0
+            weight <= ((distance_far && (entry_step[slot0] != 16'd0)) || (weight_total > {16'd0, WEIGHT_ONE})) ? WEIGHT_ONE : weight_total[16:0];
             count <= '0;
             state <= RUN;
           end else begin
