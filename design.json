@@ -81,7 +81,8 @@
     "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
     "+test=overflow",
     "+test=reuse",
-    "+test=error_count +verilator+rand+reset+2 +verilator+seed+11"
+    "+test=error_count +verilator+rand+reset+2 +verilator+seed+11",
+    "+test=stretch"
   ]
  },
  "spec": "doc/plan.rst",

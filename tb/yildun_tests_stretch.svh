@@ -1,22 +1,21 @@
     // long stretches without an estimate: the output's m moves 32,768 and 65,536 segments and more past every
-    // estimate that the ring holds. the stretch is made of short segments, a segment sync every 16 symbols, so
-    // that a stream segment carries 52 segment numbers. the segments of the stretch leave at the tx port's pace
-    // and are counted, not compared; the two stream segments after it are not compared either, while the tx port
-    // sends what it holds from the stretch. every other output segment is compared with the model, which counts
-    // the short segments' numbers
+    // estimate that the ring holds. the stretch is made of short segments: a segment sync every 16 symbols in the
+    // long runs, so that a stream segment carries 52 segment numbers, and on every symbol in the sign-off run.
+    // the segments of the stretch leave at the tx port's pace and are counted, not compared; the two stream
+    // segments after it are not compared either, while the tx port sends what it holds from the stretch. every
+    // other output segment is compared with the model, which counts the short segments' numbers
 
     localparam int STRETCH_STEP = 16;
-    localparam int STRETCH_STARTS = SEGMENT_SYMBOLS / STRETCH_STEP;
 
     // stream segments s to s + count - 1 on short segments; returns the segment numbers that they take
-    function automatic int short_stretch(int s, int count);
-      for (int i = 0; i < count; i++) void'(short_segments(s + i, STRETCH_STEP, SEGMENT_SYMBOLS));
+    function automatic int short_stretch(int s, int count, int step = STRETCH_STEP);
+      for (int i = 0; i < count; i++) void'(short_segments(s + i, step, SEGMENT_SYMBOLS));
       sb.short_numbered = 1'b1;
       sb.unmapped_from = sb.segment_time(s);
       sb.unmapped_to = sb.segment_time(s + count + 2);
       sb.unchecked_from = sb.unmapped_from;
       sb.unchecked_to = sb.unmapped_to;
-      return count * STRETCH_STARTS;
+      return count * (SEGMENT_SYMBOLS / step);
     endfunction
 
     // every SEQ_POS entry on segment offset 0, symbol 200, so that a group start gives one sequence, of k = 0
@@ -35,8 +34,106 @@
     // segment numbers from t(0), the first sequence's, to the start of symbol n of stream segment s
     function automatic int numbers_after_first(int s, int n);
       sb.framer_advance(s);
-      return sb.seg_number[s] - sb.sequences[0].number + (sb.short_step.exists(s) ? n / STRETCH_STEP : 0);
+      return sb.seg_number[s] - sb.sequences[0].number + (sb.short_step.exists(s) ? n / sb.short_step[s] : 0);
     endfunction
+
+    // the output segments of bracket 0 compared with both estimates, among stream segments from to to, whose
+    // m - t(0) lies in [low, high)
+    function automatic int two_ended_compared(int from, int to, int low, int high);
+      int compared;
+      compared = 0;
+      for (int s = from; s <= to; s++) begin
+        int m;
+        int words [OUTPUT_WORDS];
+        bit late;
+        if (sb.expected_output(s, m, words, late) == 1 && !late && sb.output_seen.exists(s) && sb.bracket_index(sb.seg_epoch[s], m) == 0
+            && m - sb.sequences[0].number >= low && m - sb.sequences[0].number < high) begin
+          if (sb.verbose) $display("stream segment %0d: m - t(0) = %0d, estimates 0 and 1 compared", s, m - sb.sequences[0].number);
+          compared++;
+        end
+      end
+      return compared;
+    endfunction
+
+    // the sign-off bench's run of the same rules, on segments of one symbol, so that 79 stream segments carry
+    // 65,728 segment numbers. one sequence, W0 = 0 and STEP = 1, OUT_DELAY 12, FILTER alpha 255, and only the
+    // first block of the training table loaded. the host reads IRQ_STATUS once a stream segment (832 segment
+    // starts) across the stretch, which must show late_estimate or output_underrun, and clears both. every path
+    // gain of the channel changes sign as the stretch starts, so estimate 1 is far from estimate 0. after the
+    // stretch a group start gives t(1): the segments of bracket 0 sent once estimate 1 is complete lie 65,723
+    // to 65,730 segments after t(0), weight 1.0, and then OUT_DELAY 1023 takes m back to 64,721 and on, below
+    // 65,536 again, where the weight is m - t(0) itself. the model compares every one of them
+    task automatic test_stretch();
+      config_t c;
+      int g0;
+      int s0;
+      int count;
+      int numbers;
+      int gb;
+      int reads;
+      int missed;
+      int far;
+      int back;
+      logic [31:0] status;
+      c = one_sequence_config(0, 1);
+      g0 = 4;
+      while (sb.symbol_time(longint'(g0) * SEGMENT_SYMBOLS + 200 + 1246) < 600000.0) g0++;
+      sb.plan_group[g0] = 1'b1;
+      s0 = g0 + 2;
+      count = 79;
+      numbers = short_stretch(s0, count, 1);
+      gb = s0 + count + 1;
+      sb.plan_group[gb] = 1'b1;
+      sb.run_segments = gb + 18;
+      startup(1'b0);
+      configure(12, 255, 3, 32'h0);
+      write_config(c);
+      spi_write(COMMIT, 1);
+      spi_write(TABLE_ADDR, 0);
+      for (int w = 0; w < 64; w++) begin
+        spi_write(TABLE_DATA_LO, sb.table_word[w][31:0]);
+        spi_write(TABLE_DATA_HI, sb.table_word[w][63:32]);
+      end
+      sb.table_loaded_time[0] = $realtime;
+      wait_segment(s0);
+      for (int p = 0; p < PATHS; p++) begin
+        sb.link.gain_i[p] = -sb.link.gain_i[p];
+        sb.link.gain_q[p] = -sb.link.gain_q[p];
+      end
+      wait_segment(s0, 400);
+      spi_write(IRQ_STATUS, 32'h30);
+      reads = 0;
+      missed = 0;
+      for (int i = 1; i < count; i++) begin
+        wait_segment(s0 + i, 400);
+        spi_read(IRQ_STATUS, status);
+        reads++;
+        if ((status & 32'h30) == 0) begin
+          if (missed < 4) $display("ERROR: stretch: IRQ_STATUS reads %08h with m %0d segments after t(0): no late_estimate and no output_underrun over 832 segment starts",
+                                   status, numbers_after_first(s0 + i, 400) - 12);
+          missed++;
+        end
+        spi_write(IRQ_STATUS, 32'h30);
+      end
+      if (missed > 0) begin
+        $display("ERROR: stretch: %0d of %0d reads show neither late_estimate nor output_underrun", missed, reads);
+        sb.errors++;
+      end
+      spi_write(OUT_DELAY, 1023, sb.symbol_time(longint'(gb + 12) * SEGMENT_SYMBOLS + 400));
+      finish_run(sb.run_segments - 1);
+      far = two_ended_compared(gb, gb + 12, 65536, 1 << 30);
+      back = two_ended_compared(gb + 13, sb.run_segments - 1, 65536 - 1023, 65536);
+      $display("stretch: %0d segment numbers on segments of one symbol, %0d reads of IRQ_STATUS, %0d without an event; %0d segments of bracket 0 compared with both estimates past 65,536, %0d after the step back below it",
+               numbers, reads, missed, far, back);
+      if (far < 3 || back < 3) begin
+        $display("BENCH ERROR: stretch compared %0d and %0d segments of bracket 0 with both estimates, fewer than 3", far, back);
+        sb.errors++;
+      end
+      if (sb.sequences.size() != 2) begin
+        $display("BENCH ERROR: stretch models %0d sequences, not 2", sb.sequences.size());
+        sb.errors++;
+      end
+    endtask
 
     // case A: one estimate, then 66,040 segment numbers without a group start, OUT_DELAY 4, IRQ_ENABLE 0. every
     // segment start must use estimate 0 at both ends and raise late_estimate, or raise output_underrun while the
