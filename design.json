@@ -81,8 +81,7 @@
     "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
     "+test=overflow",
     "+test=reuse",
-    "+test=error_count +verilator+rand+reset+2 +verilator+seed+11",
-    "+test=stretch"
+    "+test=error_count +verilator+rand+reset+2 +verilator+seed+11"
   ]
  },
  "spec": "doc/plan.rst",

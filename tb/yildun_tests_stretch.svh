@@ -13,8 +13,6 @@
       sb.short_numbered = 1'b1;
       sb.unmapped_from = sb.segment_time(s);
       sb.unmapped_to = sb.segment_time(s + count + 2);
-      sb.unchecked_from = sb.unmapped_from;
-      sb.unchecked_to = sb.unmapped_to;
       return count * (SEGMENT_SYMBOLS / step);
     endfunction
 
@@ -31,53 +29,67 @@
       return c;
     endfunction
 
-    // segment numbers from t(0), the first sequence's, to the start of symbol n of stream segment s
-    function automatic int numbers_after_first(int s, int n);
+    // segment numbers from t(0), the sequence first's, to the start of symbol n of stream segment s
+    function automatic int numbers_after(int first, int s, int n);
       sb.framer_advance(s);
-      return sb.seg_number[s] - sb.sequences[0].number + (sb.short_step.exists(s) ? n / sb.short_step[s] : 0);
+      return sb.seg_number[s] - sb.sequences[first].number + (sb.short_step.exists(s) ? n / sb.short_step[s] : 0);
     endfunction
 
-    // the output segments of bracket 0 compared with both estimates, among stream segments from to to, whose
-    // m - t(0) lies in [low, high)
-    function automatic int two_ended_compared(int from, int to, int low, int high);
+    // the output segments in the bracket of sequence first compared with both estimates, among stream segments
+    // from to to, whose m - t(e) lies in [low, high)
+    function automatic int two_ended_compared(int first, int from, int to, int low, int high);
       int compared;
       compared = 0;
       for (int s = from; s <= to; s++) begin
         int m;
         int words [OUTPUT_WORDS];
         bit late;
-        if (sb.expected_output(s, m, words, late) == 1 && !late && sb.output_seen.exists(s) && sb.bracket_index(sb.seg_epoch[s], m) == 0
-            && m - sb.sequences[0].number >= low && m - sb.sequences[0].number < high) begin
-          if (sb.verbose) $display("stream segment %0d: m - t(0) = %0d, estimates 0 and 1 compared", s, m - sb.sequences[0].number);
+        if (sb.expected_output(s, m, words, late) == 1 && !late && sb.output_seen.exists(s) && sb.bracket_index(sb.seg_epoch[s], m) == first
+            && m - sb.sequences[first].number >= low && m - sb.sequences[first].number < high) begin
+          if (sb.verbose) $display("stream segment %0d: m - t(e) = %0d, estimates e and e + 1 compared", s, m - sb.sequences[first].number);
           compared++;
         end
       end
       return compared;
     endfunction
 
-    // the sign-off bench's run of the same rules, on segments of one symbol, so that 79 stream segments carry
-    // 65,728 segment numbers. one sequence, W0 = 0 and STEP = 1, OUT_DELAY 12, FILTER alpha 255, and only the
-    // first block of the training table loaded. the host reads IRQ_STATUS once a stream segment (832 segment
-    // starts) across the stretch, which must show late_estimate or output_underrun, and clears both. every path
-    // gain of the channel changes sign as the stretch starts, so estimate 1 is far from estimate 0. after the
-    // stretch a group start gives t(1): the segments of bracket 0 sent once estimate 1 is complete lie 65,723
-    // to 65,730 segments after t(0), weight 1.0, and then OUT_DELAY 1023 takes m back to 64,721 and on, below
-    // 65,536 again, where the weight is m - t(0) itself. the model compares every one of them
-    task automatic test_stretch();
+    // the first sequence of the epoch that stream segment s begins
+    function automatic int first_of_epoch(int s);
+      sb.framer_advance(s);
+      foreach (sb.sequences[i]) if (sb.sequences[i].epoch == sb.seg_epoch[s]) return i;
+      return -1;
+    endfunction
+
+    // the same rules in the sign-off bench, as the last step of the late run, on segments of one symbol, so that
+    // 79 stream segments carry 65,728 segment numbers. a core reset starts a new epoch before a group start that
+    // gives one sequence; W0 = 0 and STEP = 1, OUT_DELAY 12, FILTER alpha 255 and IRQ_ENABLE 0. the host reads
+    // IRQ_STATUS once a stream segment (832 segment starts) across the stretch, which must show late_estimate or
+    // output_underrun, and clears both. every path gain of the channel changes sign as the stretch starts, so
+    // estimate 1 lies far from estimate 0. after the stretch a group start gives t(1): the segments of bracket 0
+    // sent once estimate 1 is complete lie 65,723 to 65,730 segments after t(0), weight 1.0, and then OUT_DELAY
+    // 1023 takes m back to 64,721 and on, below 65,536 again, where the weight is m - t(0) itself. the model
+    // compares every one of them
+    task automatic stretch_step();
       config_t c;
       int g0;
       int s0;
       int count;
       int numbers;
       int gb;
+      int first;
       int reads;
       int missed;
       int far;
       int back;
+      realtime release_edge;
       logic [31:0] status;
       c = one_sequence_config(0, 1);
-      g0 = 4;
-      while (sb.symbol_time(longint'(g0) * SEGMENT_SYMBOLS + 200 + 1246) < 600000.0) g0++;
+      spi_write(IRQ_ENABLE, 32'h0);
+      spi_write(OUT_DELAY, 12);
+      spi_write(FILTER, {21'b0, 3'd3, 8'd255});
+      write_config(c);
+      spi_write(COMMIT, 1);
+      g0 = overflow_group() + 1;
       sb.plan_group[g0] = 1'b1;
       s0 = g0 + 2;
       count = 79;
@@ -85,16 +97,9 @@
       gb = s0 + count + 1;
       sb.plan_group[gb] = 1'b1;
       sb.run_segments = gb + 18;
-      startup(1'b0);
-      configure(12, 255, 3, 32'h0);
-      write_config(c);
-      spi_write(COMMIT, 1);
-      spi_write(TABLE_ADDR, 0);
-      for (int w = 0; w < 64; w++) begin
-        spi_write(TABLE_DATA_LO, sb.table_word[w][31:0]);
-        spi_write(TABLE_DATA_HI, sb.table_word[w][63:32]);
-      end
-      sb.table_loaded_time[0] = $realtime;
+      release_edge = sb.segment_time(g0) - 8000.0;
+      sb.mark_reset(CTRL_CORE_RESET, release_edge - 2125.0, release_edge);
+      soft_reset(CTRL_CORE_RESET, release_edge, 1'b1);
       wait_segment(s0);
       for (int p = 0; p < PATHS; p++) begin
         sb.link.gain_i[p] = -sb.link.gain_i[p];
@@ -102,6 +107,7 @@
       end
       wait_segment(s0, 400);
       spi_write(IRQ_STATUS, 32'h30);
+      first = first_of_epoch(g0);
       reads = 0;
       missed = 0;
       for (int i = 1; i < count; i++) begin
@@ -110,7 +116,7 @@
         reads++;
         if ((status & 32'h30) == 0) begin
           if (missed < 4) $display("ERROR: stretch: IRQ_STATUS reads %08h with m %0d segments after t(0): no late_estimate and no output_underrun over 832 segment starts",
-                                   status, numbers_after_first(s0 + i, 400) - 12);
+                                   status, numbers_after(first, s0 + i, 400) - 12);
           missed++;
         end
         spi_write(IRQ_STATUS, 32'h30);
@@ -121,16 +127,16 @@
       end
       spi_write(OUT_DELAY, 1023, sb.symbol_time(longint'(gb + 12) * SEGMENT_SYMBOLS + 400));
       finish_run(sb.run_segments - 1);
-      far = two_ended_compared(gb, gb + 12, 65536, 1 << 30);
-      back = two_ended_compared(gb + 13, sb.run_segments - 1, 65536 - 1023, 65536);
+      far = two_ended_compared(first, gb, gb + 12, 65536, 1 << 30);
+      back = two_ended_compared(first, gb + 13, sb.run_segments - 1, 65536 - 1023, 65536);
       $display("stretch: %0d segment numbers on segments of one symbol, %0d reads of IRQ_STATUS, %0d without an event; %0d segments of bracket 0 compared with both estimates past 65,536, %0d after the step back below it",
                numbers, reads, missed, far, back);
-      if (far < 3 || back < 3) begin
+      if (first < 0 || far < 3 || back < 3) begin
         $display("BENCH ERROR: stretch compared %0d and %0d segments of bracket 0 with both estimates, fewer than 3", far, back);
         sb.errors++;
       end
-      if (sb.sequences.size() != 2) begin
-        $display("BENCH ERROR: stretch models %0d sequences, not 2", sb.sequences.size());
+      if (first < 0 || sb.sequences.size() != first + 2) begin
+        $display("BENCH ERROR: stretch models %0d sequences in its epoch, not 2", sb.sequences.size() - first);
         sb.errors++;
       end
     endtask
@@ -168,7 +174,7 @@
         int distance;
         wait_segment(s0 + i, 400);
         spi_read(IRQ_STATUS, status);
-        distance = numbers_after_first(s0 + i, 400) - 4;
+        distance = numbers_after(0, s0 + i, 400) - 4;
         reads++;
         if ((status & 32'h30) == 0) begin
           if (missed < 4) $display("ERROR: stretch_late: IRQ_STATUS reads %08h with m %0d segments after t(0): no late_estimate and no output_underrun over 1,040 segment starts",
