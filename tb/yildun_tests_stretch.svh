@@ -11,8 +11,8 @@
     function automatic int short_stretch(int s, int count, int step = STRETCH_STEP);
       for (int i = 0; i < count; i++) void'(short_segments(s + i, step, SEGMENT_SYMBOLS));
       sb.short_numbered = 1'b1;
-      sb.unmapped_from = sb.segment_time(s);
-      sb.unmapped_to = sb.segment_time(s + count + 2);
+      sb.unmapped_from.push_back(sb.segment_time(s));
+      sb.unmapped_to.push_back(sb.segment_time(s + count + 2));
       return count * (SEGMENT_SYMBOLS / step);
     endfunction
 
@@ -300,6 +300,78 @@
       end
       if (sb.sequences.size() != 2) begin
         $display("BENCH ERROR: stretch_weight models %0d sequences, not 2", sb.sequences.size());
+        sb.errors++;
+      end
+    endtask
+
+    // every slot of the ring as the bracket of a long stretch: nine group starts, each giving one sequence, and
+    // after each of the first eight a stretch of 65,728 segment numbers on segments of one symbol, so that
+    // estimate p, in slot p, is the bracket before estimate p + 1. W0 = 0, STEP = 1, FILTER alpha 255, and every
+    // path gain changes sign at each stretch's start. after group start p + 1 the segments of bracket p sent
+    // with both estimates lie 65,739 to 65,746 segments after t(p), weight 1.0, and OUT_DELAY 1023 then takes m
+    // back to 64,737 and on, where the weight is m - t(p) itself; OUT_DELAY 12 again before the next stretch.
+    // the sign-off bench's step reaches the laps of slot 0 alone, and the lap logic is one copy for each slot
+    task automatic test_stretch_slots();
+      config_t c;
+      int g [9];
+      int s0 [8];
+      int numbers;
+      int far [8];
+      int back [8];
+      int short_slots;
+      string counts;
+      c = one_sequence_config(0, 1);
+      g[0] = 4;
+      while (sb.symbol_time(longint'(g[0]) * SEGMENT_SYMBOLS + 200 + 1246) < 600000.0) g[0]++;
+      numbers = 0;
+      for (int p = 0; p < 8; p++) begin
+        sb.plan_group[g[p]] = 1'b1;
+        s0[p] = g[p] + 18;
+        numbers += short_stretch(s0[p], 79, 1);
+        g[p + 1] = s0[p] + 79 + 1;
+      end
+      sb.plan_group[g[8]] = 1'b1;
+      sb.run_segments = g[8] + 20;
+      startup(1'b0);
+      configure(12, 255, 3, 32'h0);
+      write_config(c);
+      spi_write(COMMIT, 1);
+      spi_write(TABLE_ADDR, 0);
+      for (int w = 0; w < 64; w++) begin
+        spi_write(TABLE_DATA_LO, sb.table_word[w][31:0]);
+        spi_write(TABLE_DATA_HI, sb.table_word[w][63:32]);
+      end
+      sb.table_loaded_time[0] = $realtime;
+      for (int p = 0; p <= 8; p++) begin
+        if (p > 0) begin
+          spi_write(OUT_DELAY, 1023, sb.symbol_time(longint'(g[p] + 12) * SEGMENT_SYMBOLS + 400));
+          spi_write(OUT_DELAY, 12, sb.symbol_time(longint'(g[p] + 17) * SEGMENT_SYMBOLS + 400));
+        end
+        if (p < 8) begin
+          wait_segment(s0[p]);
+          for (int q = 0; q < PATHS; q++) begin
+            sb.link.gain_i[q] = -sb.link.gain_i[q];
+            sb.link.gain_q[q] = -sb.link.gain_q[q];
+          end
+        end
+      end
+      finish_run(sb.run_segments - 1);
+      short_slots = 0;
+      counts = "";
+      for (int p = 0; p < 8; p++) begin
+        far[p] = two_ended_compared(p, g[p + 1], g[p + 1] + 12, 65536, 1 << 30);
+        back[p] = two_ended_compared(p, g[p + 1] + 13, g[p + 1] + 17, 65536 - 1023, 65536);
+        if (far[p] < 3 || back[p] < 3) short_slots++;
+        counts = {counts, $sformatf(" %0d/%0d", far[p], back[p])};
+      end
+      $display("stretch_slots: %0d segment numbers on segments of one symbol; segments of the bracket of slots 0 to 7 compared with both estimates past 65,536 and after the step back below it:%s",
+               numbers, counts);
+      if (short_slots > 0) begin
+        $display("BENCH ERROR: stretch_slots compared fewer than 3 segments past 65,536 or after the step back in %0d slots", short_slots);
+        sb.errors++;
+      end
+      if (sb.sequences.size() != 9) begin
+        $display("BENCH ERROR: stretch_slots models %0d sequences, not 9", sb.sequences.size());
         sb.errors++;
       end
     endtask
