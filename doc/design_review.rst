@@ -384,3 +384,8 @@ The work order for release 2.1 (spare cells and a metal-programmable revision on
      - serious
      - the slave stays clear until armed, set through a core_clk synchronizer of spi_cs_n, shows spi_cs_n high
      - the resets run's twelve trials at 20, 10 and 6.7 MHz, and the sign-off crossing entry that states the mechanism
+   * - E38
+     - The interpolator orders m and t(e) by the sign of their 16-bit difference and takes m - t(e) modulo 65,536, so after 32,768 segments without an estimate output stops and the first detections raise schedule_error, and after 65,536 the weight restarts near W0
+     - serious
+     - each entry keeps a two-bit count of how far m has passed it (32,768, 65,536 and 98,304 segments), so reached and the weight's distance hold however long no estimate comes, and a distance of 65,536 or more gives the weight 65,536
+     - the late run's last step, across 65,728 segment numbers on one-symbol segments, and the long runs stretch_late, stretch_schedule, stretch_weight and stretch_slots, the last taking each of the eight slots past 65,536 and back
