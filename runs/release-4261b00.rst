@@ -64,7 +64,7 @@ Sign-off
     OPEN  sdc          limits/func: set_max_delay: 48 (at most 8) (the tool row of spi_cs_n into core_clk)
     N/A   record       15 figures were written to runs/signoff.csv, not compared
 
-Every open item is a 'tool:' row. The routing and electrical rows were tried again and found as before. The sdc row is new: spi_cs_n is timed against spi_sck with the host's 40 ns input delay and now also enters core_clk through the select synchronizer. The constrained check asks for a bound on that spi_sck-launched path, the timer counts the 40 ns in it, and the sdc check holds every set_max_delay to 8 ns. An early run with a second input delay of spi_cs_n against core_clk and the spi_sck launch cut failed the constrained check ("spi_sck to core_clk: no bound on the paths to u_spi_slave.u_select_sync.stage1"), so the constraints bound the path at 48 ns, and its slack is +6.128 ns at the slow corner.
+Every open item is a 'tool:' row. The routing and electrical rows were tried again and found as before. The sdc row is new: spi_cs_n is timed against spi_sck with the host's 40 ns input delay and now also enters core_clk through the select synchronizer. The constrained check asks for a bound on that spi_sck-launched path, the timer counts the 40 ns in it, and the sdc check holds every set_max_delay to 8 ns. An early run with a second input delay of spi_cs_n against core_clk and the spi_sck launch cut failed the constrained check ("spi_sck to core_clk: no bound on the paths to u_spi_slave.u_select_sync.stage1"), so the constraints bound the path at 48 ns, and its slack is +3.428 ns at the slow corner. (This record first gave +6.128 ns, which is the slack of another path, into u_regfile.irq_enable[0], in the same report.)
 
 The crossings check passes with the two changed entries: the SPI slave's "other" entry, whose reason now states the armed mechanism (the check lists it as "listed with a reason, and not verified"), and the soft resets' entry, which states that the tx output registers take rst_n alone. spi_cs_n's select synchronizer has a synchronizer entry of its own.
 
