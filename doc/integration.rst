@@ -3,6 +3,29 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
+Release 2.2.1
+-------------
+
+Release 2.2.1 is release 2.2 with one mend in the interpolator, laid out again from RTL with release 2.2's outline, die, pads, pin order, floorplan, spare clusters, limits and constraints, so every pin, clock, port budget, latency and register is unchanged. ID reads 0x59434503, as in release 2.2, so software cannot tell the two apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - release 2.2
+     - release 2.2.1
+   * - output from 32,768 to 65,535 segments after the latest estimate
+     - no output segment, and neither late_estimate nor output_underrun
+     - every segment start uses the latest estimate at both ends and raises late_estimate, or raises output_underrun while the tx port holds both halves
+   * - the first detections after a gap of 32,768 to 65,535 segments
+     - raise schedule_error, up to seven times
+     - raise none, since the output needs no estimate from before the gap
+   * - weight of a bracket of 65,536 segments or more
+     - W0 + ((m - t(e)) mod 65,536) x STEP
+     - min(W0 + (m - t(e)) x STEP, 65,536), so 1.0 unless STEP is 0
+
+32,768 segments of 832 symbols last 2.5 s, a stretch that a stream without M/H groups, or CTRL.enable held at 0, can reach. Scan chains are stitched again from the new placement, 1,780, 1,753, 1,712 and 1,600 flops, so a tester program must be regenerated from the release's stitched netlist. In the release run (commit 5f25e29) core_clk reaches the registers 3.040 ns after its port at the slow corner with 0.513 ns of skew, and the chip draws 14.954 mW on the workload at the typical corner.
+
 Release 2.2
 -----------
 
@@ -592,7 +615,7 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The release run of release 2.2 (commit 4261b00) ends "SIGNOFF OPEN yildun (not signed off): 26 passed; open: routing, electrical, sdc", and every open item is a fault of the check. The routing and electrical items are those below. The sdc item holds the bound of spi_cs_n into the SPI slave's core_clk synchronizer at 48 ns from the port, which counts the host's 40 ns input delay, against the 8 ns that the check allows any set_max_delay. Its slack is +6.128 ns at the slow corner. ``make checks`` passed every check in that run, the final utilization at 51.84% among them. The list below is release 1.2's, as its whole run found it.
+The chip is not signed off. The release run of release 2.2.1 (commit 5f25e29) ends "SIGNOFF OPEN yildun (not signed off): 26 passed; open: routing, electrical, sdc", and every open item is a fault of the check. The routing and electrical items are those below. The sdc item holds the bound of spi_cs_n into the SPI slave's core_clk synchronizer at 48 ns from the port, which counts the host's 40 ns input delay, against the 8 ns that the check allows any set_max_delay. Its slack is +2.820 ns at the slow corner. ``make checks`` passed every check in that run, the final utilization at 51.99% among them. The list below is release 1.2's, as its whole run found it.
 
 The whole run of release 1.2 (commit 76bdcbd) ends "SIGNOFF OPEN yildun (not signed off): 27 passed; open: routing, electrical". Release 1.1 passed 28 checks with routing open alone, and the electrical items came with the design rules. The first four items stand in signoff/pending, and the rest are not delivered or not analysed:
 
