@@ -37,7 +37,7 @@ Weaknesses listed, not failing any check:
 - The register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the long runs do not write ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255.
 - The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) on the release's sources (`5f25e29`) catches 26 of 30 and 17 of 20 in control logic, so it meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits, the correlator's res_last), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 95, which holds one slot's lap 2 condition at 1 so that the slot steps to lap 3 at the next compare. The sign-off bench takes only slot 0 past 65,536, since the lap logic has one copy for each of the eight slots and each slot past 65,536 takes 6 ms of simulated stream; the long run stretch_slots takes every slot past 65,536 and back and fails with slot 2's condition held at 1. On the same sources the default draw catches 27 of 30 and 19 of 20, as in the release run.
 - The final utilization is 51.99% against the 52.0% limit, a margin of 0.01 points that rests on this placement: release 2.2's layout ended at 51.84% with 440 fewer cells, seven earlier layouts with spares between 51.95% and 52.21%, and release 2.1's at 52.05%.
-- The bench's twelve runs took 59 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator; the late run's stretch step adds about 10 s. CI took 348 s on a clean clone of `5f25e29`, beside the release run.
+- The bench's twelve runs took 59 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator; the late run's stretch step adds about 10 s. CI took 348 s on a clean clone of `5f25e29`, beside the release run, and 292 s on one of `b105a68`, each with every lane passed.
 - Release 2.2.1 reads the same ID as release 2.2, so software cannot tell the two apart; no silicon of either exists.
 
 Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 97 compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
