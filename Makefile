@@ -98,8 +98,8 @@ CLOCK_SPEF_DIR ?= $(if $(filter $(SIGNOFF_DEF),$(LAYOUT_DB)),$(SIGNOFF_DIR)/para
 # the detailed placement stage writes its netlist and DEF beside the database
 $(FLOW_DIR)/8_detail_place.v $(FLOW_DIR)/8_detail_place.def: $(FLOW_DIR)/8_detail_place.odb ;
 
-.PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-lanes
-checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-signal-layers check-wire-reach spares check-lanes bench-long-gap
+.PHONY: checks check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-top-metal-space check-lanes
+checks: check-scan check-scan-capture check-xstate check-latency check-latency-netlist check-clock-tree check-data-slew check-utilization check-utilization-final check-em check-top-metal-space check-signal-layers check-wire-reach spares check-lanes bench-long-gap
 
 # cell models generated from the kit's Liberty functions, for netlists and for the kit cells in the RTL
 $(CELL_MODELS): scripts/cell_models.py
@@ -250,6 +250,20 @@ check-utilization-final: $(SIGNOFF_DEF) scripts/utilization.tcl
 	CHECK_DB=$(SIGNOFF_DEF) $(OPENROAD) -exit scripts/utilization.tcl > $(CHECKS_DIR)/utilization_final.log 2>&1 \
 		|| { grep "FAIL\|^core\|^util" $(CHECKS_DIR)/utilization_final.log; exit 1; }
 	grep "^core\|^utilization" $(CHECKS_DIR)/utilization_final.log
+
+# TopMetal2 wide-line spacing of the final GDS: the kit's rule TM2.bR, which the sign-off run's deck leaves out with
+# the kit's other recommended rules, and an own rule for pairs of wide lines, which that rule does not find; and once
+# on a test layout with one marker of each, which must fail
+check-top-metal-space: $(FLOW_DIR)/yildun.gds scripts/top_metal_space.py scripts/top_metal_wide_pairs.drc \
+		tests/cases/top_metal_wide_space.py
+	mkdir -p $(CHECKS_DIR)/top_metal_space
+	$(PYTHON_EXE) tests/cases/top_metal_wide_space.py $(CHECKS_DIR)/top_metal_space/case.gds
+	! python3 scripts/top_metal_space.py --gds $(CHECKS_DIR)/top_metal_space/case.gds --topcell wide_space_case \
+		--run-dir $(CHECKS_DIR)/top_metal_space/case --threads 1 --report $(CHECKS_DIR)/top_metal_space/case.txt \
+		> $(CHECKS_DIR)/top_metal_space/case.log 2>&1
+	grep -q "^TM2.bR: 1 markers, wide_pair: 1 markers in wide_space_case" $(CHECKS_DIR)/top_metal_space/case.txt
+	python3 scripts/top_metal_space.py --gds $(FLOW_DIR)/yildun.gds --topcell yildun \
+		--run-dir $(CHECKS_DIR)/top_metal_space/yildun --threads $(CHECK_THREADS) --report $(CHECKS_DIR)/top_metal_space.txt
 
 # DC current of every supply segment and via from the sign-off run's power grid analysis against the LEF's
 # limits, and once on a strap and via carrying more than their limits, which must fail

@@ -91,7 +91,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make place` | synthesis and the flow to detailed placement |
 | `make route` | clock trees, repair and routing |
 | `make signoff` | the layout from an empty build, with its routed parasitics for the flow's last repair, then the whole sign-off run (`SIGNOFF_FLAGS=--record` records its figures in `runs/signoff.csv`), then the project's checks; fails if any part fails, and writes the time of each part to `build/signoff/times.txt` |
-| `make checks` | the project's own checks on the final layout, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization, electromigration, signal layers, wire reach, the bench at 16 to 24 lanes, and the long bench runs |
+| `make checks` | the project's own checks on the final layout, each run even after another fails: scan shift, a capture cycle in test mode on the final netlist, four-state reset, fixed latencies on the RTL and the final netlist, clock insertion, skew and clock slew, the data slew limit inside the pad ring, utilization, electromigration, TopMetal2 wide-line spacing, signal layers, wire reach, the bench at 16 to 24 lanes, and the long bench runs |
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
 | `make hold-by-sink` | hold buffers of the final layout by the pin where each chain of them ends |
