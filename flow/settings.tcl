@@ -115,7 +115,8 @@ set supply_pins {
     IOVDD {^iovdd$}
     IOVSS {^iovss$}
 }
-set core_ring {width 10 spacing 2 offset 4}
+# the two rings stand 5 um apart: TopMetal2 asks 5.0 um beside a line wider than 5.0 um over a run of more than 50 um
+set core_ring {width 10 spacing 5 offset 4}
 set rail_width 0.44
 set top_straps {width 5 pitch 60 offset 30}
 set sram_band {width 8 spacing 4 offset 6}
