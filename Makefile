@@ -251,19 +251,20 @@ check-utilization-final: $(SIGNOFF_DEF) scripts/utilization.tcl
 		|| { grep "FAIL\|^core\|^util" $(CHECKS_DIR)/utilization_final.log; exit 1; }
 	grep "^core\|^utilization" $(CHECKS_DIR)/utilization_final.log
 
-# TopMetal2 wide-line spacing of the final GDS: the kit's rule TM2.bR, which the sign-off run's deck leaves out with
-# the kit's other recommended rules, and an own rule for pairs of wide lines, which that rule does not find; and once
-# on a test layout with one marker of each, which must fail
+# pairs of TopMetal2 lines of the final GDS that are both wider than 5.0 um and closer than 5.0 um over a run of more
+# than 50 um, which the kit's TM2.bR in the sign-off run does not find; and once on a test layout with one such
+# pair, which must fail
 check-top-metal-space: $(FLOW_DIR)/yildun.gds scripts/top_metal_space.py scripts/top_metal_wide_pairs.drc \
 		tests/cases/top_metal_wide_space.py
 	mkdir -p $(CHECKS_DIR)/top_metal_space
 	$(PYTHON_EXE) tests/cases/top_metal_wide_space.py $(CHECKS_DIR)/top_metal_space/case.gds
 	! python3 scripts/top_metal_space.py --gds $(CHECKS_DIR)/top_metal_space/case.gds --topcell wide_space_case \
-		--run-dir $(CHECKS_DIR)/top_metal_space/case --threads 1 --report $(CHECKS_DIR)/top_metal_space/case.txt \
+		--run-dir $(CHECKS_DIR)/top_metal_space/case --report $(CHECKS_DIR)/top_metal_space/case.txt \
 		> $(CHECKS_DIR)/top_metal_space/case.log 2>&1
-	grep -q "^TM2.bR: 1 markers, wide_pair: 1 markers in wide_space_case" $(CHECKS_DIR)/top_metal_space/case.txt
+	grep -q "^TM2.bR between wide lines: 1 markers in wide_space_case" $(CHECKS_DIR)/top_metal_space/case.txt
+	grep -q "^TM2.bR between wide lines at (50.00, 111.00), 100.00 by 2.00 um" $(CHECKS_DIR)/top_metal_space/case.txt
 	python3 scripts/top_metal_space.py --gds $(FLOW_DIR)/yildun.gds --topcell yildun \
-		--run-dir $(CHECKS_DIR)/top_metal_space/yildun --threads $(CHECK_THREADS) --report $(CHECKS_DIR)/top_metal_space.txt
+		--run-dir $(CHECKS_DIR)/top_metal_space/yildun --report $(CHECKS_DIR)/top_metal_space.txt
 
 # DC current of every supply segment and via from the sign-off run's power grid analysis against the LEF's
 # limits, and once on a strap and via carrying more than their limits, which must fail

@@ -390,7 +390,7 @@ The work order for release 2.1 (spare cells and a metal-programmable revision on
      - each entry keeps a two-bit count of how far m has passed it (32,768, 65,536 and 98,304 segments), so reached and the weight's distance hold however long no estimate comes, and a distance of 65,536 or more gives the weight 65,536
      - the late run's last step, across 65,728 segment numbers on one-symbol segments, and the long runs stretch_late, stretch_schedule, stretch_weight and stretch_slots, the last taking each of the eight slots past 65,536 and back
    * - E39
-     - The VDD and VSS core rings, each 10 um wide, stand 2 um apart, and on TopMetal2 that breaks the kit's recommended spacing of 5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um (TM2.bR) along the south and north sides; the sign-off deck leaves the recommended rules out, and the kit's coded rule finds no pair of which both lines are wide
+     - The VDD and VSS core rings, each 10 um wide, stand 2 um apart, and on TopMetal2 that breaks the kit's recommended spacing of 5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um (TM2.bR) along the south and north sides; the sign-off run holds the rule as the kit codes it, which finds no pair of which both lines are wide
      - moderate
      - the rings stand 5 um apart, and the outer one ends 29 um outside the core
-     - ``make check-top-metal-space``: the kit's TopMetal2 table with its recommended rules, and an own rule for pairs of wide lines, on the final GDS
+     - ``make check-top-metal-space``, an own rule for pairs of wide TopMetal2 lines on the final GDS, beside the kit's TM2.bR in the sign-off run

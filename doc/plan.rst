@@ -635,7 +635,7 @@ The specification's power budget is 21.0 mW on the sustained workload at the typ
 Power grid
 ~~~~~~~~~~
 
-The core ring (10 um on TopMetal1 and TopMetal2, 4 um outside the core) is fed by the VDD and VSS pads of each side. Its VDD and VSS rings stand 5 um apart, the kit's spacing beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um (rule TM2.bR, one of the recommended rules that the sign-off deck leaves out and ``make check-top-metal-space`` runs), so the outer ring ends 29 um outside the core and 10 to 14 um inside the pads. Straps 5 um wide run at a 60 um pitch on TopMetal1 (vertical) and TopMetal2 (horizontal), and every Metal1 rail (0.44 um) is joined to each TopMetal1 strap it crosses by a via stack. Each SRAM has a Metal5 band over its interface zone for VDD! and VSS!, and Metal5 straps over its array for VDDARRAY! and VSS!, joined to TopMetal1.
+The core ring (10 um on TopMetal1 and TopMetal2, 4 um outside the core) is fed by the VDD and VSS pads of each side. Its VDD and VSS rings stand 5 um apart, the kit's spacing beside a TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um (rule TM2.bR), so the outer ring ends 29 um outside the core and 10 to 14 um inside the pads. The kit codes TM2.bR from every TopMetal2 line to the wide ones, which finds no pair of which both lines are wide, such as the two rings, so ``make check-top-metal-space`` holds such pairs to the rule on the final GDS. Straps 5 um wide run at a 60 um pitch on TopMetal1 (vertical) and TopMetal2 (horizontal), and every Metal1 rail (0.44 um) is joined to each TopMetal1 strap it crosses by a via stack. Each SRAM has a Metal5 band over its interface zone for VDD! and VSS!, and Metal5 straps over its array for VDDARRAY! and VSS!, joined to TopMetal1.
 
 The pitch is not set by the rails. On the workload the core draws about 21 mA over 3.42 mm2, 6.2 mA per mm2 on average. A row of 3.78 um then takes 23 nA per um of rail, so a rail carries 1.4 uA into each via stack and drops 3 uV between straps (0.135 ohm a square, 0.31 ohm per um). Even at twenty times the average, at the clock edges, the rails stay far below their drop and current limits. The pitch trades routing against the SRAMs' supply. Each stack is as wide as its strap, so the stacks of both nets block 10 um of every 60 um, a sixth of the vertical tracks of Metal2 and Metal4, which the router afforded at 53% utilization with no overflow left. A wider pitch would free tracks, but the narrowest SRAM, 417 um wide, would then meet fewer straps with its Metal5 bands. At 60 um it meets six of each net.
 

@@ -1,6 +1,6 @@
 # TopMetal2 lines that are both wider than 5.0 um and closer than 5.0 um over a parallel run of more than 50.0 um.
-# The kit's TM2.bR takes the space from every TopMetal2 line to the wide ones, and finds no pair of which both
-# lines are wide, so this own rule stands beside it (scripts/top_metal_space.py runs both).
+# The kit's TM2.bR, which the sign-off run holds, takes the space from every TopMetal2 line to the wide ones and
+# finds no pair of which both lines are wide, so this own rule stands in for such pairs (scripts/top_metal_space.py).
 source($input, $topcell)
 report("TopMetal2 wide pairs", $report)
 deep

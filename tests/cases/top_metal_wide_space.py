@@ -1,6 +1,6 @@
-"""Writes a test layout for the TopMetal2 wide-line spacing check, which must fail on it: a 10 um line 2 um from a
-4 um one (the kit's TM2.bR), a 10 um line 2 um from another 10 um one (the own rule for wide pairs), each over a
-100 um run, and two 10 um lines 5 um apart over the same run, which break neither rule.
+"""Writes a test layout for the TopMetal2 wide-pair check, which must fail on it with one marker: a 10 um line 2 um
+from another 10 um one over a 100 um run. Beside it, a 10 um line 2 um from a 4 um one, which the kit's TM2.bR in
+the sign-off run finds and the wide-pair rule leaves alone, and two 10 um lines 5 um apart, which break no rule.
 
     $PYTHON_EXE tests/cases/top_metal_wide_space.py OUT.gds
 """
