@@ -310,6 +310,9 @@ gds: $(FLOW_DIR)/yildun.gds
 # the README's picture and the bus plan's figures, from the finished layout
 layout-image: $(FLOW_DIR)/yildun.gds $(FLOW_DIR)/spares.txt scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/yildun.gds doc/layout.png $(FLOW_DIR)/spares.txt
+# a close view of the core ring's south-west corner, with the gap between the VDD and VSS rings
+ring-corner-image: $(FLOW_DIR)/yildun.gds scripts/ring_corner_image.py
+	$(PYTHON_EXE) scripts/ring_corner_image.py $(FLOW_DIR)/yildun.gds doc/ring_corner.png
 # metal coverage in every 800 um density window of the finished GDS
 density-windows: $(FLOW_DIR)/yildun.gds scripts/density_windows.py
 	mkdir -p $(CHECKS_DIR)
@@ -337,7 +340,7 @@ hold-by-sink: scripts/hold_by_sink.py scripts/area_by_class.py
 	mkdir -p build/docs
 	python3 scripts/hold_by_sink.py $(SIGNOFF_DEF) --lef $(MACRO_LEFS) > build/docs/hold_by_sink.txt
 	column -t -s "$$(printf '\t')" build/docs/hold_by_sink.txt
-.PHONY: layout-image density-windows bus-plan area-by-class hold-by-sink
+.PHONY: layout-image ring-corner-image density-windows bus-plan area-by-class hold-by-sink
 
 # no routed signal wire above Metal5, and once with a wire moved onto TopMetal1, which must fail
 check-signal-layers:

@@ -95,7 +95,7 @@ The project needs the installed `signoff` command, which is its sign-off, the sy
 | `make handoff` | the hand-off views of the final layout in `build/handoff/` (GDS, LEF abstract, Liberty at each corner, netlist, SPEF, SDC, manifest), each read back, with the pad table and bonding checks |
 | `make area-by-class` | cell area of the placed and final layouts by the step that placed each cell |
 | `make hold-by-sink` | hold buffers of the final layout by the pin where each chain of them ends |
-| `make bus-plan`, `make density-windows`, `make layout-image` | the bus plan's figures, the metal coverage of every density window, and the picture above, from the final layout |
+| `make bus-plan`, `make density-windows`, `make layout-image`, `make ring-corner-image` | the bus plan's figures, the metal coverage of every density window, the picture above and the close view of the core ring's corner, from the final layout |
 | `make pad-list`, `make bonding-diagram` | the pad table of `doc/pads.rst` and `doc/bonding.png` from the final layout |
 | `make bench-long-gap` | the bench's long runs, outside the sign-off bench for run time: across a gap of 34 sequence spacings, schedule_error taken past 255, and three stretches of 40,040 to 66,040 segment numbers without an estimate, and one of 65,728 after each of the eight ring slots |
 | `make gate-plants` | every clock gate in turn closed in one cycle in which its enable rises; the bench's runs must catch each |
