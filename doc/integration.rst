@@ -3,6 +3,11 @@ Yildun-CE integration notes
 
 Yildun-CE is delivered as one flat chip, ``yildun``, in IHP SG13G2 with its pad ring, seal ring and fill, for the QFN-80 footprint of the part it replaces. On the receiver board it sits between the front-end demodulator, which sends it symbols on the west pads, and the equalizer, which takes one 256-tap channel estimate per data segment from the east pads. A host configures it over SPI on the north pads. The pads, registers and protocols are specified in the interface document, and the pad positions and package pins in the pad list. This document gives what a board and a system need, and the views handed to chip and package integration.
 
+Release 2.2.2
+-------------
+
+Release 2.2.2 is release 2.2.1 with the VDD and VSS core rings 5 um apart instead of 2 um, laid out again from RTL with release 2.2.1's sources, outline, die, pads, pin order, floorplan, spare clusters, limits and constraints. Its function, pins, clocks, port budgets, latencies, registers and scan chains are release 2.2.1's, and ID reads 0x59434503, as in releases 2.2 and 2.2.1, so software cannot tell the three apart. The rings, each 10 um wide, ran side by side on TopMetal2 along the south and north sides 2 um apart, under the kit's 5.0 um beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um (TM2.bR). The outer ring, VDD's, now ends 29 um outside the core and 10 to 14 um inside the pads, and the hand-off GDS carries the new ring; the LEF abstract blocks the whole die on every metal, so it shows no ring. In the release run (commit 517430f) setup slack is +0.181 ns, hold slack +0.051 ns, core_clk reaches the registers 3.015 ns after its port at the slow corner with 0.464 ns of skew, and the chip draws 14.955 mW on the workload at the typical corner.
+
 Release 2.2.1
 -------------
 
@@ -615,7 +620,7 @@ The nine SRAMs are the kit's macros, read by their Liberty, LEF and behavioural 
 Open items
 ----------
 
-The chip is not signed off. The release run of release 2.2.1 (commit 5f25e29) ends "SIGNOFF OPEN yildun (not signed off): 26 passed; open: routing, electrical, sdc", and every open item is a fault of the check. The routing and electrical items are those below. The sdc item holds the bound of spi_cs_n into the SPI slave's core_clk synchronizer at 48 ns from the port, which counts the host's 40 ns input delay, against the 8 ns that the check allows any set_max_delay. Its slack is +2.820 ns at the slow corner. ``make checks`` passed every check in that run, the final utilization at 51.99% among them. The list below is release 1.2's, as its whole run found it.
+The chip is not signed off. The release run of release 2.2.2 (commit 517430f) ends "SIGNOFF OPEN yildun (not signed off): 26 passed; open: routing, electrical, sdc", and every open item is a fault of the check. The routing and electrical items are those below. The sdc item holds the bound of spi_cs_n into the SPI slave's core_clk synchronizer at 48 ns from the port, which counts the host's 40 ns input delay, against the 8 ns that the check allows any set_max_delay. Its slack is +2.968 ns at the slow corner. ``make checks`` passed every check in that run, the final utilization at 52.00% (51.996% against 52.0%) and no pair of TopMetal2 lines wider than 5.0 um closer than 5.0 um over a run of more than 50 um (``make check-top-metal-space``) among them. The sign-off DRC holds TM2.bR as the kit codes it, which finds no pair of which both lines are wide; that check stands in for such pairs on TopMetal2, and nothing holds them on Metal1 to Metal5 (M1.e, M1.f, Mn.e, Mn.f), where a probe of the release's GDS found none in the chip's own wiring. The list below is release 1.2's, as its whole run found it.
 
 The whole run of release 1.2 (commit 76bdcbd) ends "SIGNOFF OPEN yildun (not signed off): 27 passed; open: routing, electrical". Release 1.1 passed 28 checks with routing open alone, and the electrical items came with the design rules. The first four items stand in signoff/pending, and the rest are not delivered or not analysed:
 

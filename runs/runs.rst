@@ -485,12 +485,30 @@ Each row is one run of the flow. Slack is setup at the slow corner in ``func`` (
      - none left
      - 0 (the whole deck)
      - 0.763 (50.76% placed, 51.99% final)
+   * - signoff-dc6f038
+     - 12, 1,848 um
+     - the core rings 5 um apart, from a clean checkout, stopped in the sign-off DRC; final DEF the same as signoff-517430f's
+     - not read
+     - not read
+     - not read
+     - none left
+     - not finished
+     - 0.764 (50.76% placed, 52.00% final)
+   * - signoff-517430f
+     - 12, 1,848 um
+     - release 2.2.2, the core rings 5 um apart, from a clean checkout, SIGNOFF OPEN with the three tool rows only, recorded
+     - +0.181 (sign-off, func at the slow corner)
+     - 0
+     - +0.051 (sign-off)
+     - none left
+     - 0 (the whole deck); no pair of wide TopMetal2 lines under 5 um
+     - 0.764 (50.76% placed, 52.00% final)
 
 route-12-capture and eco-12-capture time the capture cycle in shift mode (scan_en left to the tester) and read the flow's extraction without the signal ports' nets.
 
 signoff-78a5db5 is ``make signoff`` on commit 78a5db5 (`record <baseline-78a5db5.rst>`__). eco-12-merged is the layout of commit eaaa807, with the interface fixes, the capture timing and the bus plan's placement together, timed by ``signoff run --only slack,clocks,electrical,crossings,equiv,rtl,structure``, which passed. eco-12-tracker is the layout of commit 516714a, with the tracker's rotation after a gap; the same checks with bench, coverage and mutants passed, the mutants at 28 of 30 and 19 of 20 in control logic.
 
-signoff-e9887f2 is ``make signoff`` on commit e9887f2, the interface fixes, the capture timing and the bus plan without the tracker's gap rotation: 28 checks passed and only routing:top_layer stayed open, and the project's utilization check then failed at 52.09%. signoff-ff32a1e is the release run (`record <release-ff32a1e.rst>`__), with the gap rotation and the bench's last runs. signoff-82ad5d8 is release 1.1 (`record <release-82ad5d8.rst>`__), with run D's flow, the second fill and the kit's whole DRC deck. rules-1 to rules-4 take the constraints' design-rule limits through the flow (`record <design-rules.rst>`__). signoff-76bdcbd is release 1.2 (`record <release-76bdcbd.rst>`__), with rules-4's flow, the bench's resets in traffic and the new project checks. signoff-76ab377 is release 1.3 (`record <release-76ab377.rst>`__): release 1.2 rebuilt and compared with its rows, beside the ERROR_COUNT ECO on its final database, whose development runs route-1 to route-8 are recorded apart (`record <eco-error-count-development.rst>`__). eco-leaves-26901a5 is the ECO with each field's flops grouped around its own leaf, judged by sign-off's clocks, electrical and slack before the release (`record <eco-clock-leaves.rst>`__). signoff-784dcf5 is release 1.3.1 (`record <release-784dcf5.rst>`__), with the saturation cases of the bench (`record <eco-error-count-saturation.rst>`__). base-f4657ec is the base of release 2.0, the "before" of its power work (`record <power-baseline.rst>`__). gates-regfile-4cf8d68, gates-all-8562dd6 and gates-final-4eaf8b8 are its development layouts (`record <power-recovery.rst>`__), and signoff-cb4c463 is release 2.0 (`record <release-cb4c463.rst>`__). signoff-929c93a and metal-929c93a are releases 2.1 and 2.1.1 from one run (`record <release-929c93a.rst>`_, `spare cells <spare-cells.rst>`__, `metal change <metal-eco.rst>`__), and the bench's time record is `bench and CI time <bench-time.rst>`__. signoff-4261b00 is release 2.2, laid out from RTL with queue_overflow and the three mends (`record <release-4261b00.rst>`__). signoff-5f25e29 is release 2.2.1, with the interpolator's lap counts (`record <release-5f25e29.rst>`__), and signoff-0a8d692 the same layout before the bench reached the new logic.
+signoff-e9887f2 is ``make signoff`` on commit e9887f2, the interface fixes, the capture timing and the bus plan without the tracker's gap rotation: 28 checks passed and only routing:top_layer stayed open, and the project's utilization check then failed at 52.09%. signoff-ff32a1e is the release run (`record <release-ff32a1e.rst>`__), with the gap rotation and the bench's last runs. signoff-82ad5d8 is release 1.1 (`record <release-82ad5d8.rst>`__), with run D's flow, the second fill and the kit's whole DRC deck. rules-1 to rules-4 take the constraints' design-rule limits through the flow (`record <design-rules.rst>`__). signoff-76bdcbd is release 1.2 (`record <release-76bdcbd.rst>`__), with rules-4's flow, the bench's resets in traffic and the new project checks. signoff-76ab377 is release 1.3 (`record <release-76ab377.rst>`__): release 1.2 rebuilt and compared with its rows, beside the ERROR_COUNT ECO on its final database, whose development runs route-1 to route-8 are recorded apart (`record <eco-error-count-development.rst>`__). eco-leaves-26901a5 is the ECO with each field's flops grouped around its own leaf, judged by sign-off's clocks, electrical and slack before the release (`record <eco-clock-leaves.rst>`__). signoff-784dcf5 is release 1.3.1 (`record <release-784dcf5.rst>`__), with the saturation cases of the bench (`record <eco-error-count-saturation.rst>`__). base-f4657ec is the base of release 2.0, the "before" of its power work (`record <power-baseline.rst>`__). gates-regfile-4cf8d68, gates-all-8562dd6 and gates-final-4eaf8b8 are its development layouts (`record <power-recovery.rst>`__), and signoff-cb4c463 is release 2.0 (`record <release-cb4c463.rst>`__). signoff-929c93a and metal-929c93a are releases 2.1 and 2.1.1 from one run (`record <release-929c93a.rst>`_, `spare cells <spare-cells.rst>`__, `metal change <metal-eco.rst>`__), and the bench's time record is `bench and CI time <bench-time.rst>`__. signoff-4261b00 is release 2.2, laid out from RTL with queue_overflow and the three mends (`record <release-4261b00.rst>`__). signoff-5f25e29 is release 2.2.1, with the interpolator's lap counts (`record <release-5f25e29.rst>`__), and signoff-0a8d692 the same layout before the bench reached the new logic. signoff-517430f is release 2.2.2, with the core rings 5 um apart (`record <release-517430f.rst>`__), and signoff-dc6f038 the same layout with the first form of the wide-line check.
 
 Records: `lanes <lanes.rst>`_, `first routed layouts <first-routed.rst>`_, `scan capture timing <scan-capture.rst>`_, `core_clk insertion from the port <clock-insertion.rst>`_, `bench at 16, 20 and 24 lanes <bench-lanes.rst>`_, `three departures from the interface <interface-departures.rst>`_, `long spans of the bus plan <long-spans.rst>`_, `whole run at 78a5db5 <baseline-78a5db5.rst>`_, `metal fill by window <density-fill.rst>`_, `tracker across a long gap <long-gap.rst>`_, `overflow run at 20 and 24 lanes <overflow-lanes.rst>`_, `mutants <mutants.rst>`_, `whole run at ff32a1e <release-ff32a1e.rst>`_, `whole run at 82ad5d8 <release-82ad5d8.rst>`_, `area by class and its recovery <area-recovery.rst>`_, `the kit's whole DRC deck <extra-drc.rst>`_, `design-rule limits, long wires and shared tie cells <design-rules.rst>`_, `whole run at 76bdcbd <release-76bdcbd.rst>`_, `ERROR_COUNT ECO, development runs <eco-error-count-development.rst>`_, `release 1.3 run at 76ab377 <release-76ab377.rst>`_, `ERROR_COUNT at saturation and the ECO's mutant draws <eco-error-count-saturation.rst>`_, `power baseline of release 2.0 <power-baseline.rst>`_, `power recovery of release 2.0 <power-recovery.rst>`_, `whole run of release 2.0 <release-cb4c463.rst>`_.
 

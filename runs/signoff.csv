@@ -1,19 +1,19 @@
 name,figure,value
 yildun,bench_estimate_latency_cycles,25400
-yildun,cell_area_um2,763371
+yildun,cell_area_um2,763559
 yildun,core_area_um2,3.41677e+06
 yildun,die_area_um2,6.6049e+06
 yildun,excepted_endpoints,2057
 yildun,exceptions,23
-yildun,hold_slack_ns,0.050583
+yildun,hold_slack_ns,0.051186
 yildun,max_delays_ns,56
 yildun,multicycles,3
 yildun,period_ns,8.447
-yildun,power_mw,14.9539
-yildun,setup_slack_ns,0.197034
+yildun,power_mw,14.9548
+yildun,setup_slack_ns,0.180852
 yildun,synth_cells,31494
 yildun,timed_endpoints,42436
-yildun,wire_length_um,2.29771e+06
+yildun,wire_length_um,2.2992e+06
 yildun-metal,bench_estimate_latency_cycles,25399
 yildun-metal,cell_area_um2,765350
 yildun-metal,core_area_um2,3.41677e+06

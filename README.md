@@ -4,11 +4,13 @@ Yildun-CE is the ATSC-M/H training channel estimator chip. It takes 8-VSB symbol
 
 <img src="doc/layout.png" alt="layout: SRAMs in blue, standard-cell rows in green, pad ring in orange, top power straps in grey, spare clusters in red" width="400">
 
-The picture is drawn from the GDS of release 2.2.1 in the run at `5f25e29`: SRAMs in blue, standard-cell rows in green, the pad ring in orange, the top power straps in grey and the 45 spare clusters as red squares, each drawn larger than the cluster. It draws no single cell, so it is the same picture as release 2.2's.
+The picture is drawn from the GDS of release 2.2.2 in the run at `517430f`: SRAMs in blue, standard-cell rows in green, the pad ring in orange, the top power straps in grey and the 45 spare clusters as red squares, each drawn larger than the cluster. [doc/ring_corner.png](doc/ring_corner.png) shows the core ring's south-west corner from the same GDS: the VDD and VSS rings, 10 um wide and 5 um apart, on TopMetal1 (blue, north to south) and TopMetal2 (red, east to west), with the pads in orange.
 
 ## Status
 
-The chip is **not signed off**: the sign-off verdict is OPEN, and every open item is a fault of the check ('tool:' rows in `signoff/pending`). Release 2.2.1 is made from commit `5f25e29` in one run ([runs/release-5f25e29.rst](runs/release-5f25e29.rst)), and the commits after it on main change documents, pending rows' reasons, the run record and the recorded figures.
+The chip is **not signed off**: the sign-off verdict is OPEN, and every open item is a fault of the check ('tool:' rows in `signoff/pending`). Release 2.2.2 is made from commit `517430f` in one run ([runs/release-517430f.rst](runs/release-517430f.rst)), and the commits after it on main change documents, pending rows' reasons, the run record, the recorded figures and the layout picture.
+
+Release 2.2.2 is release 2.2.1 with the core ring's VDD and VSS rings 5 um apart instead of 2 um, laid out again from RTL with release 2.2.1's sources, outline, die, pads, pin order, floorplan, spare clusters, limits and constraints. The two 10 um rings ran 1,885.65 um side by side on TopMetal2 along the south and north sides, 2 um apart, where the kit asks 5.0 um beside a line wider than 5.0 um over a parallel run of more than 50 um (rule TM2.bR). The sign-off run holds TM2.bR as the kit codes it, which finds no pair of which both lines are wide, so its DRC passed the gaps. `make check-top-metal-space` holds such pairs to the rule on the final GDS: it found the two gaps on release 2.2.1's layout and finds none now (plan, section Power grid). The placement is release 2.2.1's, and the scan chains with it. ID reads 0x59434503, as in releases 2.2 and 2.2.1.
 
 Release 2.2.1 is release 2.2 with one mend in the interpolator, laid out again from RTL with release 2.2's outline, die, pads, pin order, floorplan, spare clusters, limits and constraints. Segment numbers are 16 bits, and each entry of the interpolator's estimate table now also counts how far m has passed it, so brackets, the weight and the estimates that the output still needs hold however long no estimate comes (plan, section Interpolation). In release 2.2, 32,768 segments without an estimate (2.5 s of 832-symbol segments, as with no M/H groups or CTRL.enable at 0) stopped the output until the next estimate, the first detections after a gap of 32,768 to 65,535 segments raised schedule_error, and the weight of a bracket of 65,536 segments or more took m - t(e) modulo 65,536. Each of the three cases has a long run of the bench that failed on release 2.2's RTL and passes now, and the late run's last step reaches the same rules inside the sign-off bench. ID reads 0x59434503, as in release 2.2.
 
@@ -18,13 +20,13 @@ Release 2.2 was laid out from RTL with release 2.1's outline, die, pads, pin ord
 - tx_data, tx_valid and tx_seg_start take rst_n alone, so CTRL.tx_reset and core_reset reach them at a rising edge of tx_clk.
 - After rst_n the SPI slave stays clear until the core has seen spi_cs_n high, so the rest of a transaction that rst_n cuts writes nothing, and the slave leaves its clear only while spi_sck idles. The first transaction after rst_n needs spi_cs_n high for 50 ns (interface document, section Resets).
 
-The release run was one `make signoff SIGNOFF_FLAGS=--record` at `5f25e29` from a clean checkout with an empty build folder. It ended **SIGNOFF OPEN yildun: 26 passed; open: routing, electrical, sdc**. Among the passes are goals (power 14.954 mW against 21.0), drc with the kit's whole deck (0 markers), lvs (27 of 27), equiv, rtl, size (31,494 cells against 45,000), crossings, slack (36 of 36), clocks, gatesim (24 of 24), coverage and mutants (27 of 30, 19 of 20). Setup slack is +0.197 ns and hold +0.051 ns. `make checks` then passed every check, the final utilization at 51.99% among them, and `make handoff` passed (READBACK, PADS with 54 pads, BONDING with 54 wires).
+The release run was one `make signoff SIGNOFF_FLAGS=--record` at `517430f` from a clean checkout with an empty build folder. It ended **SIGNOFF OPEN yildun: 26 passed; open: routing, electrical, sdc**. Among the passes are goals (power 14.955 mW against 21.0), drc with the kit's whole deck, its recommended rules included (0 markers), lvs (27 of 27), equiv, rtl, size (31,494 cells against 45,000), crossings, slack (36 of 36), clocks, gatesim (24 of 24), coverage and mutants (27 of 30, 19 of 20). Setup slack is +0.181 ns and hold +0.051 ns. `make checks` then passed every check, no pair of wide TopMetal2 lines under 5 um and the final utilization at 52.00% among them, and `make handoff` passed (READBACK, PADS with 54 pads, BONDING with 54 wires).
 
 Open items, each in `signoff/pending`:
 
 - `routing:top_layer` is a fault of the check. It counts the 38 signal ports, which sit on the kit's bond pads in TopMetal2 as every pad of the ring needs, as nets above Metal5. The layout has no routed wire or via above Metal5, and `make check-signal-layers` stands in and passes.
 - `electrical:slew/MODE/CORNER`, six items, are a fault of the check. The 16 output bond pads share each net with a pad pin that faces the 10 pF board load, which the sign-off configuration lists as facing the board, but that list takes only macro and pad pins, so the bond pads are held to the 0.85 ns data limit (2.812 ns at the slow corner). No other pin is over the limit, and `make check-data-slew` stands in and passes.
-- `sdc:limits/func` (with its row for the early run) is a fault of the check. spi_cs_n is timed against spi_sck with the host's 40 ns input delay and also enters core_clk through the SPI slave's select synchronizer. The constrained check asks for a bound on that path, the timer counts the 40 ns in it, and the sdc check holds every set_max_delay to 8 ns. The constraints bound it at 48 ns, 8 ns inside the chip, and the slack check passes it with +2.820 ns at the slow corner. A form with a second input delay against core_clk failed the constrained check.
+- `sdc:limits/func` (with its row for the early run) is a fault of the check. spi_cs_n is timed against spi_sck with the host's 40 ns input delay and also enters core_clk through the SPI slave's select synchronizer. The constrained check asks for a bound on that path, the timer counts the 40 ns in it, and the sdc check holds every set_max_delay to 8 ns. The constraints bound it at 48 ns, 8 ns inside the chip, and the slack check passes it with +2.968 ns at the slow corner. A form with a second input delay against core_clk failed the constrained check.
 
 Weaknesses listed, not failing any check:
 
@@ -33,52 +35,54 @@ Weaknesses listed, not failing any check:
 - A sequence detected in the cycle of the bracket compare is handled by reasoning alone, since no run reaches it. The e + 8 decision uses the m of the last segment start that the interpolator took, so a start ignored while it was busy leaves it one segment old, on the side that raises schedule_error. The interpolator's lap counts (plan, section Interpolation) are run across up to 66,040 segment numbers in the long runs, on segments of 16 symbols; the late run's last step and the long run stretch_slots take an estimate past 65,536 and then step OUT_DELAY to 1023, which takes m back below it. No run goes past 98,304 segments, so the third lap rests on reasoning, and the bench drives no segment shorter than one symbol or longer than 832.
 - The bench's model of the least spacing leaves out the waits at pass ends, so it gives 2,305 symbols at 24 lanes where the plan derives 2,312; no run spaces sequences between the two. The interface's core_reset row names the rx FIFO but not the rest of the rx port, which core_reset also resets. The bench's monitor of a segment's end misses a segment cut after an odd number of words, which the new tx test checks another way.
 - Output port B of the output buffer changes its enable and address off a tx_clk edge under a soft reset, and the read is discarded.
-- `make gate-plants` at `5f25e29` (release 2.2.1's sources) caught 89 of 90 clock gates by one dropped cycle, in 26 minutes on four cores beside the release run. The correlator's unit gate is not caught, since every cycle that it drops falls on a request that waits, and is caught only by enables planted by hand.
+- `make gate-plants` at `5f25e29` (release 2.2.1's sources, which are release 2.2.2's) caught 89 of 90 clock gates by one dropped cycle, in 26 minutes on four cores beside the release run. The correlator's unit gate is not caught, since every cycle that it drops falls on a request that waits, and is caught only by enables planted by hand.
 - The register file's gate of one pending field can take its clock inverted (mutant 14 of the default draw) without any output of the bench changing in zero-delay simulation, since the field loads held SPI-side data; the long runs do not write ERROR_COUNT in the cycle of a late_estimate or output_underrun event with that field at 255.
-- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) on the release's sources (`5f25e29`) catches 26 of 30 and 17 of 20 in control logic, so it meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits, the correlator's res_last), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 95, which holds one slot's lap 2 condition at 1 so that the slot steps to lap 3 at the next compare. The sign-off bench takes only slot 0 past 65,536, since the lap logic has one copy for each of the eight slots and each slot past 65,536 takes 6 ms of simulated stream; the long run stretch_slots takes every slot past 65,536 and back and fails with slot 2's condition held at 1. On the same sources the default draw catches 27 of 30 and 19 of 20, as in the release run.
-- The final utilization is 51.99% against the 52.0% limit, a margin of 0.01 points that rests on this placement: release 2.2's layout ended at 51.84% with 440 fewer cells, seven earlier layouts with spares between 51.95% and 52.21%, and release 2.1's at 52.05%.
-- The bench's twelve runs took 59 s together in the sign-off run against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator; the late run's stretch step adds about 10 s. CI took 348 s on a clean clone of `5f25e29`, beside the release run, and 292 s on one of `b105a68`, each with every lane passed.
-- Release 2.2.1 reads the same ID as release 2.2, so software cannot tell the two apart; no silicon of either exists.
+- The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) on release 2.2.1's sources (`5f25e29`), which are release 2.2.2's, catches 26 of 30 and 17 of 20 in control logic, so it meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits, the correlator's res_last), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 95, which holds one slot's lap 2 condition at 1 so that the slot steps to lap 3 at the next compare. The sign-off bench takes only slot 0 past 65,536, since the lap logic has one copy for each of the eight slots and each slot past 65,536 takes 6 ms of simulated stream; the long run stretch_slots takes every slot past 65,536 and back and fails with slot 2's condition held at 1. On the same sources the default draw catches 27 of 30 and 19 of 20, as in the release run.
+- The final utilization is 52.00% (51.996%) against the 52.0% limit, a margin of 143 um2 of cells that rests on this layout: release 2.2.1's layout, with the same placement and the rings 2 um apart, ended at 51.99%, release 2.2's at 51.84% with 440 fewer cells, seven earlier layouts with spares between 51.95% and 52.21%, and release 2.1's at 52.05%.
+- The kit codes its other wide-line spacing rules, M1.e, M1.f, Mn.e and Mn.f on Metal1 to Metal5, as it codes TM2.bR, so the sign-off run would not find two wide lines too close on those layers either, and no project check holds them. A probe of release 2.2.2's GDS (the run at `517430f`), not kept as a check, held pairs of wide lines on those layers to those rules and found none in the chip's own wiring, power grid and vias; it did not look inside the kit's cells.
+- The bench's twelve runs took 68 s together in the sign-off run of release 2.2.2 (59 s in release 2.2.1's) against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator; the late run's stretch step adds about 10 s. CI took 358 s on a clean clone of `517430f`, beside the release run, with every lane passed.
+- Releases 2.2.2 and 2.2.1 read the same ID as release 2.2, so software cannot tell the three apart; no silicon of any exists.
 
-Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 97 compare points, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
+Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 96 registers in the run of release 2.2.2, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
 
-Earlier releases each rebuild at their own commit, and all were made with their open items, not signed off: release 2.1 and 2.1.1 at `929c93a` (the metal change's scripts as last changed at `d7181a2`), release 2.0 at `cb4c463`, release 1.3.1 at `784dcf5`, release 1.3 at `76ab377`, release 1.2 at `76bdcbd`, release 1.1 at `82ad5d8` and release 1.0 at `ff32a1e`. The metal change of release 2.1.1 (`eco/`, `metal.mk`, `tools/metal.mk`, `flow/metal_eco.tcl`, `flow/route_held.tcl`, `flow/metal_final.tcl` and its configuration `eco/yildun-metal.toml`) stays in the tree outside the build and CI, and runs at `d7181a2`; the plan's section Release 2.1.1 describes it.
+Earlier releases each rebuild at their own commit, and all were made with their open items, not signed off: release 2.2.1 at `5f25e29`, release 2.2 at `4261b00`, release 2.1 and 2.1.1 at `929c93a` (the metal change's scripts as last changed at `d7181a2`), release 2.0 at `cb4c463`, release 1.3.1 at `784dcf5`, release 1.3 at `76ab377`, release 1.2 at `76bdcbd`, release 1.1 at `82ad5d8` and release 1.0 at `ff32a1e`. The metal change of release 2.1.1 (`eco/`, `metal.mk`, `tools/metal.mk`, `flow/metal_eco.tcl`, `flow/route_held.tcl`, `flow/metal_final.tcl` and its configuration `eco/yildun-metal.toml`) stays in the tree outside the build and CI, and runs at `d7181a2`; the plan's section Release 2.1.1 describes it.
 
 ## Targets and results
 
-Figures are from the release run of release 2.2.1 at commit `5f25e29` and from release 2.2's run at `4261b00`, both recorded in `runs/signoff.csv` in their time. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
+Figures are from the release run of release 2.2.2 at commit `517430f` and from release 2.2.1's run at `5f25e29`, both recorded in `runs/signoff.csv` in their time. Timing is flat, with 5% OCV and extracted parasitics, at the slow corner (1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold.
 
-| target | limit | release 2.2.1 (5f25e29) | release 2.2 (4261b00) | from |
+| target | limit | release 2.2.2 (517430f) | release 2.2.1 (5f25e29) | from |
 |---|---|---|---|---|
-| core clock, func | 8.447 ns | +0.197 ns (slow), hold +0.051 ns (fast) | +0.168 ns, hold +0.063 ns | sign-off slack |
-| shift and capture, 25 MHz | 40 ns | +0.360 ns (fast), hold +0.051 ns | +0.283 ns, hold +0.063 ns | sign-off slack |
-| writes from the SPI side into the core, spi_cs_n into its synchronizer | 8.0 ns | met; spi_cs_n +2.820 ns against 48 ns from the port (the sdc row) | met; spi_cs_n +3.428 ns | sign-off slack |
-| power on the workload, typical corner | 21.0 mW | 14.954 mW | 15.116 mW | sign-off power, goals |
-| static IR drop | 3% | 0.11% (1.33 mV) | 0.12% (1.39 mV) | sign-off ir |
-| size | 45,000 cells (1.5 times 30,000) | 31,494 | 31,054 | sign-off size |
+| core clock, func | 8.447 ns | +0.181 ns (slow), hold +0.051 ns (fast) | +0.197 ns, hold +0.051 ns | sign-off slack |
+| shift and capture, 25 MHz | 40 ns | +0.371 ns (fast), hold +0.051 ns | +0.360 ns, hold +0.051 ns | sign-off slack |
+| writes from the SPI side into the core, spi_cs_n into its synchronizer | 8.0 ns | met; spi_cs_n +2.968 ns against 48 ns from the port (the sdc row) | met; spi_cs_n +2.820 ns | sign-off slack |
+| power on the workload, typical corner | 21.0 mW | 14.955 mW | 14.954 mW | sign-off power, goals |
+| static IR drop | 3% | 0.11% (1.33 mV) | 0.11% (1.33 mV) | sign-off ir |
+| size | 45,000 cells (1.5 times 30,000) | 31,494 | 31,494 | sign-off size |
 | estimate latency | 27,456 cycles | 25,400 cycles | 25,400 cycles | bench `+test=workload` |
 | sample-buffer read address to lane window | 4 cycles | 4, RTL and final netlist | 4 | `make check-latency`, `make check-latency-netlist` |
 | estimate-store read to output-buffer write | 8 cycles | 8, RTL and final netlist | 8 | same |
-| core_clk insertion from the port | 3.5 ns | 3.040 ns slow, 1.911 typical, 1.288 fast | 2.938 ns slow, 1.860 typical, 1.240 fast | `make check-clock-tree` on the run's parasitics |
-| core_clk skew, SRAM clock pins included | 0.7 ns | 0.513 ns slow | 0.498 ns slow | same |
+| core_clk insertion from the port | 3.5 ns | 3.015 ns slow, 1.908 typical, 1.289 fast | 3.040 ns slow, 1.911 typical, 1.288 fast | `make check-clock-tree` on the run's parasitics |
+| core_clk skew, SRAM clock pins included | 0.7 ns | 0.464 ns slow | 0.513 ns slow | same |
 | clock-path transition | 0.55 ns | 0.531 ns | 0.531 ns | same |
-| clock slew at the sinks, sign-off's bar | 150 ps | 100.2 ps | 94.5 ps | sign-off clocks |
+| clock slew at the sinks, sign-off's bar | 150 ps | 103.5 ps | 100.2 ps | sign-off clocks |
 | data transition inside the pad ring | 0.85 ns | met | met | `make check-data-slew` |
-| wire reach from a driver to a sink | 500 um | 479 um | 471 um | `make check-wire-reach` |
-| DC electromigration | technology LEF | worst 9.8% of its limit | worst 8.8% | `make check-em` |
-| square core at 52%, fixed at RTL freeze | 52% | 50.76% placed, 51.99% final | 50.54% placed, 51.84% final | `make check-utilization`, `make check-utilization-final` |
+| wire reach from a driver to a sink | 500 um | 479 um | 479 um | `make check-wire-reach` |
+| DC electromigration | technology LEF | worst 9.8% of its limit | worst 9.8% | `make check-em` |
+| square core at 52%, fixed at RTL freeze | 52% | 50.76% placed, 52.00% final | 50.76% placed, 51.99% final | `make check-utilization`, `make check-utilization-final` |
 | DRC | none | none with the kit's whole deck | none | sign-off drc |
+| TopMetal2 space between two lines wider than 5.0 um over a run of more than 50 um (TM2.bR) | 5.0 um | no pair under it | 2 pairs at 2 um, the core rings (on a rebuild of release 2.2.1's sources) | `make check-top-metal-space` |
 | LVS | clean | 27 of 27 | 27 of 27 | sign-off lvs |
-| equivalence and register mapping | proved | passed, 97 points on random runs | passed, 95 points on random runs | sign-off equiv, rtl |
+| equivalence and register mapping | proved | passed; 6,707 of 6,803 register next states proved, the other 96 rest on 64 random runs | passed, 97 points on random runs | sign-off equiv, rtl |
 | crossings | each with its scheme | 12 of 12 | 12 of 12 | sign-off crossings |
 | gate-level simulation | passes | 24 of 24 | 24 of 24 | sign-off gatesim |
-| coverage | 90% lines and branches | 98.8%, 97.2% | 98.9%, 97.4% | sign-off coverage |
+| coverage | 90% lines and branches | 98.8%, 97.2% | 98.8%, 97.2% | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | sign-off mutants |
-| scan shift through four chains | longest at most release 1.2's 1,754 and 32 | 1,780, 1,753, 1,712 and 1,600 flops | 1,779, 1,747, 1,707 and 1,595 | `make check-scan` |
-| capture cycle in test mode | every captured bit as the netlist before scan | 25,996 bits compared, 1,384 masked | 25,928 compared, 1,384 masked | `make check-scan-capture` |
+| scan shift through four chains | longest at most release 1.2's 1,754 and 32 | 1,780, 1,753, 1,712 and 1,600 flops | the same | `make check-scan` |
+| capture cycle in test mode | every captured bit as the netlist before scan | 25,996 bits compared, 1,384 masked | the same | `make check-scan-capture` |
 | no control output unknown after reset | none | none | none | `make check-xstate` |
 | every lane count from 12 to 24 | bench passes | passes at 16, 20 and 24 lanes | passes | `make check-lanes` |
-| a narrow gate enable loses data | every gate caught | 89 of 90 (`make gate-plants` at `5f25e29`) | 89 of 90 | `make gate-plants` |
+| a narrow gate enable loses data | every gate caught | 89 of 90 (`make gate-plants` at `5f25e29`, the same sources) | 89 of 90 | `make gate-plants` |
 
 ## Building
 
