@@ -32,6 +32,8 @@ The VDD and VSS core rings are each 10 um wide. On TopMetal2 they run along the 
 
 ``make check-top-metal-space`` holds such pairs to the rule with an own KLayout rule on the final GDS: lines wider than 5.0 um, found as the kit finds them (shrunk by 2.5 um and grown back), and the space between them at 5.0 um over a projection of more than 50 um. It first runs on a generated test layout, where it must find the one pair of wide lines 2 um apart and leave a wide line beside a narrow one alone. On a rebuild of 70f8790 (release 2.2.1's sources) it found two markers, at (1284.24, 344.10) and (1284.24, 2222.52), each 1,885.65 by 2.00 um: the two ring gaps on TopMetal2. On TopMetal1 the rings run north to south, and the kit has no wide-line rule for TopMetal1.
 
+The kit codes its wide-line rules for Metal1 to Metal5 (M1.e and Mn.e, 0.24 um beside a line wider than 0.39 um over more than 1.0 um; M1.f and Mn.f, 0.60 um beside a line wider than 10.0 um over more than 10.0 um) in the same way, so the sign-off run would not find a pair of wide lines too close there either. A probe of this release's GDS, a short script not kept as a check, merged the top cell's own drawn shapes (wiring and power grid; the fill lies on the filler datatype and was left out) with the via cells on each of those layers, without the kit's cells, and held lines wider than each rule's width to its space over its run: it found no pair on any layer. No project check holds those rules.
+
 The rings now stand 5 um apart (plan, section Power grid), so the outer ring ends 29 um outside the core and 10 to 14 um inside the pads. Placement is unchanged: the detailed placement's DEF is the same as release 2.2.1's. The VDD rails on Metal1 run on to the far edge of the outer ring, which is VDD's, so each now ends 3 um further out on both sides, while the VSS rails end at the inner ring as before. From the clock tree on, the layout differs in detail, with 17 more cells and 188 um2 more cell area in the final layout. ``doc/ring_corner.png`` (``make ring-corner-image``) shows the ring's south-west corner from the release's GDS.
 
 Sign-off
