@@ -40,7 +40,7 @@ Weaknesses listed, not failing any check:
 - The second draw of mutants (`signoff run ... --only lock,design,bench,coverage,mutants --seed 2`) on release 2.2.1's sources (`5f25e29`), which are release 2.2.2's, catches 26 of 30 and 17 of 20 in control logic, so it meets the bar. Its survivors are the resets of registers written before they are read (the hand-over's handed bits, the rx FIFO's entries, a lane group's training digits, the correlator's res_last), the FILTER write strobe fired early inside the interface's 8 cycles, the CORDIC's start held at 0, which the mutant record argues, and survivor 95, which holds one slot's lap 2 condition at 1 so that the slot steps to lap 3 at the next compare. The sign-off bench takes only slot 0 past 65,536, since the lap logic has one copy for each of the eight slots and each slot past 65,536 takes 6 ms of simulated stream; the long run stretch_slots takes every slot past 65,536 and back and fails with slot 2's condition held at 1. On the same sources the default draw catches 27 of 30 and 19 of 20, as in the release run.
 - The final utilization is 52.00% (51.996%) against the 52.0% limit, a margin of 143 um2 of cells that rests on this layout: release 2.2.1's layout, with the same placement and the rings 2 um apart, ended at 51.99%, release 2.2's at 51.84% with 440 fewer cells, seven earlier layouts with spares between 51.95% and 52.21%, and release 2.1's at 52.05%.
 - The kit codes its other wide-line spacing rules, M1.e, M1.f, Mn.e and Mn.f on Metal1 to Metal5, as it codes TM2.bR, so the sign-off run would not find two wide lines too close on those layers either, and no project check holds them. A probe of release 2.2.2's GDS (the run at `517430f`), not kept as a check, held pairs of wide lines on those layers to those rules and found none in the chip's own wiring, power grid and vias; it did not look inside the kit's cells.
-- The bench's twelve runs took 68 s together in the sign-off run of release 2.2.2 (59 s in release 2.2.1's) against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator; the late run's stretch step adds about 10 s. CI took 358 s on a clean clone of `517430f`, beside the release run, with every lane passed.
+- The bench's twelve runs took 68 s together in the sign-off run of release 2.2.2 (59 s in release 2.2.1's) against the 40 s that the sign-off command asks for, since every gated clock is a clock of its own in the simulator; the late run's stretch step adds about 10 s. CI took 358 s on a clean clone of `517430f`, beside the release run, and 269 s on one of `e52494d`, each with every lane passed.
 - Releases 2.2.2 and 2.2.1 read the same ID as release 2.2, so software cannot tell the three apart; no silicon of any exists.
 
 Not analysed or not delivered: coupling from Metal5 into the SRAM arrays, an ATPG pattern set and stuck-at coverage (no ATPG tool is installed; the capture check masks the flops that SRAM reads feed), and a full proof of register mapping for 96 registers in the run of release 2.2.2, which rest on random cycles. The 680 DRC markers where the kit's bond pads meet their I/O cells lie wholly inside the kit's cells; the sign-off command notes them and does not count them, and nothing is waived ([runs/extra-drc.rst](runs/extra-drc.rst)).
